@@ -1,0 +1,169 @@
+Design review
+=============
+
+The plan was reviewed before any design work, by reviewers who had no part in
+it and saw only the requirements and the plan. They worked concrete cases
+through it, recomputed its budgets and reported only faults they could show
+with a failing case. Rows R1 to R15 are that review. Rows S1 to S4 come from a
+second review of the revised plan. The plan was fixed as shown, and the
+specification describes the fixed design. Tests are named by file or by bench
+run (``+test=NAME`` of the top-level testbench).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - High
+     - In tile order a partition receives 16 beats of one tile but drains one
+       every 4 cycles. With a 4-beat queue the in-order distributor blocks the
+       other three partitions and the unit runs near 0.7 pixels per clock.
+     - Credit links and a queue of a tile's worth of beats per partition, so
+       a waiting partition never blocks the others (now 24 beats, see S3).
+     - ``+test=workload``, ``+test=scanline``
+   * - R2
+     - High
+     - A miss picks a victim whose blend is still in flight. The evict reads
+       the old value, or the fill overwrites the result, or the result lands
+       in the new line.
+     - A miss waits until nothing is pending or in flight before choosing the
+       victim. Flush, invalidate and BIST start wait the same way.
+     - ``tests/part/part_tb.sv`` test miss_after_hit,
+       ``model/murphi/rop_pipeline.m``
+   * - R3
+     - High
+     - Resetting one side of the toggle handshake makes a false edge.
+       ``presetn`` alone reloads reset values mid-traffic, and ``rst_n`` alone
+       replays the last command, a BIST start for example.
+     - Either reset clears the handshake on both sides (see S2),
+       configuration is taken only by a command, and commands get PSLVERR
+       while the core is in reset.
+     - ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_both``
+   * - R4
+     - High
+     - ``rst_n`` alone with the fragment FIFO 6 beats ahead of the kill FIFO.
+       The depth unit, not reset, sends 6 kill beats for discarded fragments,
+       and every later fragment gets the wrong mask. A beat taken on the reset
+       edge shifts the streams by one.
+     - ``rst_n`` is shared with the fragment source and the depth unit's kill
+       output, and the ready outputs are gated by the synchronized reset.
+     - ``+test=reset_core`` (each FIFO ahead in turn). Four-state reset
+       simulation not written yet
+   * - R5
+     - High
+     - ``rst_n`` alone with reads and writes outstanding. Late R beats are
+       written in as the next line, and a late B releases the read-after-write
+       guard early.
+     - ``rst_n`` is the L2 port's ARESETn.
+     - ``+test=reset_core`` (memory latency 30 to 60 cycles)
+   * - R6
+     - High
+     - The partition grid had M5 straps only over the banks. M2 rails and M6
+       pins both run horizontally, so the logic rows never reach the pins.
+     - M5 straps over the whole partition core.
+     - Partition grid and ir checks, not run yet
+   * - R7
+     - High
+     - A 20 um spine carries about 850 vertical signals near the foot against
+       about 920 usable tracks, before its own registers and repeaters.
+     - Spine widened to 30 um, outline recomputed to about 212 x 266 um.
+     - Top global route congestion, not run yet
+   * - R8
+     - Medium
+     - The L2 returns a fill's four beats back to back, but each beat needs
+       two cycles in the single-port banks, so beats are lost.
+     - Fill link on credits, one beat per partition grant.
+     - ``tests/part/part_tb.sv`` test fill_pacing, ``+test=backpressure``
+       (back-to-back read bursts)
+   * - R9
+     - Medium
+     - An evict of line X waits for AWREADY while another fill completes. The
+       partition misses on X again and the read of X overtakes the write.
+     - The evicted line enters the hazard table with its first accepted
+       transfer and leaves at its B response, and no read of a line in the
+       table is issued.
+     - ``+test=backpressure`` (AWREADY and BVALID held),
+       ``tests/top/tb_arbiter.sv`` test hazard, ``model/murphi/rop_messages.m``
+   * - R10
+     - Medium
+     - BIST starts with fragments arriving and dirty lines present. A fragment
+       hits a bank that BIST owns, and dirty lines are dropped without
+       write-back.
+     - BIST start closes the ports, drains, flushes, runs, invalidates and
+       reopens.
+     - ``+test=bist`` (BIST_CYCLES within 12,000)
+   * - R11
+     - Medium
+     - The partition's scan enable, registered like its other ports, becomes a
+       scan flop that loads chain data on the first shift cycle, and every
+       chain captures instead of shifting.
+     - Scan enable and test mode are never registered, and the scan ports are
+       exempt from the port flop rule.
+     - Scan shift simulation through all 20 chains, not written yet
+   * - R12
+     - Medium
+     - With one feed point per bump the top drops 2.7% at 1.6 W/mm2 and 50 um
+       bumps, above the whole 2% budget.
+     - Bump pitch of 40 um derived from a power estimate, each bump spread over
+       its 16 um pad footprint.
+     - Top ir check with those sources, not run yet
+   * - R13
+     - Medium
+     - A 14 um bank channel leaves 10 um rows beside the 2 um macro halos.
+       Such rows get no taps, so the collars fail the tap rule.
+     - Channel of at least 18 um.
+     - Placement check, and the floorplan check of the partition, not written
+       yet
+   * - R14
+     - Medium
+     - 16 tracker entries bound a partition to 16/L pixels per cycle. At
+       BLEND_SLICES 3 that needs L of 16, which the datapath cannot reach.
+     - L at most 32 at BLEND_SLICES 2 (23 planned), and at 3 a partition runs
+       at one pixel every 2 cycles while the unit holds 2 pixels per clock.
+     - Derivation in the specification, ``+test=workload``
+   * - R15
+     - Medium
+     - About 7,400 partition flops and 5,300 top flops on three chains leave
+       little margin against 4 chains of 2,000.
+     - Flop plan of 7,600 per level, balanced chains, a lockup latch where a
+       top chain passes from ``pclk`` to ``clk`` flops.
+     - Flop count at the first synthesis and chain lengths, not run yet
+   * - S1
+     - High
+     - Flush was reported done while accepted fragments were still queued, so
+       their results were not in memory.
+     - Flush closes ``frag_ready``, keeps ``kill_ready`` open, waits until the
+       FIFOs, links, queues and trackers are empty, and is done after the last
+       B. Invalidate and surface drain the same way.
+     - ``+test=flush``, ``tests/part/part_tb.sv`` test flush
+   * - S2
+     - High
+     - A side in reset loaded its toggles from the other side's synchronized
+       level, which is two stages old. A command toggle still in flight when
+       ``rst_n`` ended then arrived as a new command that the reset should
+       have discarded.
+     - Either reset, synchronized into each domain, clears the toggles, their
+       copies and the synchronizers on both sides, and commands are refused
+       until both sides are out of reset. Reset lengths derived from it.
+     - ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_both``
+   * - S3
+     - Medium
+     - With 16-beat queues, a rectangle 4 tiles wide stalls at every tile-row
+       change, because row 1 starts at p2 while p2 still holds half of its row
+       0 tile. The unit then gives at most 1,662 pixels per 1,000 cycles.
+     - Queues of 24 beats with 24 credits. Flop budget and chain lengths
+       recomputed.
+     - ``+test=workload`` (rows of 16 tiles). The 4-tile rectangle run is not
+       written yet
+   * - S4
+     - Medium
+     - With tiles shared along a row by 24 backends, a unit sees tiles
+       ``r + 24k``, which all map to one partition, so three sit idle.
+     - TILE_MAP shifts the tile number before the partition is taken, XSHIFT 3
+       for the 24-way share, agreed with chip integration.
+     - ``+test=share``
