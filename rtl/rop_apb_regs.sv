@@ -63,7 +63,7 @@ module rop_apb_regs
   logic [4*BANKS-1:0] result_copy;
   logic [15:0] cycles_copy;
 
-  logic setup;
+  logic answer;
   logic access;
   logic write;
   logic [31:0] read_data;
@@ -103,7 +103,9 @@ module rop_apb_regs
   assign error_event = err_level != err_echo;
 
   // APB phases
-  assign setup = apb_psel && !apb_penable;
+  // A transfer whose setup phase fell inside our reset is answered from its
+  // access phase, one cycle later, instead of hanging.
+  assign answer = apb_psel && !apb_pready;
   assign access = apb_psel && apb_penable && apb_pready;
   assign write = access && apb_pwrite && !apb_pslverr;
 
@@ -163,8 +165,8 @@ module rop_apb_regs
       apb_pslverr <= 1'b0;
       apb_prdata <= '0;
     end else begin
-      apb_pready <= setup;
-      if (setup) begin
+      apb_pready <= answer;
+      if (answer) begin
         apb_pslverr <= refuse;
         apb_prdata <= apb_pwrite ? '0 : read_data;
       end
