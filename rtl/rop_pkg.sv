@@ -3,7 +3,7 @@ package rop_pkg;
   // channel slices per blend datapath
   parameter int BLEND_SLICES = 2;
   localparam int BLEND_II = (3 + BLEND_SLICES - 1) / BLEND_SLICES;
-  localparam int BLEND_LATENCY = 20;
+  localparam int BLEND_LATENCY = (BLEND_II > 1) ? 20 + BLEND_II : 20;
 
   // fragment beat
   localparam int FRAG_W = 128;
