@@ -1,0 +1,516 @@
+// Directed tests that look inside rop_top: hit latency and the tracker stall
+
+`timescale 1ns / 1ps
+
+module rop_directed_tb;
+
+  import rop_tb_pkg::*;
+
+  localparam int LATENCY_LIMIT = 24;
+
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
+
+  logic frag_valid;
+  logic frag_ready;
+  logic [127:0] frag_data;
+  logic kill_valid;
+  logic kill_ready;
+  logic [15:0] kill_mask;
+
+  logic axi_awvalid;
+  logic axi_awready;
+  logic [1:0] axi_awid;
+  logic [39:0] axi_awaddr;
+  logic [7:0] axi_awlen;
+  logic [2:0] axi_awsize;
+  logic [1:0] axi_awburst;
+  logic axi_wvalid;
+  logic axi_wready;
+  logic [255:0] axi_wdata;
+  logic [31:0] axi_wstrb;
+  logic axi_wlast;
+  logic axi_bvalid;
+  logic axi_bready;
+  logic [1:0] axi_bid;
+  logic [1:0] axi_bresp;
+  logic axi_arvalid;
+  logic axi_arready;
+  logic [1:0] axi_arid;
+  logic [39:0] axi_araddr;
+  logic [7:0] axi_arlen;
+  logic [2:0] axi_arsize;
+  logic [1:0] axi_arburst;
+  logic axi_rvalid;
+  logic axi_rready;
+  logic [1:0] axi_rid;
+  logic [255:0] axi_rdata;
+  logic [1:0] axi_rresp;
+  logic axi_rlast;
+
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic [19:0] tst_scan_out;
+  logic tst_bist_done;
+  logic tst_bist_fail;
+
+  rop_top dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .pclk         (pclk),
+    .presetn      (presetn),
+    .frag_valid   (frag_valid),
+    .frag_ready   (frag_ready),
+    .frag_data    (frag_data),
+    .kill_valid   (kill_valid),
+    .kill_ready   (kill_ready),
+    .kill_mask    (kill_mask),
+    .axi_awvalid  (axi_awvalid),
+    .axi_awready  (axi_awready),
+    .axi_awid     (axi_awid),
+    .axi_awaddr   (axi_awaddr),
+    .axi_awlen    (axi_awlen),
+    .axi_awsize   (axi_awsize),
+    .axi_awburst  (axi_awburst),
+    .axi_wvalid   (axi_wvalid),
+    .axi_wready   (axi_wready),
+    .axi_wdata    (axi_wdata),
+    .axi_wstrb    (axi_wstrb),
+    .axi_wlast    (axi_wlast),
+    .axi_bvalid   (axi_bvalid),
+    .axi_bready   (axi_bready),
+    .axi_bid      (axi_bid),
+    .axi_bresp    (axi_bresp),
+    .axi_arvalid  (axi_arvalid),
+    .axi_arready  (axi_arready),
+    .axi_arid     (axi_arid),
+    .axi_araddr   (axi_araddr),
+    .axi_arlen    (axi_arlen),
+    .axi_arsize   (axi_arsize),
+    .axi_arburst  (axi_arburst),
+    .axi_rvalid   (axi_rvalid),
+    .axi_rready   (axi_rready),
+    .axi_rid      (axi_rid),
+    .axi_rdata    (axi_rdata),
+    .axi_rresp    (axi_rresp),
+    .axi_rlast    (axi_rlast),
+    .apb_psel     (apb_psel),
+    .apb_penable  (apb_penable),
+    .apb_pwrite   (apb_pwrite),
+    .apb_paddr    (apb_paddr),
+    .apb_pwdata   (apb_pwdata),
+    .apb_prdata   (apb_prdata),
+    .apb_pready   (apb_pready),
+    .apb_pslverr  (apb_pslverr),
+    .tst_mode     (1'b0),
+    .tst_scan_en  (1'b0),
+    .tst_scan_in  (20'd0),
+    .tst_scan_out (tst_scan_out),
+    .tst_bist_done(tst_bist_done),
+    .tst_bist_fail(tst_bist_fail)
+  );
+
+  stream_source #(.WIDTH(128)) u_fragments (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .valid(frag_valid),
+    .ready(frag_ready),
+    .data (frag_data)
+  );
+
+  stream_source #(.WIDTH(16)) u_kills (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .valid(kill_valid),
+    .ready(kill_ready),
+    .data (kill_mask)
+  );
+
+  axi_memory u_memory (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .awvalid(axi_awvalid),
+    .awready(axi_awready),
+    .awid   (axi_awid),
+    .awaddr (axi_awaddr),
+    .awlen  (axi_awlen),
+    .awsize (axi_awsize),
+    .awburst(axi_awburst),
+    .wvalid (axi_wvalid),
+    .wready (axi_wready),
+    .wdata  (axi_wdata),
+    .wstrb  (axi_wstrb),
+    .wlast  (axi_wlast),
+    .bvalid (axi_bvalid),
+    .bready (axi_bready),
+    .bid    (axi_bid),
+    .bresp  (axi_bresp),
+    .arvalid(axi_arvalid),
+    .arready(axi_arready),
+    .arid   (axi_arid),
+    .araddr (axi_araddr),
+    .arlen  (axi_arlen),
+    .arsize (axi_arsize),
+    .arburst(axi_arburst),
+    .rvalid (axi_rvalid),
+    .rready (axi_rready),
+    .rid    (axi_rid),
+    .rdata  (axi_rdata),
+    .rresp  (axi_rresp),
+    .rlast  (axi_rlast)
+  );
+
+  apb_master u_apb (
+    .pclk   (pclk),
+    .presetn(presetn),
+    .psel   (apb_psel),
+    .penable(apb_penable),
+    .pwrite (apb_pwrite),
+    .paddr  (apb_paddr),
+    .pwdata (apb_pwdata),
+    .prdata (apb_prdata),
+    .pready (apb_pready),
+    .pslverr(apb_pslverr)
+  );
+
+  scoreboard reference;
+  traffic generator;
+  longint cycle = 0;
+  longint fragments_accepted = 0;
+  logic [127:0] fragment_log [$];
+  longint fragment_numbers [$];
+  logic [15:0] kill_log [$];
+
+  // clocks at 1 GHz and 100 MHz, pclk edges on odd picoseconds
+  always #0.5 clk = ~clk;
+
+  initial begin
+    #0.003;
+    forever #5.0 pclk = ~pclk;
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // pairing into the reference, as in the top-level bench
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (frag_valid && frag_ready) begin
+        fragment_log.push_back(frag_data);
+        fragment_numbers.push_back(fragments_accepted);
+        fragments_accepted++;
+      end
+      if (kill_valid && kill_ready)
+        kill_log.push_back(kill_mask);
+      while (fragment_log.size() > 0 && kill_log.size() > 0)
+        reference.apply(fragment_log.pop_front(), fragment_numbers.pop_front(), kill_log.pop_front());
+    end
+  end
+
+  // Bank input flops of partition 0, seen after each edge: a read or a
+  // write-back loaded at the previous edge.
+  logic [3:0] bank_read;
+  logic [3:0] bank_write;
+  logic [7:0] bank_word [4];
+
+  assign bank_read[0] = dut.u_part_nw.u_cache.g_bank[0].u_bank.chip_enable
+                        && !dut.u_part_nw.u_cache.g_bank[0].u_bank.write_enable;
+  assign bank_read[1] = dut.u_part_nw.u_cache.g_bank[1].u_bank.chip_enable
+                        && !dut.u_part_nw.u_cache.g_bank[1].u_bank.write_enable;
+  assign bank_read[2] = dut.u_part_nw.u_cache.g_bank[2].u_bank.chip_enable
+                        && !dut.u_part_nw.u_cache.g_bank[2].u_bank.write_enable;
+  assign bank_read[3] = dut.u_part_nw.u_cache.g_bank[3].u_bank.chip_enable
+                        && !dut.u_part_nw.u_cache.g_bank[3].u_bank.write_enable;
+  assign bank_write[0] = dut.u_part_nw.u_cache.g_bank[0].u_bank.chip_enable
+                         && dut.u_part_nw.u_cache.g_bank[0].u_bank.write_enable;
+  assign bank_write[1] = dut.u_part_nw.u_cache.g_bank[1].u_bank.chip_enable
+                         && dut.u_part_nw.u_cache.g_bank[1].u_bank.write_enable;
+  assign bank_write[2] = dut.u_part_nw.u_cache.g_bank[2].u_bank.chip_enable
+                         && dut.u_part_nw.u_cache.g_bank[2].u_bank.write_enable;
+  assign bank_write[3] = dut.u_part_nw.u_cache.g_bank[3].u_bank.chip_enable
+                         && dut.u_part_nw.u_cache.g_bank[3].u_bank.write_enable;
+  assign bank_word[0] = dut.u_part_nw.u_cache.g_bank[0].u_bank.macro_address;
+  assign bank_word[1] = dut.u_part_nw.u_cache.g_bank[1].u_bank.macro_address;
+  assign bank_word[2] = dut.u_part_nw.u_cache.g_bank[2].u_bank.macro_address;
+  assign bank_word[3] = dut.u_part_nw.u_cache.g_bank[3].u_bank.macro_address;
+
+  logic tracker_stalled;
+  assign tracker_stalled = dut.u_part_nw.u_tracker.pending_valid && dut.u_part_nw.u_tracker.hazard != '0;
+
+  // bank events of the current measurement, as edge numbers
+  longint read_edge [4][$];
+  longint write_edge [4][$];
+  logic [7:0] read_word [4][$];
+  logic [7:0] write_word [4][$];
+  int stall_cycles = 0;
+  bit recording = 1'b0;
+
+  always @(posedge clk) begin
+    if (recording) begin
+      for (int b = 0; b < 4; b++) begin
+        if (bank_read[b]) begin
+          read_edge[b].push_back(cycle - 1);
+          read_word[b].push_back(bank_word[b]);
+        end
+        if (bank_write[b]) begin
+          write_edge[b].push_back(cycle - 1);
+          write_word[b].push_back(bank_word[b]);
+        end
+      end
+      if (tracker_stalled)
+        stall_cycles++;
+    end
+  end
+
+  int failures = 0;
+
+  function automatic void fail(input string message);
+    failures++;
+    $display("FAIL %s", message);
+  endfunction
+
+  task automatic transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
+                          output logic [31:0] read_data, output logic error);
+    int ticket;
+    logic aborted;
+    ticket = u_apb.submit(write, address, data);
+    wait (u_apb.completed > ticket);
+    u_apb.take(ticket, read_data, error, aborted);
+  endtask
+
+  task automatic command(input logic [31:0] code);
+    logic [31:0] status;
+    logic error;
+    transfer(1'b1, REG_CMD, code, status, error);
+    if (error)
+      fail($sformatf("command 0x%0h refused", code));
+    repeat (2000) begin
+      transfer(1'b0, REG_STATUS, '0, status, error);
+      if (!status[STATUS_BUSY])
+        return;
+    end
+    fail($sformatf("command 0x%0h never finished", code));
+  endtask
+
+  task automatic wait_quiet();
+    while (u_fragments.backlog() > 0 || u_kills.backlog() > 0)
+      @(posedge clk);
+    repeat (200)
+      @(posedge clk);
+  endtask
+
+  // Start recording, send one beat with its kill beat already waiting, and
+  // return the edge at which the fragment was taken.
+  task automatic measure_beat(input int x, input int y, output longint accepted_edge);
+    longint count_before;
+    for (int b = 0; b < 4; b++) begin
+      read_edge[b].delete();
+      write_edge[b].delete();
+      read_word[b].delete();
+      write_word[b].delete();
+    end
+    stall_cycles = 0;
+    u_fragments.paused = 1'b1;
+    generator.send_full(x, y);
+    repeat (4)
+      @(posedge clk);
+    recording = 1'b1;
+    count_before = fragments_accepted;
+    u_fragments.paused = 1'b0;
+    while (fragments_accepted == count_before)
+      @(posedge clk);
+    accepted_edge = cycle - 1;
+    repeat (100)
+      @(posedge clk);
+    recording = 1'b0;
+  endtask
+
+  // the word of pixel (x, y) in its bank, slot aside
+  function automatic logic [2:0] word_low(input int x, input int y);
+    return {2'(y % 4), 1'(x / 4 % 2)};
+  endfunction
+
+  // Hit latency: from the edge that takes the fragment to the edge that
+  // loads the bank's input flops with each pixel's read, on a resident line
+  // with empty queues and no tracker match.
+  task automatic test_latency();
+    int worst;
+    worst = 0;
+    for (int k = 0; k < 8; k++) begin
+      longint accepted_edge;
+      int x;
+      int y;
+      x = 2 * (k % 4);
+      y = k % 4;
+      measure_beat(x, y, accepted_edge);
+      for (int i = 0; i < 2; i++) begin
+        int bank;
+        int latency;
+        bank = (x + i) % 4;
+        if (read_edge[bank].size() != 1) begin
+          fail($sformatf("pixel (%0d, %0d): %0d reads in bank %0d, expected 1", x + i, y, read_edge[bank].size(),
+                         bank));
+          continue;
+        end
+        if (read_word[bank][0][2:0] != word_low(x + i, y))
+          fail($sformatf("pixel (%0d, %0d) read word 0x%02h", x + i, y, read_word[bank][0]));
+        latency = int'(read_edge[bank][0] - accepted_edge);
+        $display("pixel (%0d, %0d): bank %0d read loaded %0d cycles after the fragment was taken", x + i, y, bank,
+                 latency);
+        if (latency > worst)
+          worst = latency;
+      end
+    end
+    $display("FIGURE hit_latency_cycles %0d", worst);
+    if (worst > LATENCY_LIMIT)
+      fail($sformatf("hit latency %0d cycles, limit %0d", worst, LATENCY_LIMIT));
+  endtask
+
+  // Two beats to the same pair back to back: the second read of each pixel
+  // must wait in the tracker until the first result is written back. Two
+  // beats to different pairs of the same banks show no stall.
+  task automatic test_tracker();
+    longint accepted_edge;
+    u_fragments.paused = 1'b1;
+    generator.send_full(2, 1);
+    generator.send_full(2, 1);
+    measure_beat(4, 3, accepted_edge);
+    for (int i = 0; i < 2; i++) begin
+      int bank;
+      bank = 2 + i;
+      if (read_edge[bank].size() != 2 || write_edge[bank].size() != 2) begin
+        fail($sformatf("bank %0d: %0d reads and %0d writes, expected 2 of each", bank, read_edge[bank].size(),
+                       write_edge[bank].size()));
+        continue;
+      end
+      $display("same pixel in bank %0d: reads at edges %0d and %0d, first write-back at %0d", bank,
+               read_edge[bank][0], read_edge[bank][1], write_edge[bank][0]);
+      if (read_word[bank][1] != read_word[bank][0] || write_word[bank][0] != read_word[bank][0])
+        fail($sformatf("bank %0d: the two reads and the write-back are not one word", bank));
+      if (read_edge[bank][1] <= write_edge[bank][0])
+        fail($sformatf("bank %0d: second read at %0d before the first write-back at %0d", bank,
+                       read_edge[bank][1], write_edge[bank][0]));
+    end
+    if (write_edge[2].size() > 0 && read_edge[2].size() > 0) begin
+      int latency;
+      latency = int'(write_edge[2][0] - read_edge[2][0]);
+      $display("FIGURE read_to_write_cycles %0d", latency);
+      if (latency % 2 == 0 || latency > 32)
+        fail($sformatf("read-to-write latency %0d, must be odd and at most 32", latency));
+    end
+    $display("tracker held a pixel on an address match for %0d cycles", stall_cycles);
+    if (stall_cycles == 0)
+      fail("the tracker never held a pixel on an address match");
+
+    // control: different pairs in the same banks follow at the pixel rate
+    u_fragments.paused = 1'b1;
+    generator.send_full(2, 2);
+    generator.send_full(6, 2);
+    measure_beat(2, 0, accepted_edge);
+    if (stall_cycles != 0)
+      fail($sformatf("the tracker held a pixel %0d cycles without an address match", stall_cycles));
+    if (read_edge[2].size() != 3) begin
+      fail($sformatf("bank 2: %0d reads, expected 3", read_edge[2].size()));
+    end else begin
+      $display("different pixels in bank 2: reads at edges %0d, %0d and %0d", read_edge[2][0], read_edge[2][1],
+               read_edge[2][2]);
+      if (read_edge[2][1] - read_edge[2][0] > 8 || read_edge[2][2] - read_edge[2][1] > 8)
+        fail("reads of different pixels were held");
+    end
+  endtask
+
+  // A stuck bit in one macro: BIST must flag that macro alone.
+  task automatic test_bist_fault();
+    logic [31:0] data;
+    logic error;
+    dut.u_part_sw.u_cache.g_bank[1].u_bank.u_sram.u_macro.stuck_bit = 17;
+    dut.u_part_sw.u_cache.g_bank[1].u_bank.u_sram.u_macro.stuck_addr = 77;
+    dut.u_part_sw.u_cache.g_bank[1].u_bank.u_sram.u_macro.stuck_value = 1'b1;
+    command(CMD_BIST);
+    transfer(1'b0, REG_BIST_RESULT, '0, data, error);
+    $display("BIST_RESULT 0x%04h", data);
+    if (data != 32'h0000_0200)
+      fail($sformatf("BIST_RESULT 0x%08h, expected bank 1 of partition 2 alone (0x200)", data));
+    transfer(1'b0, REG_STATUS, '0, data, error);
+    if (data[4:0] != 5'b01100)
+      fail($sformatf("STATUS 0x%02h, expected bist_done and bist_fail", data[4:0]));
+    repeat (4)
+      @(posedge pclk);
+    if (tst_bist_done !== 1'b1 || tst_bist_fail !== 1'b1)
+      fail($sformatf("BIST pins done %b fail %b", tst_bist_done, tst_bist_fail));
+    dut.u_part_sw.u_cache.g_bank[1].u_bank.u_sram.u_macro.stuck_bit = -1;
+    command(CMD_BIST);
+    transfer(1'b0, REG_STATUS, '0, data, error);
+    if (data[4:0] != 5'b00100)
+      fail($sformatf("STATUS 0x%02h after a clean run, expected bist_done alone", data[4:0]));
+  endtask
+
+  initial begin
+    string test_name;
+    logic [31:0] data;
+    logic error;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "latency";
+    reference = new(u_memory.store);
+    generator = new(64'd99, u_fragments.queue, u_kills.queue);
+
+    #10.002;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #100.0;
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    repeat (10)
+      @(posedge pclk);
+
+    // one surface, tile (0, 0) made resident in partition 0
+    reference.surface = make_surface();
+    reference.add_region(reference.surface, 4, 2);
+    transfer(1'b1, REG_SURF_BASE_LO, {reference.surface.base[31:7], 7'd0}, data, error);
+    transfer(1'b1, REG_SURF_BASE_HI, {24'd0, reference.surface.base[39:32]}, data, error);
+    transfer(1'b1, REG_SURF_PITCH, 32'(reference.surface.pitch), data, error);
+    command(CMD_SURFACE);
+    generator.tile(0, 0, 1'b1);
+    wait_quiet();
+
+    case (test_name)
+      "latency": test_latency();
+      "tracker": test_tracker();
+      "bist_fault": test_bist_fault();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // results must still be right
+    wait_quiet();
+    command(CMD_FLUSH);
+    if (reference.check_exact(test_name) != 0 || error_count != 0)
+      fail("memory differs from the reference");
+    if (failures != 0)
+      $fatal(1, "%s: %0d failures", test_name, failures);
+    $display("%s passed", test_name);
+    $finish;
+  end
+
+  function automatic surface_t make_surface();
+    surface_t value;
+    value.base = 40'h00_5000_0000;
+    value.pitch = 4;
+    value.xshift = 0;
+    value.yshift = 0;
+    return value;
+  endfunction
+
+  initial begin
+    #200us;
+    $fatal(1, "watchdog");
+  end
+
+endmodule
