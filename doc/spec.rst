@@ -179,6 +179,9 @@ Miss with drain
 Victim
   The lowest-numbered invalid slot, or else the slot under a round-robin
   pointer, which moves on when that slot is refilled.
+  The pointer starts at slot 0 after core reset and keeps its place through
+  invalidate. It steps to the next slot (31 wraps to 0) whenever the slot under
+  it is refilled, also when that slot was taken as the lowest invalid one.
 
 Evict
   If the victim has dirty pixels, the partition reads the line and sends it as

@@ -12,10 +12,10 @@ cd "$root"
 runs=()
 if [ $# -gt 0 ]; then
   runs=("$@")
-elif [ -f signoff/design.json ]; then
+elif [ -f designs/rop_part.json ]; then
   while IFS= read -r line; do
     runs+=("$line")
-  done < <(python3 -c 'import json; [print(p) for p in json.load(open("signoff/design.json"))["bench"]["plusargs"]]')
+  done < <(python3 -c 'import json; [print(p) for p in json.load(open("designs/rop_part.json"))["bench"]["plusargs"]]')
 fi
 if [ ${#runs[@]} -eq 0 ]; then
   runs=(
