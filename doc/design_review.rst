@@ -6,8 +6,11 @@ it and saw only the requirements and the plan. They worked concrete cases
 through it, recomputed its budgets and reported only faults they could show
 with a failing case. Rows R1 to R15 are that review. Rows S1 to S4 come from a
 second review of the revised plan. The plan was fixed as shown, and the
-specification describes the fixed design. Tests are named by file or by bench
-run (``+test=NAME`` of the top-level testbench).
+specification describes the fixed design. Tests are named by bench run
+(``+test=NAME`` of the top-level testbench in ``tb/rop_tb.sv``), by directory
+and test name for the unit and directed tests (``tests/part``, ``tests/top``,
+``tests/directed``), and by make target. A row whose check has not been run
+says so.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +28,8 @@ run (``+test=NAME`` of the top-level testbench).
        other three partitions and the unit runs near 0.7 pixels per clock.
      - Credit links and a queue of a tile's worth of beats per partition, so
        a waiting partition never blocks the others (now 24 beats, see S3).
-     - ``+test=workload``, ``+test=scanline``
+     - ``+test=workload``, ``+test=scanline``, ``tests/part`` sustained,
+       ``tests/top`` tb_distributor stall and throughput
    * - R2
      - High
      - A miss picks a victim whose blend is still in flight. The evict reads
@@ -33,8 +37,8 @@ run (``+test=NAME`` of the top-level testbench).
        in the new line.
      - A miss waits until nothing is pending or in flight before choosing the
        victim. Flush, invalidate and BIST start wait the same way.
-     - ``tests/part/part_tb.sv`` test miss_after_hit,
-       ``model/murphi/rop_pipeline.m``
+     - ``tests/part`` miss_after_hit, ``+test=hazard``, ``+test=random``,
+       ``make model`` (pipeline model) and ``make model-faults``
    * - R3
      - High
      - Resetting one side of the toggle handshake makes a false edge.
@@ -43,7 +47,8 @@ run (``+test=NAME`` of the top-level testbench).
      - Either reset clears the handshake on both sides (see S2),
        configuration is taken only by a command, and commands get PSLVERR
        while the core is in reset.
-     - ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_both``
+     - ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_both``,
+       ``tests/top`` tb_top handshake and apb
    * - R4
      - High
      - ``rst_n`` alone with the fragment FIFO 6 beats ahead of the kill FIFO.
@@ -52,15 +57,17 @@ run (``+test=NAME`` of the top-level testbench).
        edge shifts the streams by one.
      - ``rst_n`` is shared with the fragment source and the depth unit's kill
        output, and the ready outputs are gated by the synchronized reset.
-     - ``+test=reset_core`` (each FIFO ahead in turn). Four-state reset
-       simulation not written yet
+     - ``+test=reset_core`` (each FIFO ahead in turn), ``tests/top``
+       tb_distributor pairing. The four-state reset simulation has not been
+       written
    * - R5
      - High
      - ``rst_n`` alone with reads and writes outstanding. Late R beats are
        written in as the next line, and a late B releases the read-after-write
        guard early.
      - ``rst_n`` is the L2 port's ARESETn.
-     - ``+test=reset_core`` (memory latency 30 to 60 cycles)
+     - ``+test=reset_core`` (memory latency 30 to 60 cycles),
+       ``+test=reset_both``
    * - R6
      - High
      - The partition grid had M5 straps only over the banks. M2 rails and M6
@@ -71,15 +78,16 @@ run (``+test=NAME`` of the top-level testbench).
      - High
      - A 20 um spine carries about 850 vertical signals near the foot against
        about 920 usable tracks, before its own registers and repeaters.
-     - Spine widened to 30 um, outline recomputed to about 212 x 266 um.
+     - Spine widened to 30 um, outline recomputed to about 212 x 266 um
+       (252.07 x 319.68 um in the current floorplan).
      - Top global route congestion, not run yet
    * - R8
      - Medium
      - The L2 returns a fill's four beats back to back, but each beat needs
        two cycles in the single-port banks, so beats are lost.
      - Fill link on credits, one beat per partition grant.
-     - ``tests/part/part_tb.sv`` test fill_pacing, ``+test=backpressure``
-       (back-to-back read bursts)
+     - ``tests/part`` fill_pacing, ``+test=backpressure`` (back-to-back
+       read bursts), ``tests/top`` tb_arbiter bursts
    * - R9
      - Medium
      - An evict of line X waits for AWREADY while another fill completes. The
@@ -87,8 +95,9 @@ run (``+test=NAME`` of the top-level testbench).
      - The evicted line enters the hazard table with its first accepted
        transfer and leaves at its B response, and no read of a line in the
        table is issued.
-     - ``+test=backpressure`` (AWREADY and BVALID held),
-       ``tests/top/tb_arbiter.sv`` test hazard, ``model/murphi/rop_messages.m``
+     - ``tests/top`` tb_arbiter hazard, ``make model`` (message model) and
+       ``make model-faults``, ``+test=backpressure`` (AWREADY and BVALID
+       held) and ``+test=hazard``, which cannot reach the table (see below)
    * - R10
      - Medium
      - BIST starts with fragments arriving and dirty lines present. A fragment
@@ -96,7 +105,10 @@ run (``+test=NAME`` of the top-level testbench).
        write-back.
      - BIST start closes the ports, drains, flushes, runs, invalidates and
        reopens.
-     - ``+test=bist`` (BIST_CYCLES within 12,000)
+     - ``+test=bist`` (3,866 cycles), ``tests/top`` tb_top bist (4,710
+       cycles with every line dirty) and bist_fault, ``tests/top`` tb_mbist
+       sequence and faults, ``tests/part`` bist, ``tests/directed``
+       bist_fault
    * - R11
      - Medium
      - The partition's scan enable, registered like its other ports, becomes a
@@ -104,7 +116,7 @@ run (``+test=NAME`` of the top-level testbench).
        chain captures instead of shifting.
      - Scan enable and test mode are never registered, and the scan ports are
        exempt from the port flop rule.
-     - Scan shift simulation through all 20 chains, not written yet
+     - Scan shift simulation through all 20 chains, not run yet
    * - R12
      - Medium
      - With one feed point per bump the top drops 2.7% at 1.6 W/mm2 and 50 um
@@ -117,22 +129,26 @@ run (``+test=NAME`` of the top-level testbench).
      - A 14 um bank channel leaves 10 um rows beside the 2 um macro halos.
        Such rows get no taps, so the collars fail the tap rule.
      - Channel of at least 18 um.
-     - Placement check, and the floorplan check of the partition, not written
-       yet
+     - ``make check-floorplan-part`` (18.05 um collar channel) and ``make
+       check-floorplan-top`` (taps in every row). The check on a routed
+       block has not been run
    * - R14
      - Medium
      - 16 tracker entries bound a partition to 16/L pixels per cycle. At
        BLEND_SLICES 3 that needs L of 16, which the datapath cannot reach.
-     - L at most 32 at BLEND_SLICES 2 (23 planned), and at 3 a partition runs
+     - L at most 32 at BLEND_SLICES 2 (25 as built), and at 3 a partition runs
        at one pixel every 2 cycles while the unit holds 2 pixels per clock.
-     - Derivation in the specification, ``+test=workload``
+     - Derivation in the specification, ``tests/directed`` tracker
+       (L = 25), ``tests/part`` hit_writeback and hazard, ``+test=workload``
+       (2 pixels per clock)
    * - R15
      - Medium
      - About 7,400 partition flops and 5,300 top flops on three chains leave
        little margin against 4 chains of 2,000.
      - Flop plan of 7,600 per level, balanced chains, a lockup latch where a
        top chain passes from ``pclk`` to ``clk`` flops.
-     - Flop count at the first synthesis and chain lengths, not run yet
+     - Flop count at synthesis (partition 7,653, top 6,299). Chain lengths
+       not run yet, because the chains are not stitched
    * - S1
      - High
      - Flush was reported done while accepted fragments were still queued, so
@@ -140,7 +156,8 @@ run (``+test=NAME`` of the top-level testbench).
      - Flush closes ``frag_ready``, keeps ``kill_ready`` open, waits until the
        FIFOs, links, queues and trackers are empty, and is done after the last
        B. Invalidate and surface drain the same way.
-     - ``+test=flush``, ``tests/part/part_tb.sv`` test flush
+     - ``+test=flush``, ``+test=commands``, ``tests/part`` flush and
+       invalidate, ``tests/top`` tb_top flush
    * - S2
      - High
      - A side in reset loaded its toggles from the other side's synchronized
@@ -150,7 +167,8 @@ run (``+test=NAME`` of the top-level testbench).
      - Either reset, synchronized into each domain, clears the toggles, their
        copies and the synchronizers on both sides, and commands are refused
        until both sides are out of reset. Reset lengths derived from it.
-     - ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_both``
+     - ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_both``,
+       ``tests/top`` tb_top handshake
    * - S3
      - Medium
      - With 16-beat queues, a rectangle 4 tiles wide stalls at every tile-row
@@ -158,12 +176,42 @@ run (``+test=NAME`` of the top-level testbench).
        0 tile. The unit then gives at most 1,662 pixels per 1,000 cycles.
      - Queues of 24 beats with 24 credits. Flop budget and chain lengths
        recomputed.
-     - ``+test=workload`` (rows of 16 tiles). The 4-tile rectangle run is not
-       written yet
+     - ``+test=workload`` (rows of 16 tiles), ``tests/part`` sustained.
+       The 4-tile rectangle run has not been written
    * - S4
      - Medium
      - With tiles shared along a row by 24 backends, a unit sees tiles
        ``r + 24k``, which all map to one partition, so three sit idle.
      - TILE_MAP shifts the tile number before the partition is taken, XSHIFT 3
        for the 24-way share, agreed with chip integration.
-     - ``+test=share``
+     - ``+test=share``, ``tests/top`` tb_distributor tile_map
+
+A few checks of the architecture have no row of their own. The 24-cycle hit
+latency is measured by ``tests/directed`` latency (11 cycles). The arbiter's
+turn order and its error reporting are covered by ``tests/top`` tb_arbiter
+round_robin and errors, and the pairing of the two input streams through the
+whole top by ``tests/top`` tb_top stream.
+
+Known weaknesses of the testbench
+---------------------------------
+
+These are the places where the top-level testbench cannot see a fault, found
+while writing it and from the mutants that survived it.
+
+* The arbiter's hazard table cannot be reached from the top-level ports. A
+  partition never requests a line again before the B response of its own
+  evict of that line has returned, so no read is ever held back by the table
+  in a bench run, ``+test=hazard`` included. Only ``tests/top`` tb_arbiter
+  hazard, which drives the arbiter's partition ports directly, covers it.
+* ``kill_ready`` closing during BIST cannot be observed at the ports, because
+  the drain has already taken every kill beat that an accepted fragment
+  needs.
+* Inverting the BIST write enable in ``rop_part`` turns off every March
+  compare, so it only shows with a memory fault, which the top-level bench
+  may not inject. ``tests/part`` bist covers it.
+* Inverting ``fill_ready`` in ``rop_fill_evict`` only changes the timing of
+  ``axi_rready`` at the ports, and the bench does not check that timing.
+* Two mutants cannot change any output: a comparison in the non-separable
+  unit's minimum index when channels are equal, and the destination arrival
+  flag in ``rop_dest_cache`` at two slices. They are equivalent and stay
+  listed as survivors.

@@ -1,9 +1,12 @@
 Integration notes
 =================
 
-Khunjerab-ROP is delivered as one hardened L-shaped block, ``rop_top``, about
-212 x 266 um with the depth and stencil unit's notch of about 71 x 22 um in
-its south-east corner. It holds four copies of the hardened partition
+Khunjerab-ROP is delivered as one hardened L-shaped block, ``rop_top``, with
+the depth and stencil unit's notch in its south-east corner. The plan gave
+about 212 x 266 um with a notch of about 71 x 22 um. The current top
+floorplan, built around the measured partition, is 252.07 x 319.68 um with a
+22.18 um foot and the notch starting at x = 167.67 um, and these figures will
+move until the block is routed. It holds four copies of the hardened partition
 ``rop_part``. These notes list what chip integration must provide and what it
 gets. The ports and registers are specified in the interface document and the
 budgets in the specification.
@@ -32,7 +35,9 @@ Each reset must be asserted for at least 8 ``pclk`` cycles (80 ns) with both
 clocks running. Assertion may be asynchronous, and the block synchronizes the
 release in each clock domain. Integration must check that 80 ns also covers
 the units that share ``rst_n``. ``presetn`` is the APB bus reset and may be
-asserted on its own.
+asserted on its own. A command running in the core then finishes without
+being reported, and a surface command interrupted this way does not load its
+values, so software must issue it again after ``presetn``.
 
 After ``rst_n`` the core works on a surface at address 0 with pitch 0, so
 software must issue a surface command before rendering. It writes

@@ -192,8 +192,9 @@ AXI master
      - R beats of different IDs may interleave. Beats of one ID must come in
        order
    * - Errors
-     - BRESP or RRESP other than OKAY, and RLAST on any beat but the fourth or
-       missing from it, set STATUS.axi_error. The data is used as returned and
+     - BRESP or RRESP other than OKAY, and RLAST on the wrong beat (on any
+       beat but the fourth of an ID's burst, or missing from the fourth), set
+       STATUS.axi_error. The data is used as returned and
        the line counts as written or filled
 
 The L2 must complete writes with the same ID in order, which AXI requires
@@ -204,10 +205,12 @@ accepted by the arbiter until its B response has arrived.
 APB registers
 -------------
 
-The slave answers without wait states. PREADY is high in the first cycle of
-the access phase, with PRDATA and PSLVERR, except for the first transfer after
-``presetn`` (see Ports in and after reset). Unused bits read 0 and ignore
-writes. A write answered with PSLVERR changes nothing.
+The slave decodes each transfer in its setup phase and answers without wait
+states. PREADY is high for one cycle, the first cycle of the access phase,
+with PRDATA and PSLVERR, except for a transfer whose setup phase fell inside
+the APB reset (see Ports in and after reset). A write takes effect at the edge
+that ends its access phase. PRDATA reads 0 on writes. Unused bits read 0 and
+ignore writes, and a write answered with PSLVERR changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +239,8 @@ writes. A write answered with PSLVERR changes nothing.
      - 0
      - ``[0]`` busy, ``[1]`` core in reset, ``[2]`` bist_done,
        ``[3]`` bist_fail, ``[4]`` axi_error (sticky, a write of 1 to bit 4
-       clears it, other bits ignore writes)
+       clears it, other bits ignore writes). A write to STATUS never gets
+       PSLVERR
    * - 0x00C
      - SURF_BASE_LO
      - RW
@@ -272,17 +276,27 @@ writes. A write answered with PSLVERR changes nothing.
 
 A transfer gets PSLVERR in these cases:
 
-* a write to CMD with more than one of bits ``[3:0]`` set
-* a write to CMD with a command bit set while STATUS.busy or STATUS.core in
-  reset is 1
+* any access, read or write, to an address that is not one of the offsets in
+  the table (0x01C, for example), which includes every address that is not
+  word aligned (0x00D, for example)
+* a write to ID, BIST_RESULT or BIST_CYCLES
 * a write to SURF_BASE_LO, SURF_BASE_HI, SURF_PITCH or TILE_MAP while
   STATUS.busy is 1, so that the core never reads a value that is changing
-* a write to ID, BIST_RESULT or BIST_CYCLES
-* any access to an offset not in the table
+* a write to CMD with more than one of bits ``[3:0]`` set, whatever the state
+* a write to CMD with exactly one of bits ``[3:0]`` set while STATUS.busy is
+  1 or while the core is in reset (STATUS bit 1)
+
+A write to CMD with bits ``[3:0]`` all 0 does nothing and gets no PSLVERR,
+even while busy or in reset. Bits ``[31:4]`` of a CMD write are ignored.
 
 STATUS.busy is set by an accepted command and cleared when the core reports
-it done. STATUS.core in reset is 1 while ``rst_n`` is low and for the 2
-``pclk`` cycles of its release. An accepted BIST start clears bist_done and
+it done. STATUS bit 1 is ``rst_n`` synchronized into ``pclk`` by two flops:
+it is 1 while ``rst_n`` is low and until its release has passed the
+synchronizer, 2 ``pclk`` edges after ``rst_n`` rises (in test mode it follows
+``rst_n`` directly). STATUS.axi_error is set by an error response on B or R
+and by RLAST arriving on any beat but the fourth of a burst (or missing from
+the fourth). When an error arrives in the same cycle as a write of 1 to bit 4,
+the bit stays set. An accepted BIST start clears bist_done and
 bist_fail. When the BIST command completes, BIST_RESULT and BIST_CYCLES are
 loaded, bist_done is set and bist_fail becomes the OR of BIST_RESULT. The
 working values of the surface and the tile map change only at the end of a
@@ -349,6 +363,14 @@ Where requests meet
      - Same AXI ID, completed in order by the L2
    * - Reads and writes of different lines
      - Order free
+   * - Evicts from several partitions at once
+     - One line at a time, in round-robin order among the partitions whose
+       first transfer is waiting. The 8 transfers of a line are never mixed
+       with another line's
+   * - Fill requests from several partitions at once
+     - Read addresses go out in round-robin order, taking turns with write
+       addresses when both are ready. A request for a line in the hazard
+       table waits for its B response
    * - Flush, invalidate or surface under traffic
      - As in the command table. Fragments offered after ``frag_ready`` falls
        wait. Kill beats are still taken, so accepted fragments get theirs
@@ -388,10 +410,14 @@ Resets). The ports behave as follows.
        are forgotten, and the L2 port forgets them too because it shares
        ``rst_n``
    * - APB
-     - No transfer completes while ``presetn`` is low. A transfer whose setup
-       phase starts in the first ``pclk`` cycle after ``presetn`` rises is
-       served, with PREADY delayed by at most 3 cycles. While only ``rst_n``
-       is low, reads and register writes are served and commands get PSLVERR
+     - The APB side is in reset while ``presetn`` is low and until its
+       release has passed a two-flop synchronizer, 2 ``pclk`` edges after
+       ``presetn`` rises. PREADY stays low and no transfer completes in that
+       time. A transfer whose setup phase fell inside it is answered from its
+       access phase instead: PREADY rises in the cycle after the first edge
+       out of reset, which is one wait state when only the setup phase was in
+       reset. While only ``rst_n`` is in reset, reads and register writes are
+       served and commands get PSLVERR
    * - ``tst_bist_done``, ``tst_bist_fail``
      - Low after ``presetn``, unchanged by ``rst_n`` alone
 
@@ -564,37 +590,76 @@ Every partition port except ``clk``, ``scan_en``, ``scan_in`` and
 Partition links
 ---------------
 
-Each link is registered at both ends, so every link runs on credits. A
-one-cycle ready pulse grants exactly one transfer, and a one-cycle valid pulse
-is one transfer. No transfer ever waits on a combinational ready.
+Each link is registered at both ends, so every link runs on credits. At the
+receiving port, each cycle with ready (or ``in_credit``) high grants exactly
+one transfer, and at the sending port each cycle with valid high is exactly
+one transfer. A sender never sends more transfers than it has been granted,
+and no transfer waits on a combinational ready. The data of a transfer is
+valid in the cycle of its valid. Tiles (``fill_req_tile``, ``evict_tile``)
+stay stable from that cycle until the partition's next line job.
 
-Link beats
-  The distributor holds 24 credits per partition after reset and sends a
-  beat only with a credit. The partition pulses ``in_credit`` once for every
-  queue entry it frees, which is when the beat's last covered pixel has been
-  taken.
+After the top leaves reset, the partitions leave it 2 cycles later (behind the
+``ctl_rst_n`` register and their own port register). The arbiter therefore
+sends no grant on ``fill_req_ready`` or ``evict_ready`` in its first 2 cycles
+out of reset, and its first grants appear in the third. A grant sent earlier
+would be lost in the partition's reset.
 
-Fill requests
-  The arbiter grants one request at a time with ``fill_req_ready``. The
-  partition uses the grant when it has a miss to serve, and sends its request
-  only after every transfer of the victim's evict has been sent.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
 
-Fill beats
-  The partition grants beats one at a time with ``fill_ready``, and the
-  arbiter answers each grant with one ``fill_valid`` pulse, tile rows 0 to 3
-  in order. A beat puts pixel ``x`` of the row in bits ``[32x + 31 : 32x]``.
-  The partition takes at most one beat every 2 cycles, because each beat
-  writes two words into every bank.
+   * - Link
+     - Grants (ready)
+     - Transfers (valid)
+   * - Link beats
+     - The distributor holds 24 credits per partition after reset. The
+       partition pulses ``in_credit`` once for every beat that leaves its
+       queue, which is when the beat's last covered pixel has been taken
+     - ``in_valid`` for one cycle per beat, only with a credit. The 24 beats
+       are 23 queue entries and the partition's port register
+   * - Fill requests
+     - The arbiter keeps one grant out per partition at a time. It pulses
+       ``fill_req_ready`` for one cycle while the partition holds no grant
+       and has no request waiting, and grants again only after the previous
+       request has been taken for a read address. The partition keeps at
+       most one grant
+     - One ``fill_req_valid`` cycle per miss, with the tile, sent only with a
+       grant held and at least one cycle after the last evict transfer of
+       the victim. Each request is one line of 4 fill beats
+   * - Fill beats
+     - The partition asks for beats one at a time. It pulses ``fill_ready``
+       once and pulses it again only after that beat's ``fill_valid`` has
+       reached its port register, 4 grants per request
+     - ``fill_valid`` for one cycle per beat, tile rows 0 to 3 in order.
+       ``fill_data`` is shared by the four partitions and is valid in that
+       cycle. Pixel ``x`` of the row is in bits ``[32x + 31 : 32x]``
+   * - Evict transfers
+     - ``evict_ready`` grants one transfer per cycle high. The partition
+       counts grants and accepts at most 8 outstanding, and the arbiter
+       never has more than 8 given and not yet answered. Grants that a line
+       does not use stay with the partition for the next line
+     - ``evict_valid`` for one cycle per transfer, 8 transfers per line in
+       order, ``evict_last`` on the eighth. The partition reads one bank
+       word per grant and sends it when the read returns
 
-Evict transfers
-  A line goes as 8 transfers. Transfer ``k`` holds tile row ``k / 2``, pixels
-  ``4 (k mod 2)`` to ``4 (k mod 2) + 3``, pixel ``i`` of the four in bits
-  ``[32i + 31 : 32i]`` with its dirty bit in ``evict_mask[i]``. The arbiter
-  gives each partition outside the line in service one credit in advance, so
-  that partition's first transfer waits in the arbiter's port register and asks
-  for the line. The partition in service gets the other seven as the arbiter's
-  FIFO has room. The arbiter makes every W beat from transfers ``2r`` (low
-  half) and ``2r + 1`` (high half).
+Each fill beat writes two words into every bank, so the partition takes at
+most one beat every 2 cycles, and the grant round trip makes the real rate
+lower. The arbiter paces ``axi_rready`` to match. It is high at most every
+other cycle and stays low while an R beat waits for a fill grant of its ID.
+
+Evict transfer ``k`` holds tile row ``k / 2``, pixels ``4 (k mod 2)`` to
+``4 (k mod 2) + 3``, pixel ``i`` of the four in bits ``[32i + 31 : 32i]``
+with its dirty bit in ``evict_mask[i]``. The arbiter serves one line at a
+time. A partition outside the line in service, with no grant or transfer
+outstanding, gets a single grant in advance, so its first transfer waits in
+the arbiter's port register and asks for the line. The arbiter takes the
+next line in round-robin order among the partitions whose first transfer is
+waiting and whose hazard table has room, and gives that partition the other
+seven grants as its 8-entry evict FIFO has room. It builds every W beat from
+transfers ``2r`` (low half) and ``2r + 1`` (high half). For example, a
+partition whose victim has only pixel 5 of row 1 dirty sends 8 transfers,
+and transfer 3 carries ``evict_mask`` 0b0010. The W beat of row 1 then has
+WSTRB bits 20 to 23 set and no other.
 
 Commands
   ``ctl_cmd_valid`` is sent only while every partition is idle and the

@@ -135,7 +135,7 @@ Units
    * - Partition unit
      - Role
    * - ``rop_part_in``
-     - Link port register and 24-beat queue, returns a credit per freed entry and hands out one pixel at a time
+     - Link port register and 23-entry queue (24 beats with the port register), returns a credit per freed entry and hands out one pixel at a time
    * - ``rop_tag_store``
      - 32 fully associative tags, valid bits and 32-bit dirty masks in flops, victim choice
    * - ``rop_tracker``
@@ -230,9 +230,10 @@ Blend rate and read-to-write latency
 Red, green and blue pass through ``BLEND_SLICES`` channel slices and alpha has
 its own path, so a partition can take a pixel every
 ``BLEND_II = ceil(3 / BLEND_SLICES)`` cycles. A single-port bank cannot take a
-read and a write-back in the same cycle, so reads go out only in even cycles
-(one slot every ``max(2, BLEND_II)`` cycles) and the read-to-write latency L is
-kept odd, which puts every write-back in an odd cycle. At the planned
+read and a write-back in the same cycle, so reads go out only in read slots,
+one every ``max(2, BLEND_II)`` cycles, and the read-to-write latency L is
+chosen so that no write-back falls in a slot. At 2 slices the slots are the
+even cycles and L is odd. At the planned
 ``BLEND_SLICES = 2`` a partition completes one pixel every 2 cycles and the
 four give 2 pixels per clock. At 1 slice the unit gives 4/3 pixels per clock,
 and at 3 slices it stays at 2 because the read slots do.
@@ -247,18 +248,25 @@ Edge   Step                                 Unit
 1      Macro read, ``rd_out`` after 218 ps  ``fakeram7_256x32``
 2      Collar read register and payload     ``rop_bank``, ``rop_dest_cache``
        register, bank mux into the blend
-2-22   Blend, ``BLEND_LATENCY`` = 20        ``rop_blend``
-23     Write-back in the collar flops       ``rop_bank``
+2-24   Blend, ``BLEND_LATENCY`` = 22        ``rop_blend``
+25     Write-back in the collar flops       ``rop_bank``
 =====  ===================================  ================================
 
-So ``L = 3 + BLEND_LATENCY = 23``. When that sum is even the partition adds one
-register after the bank mux, so L stays odd. A tracker entry is held for L
-cycles, which bounds a partition to ``16 / L`` pixels per cycle. At 2 slices
-the partition needs 0.5, so L may be at most 32, and that allows
-``BLEND_LATENCY`` up to 28. With L = 23 the bound is 0.70 and at most 12
-entries are in use. At 3 slices a pixel every cycle would need L of 16, which
-the datapath cannot reach, so a partition then still runs at one pixel every
-2 cycles while the unit holds 2 pixels per clock.
+The blend takes ``20 + BLEND_II`` cycles when ``BLEND_II`` is above 1 and 20
+at 3 slices, so at 2 slices ``L = 3 + 22 = 25``, which is odd. In general a
+write-back must not land in a read slot, so L must not be a multiple of the
+slot period ``max(2, BLEND_II)``. When it is, the partition adds one register
+after the bank mux. At 2 and 3 slices that means L must be odd, and at 1 slice
+L = 26 needs no register because the slots are 3 cycles apart.
+
+A tracker entry is held for L cycles, which bounds a partition to ``16 / L``
+pixels per cycle. At 2 slices the partition needs 0.5, so L may be at most
+32, and that allows ``BLEND_LATENCY`` up to 28. With L = 25 the bound is 0.64
+and at most 13 entries are in use. The directed tracker test measures
+L = 25 on the RTL (``tests/directed``, test tracker). At 3 slices a pixel
+every cycle would need L of 16, which the datapath cannot reach, so a
+partition then still runs at one pixel every 2 cycles while the unit holds 2
+pixels per clock.
 
 Hit latency
 ~~~~~~~~~~~
@@ -290,8 +298,13 @@ Edge   Step                                             Unit
 =====  ===============================================  ======================
 
 A pixel that arrives in an odd cycle waits one more for its read slot, so the
-first pixel reaches its bank 9 or 10 cycles after acceptance and the second
-pixel of the beat 2 cycles later, well inside 24.
+plan has the first pixel at its bank 9 or 10 cycles after acceptance and the
+second pixel of the beat 2 cycles later, well inside 24.
+
+Measured on the RTL, the worst pixel of the directed latency test loads its
+bank's input flops 11 cycles after acceptance, 5 in the top up to
+``in_valid`` and 6 in the partition (``tests/directed``, test latency). That
+is within both the 24-cycle limit and the split of 8 and 14.
 
 Queue depth
 ~~~~~~~~~~~
@@ -309,7 +322,10 @@ holds 8. The new tile's 16 beats arrive over the next 16 cycles while p2
 drains 4, so the queue must take ``8 + 16 - 4 = 20`` beats. A credit needs
 about 6 cycles to travel back (register at the partition, at the top and the
 counter update, plus the link), which hides another 1.5 beats. We therefore
-use 24 beats and 24 credits, which leaves 2 beats spare.
+use 24 beats and 24 credits, which leaves 2 beats spare. The 24 beats are 23
+queue entries and the partition's port register, where a beat waits while the
+other 23 are full. No beat can arrive then, because the distributor has no
+credit left.
 
 With 16 beats the row change stalls the whole stream. p2 can take only 8 new
 beats at once and frees an entry every 4 cycles, so the tile's last beat
@@ -356,16 +372,26 @@ Reset              Effect
                    emptied, every line becomes invalid and dirty pixels are
                    lost, outstanding AXI transactions are abandoned and a
                    running command stops, which clears STATUS.busy. The
-                   core's working copies of SURF_BASE, SURF_PITCH and
-                   TILE_MAP return to 0, so a surface command must follow. The APB registers keep their values,
-                   reads keep working, and STATUS shows the core in reset.
+                   core's working base, pitch and tile map return to 0 and
+                   stay there until the next surface command. The APB
+                   registers keep their values, reads keep working, and
+                   STATUS shows the core in reset.
 ``presetn`` alone  The APB registers return to their reset values, including
                    STATUS, BIST_RESULT and BIST_CYCLES. The core keeps running
                    with its working copies. A command that was running in the
                    core finishes but is not reported, and a new command waits
-                   in the core until it has finished.
+                   in the core until it has finished. A surface command
+                   interrupted this way loads nothing. The working base,
+                   pitch and tile map keep the values of the last surface
+                   command that completed (0 if none has since ``rst_n``),
+                   and the APB reset values are never taken.
 Both               Everything returns to its reset state.
 =================  ============================================================
+
+The core takes the surface values at the end of a surface command only if
+the command is still owned by the handshake. The ownership flag is cleared by
+either reset, so ``presetn`` during the command leaves it clear, and the
+command's last steps (flush and invalidate) still run.
 
 No port accepts a transfer while the logic behind it is in reset. The
 fragment and kill ready outputs and the AXI ready outputs are ANDed with the
@@ -474,7 +500,11 @@ and must stay under 12,000.
 That leaves about 7,800 cycles for misses during the drain. Each of the 40
 beats can miss at most once, at a cost of about 60 cycles plus the memory's
 read latency, so the budget holds while the L2 answers a read within about
-140 cycles. All figures here are planned, and the bench measures BIST_CYCLES.
+140 cycles. All figures in the table are planned.
+
+Measured BIST_CYCLES were 3,866 in the bench's BIST run (``+test=bist``) and
+4,710 in ``tests/top`` test bist, where every partition model holds all 32
+lines dirty and fragments keep arriving. Both are well inside 12,000.
 
 Floorplan
 ---------
@@ -497,8 +527,8 @@ the RTL's registers and are the plan until synthesis.
 
    * - Partition registers
      - Flops
-   * - Queue 24 x 103, port register and pointers
-     - 2,591
+   * - Queue 23 x 103, port register and pointers
+     - 2,488
    * - Tags 32 x 23, valid bits, dirty masks 32 x 32, hit vector
      - 1,841
    * - Tracker 16 x 11 and the pending pixel
@@ -512,11 +542,13 @@ the RTL's registers and are the plan until synthesis.
    * - Blend datapath, its share
      - 2,000
    * - Total
-     - 7,582
+     - 7,479
 
-The blend therefore has 2,000 flops to keep 7,600, and at most 2,400 before the
-hard limit. The top's own registers come to about 6,350 ``clk`` and ``pclk``
-flops, the largest being the fragment FIFO (16 x 111), the arbiter's evict
+The blend therefore has about 2,100 flops to keep 7,600, and at most 2,500
+before the hard limit. Synthesis gave 7,653 scan flops for the partition and
+6,299 for the top's own logic (measured, partition and top placement runs).
+The partition is 53 flops over the plan and 347 under the hard limit. The top's own registers come to about 6,350 ``clk`` and ``pclk``
+flops in the plan, the largest being the fragment FIFO (16 x 111), the arbiter's evict
 FIFO (8 x 133), its four evict port registers (4 x 156) and the two 256-bit
 data registers, so its chains hold about 1,590 each.
 
@@ -528,7 +560,30 @@ starting utilization the core is ::
     (4,300 + 1,404) / 0.54 = 10,560 um2
     width = sqrt(10,560 / 1.3) = 90 um,  height = 1.3 x 90 = 117 um
 
-The floorplan script recomputes this from the synthesized netlist.
+The floorplan script recomputes this from the synthesized netlist, and the
+measured figures stand beside the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Partition
+     - Plan
+     - Measured
+   * - Cells
+     - 27,000
+     - 45,844 (synthesis)
+   * - Scan flops
+     - 7,600
+     - 7,653 (synthesis)
+   * - Core at 54% starting utilization
+     - 90 x 117 um
+     - 108.2 x 140.9 um (floorplan)
+
+The partition grew because synthesis gave 1.7 times the estimated cells,
+mostly in the blend datapath, which alone is about 26,000 cells. The
+measured figures come from the partition placement run (run 2 in the run
+table).
 
 Banks and collars. We place them by the terminal propagation idea of
 "PPTP: Pre-Post Terminal Propagation in Modern Fixed-Outline Soft Module VLSI
@@ -635,8 +690,12 @@ Outline. Width is 90 + 30 + 90 plus two 1 um margins, 212 um. Height is
 117 + 10 + 117 + 22, 266 um. The notch is the east third of the foot,
 about 71 x 22 um, with its inner corner at (141, 22). The partitions stand at
 x = 1 to 91 and 121 to 211, the lower ones from y = 22 and the upper ones from
-y = 149. These figures are the plan and are recomputed from the routed
-partition.
+y = 149. These figures are the plan. With the measured partition the top
+floorplan came out at 252.07 x 319.68 um, with a 30.02 um spine, a 22.18 um
+foot and 9.96 um between the stacked partitions (measured, top placement
+run). The top's own logic synthesized to 18,198 cells against the estimate of
+15,000. Like the partition, the outline grew because the blend datapath
+is larger than estimated.
 
 Placement follows the data: the fragment FIFO at the north port, the kill FIFO
 beside the notch in the 20 um of foot east of the spine, the distributor and
@@ -784,14 +843,14 @@ The minimum delays are 0, the driver is ``BUFx2_ASAP7_75t_R`` and the load
 
 Partition ports. Every partition port except ``clk`` and the scan ports has a
 flop directly behind it (an input) or in front of it (an output). Each port
-gets an input or output delay of 600 ps, 60%
-of the period, taken from the mean clock arrival at the partition's registers,
-with a minimum of 0. The partition's side of a link is one flop beside the pin,
-its clock-to-q or setup and about 20 um of wire, which fits easily in the
-remaining 400 ps. The top's side is the long one, up to about 250 um from the
-foot to the far end of an upper partition, and gets the 600 ps. In shift the
-scan ports get 60% of the 10 ns period. One figure for every port means one set
-of constraints holds in all four orientations, whichever edge faces the spine.
+gets an input or output delay of 500 ps, half the period, taken from the mean
+clock arrival at the partition's registers, with a minimum of 0. The
+partition's side of a link is one flop beside the pin, its clock-to-q or setup
+and about 20 um of wire, which fits easily in its 500 ps. The top's side is
+the long one, up to about 300 um from the foot to the far end of an upper
+partition, and also gets 500 ps. In shift every port gets half of the 10 ns
+period, 5 ns. One figure for every port means one set of constraints holds in
+all four orientations, whichever edge faces the spine.
 
 Known risks
 -----------
@@ -809,9 +868,9 @@ The west foot
   revisit if global routing overflows there.
 
 Flop budget
-  The partition plan sits 18 flops under 7,600 with the blend at 2,000. A
-  larger blend stays legal up to 2,400 but makes the chains longer and the
-  partition larger than planned.
+  Synthesis gave 7,653 partition flops, 53 over the plan of 7,600 and 347
+  under the hard limit of 8,000. A larger blend makes the chains longer and
+  the partition larger still.
 
 Power grid
   The bump pitch rests on a power estimate and on one calibration point for

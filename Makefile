@@ -1,0 +1,117 @@
+export FLOW_HOME ?= /opt/orfs/flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+YOSYS ?= yosys
+OPENROAD ?= openroad -no_init -exit
+RTL := $(wildcard rtl/*.sv)
+FLOW_LIB := $(wildcard flow/lib/*.tcl)
+
+.PHONY: all synth floorplan place abstract test early
+.PHONY: synth-part floorplan-part place-part abstract-part cts-part early-part
+.PHONY: synth-top floorplan-top place-top cts-top early-top
+
+all: place
+
+synth: synth-part synth-top
+floorplan: floorplan-part floorplan-top
+place: place-part place-top
+abstract: abstract-part
+early: early-part early-top
+
+PART := build/rop_part
+TOP := build/rop_top
+
+# stage stamps
+# A stage is redone when the content of its inputs changes, not their dates,
+# because a new checkout gives every source a new date while build/ is kept.
+# Each stage depends on a stamp of its inputs' hashes that is rewritten only
+# when a hash changes.
+STAMPS := build/stamps
+
+define stamp
+$$(STAMPS)/$(1).sum: $(2) FORCE
+	@mkdir -p $$(STAMPS)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# partition
+
+synth-part: $(PART)/1_synth.v
+floorplan-part: $(PART)/2_floorplan.odb
+place-part: $(PART)/3_place.odb
+abstract-part: $(PART)/rop_part.lef
+cts-part: $(PART)/4_cts.odb
+
+$(eval $(call stamp,part_synth,designs/rop_part.json flow/lib/synth.tcl $(RTL)))
+$(PART)/1_synth.v: $(STAMPS)/part_synth.sum
+	mkdir -p $(PART)/logs
+	LEVEL=rop_part $(YOSYS) -q -l $(PART)/logs/1_synth.log -c flow/lib/synth.tcl
+
+$(eval $(call stamp,part_floorplan,$(PART)/1_synth.v flow/rop_part/setup.tcl flow/rop_part/floorplan.tcl flow/scan.tcl $(FLOW_LIB) constraints/rop_part/func.sdc))
+$(PART)/2_floorplan.odb: $(STAMPS)/part_floorplan.sum
+	LEVEL=rop_part $(OPENROAD) flow/rop_part/floorplan.tcl 2>&1 | tee $(PART)/logs/2_floorplan.log
+	test -f $@
+
+$(eval $(call stamp,part_place,$(PART)/2_floorplan.odb flow/place.tcl))
+$(PART)/3_place.odb: $(STAMPS)/part_place.sum
+	LEVEL=rop_part $(OPENROAD) flow/place.tcl 2>&1 | tee $(PART)/logs/3_place.log
+	test -f $@
+
+$(eval $(call stamp,part_cts,$(PART)/3_place.odb flow/rop_part/clock.tcl))
+$(PART)/4_cts.odb: $(STAMPS)/part_cts.sum
+	LEVEL=rop_part $(OPENROAD) flow/rop_part/clock.tcl 2>&1 | tee $(PART)/logs/4_cts.log
+	test -f $@
+
+# The views come from the partition with its clock tree, so that they carry
+# its latency, which the top's tree balances against. Each corner's timing
+# view comes from a session of its own.
+$(eval $(call stamp,part_abstract,$(PART)/4_cts.odb flow/abstract.tcl))
+$(PART)/rop_part.lef: $(STAMPS)/part_abstract.sum
+	for corner in fast typical slow; do \
+	  LEVEL=rop_part STAGE=4_cts CORNER=$$corner $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(PART)/logs/5_abstract_$$corner.log || exit 1; \
+	done
+	test -f $@
+
+early-part: $(PART)/3_place.odb
+	signoff run signoff/rop_part.toml --early $(PART)/3_place.odb
+
+# top level
+
+synth-top: $(TOP)/1_synth.v
+floorplan-top: $(TOP)/2_floorplan.odb
+place-top: $(TOP)/3_place.odb
+cts-top: $(TOP)/4_cts.odb
+
+$(eval $(call stamp,top_synth,designs/rop_top.json flow/lib/synth.tcl $(RTL)))
+$(TOP)/1_synth.v: $(STAMPS)/top_synth.sum
+	mkdir -p $(TOP)/logs
+	LEVEL=rop_top $(YOSYS) -q -l $(TOP)/logs/1_synth.log -c flow/lib/synth.tcl
+
+$(eval $(call stamp,top_floorplan,$(TOP)/1_synth.v $(PART)/rop_part.lef flow/rop_top/setup.tcl flow/rop_top/floorplan.tcl flow/scan.tcl $(FLOW_LIB) constraints/rop_top/func.sdc))
+$(TOP)/2_floorplan.odb: $(STAMPS)/top_floorplan.sum
+	LEVEL=rop_top $(OPENROAD) flow/rop_top/floorplan.tcl 2>&1 | tee $(TOP)/logs/2_floorplan.log
+	test -f $@
+
+$(eval $(call stamp,top_place,$(TOP)/2_floorplan.odb flow/place.tcl))
+$(TOP)/3_place.odb: $(STAMPS)/top_place.sum
+	LEVEL=rop_top $(OPENROAD) flow/place.tcl 2>&1 | tee $(TOP)/logs/3_place.log
+	test -f $@
+
+$(eval $(call stamp,top_cts,$(TOP)/3_place.odb flow/rop_top/clock.tcl))
+$(TOP)/4_cts.odb: $(STAMPS)/top_cts.sum
+	LEVEL=rop_top $(OPENROAD) flow/rop_top/clock.tcl 2>&1 | tee $(TOP)/logs/4_cts.log
+	test -f $@
+
+early-top: $(TOP)/3_place.odb
+	signoff run signoff/rop_top.toml --early $(TOP)/3_place.odb
+
+test:
+	bash scripts/run_tests.sh
+
+-include mk/*.mk

@@ -1,0 +1,20 @@
+# Layout and timing views of a level, one corner a session
+
+source flow/$::env(LEVEL)/setup.tcl
+set timing_view 1
+
+# From a placed database the clocks are ideal. From one with its tree
+# (STAGE=4_cts) they are propagated, so each view carries the latency inside.
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "3_place"}]
+load_stage $stage
+estimate_parasitics -placement
+if {$stage ne "3_place"} {
+  set_propagated_clock [all_clocks]
+}
+
+set corner $::env(CORNER)
+write_timing_model -library_name ${level}_$corner -cell_name $level build/$level/${level}_$corner.lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers build/$level/$level.lef
+}

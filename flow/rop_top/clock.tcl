@@ -1,0 +1,25 @@
+# rop_top clock trees
+
+source flow/rop_top/setup.tcl
+load_stage 3_place
+
+# The partitions' clock pins are sinks like our own flops; their views carry
+# the latency inside each partition, which the tree builder balances against.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable
+set_propagated_clock [all_clocks]
+
+# Port budgets count from the trees' mean arrival, so the constraints are
+# read again now that the trees exist.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# repair
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 15
+detailed_placement
+check_placement
+estimate_parasitics -placement
+save_stage 4_cts

@@ -1,0 +1,27 @@
+# rop_top: libraries, corners and constraints
+
+set level rop_top
+set_thread_count 8
+
+source flow/lib/platform.tcl
+source flow/lib/stage.tcl
+
+# corners
+set corners {slow SS fast FF}
+if {[info exists ::env(CORNER)]} {
+  set corners [list $::env(CORNER) [dict get {slow SS typical TT fast FF} $::env(CORNER)]]
+}
+
+# The partitions come as their placed abstract, with a timing view per corner.
+set fakeram_lib $nldm_dir/fakeram7_256x32.lib
+set macro_lefs [list $platform_dir/lef/fakeram7_256x32.lef build/rop_part/rop_part.lef]
+read_corners $corners [dict create \
+  fakeram7_256x32 [dict create slow $fakeram_lib typical $fakeram_lib fast $fakeram_lib] \
+  rop_part [dict create slow build/rop_part/rop_part_slow.lib typical build/rop_part/rop_part_typical.lib \
+    fast build/rop_part/rop_part_fast.lib]]
+
+set sdc constraints/rop_top/func.sdc
+set scan_enable_port tst_scan_en
+
+# placement
+set place_density 0.60

@@ -1,0 +1,19 @@
+# Project checks beside the sign-off tool
+
+.PHONY: check-floorplan-part check-floorplan-top check-floorplan-fault
+
+check-floorplan-part: build/rop_part/3_place.odb
+	DATABASE=$< $(OPENROAD) -no_splash scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO' | tee build/rop_part/reports/check_floorplan.txt
+
+check-floorplan-top: build/rop_top/3_place.odb build/rop_part/rop_part.lef
+	DATABASE=$< EXTRA_LEF=build/rop_part/rop_part.lef $(OPENROAD) -no_splash scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO' | tee build/rop_top/reports/check_floorplan.txt
+
+# The check must fail on a partition with one bank turned the wrong way.
+check-floorplan-fault: build/rop_part/3_place.odb
+	mkdir -p build/faults
+	DATABASE=$< BROKEN=build/faults/bank_turned.odb $(OPENROAD) -no_splash scripts/floorplan_fault.tcl > build/faults/bank_turned.log 2>&1
+	if DATABASE=build/faults/bank_turned.odb $(OPENROAD) -no_splash scripts/check_floorplan.tcl > build/faults/check_bank_turned.log 2>&1; then \
+	  echo "floorplan check passed a turned bank"; exit 1; \
+	else \
+	  grep '^FAIL bank orientation' build/faults/check_bank_turned.log; \
+	fi

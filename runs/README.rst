@@ -1,0 +1,27 @@
+Runs
+====
+
+Each row is one run that decided something. Slack is at the slow corner (SS,
+0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty, from the flow's own
+timer with placement parasitics and ideal clocks unless the stage says
+otherwise. Hold is the fast corner's. Figures that involve a bank rest on the
+typical-only SRAM view and are estimates. No run has reached global routing
+yet, so overflow is the placer's routability estimate and DRC was not run.
+
+=====  ==========  ============  =======  ==========  =======  =========  ===========  =====  ====================
+Run    Level       Stage         WNS ps   TNS ps      Hold ps  Overflow   Cells        Flops  Record
+=====  ==========  ============  =======  ==========  =======  =========  ===========  =====  ====================
+1      rop_part    placement     +20.9    0           -11.8    n/a        49,502       7,965  `001`_
+2      rop_part    placement     +18.4    0           -12.0    n/a        44,846       7,653  `001`_
+3      rop_top     placement     +15.2    0           +4.4     n/a        19,502       6,299  `002`_
+=====  ==========  ============  =======  ==========  =======  =========  ===========  =====  ====================
+
+Hold before the clock tree is only indicative. Cell counts leave out taps,
+fill and the partitions.
+
+.. _001: 001-rop-part-placement.rst
+.. _002: 002-rop-top-placement.rst
+
+``layout.png`` shows run 2 and run 3. It is drawn by
+``scripts/layout_picture.py`` from ``build/rop_part/3_place.odb`` and
+``build/rop_top/3_place.odb``.

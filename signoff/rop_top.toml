@@ -1,0 +1,86 @@
+include = "signoff/rop_top.limits.toml"
+design = "designs/rop_top.json"
+patience = 3
+
+[files]
+synth = "build/rop_top/1_synth.v"
+odb = "build/rop_top/6_final.odb"
+gds = "build/rop_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rop_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rop_top/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/rop_top/mbist.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "rop_part"
+lef = "build/rop_part/rop_part.lef"
+gds = "build/rop_part/6_final.gds"
+lib = { slow = "build/rop_part/rop_part_slow.lib", typical = "build/rop_part/rop_part_typical.lib", fast = "build/rop_part/rop_part_fast.lib" }
+
+[[inserted]]
+hold = { tst_scan_en = 0 }
+ports = ["tst_scan_in*", "tst_scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in before placement and the chains are stitched after it"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func", "mbist"]
+reason = "each reset is asserted asynchronously and released through a reset synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test mode hands both resets straight from their ports to the logic, so the tester applies them in step with the clocks"
+
+# command and status handshake between pclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb*cmd_toggle*", "u_core_ctrl*ack_toggle*", "u_core_ctrl*err_toggle*"]
+reason = "toggle handshake: each toggle crosses through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb*cmd_code*", "u_apb*surface_base*", "u_apb*surface_pitch*", "u_apb*tile_*shift*", "u_core_ctrl*bist_cycles*", "u_part_*bist_fail*"]
+reason = "commands, configuration and status are held steady while their toggle crosses and are taken only after the synchronized toggle shows"
+
+# clock, test and reset pins outside shift
+[[timing.port]]
+name = "tst_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "mbist"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "presetn"
+modes = ["func", "mbist"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*clk"
+modes = ["func", "mbist"]
+driver = "BUFx2_ASAP7_75t_R"
