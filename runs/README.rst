@@ -14,14 +14,20 @@ Run    Level       Stage         WNS ps   TNS ps      Hold ps  Overflow   Cells 
 1      rop_part    placement     +20.9    0           -11.8    n/a        49,502       7,965  `001`_
 2      rop_part    placement     +18.4    0           -12.0    n/a        44,846       7,653  `001`_
 3      rop_top     placement     +15.2    0           +4.4     n/a        19,502       6,299  `002`_
+4      rop_part    clock tree    +12.3    0           +12.6    n/a        49,376       7,653  `003`_
+5      rop_top     placement     +52.8    0           -4.3     n/a        19,419       6,299  `003`_
+6      rop_top     clock tree    +1.9     0           +14.0    n/a        24,018       6,299  `003`_
 =====  ==========  ============  =======  ==========  =======  =========  ===========  =====  ====================
 
-Hold before the clock tree is only indicative. Cell counts leave out taps,
+Run 3 used partition views written from the placed partition, runs 5 and 6
+views written from the partition with its clock tree, which is what the
+Makefile builds now. Hold before the clock tree is only indicative. Cell counts leave out taps,
 fill and the partitions.
 
 .. _001: 001-rop-part-placement.rst
 .. _002: 002-rop-top-placement.rst
+.. _003: 003-clock-tree-trial.rst
 
-``layout.png`` shows run 2 and run 3. It is drawn by
+``layout.png`` shows run 2 and run 5. It is drawn by
 ``scripts/layout_picture.py`` from ``build/rop_part/3_place.odb`` and
 ``build/rop_top/3_place.odb``.

@@ -4,7 +4,7 @@ Khunjerab-ROP is the blend unit of one GPU render backend. It takes a 128-bit st
 
 ![Placed partition (left) and top level (right)](runs/layout.png)
 
-The picture shows both levels after global and detailed placement, cells colored by unit (blend datapath orange, input queue blue, tag store green, tracker magenta, collars purple, fill and evict yellow; at the top, fragment FIFO blue, kill FIFO cyan, distributor green, AXI arbiter yellow, APB magenta, BIST orange). Partitions and banks are dark gray. It comes from the placement runs recorded in [runs/](runs/README.rst).
+The picture shows both levels after global and detailed placement, cells colored by unit (blend datapath orange, input queue blue, tag store green, tracker magenta, collars purple, fill and evict yellow; at the top, fragment FIFO blue, kill FIFO cyan, distributor green, AXI arbiter yellow, APB magenta, BIST orange). Partitions and banks are dark gray. It comes from placement runs 2 and 5 recorded in [runs/](runs/README.rst).
 
 ## Status
 
@@ -18,18 +18,19 @@ The design is **not signed off**. Its RTL, testbench, models, constraints and fl
 | Read-to-write latency L | at most 32 cycles | 25 | `tests/directed` tracker |
 | BIST, March C- on 16 macros | within 12,000 cycles | 3,866 (bench), 4,710 (all lines dirty) | bench run `bist`, `tests/top` |
 | Scan flops per level | at most 8,000 (7,600 planned) | partition 7,653, top 6,299 | placement reports |
-| Partition setup at SS, placed | WNS no worse than -50 ps | +18.4 ps | partition placement run |
-| Top setup at SS, placed | WNS no worse than -50 ps | +15.2 ps | top placement run |
+| Partition setup at SS, placed | WNS no worse than -50 ps | +18.4 ps | partition placement run 2 |
+| Setup and hold at SS and FF after the clock tree (flow timer) | no negative slack | partition +12.3 / +12.6 ps, top +1.9 / +14.0 ps | runs 4 and 6 |
+| Top setup at SS, placed | WNS no worse than -50 ps | +52.8 ps | top placement run 5 |
 | Partition cells | 27,000 estimated | 45,844 synthesized | partition synthesis |
 | Top cells (own logic) | 15,000 estimated | 18,198 synthesized | top synthesis |
-| SLVT share per level | at most 35% | partition 14.8%, top 3.7% (placed) | placement reports |
+| SLVT share per level | at most 35% | partition 14.8%, top 3.7% (placed) | runs 2 and 5 |
 | Partition outline | 54% start, height 1.3 x width | 54%, 108.2 x 140.9 um core | `make check-floorplan-part` |
 | Channel between stacked partitions | at most 10 um | 9.96 um | `make check-floorplan-top` |
 | Setup and hold at SS and FF, routed, all modes | no negative slack | not run | open |
 | Static IR drop | 2% per rail | not run | open |
 | DRC, LVS, antennas | clean | not run | open |
 
-Figures are from commit `see runs/README.rst` and the runs named there. The SRAM has a typical timing view only, so every timing figure that involves a bank is an estimate.
+Figures are from commit 2455427 and the runs named in [runs/](runs/README.rst), which were made on the same flow and RTL files. The SRAM has a typical timing view only, so every timing figure that involves a bank is an estimate.
 
 The partition is 1.7 times its cell estimate at `BLEND_SLICES = 2`. The blend datapath alone is about 26,000 cells (unpremultiply by table, two channel slices with division and square-root tables, the non-separable unit with two reciprocal tables, and two recombine multipliers), and the 24-beat queue and fully associative tag store add about 14,000. One slice would bring the partition near 40,000 cells but lowers the unit to 4/3 pixels per clock, below the locked throughput goal, so the parameter stays at 2 and nothing was cut or padded.
 
