@@ -65,9 +65,12 @@ The kill port (``kill_mask[15:0]``, ``kill_valid`` and ``kill_ready``) sits on
 the notch edges near the inner corner and has the tightest budget of the
 block. The depth unit's team should place its outputs in the same
 order, so that the 18 wires run straight across the boundary. ``make
-kill-pins`` writes the order from the top's final database, one line per pin
-with its name, edge, layer and offset from the notch's inner corner, in order
-along the edge.
+kill-pins`` writes the order to ``build/handoff/kill_pins.txt``, one line per
+pin with its name, edge, layer and offset from the notch's inner corner, in
+order along the edge. It reads the top's placed database until a routed one
+exists. In the current floorplan all 18 pins are on the notch's west edge,
+``kill_mask[15]`` nearest the corner (0.71 um) and ``kill_valid`` farthest
+(7.79 um), alternating between M6 and M4.
 
 AXI port
 --------
