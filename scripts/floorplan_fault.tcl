@@ -13,5 +13,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     set outer $inst
   }
 }
+# The flow locks the banks in place, so release this one first.
+$outer setPlacementStatus PLACED
+lassign [$outer getLocation] x y
 $outer setOrient MY
+$outer setLocation $x $y
 write_db $::env(BROKEN)
