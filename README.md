@@ -61,7 +61,7 @@ The flow needs OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog, P
     make check-floorplan-part       # floorplan and scan targets of the placed partition
     signoff run signoff/rop_part.toml --only lock,design,bench,mutants
 
-`make test` prints one line per suite and closes with `N passed, N failed`. The continuous integration script `.ci/run` runs the tests, the function checks of both levels with mutants on the partition, the partition through placement with its floorplan check, and `signoff run --early` on both levels. A trial run from a fresh clone took about 25 minutes, most of it the partition's mutants (11 minutes) beside its placement; the tests, the function checks of both levels, the partition's mutants and floorplan check, and both early runs passed there. The floorplan check's fault case could not run in that trial, because the flow locks the banks it turns; after the fix in commit 0d37a2a it ran in the same clone and the check failed on the turned bank as it should.
+`make test` prints one line per suite and closes with `N passed, N failed`. The continuous integration script `.ci/run` runs the tests, the function checks of both levels with mutants on the partition, the partition through placement with its floorplan check, and `signoff run --early` on both levels. A trial run from a fresh clone of commit 2455427 took about 25 minutes, most of it the partition's mutants (11 minutes) beside its placement; the tests, the function checks of both levels, the partition's mutants and floorplan check, and both early runs passed there. The floorplan check's fault case could not run in that trial, because the flow locks the banks it turns; after the fix in commit 0d37a2a it ran in the same clone and the check failed on the turned bank as it should.
 
 ## Open items
 
