@@ -9,10 +9,10 @@ RTL := $(wildcard rtl/*.sv)
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 
 .PHONY: all synth floorplan place abstract test early
-.PHONY: synth-part floorplan-part place-part abstract-part cts-part early-part
-.PHONY: synth-top floorplan-top place-top cts-top early-top
+.PHONY: synth-part floorplan-part place-part abstract-part cts-part route-part final-part early-part
+.PHONY: synth-top floorplan-top place-top cts-top route-top final-top early-top
 
-all: place
+all: final-top
 
 synth: synth-part synth-top
 floorplan: floorplan-part floorplan-top
@@ -47,6 +47,8 @@ floorplan-part: $(PART)/2_floorplan.odb
 place-part: $(PART)/3_place.odb
 abstract-part: $(PART)/rop_part.lef
 cts-part: $(PART)/4_cts.odb
+route-part: $(PART)/5_route.odb
+final-part: $(PART)/6_final.gds
 
 $(eval $(call stamp,part_synth,designs/rop_part.json flow/lib/synth.tcl $(RTL)))
 $(PART)/1_synth.v: $(STAMPS)/part_synth.sum
@@ -58,7 +60,7 @@ $(PART)/2_floorplan.odb: $(STAMPS)/part_floorplan.sum
 	LEVEL=rop_part $(OPENROAD) flow/rop_part/floorplan.tcl 2>&1 | tee $(PART)/logs/2_floorplan.log
 	test -f $@
 
-$(eval $(call stamp,part_place,$(PART)/2_floorplan.odb flow/place.tcl))
+$(eval $(call stamp,part_place,$(PART)/2_floorplan.odb flow/place.tcl flow/stitch.tcl))
 $(PART)/3_place.odb: $(STAMPS)/part_place.sum
 	LEVEL=rop_part $(OPENROAD) flow/place.tcl 2>&1 | tee $(PART)/logs/3_place.log
 	test -f $@
@@ -68,13 +70,29 @@ $(PART)/4_cts.odb: $(STAMPS)/part_cts.sum
 	LEVEL=rop_part $(OPENROAD) flow/rop_part/clock.tcl 2>&1 | tee $(PART)/logs/4_cts.log
 	test -f $@
 
-# The views come from the partition with its clock tree, so that they carry
-# its latency, which the top's tree balances against. Each corner's timing
-# view comes from a session of its own.
-$(eval $(call stamp,part_abstract,$(PART)/4_cts.odb flow/abstract.tcl))
+$(eval $(call stamp,part_grt,$(PART)/4_cts.odb flow/route.tcl))
+$(PART)/5_1_grt.odb: $(STAMPS)/part_grt.sum
+	LEVEL=rop_part $(OPENROAD) flow/route.tcl 2>&1 | tee $(PART)/logs/5_1_grt.log
+	test -f $@
+
+$(eval $(call stamp,part_route,$(PART)/5_1_grt.odb flow/detail_route.tcl))
+$(PART)/5_route.odb: $(STAMPS)/part_route.sum
+	LEVEL=rop_part $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(PART)/logs/5_route.log
+	test -f $@
+
+$(eval $(call stamp,part_final,$(PART)/5_route.odb flow/final.tcl flow/gds.sh))
+$(PART)/6_final.gds: $(STAMPS)/part_final.sum
+	LEVEL=rop_part $(OPENROAD) flow/final.tcl 2>&1 | tee $(PART)/logs/6_final.log
+	bash flow/gds.sh rop_part 2>&1 | tee $(PART)/logs/6_gds.log
+	test -f $@
+
+# The views come from the routed partition, so that they carry the latency of
+# its tree, which the top's tree balances against. Each corner's timing view
+# comes from a session of its own.
+$(eval $(call stamp,part_abstract,$(PART)/6_final.gds flow/abstract.tcl))
 $(PART)/rop_part.lef: $(STAMPS)/part_abstract.sum
 	for corner in fast typical slow; do \
-	  LEVEL=rop_part STAGE=4_cts CORNER=$$corner $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(PART)/logs/5_abstract_$$corner.log || exit 1; \
+	  LEVEL=rop_part STAGE=6_final CORNER=$$corner $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(PART)/logs/5_abstract_$$corner.log || exit 1; \
 	done
 	test -f $@
 
@@ -87,6 +105,8 @@ synth-top: $(TOP)/1_synth.v
 floorplan-top: $(TOP)/2_floorplan.odb
 place-top: $(TOP)/3_place.odb
 cts-top: $(TOP)/4_cts.odb
+route-top: $(TOP)/5_route.odb
+final-top: $(TOP)/6_final.gds
 
 $(eval $(call stamp,top_synth,designs/rop_top.json flow/lib/synth.tcl $(RTL)))
 $(TOP)/1_synth.v: $(STAMPS)/top_synth.sum
@@ -98,7 +118,7 @@ $(TOP)/2_floorplan.odb: $(STAMPS)/top_floorplan.sum
 	LEVEL=rop_top $(OPENROAD) flow/rop_top/floorplan.tcl 2>&1 | tee $(TOP)/logs/2_floorplan.log
 	test -f $@
 
-$(eval $(call stamp,top_place,$(TOP)/2_floorplan.odb flow/place.tcl))
+$(eval $(call stamp,top_place,$(TOP)/2_floorplan.odb flow/place.tcl flow/stitch.tcl))
 $(TOP)/3_place.odb: $(STAMPS)/top_place.sum
 	LEVEL=rop_top $(OPENROAD) flow/place.tcl 2>&1 | tee $(TOP)/logs/3_place.log
 	test -f $@
@@ -106,6 +126,22 @@ $(TOP)/3_place.odb: $(STAMPS)/top_place.sum
 $(eval $(call stamp,top_cts,$(TOP)/3_place.odb flow/rop_top/clock.tcl))
 $(TOP)/4_cts.odb: $(STAMPS)/top_cts.sum
 	LEVEL=rop_top $(OPENROAD) flow/rop_top/clock.tcl 2>&1 | tee $(TOP)/logs/4_cts.log
+	test -f $@
+
+$(eval $(call stamp,top_grt,$(TOP)/4_cts.odb flow/route.tcl))
+$(TOP)/5_1_grt.odb: $(STAMPS)/top_grt.sum
+	LEVEL=rop_top $(OPENROAD) flow/route.tcl 2>&1 | tee $(TOP)/logs/5_1_grt.log
+	test -f $@
+
+$(eval $(call stamp,top_route,$(TOP)/5_1_grt.odb flow/detail_route.tcl))
+$(TOP)/5_route.odb: $(STAMPS)/top_route.sum
+	LEVEL=rop_top $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(TOP)/logs/5_route.log
+	test -f $@
+
+$(eval $(call stamp,top_final,$(TOP)/5_route.odb flow/final.tcl flow/gds.sh $(PART)/6_final.gds))
+$(TOP)/6_final.gds: $(STAMPS)/top_final.sum
+	LEVEL=rop_top $(OPENROAD) flow/final.tcl 2>&1 | tee $(TOP)/logs/6_final.log
+	bash flow/gds.sh rop_top 2>&1 | tee $(TOP)/logs/6_gds.log
 	test -f $@
 
 early-top: $(TOP)/3_place.odb

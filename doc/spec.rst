@@ -783,12 +783,16 @@ Pitch      Drop
 50 um      1.48%
 =========  ========
 
-We choose a 40 um pitch per rail, with VDD and VSS bumps offset by half a
-pitch in both directions. That leaves more than half of the top's 1.5% for an
-error in the power estimate. About 34 bumps feed each rail, 4.2 mA each. The
-same formula with a single feed point per bump (``a`` of 0.8 um) gives 3.9%,
-which is why the sources for the ir check are spread over every strap of the
-rail inside each 16 um pad footprint.
+We choose a pitch of 43.2 um per rail, two pitches of the top's M9 straps, so
+that every bump sits on a strap crossing of its own rail. The formula gives
+0.90% there. VDD and VSS bumps are offset by half a pitch in both directions.
+That leaves a third of the top's 1.5% for an error in the power estimate.
+``scripts/bump_sources.tcl`` places the bumps on the top's grid (46 on VDD and
+42 on VSS, counting those at the die's edges) and writes their feed points to
+``signoff/rop_top.bumps.toml``. The same formula with a single feed point per
+bump (``a`` of 0.8 um) gives 4.7%, which is why the feed points are spread
+at 2 um steps along every M8 and M9 strap of the rail inside each 16 um pad
+footprint.
 
 The partition grid has M1 and M2 rails, vertical M5 straps over the whole core
 and over the banks, where they meet the banks' M4 supply pins, and horizontal

@@ -3,11 +3,19 @@
 source flow/$::env(LEVEL)/setup.tcl
 set timing_view 1
 
-# From a placed database the clocks are ideal. From one with its tree
-# (STAGE=4_cts) they are propagated, so each view carries the latency inside.
-set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "3_place"}]
+# From a placed database the clocks are ideal. From one with its tree they
+# are propagated, so each view carries the latency inside. The routed level
+# (STAGE=6_final) is timed with its extracted parasitics.
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "6_final"}]
+if {$stage ne "3_place"} {
+  set ::clock_tree_built 1
+}
 load_stage $stage
-estimate_parasitics -placement
+if {$stage eq "6_final"} {
+  read_spef build/$level/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
 if {$stage ne "3_place"} {
   set_propagated_clock [all_clocks]
 }

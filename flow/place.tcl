@@ -11,6 +11,7 @@ buffer_ports -buffer_cell BUFx4_ASAP7_75t_L
 # global placement
 global_placement -timing_driven -routability_driven -density $place_density \
   -pad_left 1 -pad_right 1
+source flow/stitch.tcl
 estimate_parasitics -placement
 save_stage 3_1_global
 

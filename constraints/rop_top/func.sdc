@@ -11,7 +11,12 @@ set_case_analysis 0 [get_ports tst_mode]
 set_case_analysis 0 [get_ports tst_scan_en]
 
 # port drive and load
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing views are written without the clock ports' driver,
+# which write_timing_model would count into every arc.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk pclk}]
+}
 set_load 5 [all_outputs]
 
 # derates

@@ -26,3 +26,6 @@ set scan_enable_port scan_en
 
 # placement
 set place_density 0.65
+
+# routing
+set route_top M6

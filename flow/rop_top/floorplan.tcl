@@ -157,13 +157,13 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # The default V6 and V8 arrays stand closer than the cut spacing rule
 # allows, so their pitch is set.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # partition supply pins
 define_pdn_grid -name partitions -macro -cells rop_part -halo {2 2 2 2}
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 pdngen
 
 save_stage 2_floorplan

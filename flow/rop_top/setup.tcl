@@ -1,7 +1,7 @@
 # rop_top: libraries, corners and constraints
 
 set level rop_top
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 source flow/lib/platform.tcl
 source flow/lib/stage.tcl
@@ -25,3 +25,6 @@ set scan_enable_port tst_scan_en
 
 # placement
 set place_density 0.60
+
+# routing
+set route_top M7

@@ -1,0 +1,30 @@
+# Global routing and repair of one level, run as: LEVEL=rop_part openroad -exit flow/route.tcl
+
+source flow/$::env(LEVEL)/setup.tcl
+set ::clock_tree_built 1
+load_stage 4_cts
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal M2-$route_top -clock M4-$route_top
+set_global_routing_layer_adjustment M2-$route_top 0.25
+
+# global route
+pin_access
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file build/$level/reports/congestion.rpt
+estimate_parasitics -global_routing
+report_stage 5_1_grt_unrepaired
+
+# repair
+repair_design -slew_margin 20
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 15
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file build/$level/reports/congestion_repair.rpt
+
+# antennas
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement
+estimate_parasitics -global_routing
+save_stage 5_1_grt
