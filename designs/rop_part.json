@@ -60,7 +60,8 @@
       "+test=bist",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=hazard"
     ],
     "seconds": 40
   },

@@ -44,3 +44,9 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# coverage
+[[coverage.exclude]]
+module = "rop_fill_evict"
+text = ["end else if (refill) begin"]
+reason = "a flush selects only a line that its scan found valid and dirty, and nothing cleans or invalidates that line in the cycle before the select, so the fall back to the scan is never taken"

@@ -1,4 +1,4 @@
-include = "signoff/rop_top.limits.toml"
+include = ["signoff/rop_top.limits.toml", "signoff/rop_top.bumps.toml"]
 design = "designs/rop_top.json"
 patience = 3
 
@@ -34,6 +34,11 @@ hold = { tst_scan_en = 0 }
 ports = ["tst_scan_in*", "tst_scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in before placement and the chains are stitched after it"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "lockup latch of scan chain 16, where it passes from the pclk flops to the clk flops"
 
 # resets
 [[crossing]]
@@ -84,3 +89,9 @@ load_ff = 5.0
 name = "*clk"
 modes = ["func", "mbist"]
 driver = "BUFx2_ASAP7_75t_R"
+
+# coverage
+[[coverage.exclude]]
+module = "rop_fill_evict"
+text = ["end else if (refill) begin"]
+reason = "a flush selects only a line that its scan found valid and dirty, and nothing cleans or invalidates that line in the cycle before the select, so the fall back to the scan is never taken"
