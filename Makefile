@@ -6,7 +6,7 @@ SHELL := /bin/bash
 YOSYS ?= yosys
 OPENROAD ?= openroad -no_init -exit
 RTL := $(wildcard rtl/*.sv)
-FLOW_LIB := $(wildcard flow/lib/*.tcl)
+FLOW_LIB := flow/lib/platform.tcl flow/lib/stage.tcl
 
 .PHONY: all synth floorplan place abstract test early
 .PHONY: synth-part floorplan-part place-part abstract-part cts-part route-part final-part early-part
@@ -40,6 +40,13 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# Synthesis reads only the sources, include folders and macros of a design
+# description, so its bench list is left out of the stamp.
+$(STAMPS)/%_sources.txt: designs/%.json FORCE
+	@mkdir -p $(STAMPS)
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(json.dumps({k: d.get(k) for k in ("top", "files", "inc", "macros")}))' $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # partition
 
 synth-part: $(PART)/1_synth.v
@@ -50,7 +57,7 @@ cts-part: $(PART)/4_cts.odb
 route-part: $(PART)/5_route.odb
 final-part: $(PART)/6_final.gds
 
-$(eval $(call stamp,part_synth,designs/rop_part.json flow/lib/synth.tcl $(RTL)))
+$(eval $(call stamp,part_synth,$(STAMPS)/rop_part_sources.txt flow/lib/synth.tcl $(RTL)))
 $(PART)/1_synth.v: $(STAMPS)/part_synth.sum
 	mkdir -p $(PART)/logs
 	LEVEL=rop_part $(YOSYS) -q -l $(PART)/logs/1_synth.log -c flow/lib/synth.tcl
@@ -65,7 +72,7 @@ $(PART)/3_place.odb: $(STAMPS)/part_place.sum
 	LEVEL=rop_part $(OPENROAD) flow/place.tcl 2>&1 | tee $(PART)/logs/3_place.log
 	test -f $@
 
-$(eval $(call stamp,part_cts,$(PART)/3_place.odb flow/rop_part/clock.tcl))
+$(eval $(call stamp,part_cts,$(PART)/3_place.odb flow/rop_part/clock.tcl flow/lib/balance.tcl))
 $(PART)/4_cts.odb: $(STAMPS)/part_cts.sum
 	LEVEL=rop_part $(OPENROAD) flow/rop_part/clock.tcl 2>&1 | tee $(PART)/logs/4_cts.log
 	test -f $@
@@ -108,7 +115,7 @@ cts-top: $(TOP)/4_cts.odb
 route-top: $(TOP)/5_route.odb
 final-top: $(TOP)/6_final.gds
 
-$(eval $(call stamp,top_synth,designs/rop_top.json flow/lib/synth.tcl $(RTL)))
+$(eval $(call stamp,top_synth,$(STAMPS)/rop_top_sources.txt flow/lib/synth.tcl $(RTL)))
 $(TOP)/1_synth.v: $(STAMPS)/top_synth.sum
 	mkdir -p $(TOP)/logs
 	LEVEL=rop_top $(YOSYS) -q -l $(TOP)/logs/1_synth.log -c flow/lib/synth.tcl
@@ -123,7 +130,7 @@ $(TOP)/3_place.odb: $(STAMPS)/top_place.sum
 	LEVEL=rop_top $(OPENROAD) flow/place.tcl 2>&1 | tee $(TOP)/logs/3_place.log
 	test -f $@
 
-$(eval $(call stamp,top_cts,$(TOP)/3_place.odb flow/rop_top/clock.tcl))
+$(eval $(call stamp,top_cts,$(TOP)/3_place.odb flow/rop_top/clock.tcl flow/lib/balance.tcl))
 $(TOP)/4_cts.odb: $(STAMPS)/top_cts.sum
 	LEVEL=rop_top $(OPENROAD) flow/rop_top/clock.tcl 2>&1 | tee $(TOP)/logs/4_cts.log
 	test -f $@

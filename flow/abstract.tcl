@@ -25,4 +25,17 @@ write_timing_model -library_name ${level}_$corner -cell_name $level build/$level
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers build/$level/$level.lef
+
+  # mean clock latency of the registers, for the top's branch balancing
+  set sum 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      set sum [expr {$sum + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+      incr count
+    }
+  }
+  set latency_file [open build/$level/${level}_slow.latency w]
+  puts $latency_file [format %.1f [expr {$sum / $count}]]
+  close $latency_file
 }

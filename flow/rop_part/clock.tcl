@@ -30,6 +30,10 @@ foreach bank $banks {
 }
 set_propagated_clock [all_clocks]
 
+# branch balancing
+source flow/lib/balance.tcl
+balance_clock_branches clk BUFx4_ASAP7_75t_L 10.0
+
 # Port budgets count from the tree's mean arrival, so the constraints are
 # read again now that the tree exists.
 set ::clock_tree_built 1

@@ -23,6 +23,15 @@ read_corners $corners [dict create \
 set sdc constraints/rop_top/func.sdc
 set scan_enable_port tst_scan_en
 
+# Chain 16 enters at pclk flops, so with scan enable free the 1 ns bound on
+# clk and pclk crossings would time the scan input at the core period. Shift
+# timing is the shift mode's, so the flow leaves that setup alone.
+rename read_constraints read_level_constraints
+proc read_constraints {} {
+  read_level_constraints
+  set_false_path -setup -from [get_ports tst_scan_in*]
+}
+
 # placement
 set place_density 0.60
 

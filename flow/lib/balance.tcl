@@ -1,0 +1,158 @@
+# Clock branch balancing after the tree is built
+#
+# The tree builder clocks each clock gate from a tree of its own and then
+# balances those against the free registers, but it leaves the gates' inputs
+# up to 90 ps apart at the slow corner, while the registers under one gate
+# lie within 10 ps of each other. Scan chains and short paths that run
+# between such branches then need thousands of hold buffers. We therefore
+# measure the mean arrival of each branch (a clock gate's registers, the free
+# registers, or a partition's registers through its insertion delay) and
+# delay every early branch at its root with a string of buffers until it
+# meets the latest one.
+
+# root pin of the branch that clocks a sink pin, or "" outside the clock
+proc branch_root {iterm clock} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    if {[$net getName] eq "${clock}_regs"} {
+      return [[[$net getFirstOutput] getInst] getName]/A
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $clock} {
+        return ""
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]/CLK
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# mean slow-corner arrival of each branch's sinks, as {root {sum count}}
+proc branch_arrivals {clock block_latency} {
+  set branches {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      if {![dict exists $block_latency [$master getName]]} {
+        continue
+      }
+      set pin_name clk
+      set extra [dict get $block_latency [$master getName]]
+    } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      set pin_name CLK
+      set extra 0.0
+    } else {
+      continue
+    }
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set root [branch_root $iterm $clock]
+    if {$root eq ""} {
+      continue
+    }
+    # A block's pin is a branch of its own.
+    if {[$master isBlock]} {
+      set root [$inst getName]/$pin_name
+    }
+    set arrival [expr {[get_property [get_pins [$inst getName]/$pin_name] arrival_max_rise] + $extra}]
+    if {[dict exists $branches $root]} {
+      lassign [dict get $branches $root] sum count
+      dict set branches $root [list [expr {$sum + $arrival}] [expr {$count + 1}]]
+    } else {
+      dict set branches $root [list $arrival 1]
+    }
+  }
+  set means {}
+  dict for {root figures} $branches {
+    lassign $figures sum count
+    dict set means $root [list [expr {$sum / $count}] $count]
+  }
+  return $means
+}
+
+# Delay each early branch by a string of buffers in front of its root pin,
+# towards the latest branch of the first round. The first round assumes a
+# generous step per buffer, and later rounds use the delay that the inserted
+# buffers measured.
+proc balance_clock_branches {clock buffer_cell tolerance {block_latency {}}} {
+  set delay_step 30.0
+  set previous {}
+  for {set round 1} {$round <= 4} {incr round} {
+    estimate_parasitics -placement
+    set means [branch_arrivals $clock $block_latency]
+    set latest 0.0
+    set earliest 1e9
+    dict for {root figures} $means {
+      set latest [expr {max($latest, [lindex $figures 0])}]
+      set earliest [expr {min($earliest, [lindex $figures 0])}]
+    }
+    utl::info FLW 140 [format "clock %s round %d: %d branches, mean arrivals %.1f to %.1f ps" \
+      $clock $round [dict size $means] $earliest $latest]
+    if {$round == 1} {
+      set target $latest
+    }
+
+    # delay per buffer, from the last round's shifts
+    set shift 0.0
+    set buffers 0
+    dict for {root inserted} $previous {
+      set shift [expr {$shift + [lindex [dict get $means $root] 0] - [dict get $inserted before]}]
+      incr buffers [dict get $inserted count]
+    }
+    if {$buffers > 0 && $shift > 0} {
+      set delay_step [expr {$shift / $buffers}]
+      utl::info FLW 141 [format "clock %s: %.1f ps per delay buffer" $clock $delay_step]
+    }
+    if {$target - $earliest <= $tolerance} {
+      return
+    }
+
+    set previous {}
+    set total 0
+    dict for {root figures} $means {
+      set shortfall [expr {$target - [lindex $figures 0]}]
+      if {$shortfall <= $tolerance / 2} {
+        continue
+      }
+      set count [expr {int(floor($shortfall / $delay_step + 0.5))}]
+      if {$count <= 0} {
+        continue
+      }
+      for {set step 0} {$step < $count} {incr step} {
+        delay_pin $root $buffer_cell
+      }
+      dict set previous $root [dict create before [lindex $figures 0] count $count]
+      incr total $count
+    }
+    utl::info FLW 142 "clock $clock round $round: $total delay buffers"
+    if {$total == 0} {
+      return
+    }
+  }
+}
+
+set ::balance_index 0
+
+proc delay_pin {pin_name buffer_cell} {
+  set pin [get_pins $pin_name]
+  set inst [[ord::get_db_block] findInst [file dirname $pin_name]]
+  set box [$inst getBBox]
+  incr ::balance_index
+  insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
+    -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+    -buffer_name clkbal_$::balance_index -net_name clkbal_net_$::balance_index
+}
