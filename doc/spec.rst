@@ -802,21 +802,44 @@ the M5 straps are what joins the rails to the pins. The top adds M7, M8 and M9.
 Clock plan
 ----------
 
-Each partition builds its own tree from its ``clk`` pin. We target 250 ps of
-insertion at the slow corner, from the pin to the mean of its registers, and
-the same for all four copies because they are one routed block. Clock nets are
-routed on M5 (19 ohm per um, where the platform assumes 51 for clock wires) and
-buffered with ``BUFx12`` in the flops' threshold voltage. The registers at the
-ports must sit near the mean arrival, which sign-off checks. The SRAM clock
-pins are left off the tree while it is built and then hung on the register
-tree, so each macro is clocked with its own collar and not earlier.
+Each partition builds its own tree from its ``clk`` pin, with a ``BUFx12``
+root and ``BUFx4`` to ``BUFx12`` buffers in the flops' LVT. Clock nets are
+routed on M4 to M6 and estimated on M5 (19 ohm per um, where the platform
+assumes 51 for clock wires). The SRAM clock pins are left off the tree while
+it is built and then hung on the leaf net of the collar flop that drives the
+bank's chip enable, so each macro is clocked with its own collar and not
+earlier.
 
-The top tree starts at the ``clk`` pin on the south edge, runs up the spine on
-M5 and balances the top's own flops against the partitions' flops through the
-partition's insertion. It reaches each partition's ``clk`` pin 250 ps before
-its own registers, using the figure of the routed partition's own timing view,
-so the two ends of every link see the same edge. The ``pclk`` tree is small,
-stays in the foot and is not balanced with ``clk``.
+The tree builder clocks each clock gate from a tree of its own and balances
+those coarsely against the free registers. The registers under one gate lie
+within about 10 ps of each other, but the gates' inputs came out up to 90 ps
+apart at the slow corner. After the tree we therefore measure the mean
+arrival of every branch (the registers under one gate, or the free registers)
+and delay each early branch at its root with ``BUFx4`` buffers, about 24 ps
+each, until it is within 10 ps of the latest. At the top a partition's
+``clk`` pin is a branch of its own and counts with the mean latency of the
+partition's registers, which the routed partition's slow view session
+measures, so the top's registers and the partitions' registers see the same
+edge. The ``pclk`` tree is small, stays in the foot and is not balanced with
+``clk``.
+
+=================================  ===============  ==========================
+Figure (slow corner unless noted)  Target           Measured by
+=================================  ===============  ==========================
+Partition insertion, pin to the    under 450 ps     ``make clock-report``
+mean of its registers
+Branch means within a level        within 25 ps     ``make clock-report``
+Register arrival spread in a       under 60 ps,     ``make clock-report``
+level                              40 ps at FF
+Top registers against partition    within 25 ps     ``make clock-report``
+registers (mean)
+=================================  ===============  ==========================
+
+The first plan aimed at 250 ps of partition insertion. The tree with its
+gates balanced measures about 390 ps, because every gate adds a level and the
+early branches are brought up to the latest rather than the reverse. The
+insertion itself costs no slack, since the port budgets count from the mean
+arrival, but it adds to the on-chip variation that the 5% derates cover.
 
 Timing budgets
 --------------
@@ -825,7 +848,9 @@ Setup is signed off at SS (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty,
 hold at SS and FF with 8 ps. The SRAM has a typical view only, so it carries a
 10% derate either way and every figure that depends on it is an estimate.
 Hold inside a block can read 4 to 6 ps worse in flat timing than in the block
-alone, so the partition keeps 10 ps of hold margin.
+alone, so the partition's flow repairs hold with 15 ps of margin. The top
+keeps 5 ps, because its tree spans the whole L and with a larger margin
+nearly every scan hop and port flop there would take buffers.
 
 Every top port has a flop directly behind it, and the budgets outside the unit
 are the requirements'.

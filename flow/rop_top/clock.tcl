@@ -27,9 +27,7 @@ estimate_parasitics -placement
 
 # repair
 repair_timing -setup -setup_margin 10
-# The scan chains' direct hops and the input ports need more hold buffers
-# than the default cap of a fifth of the instances.
-repair_timing -hold -hold_margin 15 -max_buffer_percent 50
+repair_timing -hold
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -76,31 +76,120 @@ foreach inst [[ord::get_db_block] getInsts] {
 tapcell -distance 25 -halo_width_x 2 -halo_width_y 2 \
   -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
 
+# power grid
+# M1 and M2 rails with M5 and M6 straps serve the spine, channels and foot,
+# as in a partition. M7 straps run over everything and meet the partitions'
+# M6 supply pins. M8 and M9 carry power only, with our supply pins on M9.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+define_pdn_grid -name core -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The default V6 and V8 arrays stand closer than the cut spacing rule
+# allows, so their pitch is set.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# partition supply pins
+define_pdn_grid -name partitions -macro -cells rop_part -halo {2 2 2 2}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+pdngen
+
 # pins
 # The pin placer does not take a polygon die, so each group is spread evenly
-# along its edge segment, alternating between two layers. Each pin lies just
-# inside the die, on the side of the edge given by the die's interior.
+# along its edge segment on free tracks, after the grid is in place. Each pin
+# lies just inside the die, on the side of the edge given by the interior.
+# Track positions along an edge segment on one layer, away from that layer's
+# supply straps. A pin under a strap of its own layer cannot leave the edge,
+# so the router fails on it.
+proc pin_slots {layer edge from to} {
+  set block [ord::get_db_block]
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set grid [$block findTrackGrid $tech_layer]
+  set across [expr {$edge in {north south}}]
+  set tracks [expr {$across ? [$grid getGridX] : [$grid getGridY]}]
+
+  set keep [ord::microns_to_dbu 0.2]
+  set blocked {}
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $tech_layer} {
+          continue
+        }
+        if {$across} {
+          lappend blocked [list [expr {[$box xMin] - $keep}] [expr {[$box xMax] + $keep}]]
+        } else {
+          lappend blocked [list [expr {[$box yMin] - $keep}] [expr {[$box yMax] + $keep}]]
+        }
+      }
+    }
+  }
+
+  set low [ord::microns_to_dbu $from]
+  set high [ord::microns_to_dbu $to]
+  set slots {}
+  foreach track $tracks {
+    if {$track < $low || $track > $high} {
+      continue
+    }
+    set free 1
+    foreach range $blocked {
+      if {$track >= [lindex $range 0] && $track <= [lindex $range 1]} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      lappend slots [ord::dbu_to_microns $track]
+    }
+  }
+  return $slots
+}
+
+# Pins alternate between two layers, and each layer's pins are spread evenly
+# over that layer's free tracks.
 proc place_pin_row {ports edge position from to layers} {
-  set step [expr {($to - $from) / max(1, [llength $ports])}]
-  set index 0
-  foreach port $ports {
-    set layer [lindex $layers [expr {$index % 2}]]
+  foreach layer $layers {
+    dict set slots $layer [pin_slots $layer $edge $from $to]
+  }
+  foreach port $ports index [lsearch -all $ports *] {
+    dict lappend members [lindex $layers [expr {$index % 2}]] $port
+  }
+  dict for {layer layer_ports} $members {
+    set free [dict get $slots $layer]
+    if {[llength $free] < [llength $layer_ports]} {
+      utl::error FLW 150 "$edge edge: [llength $layer_ports] pins on $layer but only [llength $free] free tracks"
+    }
     set width [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $layer] getWidth]]
     set length [expr {4 * $width}]
-    set along [expr {$from + ($index + 0.5) * $step}]
-    switch $edge {
-      north { set location [list $along [expr {$position - $length / 2}]] }
-      south { set location [list $along [expr {$position + $length / 2}]] }
-      west { set location [list [expr {$position + $length / 2}] $along] }
-      east { set location [list [expr {$position - $length / 2}] $along] }
+    foreach port $layer_ports index [lsearch -all $layer_ports *] {
+      set along [lindex $free [expr {int(($index + 0.5) * [llength $free] / [llength $layer_ports])}]]
+      switch $edge {
+        north { set location [list $along [expr {$position - $length / 2}]] }
+        south { set location [list $along [expr {$position + $length / 2}]] }
+        west { set location [list [expr {$position + $length / 2}] $along] }
+        east { set location [list [expr {$position - $length / 2}] $along] }
+      }
+      if {$edge in {north south}} {
+        set size [list $width $length]
+      } else {
+        set size [list $length $width]
+      }
+      place_pin -pin_name $port -layer $layer -location $location -pin_size $size
     }
-    if {$edge in {north south}} {
-      set size [list $width $length]
-    } else {
-      set size [list $length $width]
-    }
-    place_pin -pin_name $port -layer $layer -location $location -pin_size $size
-    incr index
   }
 }
 
@@ -134,36 +223,5 @@ place_pin_row [port_names {kill_valid kill_ready kill_mask*}] east $notch_edge \
 
 # APB and test pins on the west edge of the foot
 place_pin_row [port_names {tst_* pclk presetn apb_*}] west 0 1 [expr {$notch_y + 2}] {M4 M6}
-
-# power grid
-# M1 and M2 rails with M5 and M6 straps serve the spine, channels and foot,
-# as in a partition. M7 straps run over everything and meet the partitions'
-# M6 supply pins. M8 and M9 carry power only, with our supply pins on M9.
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -power VDD -ground VSS
-
-define_pdn_grid -name core -pins M9
-add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
-# The default V6 and V8 arrays stand closer than the cut spacing rule
-# allows, so their pitch is set.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
-add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
-
-# partition supply pins
-define_pdn_grid -name partitions -macro -cells rop_part -halo {2 2 2 2}
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
-pdngen
 
 save_stage 2_floorplan
