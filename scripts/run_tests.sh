@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-suites=(tests/blend/run.sh tests/part/run.sh tests/top/run.sh tests/directed/run.sh)
+suites=(tests/blend/run.sh tests/part/run.sh tests/top/run.sh tests/directed/run.sh tests/gate/run.sh)
 passed=0
 failed=0
 mkdir -p build/tests

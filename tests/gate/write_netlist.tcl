@@ -1,0 +1,3 @@
+# Verilog netlist of a database, for simulation
+read_db $::env(DATABASE)
+write_verilog $::env(NETLIST)
