@@ -57,10 +57,13 @@ foreach inst [$block getInsts] {
     lappend macros $inst
     continue
   }
+  # Taps, fill and decap cells hold no logic and stay out of the
+  # utilization, so that it reads the same on the placed and the final level.
   if {[string match TAPCELL* $name]} {
     lappend taps $inst
+    continue
   }
-  if {[$master isFiller]} {
+  if {[$master isFiller] || [$master isEndCap]} {
     continue
   }
   set cell_area [expr {$cell_area + $area}]
@@ -164,7 +167,7 @@ foreach macro $macros {
   set x1 [expr {[$box xMax] + $halo}]
   set y1 [expr {[$box yMax] + $halo}]
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller] || ![$inst isPlaced]} {
       continue
     }
     set cell [$inst getBBox]
@@ -186,7 +189,8 @@ if {$level eq "rop_part"} {
   set ratio [expr {$core_height / $core_width}]
   judge "aspect" [expr {abs($ratio - 1.3) <= 0.03}] [format "core %.2f x %.2f um, height %.3f times width" $core_width $core_height $ratio]
   set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-  judge "utilization" [expr {$utilization >= 0.50 && $utilization <= 0.65}] [format "%.1f%% of the core after placement" [expr {100 * $utilization}]]
+  judge "utilization" [expr {$utilization >= 0.50 && $utilization <= 0.65}] \
+    [format "%.1f%% of the core in cells and banks, taps, fill and decap left out (50 to 65)" [expr {100 * $utilization}]]
 
   # banks
   set columns [dict create]
@@ -247,10 +251,37 @@ if {$level eq "rop_top"} {
     judge "orientation $name" [expr {$inst ne "NULL" && [$inst getOrient] eq $orientation}] \
       "[expr {$inst eq "NULL" ? "missing" : [$inst getOrient]}] (planned $orientation)"
   }
-  set north [[$block findInst u_part_nw] getBBox]
-  set south [[$block findInst u_part_sw] getBBox]
-  set channel [um [expr {[$north yMin] - [$south yMax]}]]
-  judge "partition channel" [expr {$channel > 0 && $channel <= 10.0}] [format "%.2f um between stacked partitions (at most 10)" $channel]
+  foreach {upper lower} {u_part_nw u_part_sw u_part_ne u_part_se} {
+    set north [[$block findInst $upper] getBBox]
+    set south [[$block findInst $lower] getBBox]
+    set channel [um [expr {[$north yMin] - [$south yMax]}]]
+    judge "partition channel $upper $lower" [expr {$channel > 0 && $channel <= 10.0}] \
+      [format "%.2f um between stacked partitions (at most 10)" $channel]
+  }
+
+  # partition pins on the spine side
+  set west_edge [[[$block findInst u_part_nw] getBBox] xMax]
+  set east_edge [[[$block findInst u_part_ne] getBBox] xMin]
+  set spine [um [expr {$east_edge - $west_edge}]]
+  foreach name {u_part_nw u_part_ne u_part_sw u_part_se} {
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    set facing [expr {[$box xMax] <= $west_edge ? [$box xMax] : [$box xMin]}]
+    set count 0
+    set away {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      incr count
+      set pin [$iterm getBBox]
+      if {[$pin xMin] > $facing || [$pin xMax] < $facing} {
+        lappend away [[$iterm getMTerm] getName]
+      }
+    }
+    judge "partition pins $name" [expr {$count > 0 && [llength $away] == 0}] \
+      [format "%d pins, %d off the edge facing the %.2f um spine %s" $count [llength $away] $spine [join [lrange $away 0 4] {, }]]
+  }
 
   # L-shaped outline: the east third of the foot is outside the core
   set notch_x [expr {[$die xMin] + 2 * [$die dx] / 3}]
