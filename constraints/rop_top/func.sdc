@@ -52,10 +52,13 @@ set_output_delay {*}$core -max 450 $axi_outputs
 set_output_delay {*}$core -min 0 $axi_outputs
 
 # scan ports
-# The scan inputs reach only SI pins, which scan enable shuts here. The scan
-# outputs carry nothing outside shift, where they are timed to the tester.
+# The scan inputs reach only SI pins and the scan outputs carry nothing
+# outside shift, where both are timed to the tester. Holding scan enable low
+# does not stop the timer from checking setup at SI, so the inputs are false
+# here.
 set_input_delay {*}$core -max 500 [get_ports {tst_mode tst_scan_en tst_scan_in*}]
 set_input_delay {*}$core -min 0 [get_ports {tst_mode tst_scan_en tst_scan_in*}]
+set_false_path -from [get_ports tst_scan_in*]
 set_false_path -to [get_ports tst_scan_out*]
 
 # APB and BIST status

@@ -51,3 +51,18 @@ set_input_delay {*}$core -max 5000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 5000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
+
+# crossings
+# In shift every flop takes SI, so the functional paths from pclk flops to
+# clk flops carry nothing, and the two trees stand about 400 ps apart. The
+# one real crossing, chain 16's hop through the lockup latch into an SI pin,
+# stays timed.
+set core_data_pins {}
+foreach register [get_cells [all_registers -clock clk -edge_triggered]] {
+  foreach pin [get_pins -of_objects $register -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] eq "D"} {
+      lappend core_data_pins $pin
+    }
+  }
+}
+set_false_path -from [get_clocks pclk] -to $core_data_pins
