@@ -823,20 +823,27 @@ measures, so the top's registers and the partitions' registers see the same
 edge. The ``pclk`` tree is small, stays in the foot and is not balanced with
 ``clk``.
 
-=================================  ===============  ==========================
-Figure (slow corner unless noted)  Target           Measured by
-=================================  ===============  ==========================
-Partition insertion, pin to the    under 450 ps     ``make clock-report``
+The figures below are taken from the ``clk`` pin without a driving cell,
+at the slow corner unless noted, and ``make clock-report`` measures them
+against ``scripts/clock_plan.tcl``.
+
+=================================  ===============
+Figure                             Target
+=================================  ===============
+Partition insertion, pin to the    300 +/- 50 ps
 mean of its registers
-Branch means within a level        within 25 ps     ``make clock-report``
-Register arrival spread in a       under 60 ps,     ``make clock-report``
-level                              40 ps at FF
-Top registers against partition    within 25 ps     ``make clock-report``
-registers (mean)
-=================================  ===============  ==========================
+Register spread in the partition   at most 60 ps
+Register spread at the top         at most 80 ps
+A gated branch's mean against the  at most 25 ps
+free registers
+An SRAM clock pin against the      at most 60 ps
+level's register mean
+Partition registers against the    at most 25 ps
+top's, in the assembled unit
+=================================  ===============
 
 The first plan aimed at 250 ps of partition insertion. The tree with its
-gates balanced measures about 390 ps, because every gate adds a level and the
+gates balanced measures about 285 ps, because every gate adds a level and the
 early branches are brought up to the latest rather than the reverse. The
 insertion itself costs no slack, since the port budgets count from the mean
 arrival, but it adds to the on-chip variation that the 5% derates cover.
