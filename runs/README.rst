@@ -5,8 +5,8 @@ Each row is one run that decided something. Slack is at the slow corner (SS,
 0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty, from the flow's own
 timer with placement parasitics and ideal clocks unless the stage says
 otherwise. Hold is the fast corner's. Figures that involve a bank rest on the
-typical-only SRAM view and are estimates. No run has reached global routing
-yet, so overflow is the placer's routability estimate and DRC was not run.
+typical-only SRAM view and are estimates. Overflow is global routing's, or
+n/a before it.
 
 =====  ==========  ============  =======  ==========  =======  =========  ===========  =====  ====================
 Run    Level       Stage         WNS ps   TNS ps      Hold ps  Overflow   Cells        Flops  Record
@@ -17,16 +17,23 @@ Run    Level       Stage         WNS ps   TNS ps      Hold ps  Overflow   Cells 
 4      rop_part    clock tree    +12.3    0           +12.6    n/a        49,376       7,653  `003`_
 5      rop_top     placement     +52.8    0           -4.3     n/a        19,419       6,299  `003`_
 6      rop_top     clock tree    +1.9     0           +14.0    n/a        24,018       6,299  `003`_
+7      rop_part    clock tree    +11.0    0           +6.6     n/a        55,519       7,653  `004`_
+8      rop_part    global route  +8.9     0           +14.2    0          55,995       7,653  `004`_
+9      rop_top     clock tree    +2.5     0           -3.3     n/a        27,552       6,300  `004`_
 =====  ==========  ============  =======  ==========  =======  =========  ===========  =====  ====================
 
-Run 3 used partition views written from the placed partition, runs 5 and 6
-views written from the partition with its clock tree, which is what the
-Makefile builds now. Hold before the clock tree is only indicative. Cell counts leave out taps,
+Run 3 used partition views written from the placed partition, runs 5, 6
+and 9 views written from the partition with its clock tree of the previous
+build (before scan stitching). The Makefile now builds the views from the
+routed partition. Runs 7 to 9 have scan chains stitched, the clock gates'
+branches balanced and hold repaired (15 ps margin in the partition, 5 ps at
+the top); run 9 is a trial that was not carried further with those views. Hold before the clock tree is only indicative. Cell counts leave out taps,
 fill and the partitions.
 
 .. _001: 001-rop-part-placement.rst
 .. _002: 002-rop-top-placement.rst
 .. _003: 003-clock-tree-trial.rst
+.. _004: 004-scan-and-clock-branches.rst
 
 ``layout.png`` shows run 2 and run 5. It is drawn by
 ``scripts/layout_picture.py`` from ``build/rop_part/3_place.odb`` and

@@ -8,7 +8,7 @@ The picture shows both levels after global and detailed placement, cells colored
 
 ## Status
 
-The design is **not signed off**. Its RTL, testbench, models, constraints and flow are complete to placement and clock tree at both levels. Routing, GDS, the partition views from a routed block, scan stitching, flat timing and the full `signoff` runs have not been done yet, so every layout, decks and most timing checks are open.
+The design is **not signed off**. Both levels are synthesized, floorplanned, placed with their scan chains stitched, and have clock trees with balanced gate branches. The partition has been through global routing without overflow and is in detailed routing; the top has been taken through global routing on a trial with the previous partition views, and its detailed routing has not finished. No GDS, routed views, full `signoff` run, flat timing on extracted parasitics or static IR figure exists yet.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
@@ -16,21 +16,32 @@ The design is **not signed off**. Its RTL, testbench, models, constraints and fl
 | Hit throughput, scanline order and 24-way share | 2,000 | 2,000 and 2,000 | bench runs `scanline`, `share` |
 | Hit latency, north port to bank | at most 24 cycles | 11 | `tests/directed` latency |
 | Read-to-write latency L | at most 32 cycles | 25 | `tests/directed` tracker |
-| BIST, March C- on 16 macros | within 12,000 cycles | 3,866 (bench), 4,710 (all lines dirty) | bench run `bist`, `tests/top` |
-| Scan flops per level | at most 8,000 (7,600 planned) | partition 7,653, top 6,299 | placement reports |
-| Partition setup at SS, placed | WNS no worse than -50 ps | +18.4 ps | partition placement run 2 |
-| Setup and hold at SS and FF after the clock tree (flow timer) | no negative slack | partition +12.3 / +12.6 ps, top +1.9 / +14.0 ps | runs 4 and 6 |
-| Top setup at SS, placed | WNS no worse than -50 ps | +52.8 ps | top placement run 5 |
-| Partition cells | 27,000 estimated | 45,844 synthesized | partition synthesis |
-| Top cells (own logic) | 15,000 estimated | 18,198 synthesized | top synthesis |
-| SLVT share per level | at most 35% | partition 14.8%, top 3.7% (placed) | runs 2 and 5 |
-| Partition outline | 54% start, height 1.3 x width | 54%, 108.2 x 140.9 um core | `make check-floorplan-part` |
-| Channel between stacked partitions | at most 10 um | 9.96 um | `make check-floorplan-top` |
-| Setup and hold at SS and FF, routed, all modes | no negative slack | not run | open |
+| BIST, March C- on 16 macros, RTL | within 12,000 cycles | 3,866 (bench), 4,710 (all lines dirty) | bench run `bist`, `tests/top` |
+| BIST on the assembled netlist, with one faulty macro | all pass, done within 12,000, the fault on exactly its macro | 2,645 cycles, fault reported on macro 6 only | `make bist-gate` on the clock tree netlists |
+| Scan chains, 20, each at most 2,000 flops | shift clean through all 20 | 1,913 to 1,914 per partition chain, 1,572 to 1,573 at the top, all 20 shift clean | `make scan-sim`, `make check-scan-chains` on the clock tree netlists |
+| Control outputs known after reset (four-state) | none X or Z | pass, six payload buses listed | `make reset-x` |
+| Coverage, lines and branches | at least 90% | partition 99.74% / 99.07%, top 99.86% / 99.30% | `signoff --only coverage` |
+| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 17 of 20 (partition) | `signoff --only mutants` |
+| Partition setup and hold after global routing (flow timer) | no negative slack | +8.9 ps SS / +14.2 ps FF | run 8 |
+| Top setup and hold after the clock tree, trial (flow timer) | no negative slack | +2.5 ps SS / -3.3 ps FF | run 9 |
+| Global routing overflow, partition | none | 0 | run 8 |
+| SLVT share per level | at most 35% | partition 12.4%, top 3.0% (clock tree) | `make check-vt` |
+| Partition outline | 54% start, height 1.3 x width | 54%, 107.78 x 140.40 um core, 60% after the tree | `make check-floorplan-part` |
+| Channel between stacked partitions | at most 10 um | 9.96 um in both columns | `make check-floorplan-top` |
+| Functional macro path slack | at least 50 ps | 601.9 ps setup, 12.0 ps hold (placement parasitics) | `make check-macro-slack` |
+| Partition cells | 27,000 estimated | 45,844 synthesized, 55,995 after repair | runs 2 and 8 |
+| Setup and hold at SS and FF, routed, all modes; flat timing | no negative slack | not run on extracted parasitics | open |
 | Static IR drop | 2% per rail | not run | open |
 | DRC, LVS, antennas | clean | not run | open |
 
-Figures are from commit 2455427 and the runs named in [runs/](runs/README.rst), which were made on the same flow and RTL files. The SRAM has a typical timing view only, so every timing figure that involves a bank is an estimate.
+Figures are from the commits of this file's history up to the one that last changed it and the runs named in [runs/](runs/README.rst). The SRAM has a typical timing view only, so every timing figure that involves a bank is an estimate.
+
+Known weaknesses of this pass:
+
+- Hold repair adds about 8,900 buffers in the partition and 6,700 at the top. Each scan hop runs straight from one flop's QN to the next SI, which leaves about 16 ps of hold slack at FF with no skew, below the partition flow's 15 ps margin plus the spread between gate branches. A chain order that keeps each gate's registers together would remove most of them; it is not made yet (runs/004).
+- The partition's detailed routing starts from 15,967 violations, mostly M2 end-of-line keep-outs, and needs about half an hour an iteration at first.
+- The top's free registers spread about 50 ps at FF over the L, and the trial's flat timing put the partitions' registers 33 to 125 ps after the top's (with the previous partition views). The routed views and the partitions' measured latency are meant to remove the offset; `make clock-report` will show whether they do.
+- The hand-off SDCs source the sign-off tool's `sdc.tcl` for their port budgets.
 
 The partition is 1.7 times its cell estimate at `BLEND_SLICES = 2`. The blend datapath alone is about 26,000 cells (unpremultiply by table, two channel slices with division and square-root tables, the non-separable unit with two reciprocal tables, and two recombine multipliers), and the 24-beat queue and fully associative tag store add about 14,000. One slice would bring the partition near 40,000 cells but lowers the unit to 4/3 pixels per clock, below the locked throughput goal, so the parameter stays at 2 and nothing was cut or padded.
 
@@ -46,7 +57,7 @@ The partition is 1.7 times its cell estimate at `BLEND_SLICES = 2`. The blend da
 | `flow/` | Tcl flow on Yosys and OpenROAD, per-level setup, floorplan and clock scripts |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations with the locked limits |
 | `tests/` | unit and directed tests; `tests/cases/` holds inputs the project writes |
-| `scripts/` | test runner, floorplan and scan check, layout picture |
+| `scripts/` | test runner, project checks (floorplan, scan chains, Vt, macro slack, IR sum), flat timing, clock report, bump feed points, layout picture |
 | `runs/` | run table, run records and the layout picture |
 
 ## Tools
@@ -55,17 +66,22 @@ The flow needs OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog, P
 
 ## Use
 
-    make test                       # unit and directed tests (the test command)
+    make test                       # unit, directed and netlist-checker tests (the test command)
     make model                      # Murphi models, outside CI, about 3 minutes
-    make place                      # both levels through placement
-    make check-floorplan-part       # floorplan and scan targets of the placed partition
-    signoff run signoff/rop_part.toml --only lock,design,bench,mutants
+    make final-part final-top       # both levels to GDS (build/LEVEL/6_final.*)
+    make handoff                    # GDS, LEF, Liberty per corner, netlists, SPEF and SDC of the top
+    make -k checks                  # project checks on the final databases
+    make scan-sim bist-gate reset-x # netlist simulations of the assembled unit
+    make flat-timing clock-report   # flat timing across both levels, clock figures against the plan
+    signoff run signoff/rop_part.toml
+    signoff run signoff/rop_top.toml
 
-`make test` prints one line per suite and closes with `N passed, N failed`. The continuous integration script `.ci/run` runs the tests, the function checks of both levels with mutants on the partition, the partition through placement with its floorplan check, and `signoff run --early` on both levels. A trial run from a fresh clone of commit 2455427 took about 25 minutes, most of it the partition's mutants (11 minutes) beside its placement; the tests, the function checks of both levels, the partition's mutants and floorplan check, and both early runs passed there. The floorplan check's fault case could not run in that trial, because the flow locks the banks it turns; after the fix in commit 0d37a2a it ran in the same clone and the check failed on the turned bank as it should.
+`make test` prints one line per suite and closes with `N passed, N failed`. Each stage writes a database and a report to `build/LEVEL/` and is redone only when the content of its inputs changes. The continuous integration script `.ci/run` runs the tests, the function checks and coverage of both levels with mutants on the partition, the partition through placement with its floorplan check and the check's fault case, and `signoff run --early` on both levels. A trial run from a fresh clone of commit 2455427 took about 25 minutes; coverage has been added since, which adds about 5 minutes at two jobs, so CI is now expected near 30 minutes and has not been timed again.
 
 ## Open items
 
-- Routing, GDS and the hand-off views (GDS, routed LEF, Liberty per corner, SPEF, netlist) at both levels.
-- Scan chain stitching (four chains per partition, four at the top, lockup latch at the pclk to clk change), the scan shift simulation through all 20 chains, and the four-state reset simulation.
-- Full `signoff` runs of both levels, flat timing across the levels in all three modes, static IR drop, the 50 ps macro path margin, BIST on the assembled netlist.
-- Coverage in CI and RTL freeze.
+- Detailed routing, fill, GDS and the routed partition views; then the top rebuilt on those views, routed, and the hand-off views.
+- Full `signoff` runs of both levels, flat timing on extracted parasitics in all three modes, the IR sum, and the project checks on the final databases.
+- The hold-buffer count (chain order by gate branch), and any misses the full runs find.
+- RTL freeze, which waits for the full runs.
+- CI duration, now above the 20 minutes aimed at.
