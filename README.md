@@ -34,7 +34,7 @@ The design is **not signed off**. Both levels are synthesized, floorplanned, pla
 | Static IR drop | 2% per rail | not run | open |
 | DRC, LVS, antennas | clean | not run | open |
 
-Figures are from the commits of this file's history up to the one that last changed it and the runs named in [runs/](runs/README.rst). The SRAM has a typical timing view only, so every timing figure that involves a bank is an estimate.
+The partition's figures come from runs 7 and 8, built by the flow of commit 44a4a7b, and the top's from its trial run 9, built by the flow of commit a18d539 on the previous partition views; the netlist simulations and project checks in the table ran on those clock tree databases. Function figures are from the RTL of commit 7f64a67. Runs are listed in [runs/](runs/README.rst). The SRAM has a typical timing view only, so every timing figure that involves a bank is an estimate.
 
 Known weaknesses of this pass:
 
