@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run that decided something. Slack is at the slow corner (SS,
+Each row is one run that decided something. Run 10's slack is the flow timer's with OpenRCX parasitics. Slack is at the slow corner (SS,
 0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty, from the flow's own
 timer with placement parasitics and ideal clocks unless the stage says
 otherwise. Hold is the fast corner's. Figures that involve a bank rest on the
@@ -20,6 +20,7 @@ Run    Level       Stage         WNS ps   TNS ps      Hold ps  Overflow   Cells 
 7      rop_part    clock tree    +11.0    0           +6.6     n/a        55,519       7,653  `004`_
 8      rop_part    global route  +8.9     0           +14.2    0          55,995       7,653  `004`_
 9      rop_top     clock tree    +2.5     0           -3.3     n/a        27,552       6,300  `004`_
+10     rop_part    routed        -0.9     -0.9        +7.8     0          55,995       7,653  `005`_
 =====  ==========  ============  =======  ==========  =======  =========  ===========  =====  ====================
 
 Run 3 used partition views written from the placed partition, runs 5, 6
@@ -34,7 +35,8 @@ fill and the partitions.
 .. _002: 002-rop-top-placement.rst
 .. _003: 003-clock-tree-trial.rst
 .. _004: 004-scan-and-clock-branches.rst
+.. _005: 005-rop-part-route.rst
 
-``layout.png`` shows run 2 and run 5. It is drawn by
-``scripts/layout_picture.py`` from ``build/rop_part/3_place.odb`` and
-``build/rop_top/3_place.odb``.
+``layout.png`` shows run 10 and run 9. It is drawn by
+``scripts/layout_picture.py`` from ``build/rop_part/6_final.odb`` and the
+trial's ``build/rop_top/4_cts.odb``.

@@ -2,9 +2,9 @@
 
 Khunjerab-ROP is the blend unit of one GPU render backend. It takes a 128-bit stream of fragment pairs with their kill masks, blends every covered pixel with the destination held in a write-back cache of 4,096 pixels, and writes lines back to the L2 over a 256-bit AXI4 master. It runs the 16 blend modes of the W3C compositing model in 10-bit fixed point and blends two pixels per clock on hits. It is built in ASAP7 at 1.0 GHz as a top level (`rop_top`) holding four copies of one hardened partition (`rop_part`), each with four `fakeram7_256x32` banks, with full scan and March C- memory BIST.
 
-![Placed partition (left) and top level (right)](runs/layout.png)
+![Routed partition (left) and top level with its clock tree (right)](runs/layout.png)
 
-The picture shows both levels after global and detailed placement, cells colored by unit (blend datapath orange, input queue blue, tag store green, tracker magenta, collars purple, fill and evict yellow; at the top, fragment FIFO blue, kill FIFO cyan, distributor green, AXI arbiter yellow, APB magenta, BIST orange). Partitions and banks are dark gray. It comes from placement runs 2 and 5 recorded in [runs/](runs/README.rst).
+The picture shows the routed partition (run 10) and the top after its clock tree in trial run 9, cells colored by unit (blend datapath orange, input queue blue, tag store green, tracker magenta, collars purple, fill and evict yellow; at the top, fragment FIFO blue, kill FIFO cyan, distributor green, AXI arbiter yellow, APB magenta, BIST orange). Partitions are dark gray and the banks are outlined. It is drawn by `scripts/layout_picture.py` from `build/rop_part/6_final.odb` and the trial's `build/rop_top/4_cts.odb`.
 
 ## Status
 
