@@ -87,7 +87,14 @@ $(PART)/5_route.odb: $(STAMPS)/part_route.sum
 	LEVEL=rop_part $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(PART)/logs/5_route.log
 	test -f $@
 
-$(eval $(call stamp,part_final,$(PART)/5_route.odb flow/final.tcl flow/gds.sh))
+# Setup misses left after routing are mended by flavour swaps, which need no
+# new wiring.
+$(eval $(call stamp,part_eco,$(PART)/5_route.odb flow/eco.tcl))
+$(PART)/5_eco.odb: $(STAMPS)/part_eco.sum
+	LEVEL=rop_part $(OPENROAD) flow/eco.tcl 2>&1 | tee $(PART)/logs/5_eco.log
+	test -f $@
+
+$(eval $(call stamp,part_final,$(PART)/5_eco.odb flow/final.tcl flow/gds.sh))
 $(PART)/6_final.gds: $(STAMPS)/part_final.sum
 	LEVEL=rop_part $(OPENROAD) flow/final.tcl 2>&1 | tee $(PART)/logs/6_final.log
 	bash flow/gds.sh rop_part 2>&1 | tee $(PART)/logs/6_gds.log
@@ -145,7 +152,14 @@ $(TOP)/5_route.odb: $(STAMPS)/top_route.sum
 	LEVEL=rop_top $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(TOP)/logs/5_route.log
 	test -f $@
 
-$(eval $(call stamp,top_final,$(TOP)/5_route.odb flow/final.tcl flow/gds.sh $(PART)/6_final.gds))
+# Setup misses left after routing are mended by flavour swaps, which need no
+# new wiring.
+$(eval $(call stamp,top_eco,$(TOP)/5_route.odb flow/eco.tcl))
+$(TOP)/5_eco.odb: $(STAMPS)/top_eco.sum
+	LEVEL=rop_top $(OPENROAD) flow/eco.tcl 2>&1 | tee $(TOP)/logs/5_eco.log
+	test -f $@
+
+$(eval $(call stamp,top_final,$(TOP)/5_eco.odb flow/final.tcl flow/gds.sh $(PART)/6_final.gds))
 $(TOP)/6_final.gds: $(STAMPS)/top_final.sum
 	LEVEL=rop_top $(OPENROAD) flow/final.tcl 2>&1 | tee $(TOP)/logs/6_final.log
 	bash flow/gds.sh rop_top 2>&1 | tee $(TOP)/logs/6_gds.log

@@ -2,7 +2,7 @@
 
 source flow/$::env(LEVEL)/setup.tcl
 set ::clock_tree_built 1
-load_stage 5_route
+load_stage 5_eco
 set_propagated_clock [all_clocks]
 
 # decap and fill

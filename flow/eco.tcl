@@ -1,0 +1,58 @@
+# Setup ECO on the routed level: flavour swaps along the worst paths
+
+source flow/$::env(LEVEL)/setup.tcl
+set ::clock_tree_built 1
+load_stage 5_route
+set_propagated_clock [all_clocks]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef build/$level/5_route.spef
+read_spef build/$level/5_route.spef
+
+# A cell of another flavour has the same footprint and pins, so a swap needs
+# no routing and keeps the parasitics. Each round takes the worst path at the
+# slow corner and moves its slowest logic cell one flavour faster (RVT to
+# LVT, LVT to SLVT) until the path has 5 ps to spare.
+set margin 5.0
+set faster {R L L SL}
+set swaps {}
+for {set round 1} {$round <= 40} {incr round} {
+  set path [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1] 0]
+  set slack [get_property $path slack]
+  if {$slack >= $margin} {
+    break
+  }
+
+  set best ""
+  set best_delay 0.0
+  set previous_arrival 0.0
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    set delay [expr {$arrival - $previous_arrival}]
+    set previous_arrival $arrival
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [get_cells -of_objects $pin]
+    set master [get_property $inst ref_name]
+    if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base vt] || [string match *DFF* $base] || [string match SDF* $base]} {
+      continue
+    }
+    if {$delay > $best_delay} {
+      set best $inst
+      set best_delay $delay
+      set best_master ${base}_ASAP7_75t_[dict get $faster $vt]
+    }
+  }
+  if {$best eq ""} {
+    utl::warn FLW 160 "ECO: nothing left to swap on a path with [format %.1f $slack] ps"
+    break
+  }
+  replace_cell $best [lindex [get_lib_cells */$best_master] 0]
+  lappend swaps "[get_full_name $best] $best_master"
+  utl::info FLW 161 [format "ECO round %d: slack %.1f ps, %s to %s" $round $slack [get_full_name $best] $best_master]
+}
+utl::info FLW 162 "ECO: [llength $swaps] flavour swaps"
+save_stage 5_eco
