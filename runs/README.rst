@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run that decided something. Run 10's slack is the flow timer's with OpenRCX parasitics. Slack is at the slow corner (SS,
+Each row is one run that decided something. Run 10's slack is the flow timer's with OpenRCX parasitics, run 11's the sign-off tool's on the same database. Slack is at the slow corner (SS,
 0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty, from the flow's own
 timer with placement parasitics and ideal clocks unless the stage says
 otherwise. Hold is the fast corner's. Figures that involve a bank rest on the
@@ -21,6 +21,7 @@ Run    Level       Stage         WNS ps   TNS ps      Hold ps  Overflow   Cells 
 8      rop_part    global route  +8.9     0           +14.2    0          55,995       7,653  `004`_
 9      rop_top     clock tree    +2.5     0           -3.3     n/a        27,552       6,300  `004`_
 10     rop_part    routed        -0.9     -0.9        +7.8     0          55,995       7,653  `005`_
+11     rop_part    sign-off      -0.9     -0.9        +9.7     0          55,995       7,653  `006`_
 =====  ==========  ============  =======  ==========  =======  =========  ===========  =====  ====================
 
 Run 3 used partition views written from the placed partition, runs 5, 6
@@ -36,6 +37,7 @@ fill and the partitions.
 .. _003: 003-clock-tree-trial.rst
 .. _004: 004-scan-and-clock-branches.rst
 .. _005: 005-rop-part-route.rst
+.. _006: 006-rop-part-signoff.rst
 
 ``layout.png`` shows run 10 and run 9. It is drawn by
 ``scripts/layout_picture.py`` from ``build/rop_part/6_final.odb`` and the
