@@ -8,7 +8,7 @@ The picture shows the routed partition (run 10) and the top after its clock tree
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized, floorplanned, placed with their scan chains stitched, and have clock trees with balanced gate branches. The partition has been through global routing without overflow and is in detailed routing; the top has been taken through global routing on a trial with the previous partition views, and its detailed routing has not finished. No GDS, routed views, full `signoff` run, flat timing on extracted parasitics or static IR figure exists yet.
+The design is **not signed off**. The partition is routed to GDS and has had its first full `signoff` run (run 11): 21 checks pass, and setup (-0.9 ps at one endpoint), clock slew, routing, DRC, LVS and gate-level simulation fail; each stands in `signoff/pending` with its figure. The top has been rebuilt from its floorplan on the routed partition's views and was in detailed routing when these figures were taken, so no GDS or full run of the top exists yet, nor flat timing on extracted parasitics or the summed IR drop.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
@@ -22,24 +22,30 @@ The design is **not signed off**. Both levels are synthesized, floorplanned, pla
 | Control outputs known after reset (four-state) | none X or Z | pass, six payload buses listed | `make reset-x` |
 | Coverage, lines and branches | at least 90% | partition 99.74% / 99.07%, top 99.86% / 99.30% | `signoff --only coverage` |
 | Mutants | 85% of 30, 70% of 20 control | 28 of 30, 17 of 20 (partition) | `signoff --only mutants` |
-| Partition setup and hold after global routing (flow timer) | no negative slack | +8.9 ps SS / +14.2 ps FF | run 8 |
+| Partition setup, sign-off, all modes | no negative slack | -0.9 ps at SS in func and mbist (one endpoint); shift +4,667 ps | run 11 |
+| Partition hold, sign-off, SS / TT / FF | no negative slack | +26.8 / +20.7 / +9.7 ps | run 11 |
+| Partition setup after the ECO stage (flow timer) | no negative slack | +14.4 ps at SS, two flavour swaps | `flow/eco.tcl`, not signed off |
+| Partition clock | latency, skew, slew limit 60 ps | 327.7 ps, 40.3 ps, slew 70.6 ps at TT on 28 pins | run 11 |
+| Partition IR drop | 0.5% share of the 2% | 0.43% | run 11 |
+| Partition power | | 30.3 mW (banks 17.3 mW) | run 11 |
+| Partition routing and DRC | clean | 20,155 router markers, corner spacing and V1 enclosure in the deck | run 11 |
+| Partition LVS | clean | 6 short M2 pieces missing from the GDS | run 11 |
 | Top setup and hold after the clock tree, trial (flow timer) | no negative slack | +2.5 ps SS / -3.3 ps FF | run 9 |
-| Global routing overflow, partition | none | 0 | run 8 |
-| SLVT share per level | at most 35% | partition 12.4%, top 3.0% (clock tree) | `make check-vt` |
-| Partition outline | 54% start, height 1.3 x width | 54%, 107.78 x 140.40 um core, 60% after the tree | `make check-floorplan-part` |
+| SLVT share per level | at most 35% | partition 12.3% (routed), top 3.0% (clock tree) | `make check-vt` |
+| Partition outline | 54% start, height 1.3 x width | 54%, 107.78 x 140.40 um core, 60.7% routed | `make check-final-part` |
 | Channel between stacked partitions | at most 10 um | 9.96 um in both columns | `make check-floorplan-top` |
-| Functional macro path slack | at least 50 ps | 601.9 ps setup, 12.0 ps hold (placement parasitics) | `make check-macro-slack` |
+| Functional macro path slack | at least 50 ps | 607.5 ps setup at SS, 12.5 ps hold at FF (routed partition, flow extraction) | `make check-macro-slack` |
 | Partition cells | 27,000 estimated | 45,844 synthesized, 55,995 after repair | runs 2 and 8 |
-| Setup and hold at SS and FF, routed, all modes; flat timing | no negative slack | not run on extracted parasitics | open |
-| Static IR drop | 2% per rail | not run | open |
-| DRC, LVS, antennas | clean | not run | open |
+| Top: routing, GDS, full run; flat timing; IR sum | | not run | open |
 
-The partition's figures come from runs 7 and 8, built by the flow of commit 44a4a7b, and the top's from its trial run 9, built by the flow of commit a18d539 on the previous partition views; the netlist simulations and project checks in the table ran on those clock tree databases. Function figures are from the RTL of commit 7f64a67. Runs are listed in [runs/](runs/README.rst). The SRAM has a typical timing view only, so every timing figure that involves a bank is an estimate.
+The partition's figures come from runs 7 to 11, built by the flow of commit 44a4a7b and signed off at commit 1675cfd; the ECO stage came after (commit 0f843ad). The top's come from its trial run 9 (commit a18d539, previous partition views). The netlist simulations ran on the clock tree databases of runs 7 and 9. Function figures are from the RTL of commit 7f64a67. Runs are listed in [runs/](runs/README.rst). The SRAM has a typical timing view only, so every timing figure that involves a bank is an estimate.
 
 Known weaknesses of this pass:
 
 - Hold repair adds about 8,900 buffers in the partition and 6,700 at the top. Each scan hop runs straight from one flop's QN to the next SI, which leaves about 16 ps of hold slack at FF with no skew, below the partition flow's 15 ps margin plus the spread between gate branches. A chain order that keeps each gate's registers together would remove most of them; it is not made yet (runs/004).
-- The partition's detailed routing starts from 15,967 violations, mostly M2 end-of-line keep-outs, and needs about half an hour an iteration at first.
+- The partition's detailed routing starts from 15,967 violations, mostly M2 end-of-line keep-outs, and took 2 h 23 min on 8 threads. The sign-off router check then finds corner spacing markers that the flow's router did not report; the cause is not known.
+- Gate-level simulation failed in run 11 because the bench held both resets high for the first 10 ns, when a random start let the unit issue an AXI write. The bench now asserts both resets from power-up; see the open items for whether that clears the check.
+- Four partitions at 30.3 mW each already exceed the 100 mW the top's grid and bumps were sized for.
 - The top's free registers spread about 50 ps at FF over the L, and the trial's flat timing put the partitions' registers 33 to 125 ps after the top's (with the previous partition views). The routed views and the partitions' measured latency are meant to remove the offset; `make clock-report` will show whether they do.
 - The hand-off SDCs source the sign-off tool's `sdc.tcl` for their port budgets.
 
