@@ -68,3 +68,17 @@ The partition's own power comes to 30.3 mW, so four of them exceed the
 100 mW the top's grid was sized for before the top's own logic is added.
 The IR check passed with the partition's pins as ideal supplies, and the sum
 with the top's drop waits for the top's run.
+
+Gate-level simulation after the bench fix
+-----------------------------------------
+
+The gate-level failures came from the bench, not the netlists. Each run
+began with both resets high for 10 ns, and from a random start the unit's
+unreset state issued an AXI write in that time, which the memory model
+accepted and the victim-policy model judged. With both resets asserted from
+power-up, a second check fired on the first clock edge, where the reset
+synchronizers have not yet taken the reset. The bench now asserts the resets
+from time 0 and leaves that first edge unjudged. ``signoff run
+signoff/rop_part.toml --only bench,gatesim`` then passed all 24 gate-level
+items (synthesized and final netlist, every run, three random starts and all
+ones) and the 15 bench items.
