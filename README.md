@@ -44,7 +44,7 @@ Known weaknesses of this pass:
 
 - Hold repair adds about 8,900 buffers in the partition and 6,700 at the top. Each scan hop runs straight from one flop's QN to the next SI, which leaves about 16 ps of hold slack at FF with no skew, below the partition flow's 15 ps margin plus the spread between gate branches. A chain order that keeps each gate's registers together would remove most of them; it is not made yet (runs/004).
 - The partition's detailed routing starts from 15,967 violations, mostly M2 end-of-line keep-outs, and took 2 h 23 min on 8 threads. The sign-off router check then finds corner spacing markers that the flow's router did not report; the cause is not known.
-- Gate-level simulation failed in run 11 because the bench held both resets high for the first 10 ns, when a random start let the unit issue an AXI write. The bench now asserts both resets from power-up and leaves the first clock edge unjudged, and all 24 gate-level items pass on the partition (commit of this change); the top's gate-level run has not been made.
+- Gate-level simulation failed in run 11 because the bench held both resets high for the first 10 ns, when a random start let the unit issue an AXI write. The bench now asserts both resets from power-up and leaves the first clock edge unjudged, and all 24 gate-level items pass on the partition (commit 72f663f); the top's gate-level run has not been made.
 - Four partitions at 30.3 mW each already exceed the 100 mW the top's grid and bumps were sized for.
 - The top's free registers spread about 50 ps at FF over the L, and the trial's flat timing put the partitions' registers 33 to 125 ps after the top's (with the previous partition views). The routed views and the partitions' measured latency are meant to remove the offset; `make clock-report` will show whether they do.
 - The hand-off SDCs source the sign-off tool's `sdc.tcl` for their port budgets.
