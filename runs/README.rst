@@ -22,6 +22,8 @@ Run    Level       Stage         WNS ps   TNS ps      Hold ps  Overflow   Cells 
 9      rop_top     clock tree    +2.5     0           -3.3     n/a        27,552       6,300  `004`_
 10     rop_part    routed        -0.9     -0.9        +7.8     0          55,995       7,653  `005`_
 11     rop_part    sign-off      -0.9     -0.9        +9.7     0          55,995       7,653  `006`_
+12     rop_top     clock tree    +1.8     0           -2.9     n/a        29,910       6,300  `007`_
+13     rop_top     global route  +21.3    0           +0.4     0          31,476       6,300  `007`_
 =====  ==========  ============  =======  ==========  =======  =========  ===========  =====  ====================
 
 Run 3 used partition views written from the placed partition, runs 5, 6
@@ -38,6 +40,7 @@ fill and the partitions.
 .. _004: 004-scan-and-clock-branches.rst
 .. _005: 005-rop-part-route.rst
 .. _006: 006-rop-part-signoff.rst
+.. _007: 007-rop-top-on-routed-views.rst
 
 ``layout.png`` shows run 10 and run 9. It is drawn by
 ``scripts/layout_picture.py`` from ``build/rop_part/6_final.odb`` and the
