@@ -30,7 +30,7 @@ The design is **not signed off**. The partition is routed to GDS and has had its
 | Partition power | | 30.3 mW (banks 17.3 mW) | run 11 |
 | Partition routing and DRC | clean | 20,155 router markers, corner spacing and V1 enclosure in the deck | run 11 |
 | Partition LVS | clean | 6 short M2 pieces missing from the GDS | run 11 |
-| Top setup and hold after the clock tree, trial (flow timer) | no negative slack | +2.5 ps SS / -3.3 ps FF | run 9 |
+| Top setup and hold after global routing, on the routed partition's views (flow timer) | no negative slack | +21.3 ps SS / +0.4 ps FF, no overflow | run 13 |
 | SLVT share per level | at most 35% | partition 12.3% (routed), top 3.0% (clock tree) | `make check-vt` |
 | Partition outline | 54% start, height 1.3 x width | 54%, 107.78 x 140.40 um core, 60.7% routed | `make check-final-part` |
 | Channel between stacked partitions | at most 10 um | 9.96 um in both columns | `make check-floorplan-top` |
@@ -38,11 +38,11 @@ The design is **not signed off**. The partition is routed to GDS and has had its
 | Partition cells | 27,000 estimated | 45,844 synthesized, 55,995 after repair | runs 2 and 8 |
 | Top: routing, GDS, full run; flat timing; IR sum | | not run | open |
 
-The partition's figures come from runs 7 to 11, built by the flow of commit 44a4a7b and signed off at commit 1675cfd; the ECO stage came after (commit 0f843ad). The top's come from its trial run 9 (commit a18d539, previous partition views). The netlist simulations ran on the clock tree databases of runs 7 and 9. Function figures are from the RTL of commit 7f64a67. Runs are listed in [runs/](runs/README.rst). The SRAM has a typical timing view only, so every timing figure that involves a bank is an estimate.
+The partition's figures come from runs 7 to 11, built by the flow of commit 44a4a7b and signed off at commit 1675cfd; the ECO stage came after (commit 0f843ad). The top's come from runs 12 and 13 (flow of commit 0f843ad on the routed partition's views), and its picture and SLVT share from trial run 9 (commit a18d539, previous partition views). The netlist simulations ran on the clock tree databases of runs 7 and 9. Function figures are from the RTL of commit 7f64a67. Runs are listed in [runs/](runs/README.rst). The SRAM has a typical timing view only, so every timing figure that involves a bank is an estimate.
 
 Known weaknesses of this pass:
 
-- Hold repair adds about 8,900 buffers in the partition and 6,700 at the top. Each scan hop runs straight from one flop's QN to the next SI, which leaves about 16 ps of hold slack at FF with no skew, below the partition flow's 15 ps margin plus the spread between gate branches. A chain order that keeps each gate's registers together would remove most of them; it is not made yet (runs/004).
+- Hold repair adds about 8,900 buffers in the partition and 9,000 at the top. Each scan hop runs straight from one flop's QN to the next SI, which leaves about 16 ps of hold slack at FF with no skew, below the partition flow's 15 ps margin plus the spread between gate branches. A chain order that keeps each gate's registers together would remove most of them; it is not made yet (runs/004).
 - The partition's detailed routing starts from 15,967 violations, mostly M2 end-of-line keep-outs, and took 2 h 23 min on 8 threads. The sign-off router check then finds corner spacing markers that the flow's router did not report; the cause is not known.
 - Gate-level simulation failed in run 11 because the bench held both resets high for the first 10 ns, when a random start let the unit issue an AXI write. The bench now asserts both resets from power-up and leaves the first clock edge unjudged, and all 24 gate-level items pass on the partition (commit 72f663f); the top's gate-level run has not been made.
 - Four partitions at 30.3 mW each already exceed the 100 mW the top's grid and bumps were sized for.
