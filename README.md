@@ -24,7 +24,7 @@ The design is **not signed off**. The partition is routed to GDS and has had its
 | Mutants | 85% of 30, 70% of 20 control | 28 of 30, 17 of 20 (partition) | `signoff --only mutants` |
 | Partition setup, sign-off, all modes | no negative slack | -0.9 ps at SS in func and mbist (one endpoint); shift +4,667 ps | run 11 |
 | Partition hold, sign-off, SS / TT / FF | no negative slack | +26.8 / +20.7 / +9.7 ps | run 11 |
-| Partition setup after the ECO stage (flow timer) | no negative slack | +14.4 ps at SS, two flavour swaps | `flow/eco.tcl`, not signed off |
+| Partition setup after the ECO stage | no negative slack | +14.4 ps at SS in the flow (two flavour swaps); the sign-off slack check passes every mode and corner | `flow/eco.tcl`, second sign-off run (commit of this row) |
 | Partition clock | latency, skew, slew limit 60 ps | 327.7 ps, 40.3 ps, slew 70.6 ps at TT on 28 pins | run 11 |
 | Partition IR drop | 0.5% share of the 2% | 0.43% | run 11 |
 | Partition power | | 30.3 mW (banks 17.3 mW) | run 11 |
@@ -38,7 +38,7 @@ The design is **not signed off**. The partition is routed to GDS and has had its
 | Partition cells | 27,000 estimated | 45,844 synthesized, 55,995 after repair | runs 2 and 8 |
 | Top: routing, GDS, full run; flat timing; IR sum | | not run | open |
 
-The partition's figures come from runs 7 to 11, built by the flow of commit 44a4a7b and signed off at commit 1675cfd; the ECO stage came after (commit 0f843ad). The top's come from runs 12 and 13 (flow of commit 0f843ad on the routed partition's views), and its picture and SLVT share from trial run 9 (commit a18d539, previous partition views). The netlist simulations ran on the clock tree databases of runs 7 and 9. Function figures are from the RTL of commit 7f64a67. Runs are listed in [runs/](runs/README.rst). The SRAM has a typical timing view only, so every timing figure that involves a bank is an estimate.
+The partition's figures come from runs 7 to 11, built by the flow of commit 44a4a7b and signed off at commit 1675cfd; the ECO stage came after (commit 0f843ad), and a second full run on the partition rebuilt with it (`make final-part`, setup +14.4 ps and hold +7.8 ps in the flow) had passed its slack check and the checks before it when this was written. The top's come from runs 12 and 13 (flow of commit 0f843ad on the routed partition's views), and its picture and SLVT share from trial run 9 (commit a18d539, previous partition views). The netlist simulations ran on the clock tree databases of runs 7 and 9. Function figures are from the RTL of commit 7f64a67. Runs are listed in [runs/](runs/README.rst). The SRAM has a typical timing view only, so every timing figure that involves a bank is an estimate.
 
 Known weaknesses of this pass:
 
