@@ -24,7 +24,7 @@ The design is **not signed off**. The partition is routed to GDS and has had its
 | Mutants | 85% of 30, 70% of 20 control | 28 of 30, 17 of 20 (partition) | `signoff --only mutants` |
 | Partition setup, sign-off, all modes | no negative slack | -0.9 ps at SS in func and mbist (one endpoint); shift +4,667 ps | run 11 |
 | Partition hold, sign-off, SS / TT / FF | no negative slack | +26.8 / +20.7 / +9.7 ps | run 11 |
-| Partition setup after the ECO stage | no negative slack | +14.4 ps at SS in the flow (two flavour swaps); the sign-off slack check passes every mode and corner | `flow/eco.tcl`, second sign-off run (commit of this row) |
+| Partition setup after the ECO stage | no negative slack | +14.4 ps at SS in the flow (two flavour swaps); the sign-off slack check passes every mode and corner | `flow/eco.tcl`, second sign-off run at commit 74af14b |
 | Partition clock | latency, skew, slew limit 60 ps | 327.7 ps, 40.3 ps, slew 70.6 ps at TT on 28 pins | run 11 |
 | Partition IR drop | 0.5% share of the 2% | 0.43% | run 11 |
 | Partition power | | 30.3 mW (banks 17.3 mW) | run 11 |
