@@ -53,11 +53,13 @@ set_output_delay {*}$core -min 0 $axi_outputs
 
 # scan ports
 # The scan inputs reach only SI pins and the scan outputs carry nothing
-# outside shift, where both are timed to the tester. Holding scan enable low
-# does not stop the timer from checking setup at SI, so the inputs are false
-# here.
+# outside shift, where both are timed to the tester; here they keep a budget
+# only so that every port has one. Holding scan enable low does not stop the
+# timer from checking setup at SI, so the inputs are false here.
 set_input_delay {*}$core -max 500 [get_ports {tst_mode tst_scan_en tst_scan_in*}]
 set_input_delay {*}$core -min 0 [get_ports {tst_mode tst_scan_en tst_scan_in*}]
+set_output_delay {*}$core -max 500 [get_ports tst_scan_out*]
+set_output_delay {*}$core -min 0 [get_ports tst_scan_out*]
 set_false_path -from [get_ports tst_scan_in*]
 set_false_path -to [get_ports tst_scan_out*]
 

@@ -54,9 +54,10 @@ set_output_delay {*}$core -min 0 $core_outputs
 
 # crossings
 # In shift every flop takes SI, so the functional paths from pclk flops to
-# clk flops carry nothing, and the two trees stand about 400 ps apart. The
-# one real crossing, chain 16's hop through the lockup latch into an SI pin,
-# stays timed.
+# clk flops carry nothing, and the two trees stand about 400 ps apart. Those
+# paths keep the functional mode's bound of one core period without the
+# clock latencies and lose their hold check. The one real crossing, chain
+# 16's hop through the lockup latch into an SI pin, stays timed in full.
 set core_data_pins {}
 foreach register [get_cells [all_registers -clock clk -edge_triggered]] {
   foreach pin [get_pins -of_objects $register -filter "direction == input"] {
@@ -65,4 +66,5 @@ foreach register [get_cells [all_registers -clock clk -edge_triggered]] {
     }
   }
 }
-set_false_path -from [get_clocks pclk] -to $core_data_pins
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks pclk] -to $core_data_pins
+set_false_path -hold -from [get_clocks pclk] -to $core_data_pins
