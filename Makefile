@@ -89,7 +89,7 @@ $(PART)/5_route.odb: $(STAMPS)/part_route.sum
 
 # Setup misses left after routing are mended by flavour swaps, which need no
 # new wiring.
-$(eval $(call stamp,part_eco,$(PART)/5_route.odb flow/eco.tcl))
+$(eval $(call stamp,part_eco,$(PART)/5_route.odb flow/eco.tcl flow/eco_apply.tcl))
 $(PART)/5_eco.odb: $(STAMPS)/part_eco.sum
 	LEVEL=rop_part $(OPENROAD) flow/eco.tcl 2>&1 | tee $(PART)/logs/5_eco.log
 	test -f $@
@@ -154,7 +154,7 @@ $(TOP)/5_route.odb: $(STAMPS)/top_route.sum
 
 # Setup misses left after routing are mended by flavour swaps, which need no
 # new wiring.
-$(eval $(call stamp,top_eco,$(TOP)/5_route.odb flow/eco.tcl))
+$(eval $(call stamp,top_eco,$(TOP)/5_route.odb flow/eco.tcl flow/eco_apply.tcl))
 $(TOP)/5_eco.odb: $(STAMPS)/top_eco.sum
 	LEVEL=rop_top $(OPENROAD) flow/eco.tcl 2>&1 | tee $(TOP)/logs/5_eco.log
 	test -f $@

@@ -1,4 +1,10 @@
 # Setup ECO on the routed level: flavour swaps along the worst paths
+#
+# Extraction drops the router's patches from the database (the short M2 and
+# M3 extensions that detailed routing adds for via enclosure and corner
+# spacing), so this session only decides the swaps, on extracted parasitics,
+# and reports the timing they give. flow/eco_apply.tcl then makes them on the
+# routed database as the router left it and writes 5_eco.
 
 source flow/$::env(LEVEL)/setup.tcl
 set ::clock_tree_built 1
@@ -51,8 +57,16 @@ for {set round 1} {$round <= 40} {incr round} {
     break
   }
   replace_cell $best [lindex [get_lib_cells */$best_master] 0]
-  lappend swaps "[get_full_name $best] $best_master"
+  lappend swaps [list [[sta::sta_to_db_inst $best] getName] $best_master]
   utl::info FLW 161 [format "ECO round %d: slack %.1f ps, %s to %s" $round $slack [get_full_name $best] $best_master]
 }
 utl::info FLW 162 "ECO: [llength $swaps] flavour swaps"
-save_stage 5_eco
+
+set file [open build/$level/5_eco_swaps.txt w]
+foreach swap $swaps {
+  puts $file $swap
+}
+close $file
+report_stage 5_eco
+file delete build/$level/5_eco.odb
+exec env LEVEL=$level openroad -no_init -exit flow/eco_apply.tcl >@ stdout 2>@ stderr

@@ -17,12 +17,15 @@ filler_placement $fillers
 global_connect
 check_placement
 
+# The database and the DEF are written before extraction, which drops the
+# router's patches.
+write_verilog -remove_cells {DECAP* FILLER* TAPCELL*} build/$level/6_final.v
+write_def build/$level/6_final.def
+write_db build/$level/6_final.odb
+
 # extraction
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef build/$level/6_final.spef
 read_spef build/$level/6_final.spef
-
-write_verilog -remove_cells {DECAP* FILLER* TAPCELL*} build/$level/6_final.v
-write_def build/$level/6_final.def
-save_stage 6_final
+report_stage 6_final
