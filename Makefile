@@ -87,9 +87,15 @@ $(PART)/5_route.odb: $(STAMPS)/part_route.sum
 	LEVEL=rop_part $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(PART)/logs/5_route.log
 	test -f $@
 
-# Setup misses left after routing are mended by flavour swaps, which need no
-# new wiring.
-$(eval $(call stamp,part_eco,$(PART)/5_route.odb flow/eco.tcl flow/eco_apply.tcl))
+# Clock leaves over the slew limit get a second driver and are routed again
+# incrementally; setup misses left after that are mended by flavour swaps,
+# which need no new wiring.
+$(eval $(call stamp,part_clockfix,$(PART)/5_route.odb flow/clock_fix.tcl flow/clock_fix_apply.tcl))
+$(PART)/5_2_clock.odb: $(STAMPS)/part_clockfix.sum
+	LEVEL=rop_part $(OPENROAD) flow/clock_fix.tcl 2>&1 | tee $(PART)/logs/5_2_clock.log
+	test -f $@
+
+$(eval $(call stamp,part_eco,$(PART)/5_2_clock.odb flow/eco.tcl flow/eco_apply.tcl))
 $(PART)/5_eco.odb: $(STAMPS)/part_eco.sum
 	LEVEL=rop_part $(OPENROAD) flow/eco.tcl 2>&1 | tee $(PART)/logs/5_eco.log
 	test -f $@
@@ -152,9 +158,15 @@ $(TOP)/5_route.odb: $(STAMPS)/top_route.sum
 	LEVEL=rop_top $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(TOP)/logs/5_route.log
 	test -f $@
 
-# Setup misses left after routing are mended by flavour swaps, which need no
-# new wiring.
-$(eval $(call stamp,top_eco,$(TOP)/5_route.odb flow/eco.tcl flow/eco_apply.tcl))
+# Clock leaves over the slew limit get a second driver and are routed again
+# incrementally; setup misses left after that are mended by flavour swaps,
+# which need no new wiring.
+$(eval $(call stamp,top_clockfix,$(TOP)/5_route.odb flow/clock_fix.tcl flow/clock_fix_apply.tcl))
+$(TOP)/5_2_clock.odb: $(STAMPS)/top_clockfix.sum
+	LEVEL=rop_top $(OPENROAD) flow/clock_fix.tcl 2>&1 | tee $(TOP)/logs/5_2_clock.log
+	test -f $@
+
+$(eval $(call stamp,top_eco,$(TOP)/5_2_clock.odb flow/eco.tcl flow/eco_apply.tcl))
 $(TOP)/5_eco.odb: $(STAMPS)/top_eco.sum
 	LEVEL=rop_top $(OPENROAD) flow/eco.tcl 2>&1 | tee $(TOP)/logs/5_eco.log
 	test -f $@

@@ -8,13 +8,13 @@
 
 source flow/$::env(LEVEL)/setup.tcl
 set ::clock_tree_built 1
-load_stage 5_route
+load_stage 5_2_clock
 set_propagated_clock [all_clocks]
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef build/$level/5_route.spef
-read_spef build/$level/5_route.spef
+write_spef build/$level/5_eco.spef
+read_spef build/$level/5_eco.spef
 
 # A cell of another flavour has the same footprint and pins, so a swap needs
 # no routing and keeps the parasitics. Each round takes the worst path at the

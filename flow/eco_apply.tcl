@@ -4,7 +4,7 @@
 # so the wiring stays as routed.
 
 set level $::env(LEVEL)
-read_db build/$level/5_route.odb
+read_db build/$level/5_2_clock.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 

@@ -6,25 +6,29 @@ Each row is one run that decided something. Run 10's slack is the flow timer's w
 timer with placement parasitics and ideal clocks unless the stage says
 otherwise. Hold is the fast corner's. Figures that involve a bank rest on the
 typical-only SRAM view and are estimates. Overflow is global routing's, or
-n/a before it.
+n/a before it. DRC is the count of markers after detailed routing: the
+flow's router for run 10, the sign-off router check for sign-off runs (its
+deck counts are in the records). Area is the stage report's design area
+(cells and macros; at the top, the partitions included); n/r where the run
+did not keep it.
 
-=====  ==========  ============  =======  ==========  =======  =========  ===========  =====  ====================
-Run    Level       Stage         WNS ps   TNS ps      Hold ps  Overflow   Cells        Flops  Record
-=====  ==========  ============  =======  ==========  =======  =========  ===========  =====  ====================
-1      rop_part    placement     +20.9    0           -11.8    n/a        49,502       7,965  `001`_
-2      rop_part    placement     +18.4    0           -12.0    n/a        44,846       7,653  `001`_
-3      rop_top     placement     +15.2    0           +4.4     n/a        19,502       6,299  `002`_
-4      rop_part    clock tree    +12.3    0           +12.6    n/a        49,376       7,653  `003`_
-5      rop_top     placement     +52.8    0           -4.3     n/a        19,419       6,299  `003`_
-6      rop_top     clock tree    +1.9     0           +14.0    n/a        24,018       6,299  `003`_
-7      rop_part    clock tree    +11.0    0           +6.6     n/a        55,519       7,653  `004`_
-8      rop_part    global route  +8.9     0           +14.2    0          55,995       7,653  `004`_
-9      rop_top     clock tree    +2.5     0           -3.3     n/a        27,552       6,300  `004`_
-10     rop_part    routed        -0.9     -0.9        +7.8     0          55,995       7,653  `005`_
-11     rop_part    sign-off      -0.9     -0.9        +9.7     0          55,995       7,653  `006`_
-12     rop_top     clock tree    +1.8     0           -2.9     n/a        29,910       6,300  `007`_
-13     rop_top     global route  +21.3    0           +0.4     0          31,476       6,300  `007`_
-=====  ==========  ============  =======  ==========  =======  =========  ===========  =====  ====================
+===  ========  ============  ======  ======  =======  ========  ======  ========  ======  =====  ======
+Run  Level     Stage         WNS ps  TNS ps  Hold ps  Overflow  DRC     Area um2  Cells   Flops  Record
+===  ========  ============  ======  ======  =======  ========  ======  ========  ======  =====  ======
+1    rop_part  placement     +20.9   0       -11.8    n/a       n/a     8,184     49,502  7,965  `001`_
+2    rop_part  placement     +18.4   0       -12.0    n/a       n/a     n/r       44,846  7,653  `001`_
+3    rop_top   placement     +15.2   0       +4.4     n/a       n/a     n/r       19,502  6,299  `002`_
+4    rop_part  clock tree    +12.3   0       +12.6    n/a       n/a     n/r       49,376  7,653  `003`_
+5    rop_top   placement     +52.8   0       -4.3     n/a       n/a     n/r       19,419  6,299  `003`_
+6    rop_top   clock tree    +1.9    0       +14.0    n/a       n/a     n/r       24,018  6,299  `003`_
+7    rop_part  clock tree    +11.0   0       +6.6     n/a       n/a     9,147     55,519  7,653  `004`_
+8    rop_part  global route  +8.9    0       +14.2    0         n/a     9,183     55,995  7,653  `004`_
+9    rop_top   clock tree    +2.5    0       -3.3     n/a       n/a     n/r       27,552  6,300  `004`_
+10   rop_part  routed        -0.9    -0.9    +7.8     0         0       9,183     55,995  7,653  `005`_
+11   rop_part  sign-off      -0.9    -0.9    +9.7     0         20,155  9,183     55,995  7,653  `006`_
+12   rop_top   clock tree    +1.8    0       -2.9     n/a       n/a     67,283    29,910  6,300  `007`_
+13   rop_top   global route  +21.3   0       +0.4     0         n/a     67,401    31,476  6,300  `007`_
+===  ========  ============  ======  ======  =======  ========  ======  ========  ======  =====  ======
 
 Run 3 used partition views written from the placed partition, runs 5, 6
 and 9 views written from the partition with its clock tree of the previous

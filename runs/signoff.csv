@@ -1,6 +1,6 @@
 name,figure,value
 rop_part,bench_bist_cycles,3893
-rop_part,bench_cycles,17277
+rop_part,bench_cycles,17217
 rop_part,bench_hit_pixels_per_kcycle,2000
 rop_part,bench_scanline_pixels_per_kcycle,2000
 rop_part,bench_share_pixels_per_kcycle,2000
@@ -13,8 +13,8 @@ rop_part,excepted_endpoints,0
 rop_part,exceptions,3
 rop_part,hold_slack_ns,0.009655
 rop_part,period_ns,1
-rop_part,power_mw,30.2542
-rop_part,setup_slack_ns,-0.000895
+rop_part,power_mw,30.2798
+rop_part,setup_slack_ns,0.014383
 rop_part,synth_cells,45844
 rop_part,timed_endpoints,47364
 rop_part,wire_length_um,278603
