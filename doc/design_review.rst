@@ -207,11 +207,30 @@ while writing it and from the mutants that survived it.
   the drain has already taken every kill beat that an accepted fragment
   needs.
 * Inverting the BIST write enable in ``rop_part`` turns off every March
-  compare, so it only shows with a memory fault, which the top-level bench
-  may not inject. ``tests/part`` bist covers it.
+  compare, so it only shows with a memory fault. The bench's ``bist`` run
+  now sticks one read bit in one bank of each partition through the SRAM
+  model's fault package (no reference into the design) and expects exactly
+  those four banks to fail, and the next run to pass.
 * Inverting ``fill_ready`` in ``rop_fill_evict`` only changes the timing of
-  ``axi_rready`` at the ports, and the bench does not check that timing.
-* Two mutants cannot change any output: a comparison in the non-separable
-  unit's minimum index when channels are equal, and the destination arrival
-  flag in ``rop_dest_cache`` at two slices. They are equivalent and stay
-  listed as survivors.
+  ``axi_rready`` at the ports. The bench's AXI memory now fails RREADY high
+  within four edges of a beat when the next beat of the same ID still waits
+  for its fill grant (the R port register, the link registers at both ends
+  and the partition's grant register lie between them).
+* The ClipColor reciprocal width for divisors 2 to 7 was reached by no
+  random pixel; eight opaque pixel pairs found with the Python reference
+  (``NARROW_SOURCE`` and ``NARROW_BACKDROP`` in the bench package) reach it.
+* Two mutants cannot change any output, and stay listed as survivors:
+
+  - bit 1 of red held at 1 in the non-separable unit's comparison
+    ``base[0] <= base[1]``. It changes the result only when green equals red
+    or red plus one with red's bit 1 clear. Equal channels swap the minimum
+    and middle indices of two equal values, which gives the same result.
+    Red plus one never occurs: all three channels come from one
+    unpremultiply with one alpha, and enumerating the RTL arithmetic over
+    all 256 alphas and 256 channel values shows distinct results at least 4
+    apart, the 1,023 clamp included.
+  - the inverted load condition of ``arrived <= issued`` in
+    ``rop_dest_cache``. Tracker reads leave at most every second cycle, so
+    the mutant loads the same read's data one cycle earlier and holds it;
+    ``arrived`` differs only in cycles when ``blend_valid`` is low, and the
+    blend unit samples what it drives only when its input is valid.
