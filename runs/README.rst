@@ -28,6 +28,10 @@ Run  Level     Stage         WNS ps  TNS ps  Hold ps  Overflow  DRC     Area um2
 11   rop_part  sign-off      -0.9    -0.9    +9.7     0         20,155  9,183     55,995  7,653  `006`_
 12   rop_top   clock tree    +1.8    0       -2.9     n/a       n/a     67,283    29,910  6,300  `007`_
 13   rop_top   global route  +21.3   0       +0.4     0         n/a     67,401    31,476  6,300  `007`_
+14   rop_part  sign-off      +14.4   0       +9.7     0         0       9,183     55,995  7,653  `008`_
+15   rop_part  sign-off      +5.3    0       +0.1     0         0       9,185     56,004  7,653  `009`_
+16   rop_part  sign-off      +5.3    0       +0.1     0         n/r     9,185     56,004  7,653  `009`_
+17   rop_top   routed        n/r     n/r     n/r      0         0       67,401    31,476  6,300  `010`_
 ===  ========  ============  ======  ======  =======  ========  ======  ========  ======  =====  ======
 
 Run 3 used partition views written from the placed partition, runs 5, 6
@@ -36,7 +40,8 @@ build (before scan stitching). The Makefile now builds the views from the
 routed partition. Runs 7 to 9 have scan chains stitched, the clock gates'
 branches balanced and hold repaired (15 ps margin in the partition, 5 ps at
 the top); run 9 is a trial that was not carried further with those views. Hold before the clock tree is only indicative. Cell counts leave out taps,
-fill and the partitions.
+fill and the partitions. Runs 14 to 16 give the sign-off tool's slack;
+run 17's timing was not read after detailed routing (n/r).
 
 .. _001: 001-rop-part-placement.rst
 .. _002: 002-rop-top-placement.rst
@@ -45,7 +50,10 @@ fill and the partitions.
 .. _005: 005-rop-part-route.rst
 .. _006: 006-rop-part-signoff.rst
 .. _007: 007-rop-top-on-routed-views.rst
+.. _008: 008-rop-part-router-patches.rst
+.. _009: 009-rop-part-clock-slew-eco.rst
+.. _010: 010-rop-top-route.rst
 
-``layout.png`` shows run 10 and run 9. It is drawn by
-``scripts/layout_picture.py`` from ``build/rop_part/6_final.odb`` and the
-trial's ``build/rop_top/4_cts.odb``.
+``layout.png`` shows run 15 and run 17. It is drawn by
+``scripts/layout_picture.py`` at 2 pixels per um from
+``build/rop_part/6_final.odb`` and ``build/rop_top/5_route.odb``.

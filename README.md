@@ -2,13 +2,15 @@
 
 Khunjerab-ROP is the blend unit of one GPU render backend. It takes a 128-bit stream of fragment pairs with their kill masks, blends every covered pixel with the destination held in a write-back cache of 4,096 pixels, and writes lines back to the L2 over a 256-bit AXI4 master. It runs the 16 blend modes of the W3C compositing model in 10-bit fixed point and blends two pixels per clock on hits. It is built in ASAP7 at 1.0 GHz as a top level (`rop_top`) holding four copies of one hardened partition (`rop_part`), each with four `fakeram7_256x32` banks, with full scan and March C- memory BIST.
 
-![Routed partition (left) and top level with its clock tree (right)](runs/layout.png)
+![Routed partition (left) and routed top level (right)](runs/layout.png)
 
-The picture shows the routed partition (run 10) and the top after its clock tree in trial run 9, cells colored by unit (blend datapath orange, input queue blue, tag store green, tracker magenta, collars purple, fill and evict yellow; at the top, fragment FIFO blue, kill FIFO cyan, distributor green, AXI arbiter yellow, APB magenta, BIST orange). Partitions are dark gray and the banks are outlined. It is drawn by `scripts/layout_picture.py` from `build/rop_part/6_final.odb` and the trial's `build/rop_top/4_cts.odb`.
+The picture shows the routed partition after its clock slew ECO (run 15) and the top after detailed routing (run 17), cells colored by unit (blend datapath orange, input queue blue, tag store green, tracker magenta, collars purple, fill and evict yellow; at the top, fragment FIFO blue, kill FIFO cyan, distributor green, AXI arbiter yellow, APB magenta, BIST orange). Partitions are dark gray and the banks are outlined. It is drawn by `scripts/layout_picture.py` at 2 pixels per um from `build/rop_part/6_final.odb` and `build/rop_top/5_route.odb`.
 
 ## Status
 
-The design is **not signed off**. The partition is routed to GDS and has had its first full `signoff` run (run 11): 21 checks pass, and setup (-0.9 ps at one endpoint), clock slew, routing, DRC, LVS and gate-level simulation failed. Gate-level simulation was a bench fault and passes since (all 24 items, `--only bench,gatesim`); the other five stand in `signoff/pending` with their figures. The top has been rebuilt from its floorplan on the routed partition's views and was in detailed routing when these figures were taken, so no GDS or full run of the top exists yet, nor flat timing on extracted parasitics or the summed IR drop.
+The design is **not signed off**. The partition passes every `signoff` check: run 15 failed only on a pending row that nothing was left under, and run 16, with no pending row for the partition, is the partition's sign-off (verdict below). The top has been routed clean (run 17), but its clock slew ECO stopped in the router on a pin beside a split buffer and was started again with a fix; the top has no GDS, no full `signoff` run, no flat timing on extracted parasitics and no summed IR drop yet, so those items stay open in `signoff/pending`.
+
+When these figures were written, run 16 had passed 18 checks (lock, placement, grid, size, structure, design, lvs, macros, crossings, electrical, parasitics, slack, corners, equiv, power, bench, coverage and ir) and was still running routing, the timing groups, clocks, gatesim, drc, rtl and mutants, all of which passed in run 15; its verdict is not yet recorded here.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
@@ -16,38 +18,40 @@ The design is **not signed off**. The partition is routed to GDS and has had its
 | Hit throughput, scanline order and 24-way share | 2,000 | 2,000 and 2,000 | bench runs `scanline`, `share` |
 | Hit latency, north port to bank | at most 24 cycles | 11 | `tests/directed` latency |
 | Read-to-write latency L | at most 32 cycles | 25 | `tests/directed` tracker |
-| BIST, March C- on 16 macros, RTL | within 12,000 cycles | 3,866 (bench), 4,710 (all lines dirty) | bench run `bist`, `tests/top` |
+| BIST, March C- on 16 macros, RTL | within 12,000 cycles | 3,893 (bench), 4,710 (all lines dirty) | bench run `bist`, `tests/top` |
 | BIST on the assembled netlist, with one faulty macro | all pass, done within 12,000, the fault on exactly its macro | 2,645 cycles, fault reported on macro 6 only | `make bist-gate` on the clock tree netlists |
-| Scan chains, 20, each at most 2,000 flops | shift clean through all 20 | 1,913 to 1,914 per partition chain, 1,572 to 1,573 at the top, all 20 shift clean | `make scan-sim`, `make check-scan-chains` on the clock tree netlists |
+| Scan chains, 20, each at most 2,000 flops | shift clean through all 20 | 1,913 to 1,914 per partition chain, 1,572 to 1,573 at the top, all 20 shift clean | `make scan-sim` on the clock tree netlists; `make check-scan-chains-part` on run 15 |
 | Control outputs known after reset (four-state) | none X or Z | pass, six payload buses listed | `make reset-x` |
 | Coverage, lines and branches | at least 90% | partition 99.74% / 99.07%, top 99.86% / 99.30% | `signoff --only coverage` |
-| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 17 of 20 (partition) | `signoff --only mutants` |
-| Partition setup, sign-off, all modes | no negative slack | -0.9 ps at SS in func and mbist (one endpoint); shift +4,667 ps | run 11 |
-| Partition hold, sign-off, SS / TT / FF | no negative slack | +26.8 / +20.7 / +9.7 ps | run 11 |
-| Partition setup after the ECO stage | no negative slack | +14.4 ps at SS in the flow (two flavour swaps); the sign-off slack check passes every mode and corner | `flow/eco.tcl`, second sign-off run at commit 74af14b |
-| Partition clock | latency, skew, slew limit 60 ps | 327.7 ps, 40.3 ps, slew 70.6 ps at TT on 28 pins | run 11 |
-| Partition IR drop | 0.5% share of the 2% | 0.43% | run 11 |
-| Partition power | | 30.3 mW (banks 17.3 mW) | run 11 |
-| Partition routing and DRC | clean | 20,155 router markers, corner spacing and V1 enclosure in the deck | run 11 |
-| Partition LVS | clean | 6 short M2 pieces missing from the GDS | run 11 |
+| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20 (partition); the two survivors are equivalent (doc/design_review.rst) | `signoff --only mutants,bench` |
+| Partition setup, sign-off, all modes | no negative slack | +5.3 ps at SS in func and mbist; shift above +4.6 ns | run 15 |
+| Partition hold, sign-off | no negative slack | +0.1 ps at FF (a scan hop between two held-entry branches) | run 15 |
+| Partition clock slew at TT | at most 60 ps | passes (clock slew ECO, 9 leaves split) | run 15 |
+| Partition IR drop | 0.5% share of the 2% | 0.43% | runs 14, 15 |
+| Partition power | | 30.3 mW (banks 17.3 mW) | runs 14, 15 |
+| Partition routing, DRC, LVS | clean | 0 router markers, 0 judged DRC markers, LVS clean | runs 14, 15 |
+| Top routing | clean | detailed routing clean (0 violations, 361,270 um); clock slew ECO rerunning | run 17 |
+| Top clock slew at TT | at most 60 ps | 271.9 ps at three partition clock pins before the ECO | run 17 |
 | Top setup and hold after global routing, on the routed partition's views (flow timer) | no negative slack | +21.3 ps SS / +0.4 ps FF, no overflow | run 13 |
-| SLVT share per level | at most 35% | partition 12.3% (routed), top 3.0% (clock tree) | `make check-vt` |
+| SLVT share per level | at most 35% | partition 12.3% (run 15), top 3.0% (clock tree) | `make check-vt` |
 | Partition outline | 54% start, height 1.3 x width | 54%, 107.78 x 140.40 um core, 60.7% routed | `make check-final-part` |
 | Channel between stacked partitions | at most 10 um | 9.96 um in both columns | `make check-floorplan-top` |
-| Functional macro path slack | at least 50 ps | 607.5 ps setup at SS, 12.5 ps hold at FF (routed partition, flow extraction) | `make check-macro-slack` |
-| Partition cells | 27,000 estimated | 45,844 synthesized, 55,995 after repair | runs 2 and 8 |
-| Top: routing, GDS, full run; flat timing; IR sum | | not run | open |
+| Functional macro path slack | at least 50 ps | 604.6 ps setup at SS, 11.7 ps hold at FF | `make check-macro-slack` on run 15 |
+| Partition cells | 27,000 estimated | 45,844 synthesized, 56,004 routed | run 15 |
+| Top: GDS, full run; flat timing; IR sum | | not run | open |
 
-The partition's figures come from runs 7 to 11, built by the flow of commit 44a4a7b and signed off at commit 1675cfd; the ECO stage came after (commit 0f843ad), and a second full run on the partition rebuilt with it (`make final-part`, setup +14.4 ps and hold +7.8 ps in the flow) had passed its slack check and the checks before it when this was written. The top's come from runs 12 and 13 (flow of commit 0f843ad on the routed partition's views), and its picture and SLVT share from trial run 9 (commit a18d539, previous partition views). The netlist simulations ran on the clock tree databases of runs 7 and 9. Function figures are from the RTL of commit 7f64a67. Runs are listed in [runs/](runs/README.rst). The SRAM has a typical timing view only, so every timing figure that involves a bank is an estimate.
+The partition's figures come from runs 14 to 16: the flow of commit 64ebfd1 on the detailed routing of run 10 (flow of commit 44a4a7b), with run 16 on commit 9f24b88 and the partition's last pending row removed (committed with these figures). The top's routing figures come from run 17 (flow of commit 64a9a58, constraints of the same commit), its timing from runs 12 and 13 (commit 0f843ad) and its SLVT share from trial run 9. The netlist simulations ran on the clock tree databases of runs 7 and 9. Function figures are from the RTL of commit 7f64a67 and the bench of commit bbb48af. Runs are listed in [runs/](runs/README.rst). The SRAM has a typical timing view only, so every timing figure that involves a bank is an estimate.
 
 Known weaknesses of this pass:
 
-- Hold repair adds about 8,900 buffers in the partition and 9,000 at the top. Each scan hop runs straight from one flop's QN to the next SI, which leaves about 16 ps of hold slack at FF with no skew, below the partition flow's 15 ps margin plus the spread between gate branches. A chain order that keeps each gate's registers together would remove most of them; it is not made yet (runs/004).
-- The partition's detailed routing starts from 15,967 violations, mostly M2 end-of-line keep-outs, and took 2 h 23 min on 8 threads. The sign-off router check then finds corner spacing markers that the flow's router did not report; the cause is not known.
-- Gate-level simulation failed in run 11 because the bench held both resets high for the first 10 ns, when a random start let the unit issue an AXI write. The bench now asserts both resets from power-up and leaves the first clock edge unjudged, and all 24 gate-level items pass on the partition (commit 72f663f); the top's gate-level run has not been made.
+- The partition's hold margin at FF is 0.1 ps in sign-off. The clock slew ECO moved two held-entry branches 38 ps apart, and a scan hop between them is the worst path. The clock stage should split leaves that straddle a bank, and give each bank its own buffer at its clock pin; a trial of that, outside the flow, brought the worst clock pin to 32.9 ps at global route, but needs a new detailed routing of the partition (runs/009).
+- The partition's leaf clock nets are routed on M2 and M3 where their sinks lie on both sides of a bank, although the clock layers are M4 to M6 (runs/009).
+- Hold repair adds about 8,900 buffers in the partition and 9,000 at the top, mostly on direct scan hops, which leave about 16 ps of hold slack at FF without skew, below the partition flow's 15 ps margin plus the spread between gate branches (runs/004).
+- Detailed routing is slow: 2 h 23 min for the partition, 2 h 06 min for the top, and each clock slew ECO reroutes the whole die incrementally (1 h 35 min for the partition).
 - Four partitions at 30.3 mW each already exceed the 100 mW the top's grid and bumps were sized for.
-- The top's free registers spread about 50 ps at FF over the L, and the trial's flat timing put the partitions' registers 33 to 125 ps after the top's (with the previous partition views). The routed views and the partitions' measured latency are meant to remove the offset; `make clock-report` will show whether they do.
+- The top's free registers spread about 50 ps at FF over the L, and the trial's flat timing put the partitions' registers 33 to 125 ps after the top's (previous partition views); not measured again on routed views.
 - The hand-off SDCs source the sign-off tool's `sdc.tcl` for their port budgets.
+- Gate-level simulation of the assembled top and the netlist simulations on the final databases have not been run.
 
 The partition is 1.7 times its cell estimate at `BLEND_SLICES = 2`. The blend datapath alone is about 26,000 cells (unpremultiply by table, two channel slices with division and square-root tables, the non-separable unit with two reciprocal tables, and two recombine multipliers), and the 24-beat queue and fully associative tag store add about 14,000. One slice would bring the partition near 40,000 cells but lowers the unit to 4/3 pixels per clock, below the locked throughput goal, so the parameter stays at 2 and nothing was cut or padded.
 
@@ -82,12 +86,11 @@ The flow needs OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog, P
     signoff run signoff/rop_part.toml
     signoff run signoff/rop_top.toml
 
-`make test` prints one line per suite and closes with `N passed, N failed`. Each stage writes a database and a report to `build/LEVEL/` and is redone only when the content of its inputs changes. The continuous integration script `.ci/run` runs the tests, the function checks and coverage of both levels with mutants on the partition, the partition through placement with its floorplan check and the check's fault case, and `signoff run --early` on both levels. A trial run from a fresh clone of commit 2455427 took about 25 minutes; coverage has been added since, which adds about 5 minutes at two jobs, so CI is now expected near 30 minutes and has not been timed again.
+`make test` prints one line per suite and closes with `N passed, N failed`. Each stage writes a database and a report to `build/LEVEL/` and is redone only when the content of its inputs changes. The continuous integration script `.ci/run` runs the tests, the function checks and coverage of both levels with mutants on the partition, the partition through placement with its floorplan check and the check's fault case, and `signoff run --early` on both levels. The last CI run on record stopped after 21 minutes at the top's early run (a constraint fault since mended in commit 64a9a58), with every earlier step done, so a whole CI run is expected near 22 minutes.
 
 ## Open items
 
-- Detailed routing, fill, GDS and the routed partition views; then the top rebuilt on those views, routed, and the hand-off views.
-- Full `signoff` runs of both levels, flat timing on extracted parasitics in all three modes, the IR sum, and the project checks on the final databases.
-- The hold-buffer count (chain order by gate branch), and any misses the full runs find.
-- RTL freeze, which waits for the full runs.
-- CI duration, now above the 20 minutes aimed at.
+- The top: its clock slew ECO, ECO, fill and GDS, the hand-off views, its full `signoff` run, flat timing on extracted parasitics in all three modes, the clock report against the plan, the IR sum, and the project checks and netlist simulations on the final databases.
+- The partition's clock stage: split leaves that straddle a bank and a buffer at each bank's clock pin, so that the clock slew ECO is not needed and hold keeps its margin; then a new detailed routing.
+- The hold-buffer count (chain order by gate branch).
+- RTL freeze, which waits for the top's full run.
