@@ -61,5 +61,15 @@ the row``). Setup +5.3 ps, hold +0.1 ps::
 
     SIGNOFF FAIL rop_part (not signed off): 26 passed; failed: clocks
 
-Run 16, with no pending row for the partition, is in ``runs/signoff.csv``;
-its verdict is given in the run table's notes.
+Run 16, the same database with no pending row for the partition, took 49
+minutes::
+
+    PASS  clocks       15 of 15 items passed, 2082 s
+    PASS  drc          3 of 3 items passed, 1968 s
+    PASS  routing      6 of 6 items passed, 2017 s
+    PASS  mutants      2 of 2 items passed, 2335 s
+    SIGNOFF PASS rop_part: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Clock slew 47.4 ps at TT, skew 37.7 ps, latency 328.8 ps at SS; setup
++5.3 ps, hold +0.1 ps; power 30.3 mW; IR drop 0.43%; mutants 29 of 30 and 19
+of 20 (the two survivors are argued equivalent in the design review).

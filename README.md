@@ -8,9 +8,9 @@ The picture shows the routed partition after its clock slew ECO (run 15) and the
 
 ## Status
 
-The design is **not signed off**. The partition passes every `signoff` check: run 15 failed only on a pending row that nothing was left under, and run 16, with no pending row for the partition, is the partition's sign-off (verdict below). The top has been routed clean (run 17), but its clock slew ECO stopped in the router on a pin beside a split buffer and was started again with a fix; the top has no GDS, no full `signoff` run, no flat timing on extracted parasitics and no summed IR drop yet, so those items stay open in `signoff/pending`.
+The design is **not signed off** as a whole. The partition is: run 16 ended `SIGNOFF PASS rop_part: 27 passed` with no pending row for the partition. The top has been routed clean (run 17), but its clock slew ECO stopped in the router on a pin beside a split buffer and was started again with a fix; the top has no GDS, no full `signoff` run, no flat timing on extracted parasitics and no summed IR drop yet, so those items stay open in `signoff/pending`.
 
-When these figures were written, run 16 had passed 18 checks (lock, placement, grid, size, structure, design, lvs, macros, crossings, electrical, parasitics, slack, corners, equiv, power, bench, coverage and ir) and was still running routing, the timing groups, clocks, gatesim, drc, rtl and mutants, all of which passed in run 15; its verdict is not yet recorded here.
+Run 16 (the partition of run 15, 49 minutes): setup +5.3 ps at SS, hold +0.1 ps at FF, clock slew 47.4 ps at TT, skew 37.7 ps, latency 328.8 ps at SS, no router or judged DRC marker, LVS clean, power 30.3 mW, IR drop 0.43%, mutants 29 of 30 and 19 of 20.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
@@ -24,9 +24,9 @@ When these figures were written, run 16 had passed 18 checks (lock, placement, g
 | Control outputs known after reset (four-state) | none X or Z | pass, six payload buses listed | `make reset-x` |
 | Coverage, lines and branches | at least 90% | partition 99.74% / 99.07%, top 99.86% / 99.30% | `signoff --only coverage` |
 | Mutants | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20 (partition); the two survivors are equivalent (doc/design_review.rst) | `signoff --only mutants,bench` |
-| Partition setup, sign-off, all modes | no negative slack | +5.3 ps at SS in func and mbist; shift above +4.6 ns | run 15 |
-| Partition hold, sign-off | no negative slack | +0.1 ps at FF (a scan hop between two held-entry branches) | run 15 |
-| Partition clock slew at TT | at most 60 ps | passes (clock slew ECO, 9 leaves split) | run 15 |
+| Partition setup, sign-off, all modes | no negative slack | +5.3 ps at SS in func and mbist; shift above +4.6 ns | runs 15, 16 |
+| Partition hold, sign-off | no negative slack | +0.1 ps at FF (a scan hop between two held-entry branches) | runs 15, 16 |
+| Partition clock slew at TT | at most 60 ps | 47.4 ps (clock slew ECO, 9 leaves split) | run 16 |
 | Partition IR drop | 0.5% share of the 2% | 0.43% | runs 14, 15 |
 | Partition power | | 30.3 mW (banks 17.3 mW) | runs 14, 15 |
 | Partition routing, DRC, LVS | clean | 0 router markers, 0 judged DRC markers, LVS clean | runs 14, 15 |
