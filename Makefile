@@ -89,15 +89,19 @@ $(PART)/5_route.odb: $(STAMPS)/part_route.sum
 
 # Clock leaves over the slew limit get a second driver and are routed again
 # incrementally; setup misses left after that are mended by flavour swaps,
-# which need no new wiring.
+# which need no new wiring, and hold paths under 4 ps by swaps toward slower
+# flavours (flow/eco_hold.tcl).
 $(eval $(call stamp,part_clockfix,$(PART)/5_route.odb flow/clock_fix.tcl flow/clock_fix_apply.tcl))
 $(PART)/5_2_clock.odb: $(STAMPS)/part_clockfix.sum
 	LEVEL=rop_part $(OPENROAD) flow/clock_fix.tcl 2>&1 | tee $(PART)/logs/5_2_clock.log
 	test -f $@
 
-$(eval $(call stamp,part_eco,$(PART)/5_2_clock.odb flow/eco.tcl flow/eco_apply.tcl))
+$(eval $(call stamp,part_eco,$(PART)/5_2_clock.odb flow/eco.tcl flow/eco_apply.tcl flow/eco_hold.tcl))
 $(PART)/5_eco.odb: $(STAMPS)/part_eco.sum
 	LEVEL=rop_part $(OPENROAD) flow/eco.tcl 2>&1 | tee $(PART)/logs/5_eco.log
+	LEVEL=rop_part $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(PART)/logs/5_eco_hold.log
+	grep -q FLW-0172 $(PART)/logs/5_eco_hold.log
+	grep -q FLW-0164 $(PART)/logs/5_eco_hold.log
 	test -f $@
 
 $(eval $(call stamp,part_final,$(PART)/5_eco.odb flow/final.tcl flow/gds.sh))
@@ -166,9 +170,12 @@ $(TOP)/5_2_clock.odb: $(STAMPS)/top_clockfix.sum
 	LEVEL=rop_top $(OPENROAD) flow/clock_fix.tcl 2>&1 | tee $(TOP)/logs/5_2_clock.log
 	test -f $@
 
-$(eval $(call stamp,top_eco,$(TOP)/5_2_clock.odb flow/eco.tcl flow/eco_apply.tcl))
+$(eval $(call stamp,top_eco,$(TOP)/5_2_clock.odb flow/eco.tcl flow/eco_apply.tcl flow/eco_hold.tcl))
 $(TOP)/5_eco.odb: $(STAMPS)/top_eco.sum
 	LEVEL=rop_top $(OPENROAD) flow/eco.tcl 2>&1 | tee $(TOP)/logs/5_eco.log
+	LEVEL=rop_top $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(TOP)/logs/5_eco_hold.log
+	grep -q FLW-0172 $(TOP)/logs/5_eco_hold.log
+	grep -q FLW-0164 $(TOP)/logs/5_eco_hold.log
 	test -f $@
 
 $(eval $(call stamp,top_final,$(TOP)/5_eco.odb flow/final.tcl flow/gds.sh $(PART)/6_final.gds))
