@@ -11,7 +11,7 @@ rop_part,core_area_um2,15132.9
 rop_part,die_area_um2,15673.6
 rop_part,excepted_endpoints,0
 rop_part,exceptions,3
-rop_part,hold_slack_ns,0.000102
+rop_part,hold_slack_ns,0.006298
 rop_part,period_ns,1
 rop_part,power_mw,30.2907
 rop_part,setup_slack_ns,0.005267
