@@ -14,6 +14,35 @@ set_propagated_clock [all_clocks]
 # A partition's pin counts with the mean latency of its registers, which its
 # slow view was written with.
 source flow/lib/balance.tcl
+
+# The tree builder clocks the partitions' pins from a macro tree of their
+# own, which branch_root doesn't reach from the register tree, so without
+# this each partition was left out of the balancing and its registers came
+# about 120 ps ahead of the top's at SS. A partition's pin is a branch of
+# its own wherever it hangs, and its delay buffers stand at the pin rather
+# than at the partition's corner.
+rename branch_root branch_root_registers
+proc branch_root {iterm clock} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    return [$inst getName]/[[$iterm getMTerm] getName]
+  }
+  return [branch_root_registers $iterm $clock]
+}
+
+rename delay_pin delay_pin_registers
+proc delay_pin {pin_name buffer_cell} {
+  set inst [[ord::get_db_block] findInst [file dirname $pin_name]]
+  if {![[$inst getMaster] isBlock]} {
+    return [delay_pin_registers $pin_name $buffer_cell]
+  }
+  set box [[$inst findITerm [file tail $pin_name]] getBBox]
+  incr ::balance_index
+  insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $pin_name] \
+    -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]] \
+    -buffer_name clkbal_$::balance_index -net_name clkbal_net_$::balance_index
+}
 set latency_file [open build/rop_part/rop_part_slow.latency]
 set part_latency [string trim [read $latency_file]]
 close $latency_file
