@@ -925,3 +925,19 @@ Tile interleave
   A TILE_MAP that does not match the chip's backend interleave costs up to
   three quarters of the throughput without any error. It is set by chip
   integration.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 59991c6, the last commit that changed ``rtl/``.
+The first full pass through layout and sign-off at both levels ran on that
+RTL; none of its reports, the design review or the tests called for an RTL
+change. From here on an RTL change needs a reason from a report, a review or
+a failing test, and is listed in this section with that reason and its
+commit.
+
+=======  ======  ======
+Commit   Change  Reason
+=======  ======  ======
+(none)
+=======  ======  ======
