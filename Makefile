@@ -114,11 +114,24 @@ $(PART)/6_final.gds: $(STAMPS)/part_final.sum
 # its tree, which the top's tree balances against. Each corner's timing view
 # comes from a session of its own.
 $(eval $(call stamp,part_abstract,$(PART)/6_final.gds flow/abstract.tcl))
-$(PART)/rop_part.lef: $(STAMPS)/part_abstract.sum
+PART_VIEWS := rop_part.lef rop_part_slow.lib rop_part_typical.lib rop_part_fast.lib rop_part_slow.latency
+$(addprefix $(PART)/,$(PART_VIEWS)) &: $(STAMPS)/part_abstract.sum
 	for corner in fast typical slow; do \
 	  LEVEL=rop_part STAGE=6_final CORNER=$$corner $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(PART)/logs/5_abstract_$$corner.log || exit 1; \
 	done
-	test -f $@
+	test -f $(PART)/rop_part.lef
+
+# Early views, from the partition's clock tree with placement parasitics: the
+# top is floorplanned, placed, clocked and routed on them while the partition
+# routes. From its clock slew stage on the top reads the routed partition's
+# views, after checking that the abstract it was routed against is the same.
+EARLY := $(PART)/early
+$(eval $(call stamp,part_early,$(PART)/4_cts.odb flow/abstract.tcl))
+$(addprefix $(EARLY)/,$(PART_VIEWS)) &: $(STAMPS)/part_early.sum
+	for corner in fast typical slow; do \
+	  LEVEL=rop_part STAGE=4_cts CORNER=$$corner VIEWS=$(EARLY) $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(PART)/logs/4_abstract_$$corner.log || exit 1; \
+	done
+	test -f $(EARLY)/rop_part.lef
 
 early-part: $(PART)/3_place.odb
 	signoff run signoff/rop_part.toml --early $(PART)/3_place.odb
@@ -137,36 +150,37 @@ $(TOP)/1_synth.v: $(STAMPS)/top_synth.sum
 	mkdir -p $(TOP)/logs
 	LEVEL=rop_top $(YOSYS) -q -l $(TOP)/logs/1_synth.log -c flow/lib/synth.tcl
 
-$(eval $(call stamp,top_floorplan,$(TOP)/1_synth.v $(PART)/rop_part.lef flow/rop_top/setup.tcl flow/rop_top/floorplan.tcl flow/scan.tcl $(FLOW_LIB) constraints/rop_top/func.sdc))
+$(eval $(call stamp,top_floorplan,$(TOP)/1_synth.v $(addprefix $(EARLY)/,$(PART_VIEWS)) flow/rop_top/setup.tcl flow/rop_top/floorplan.tcl flow/scan.tcl $(FLOW_LIB) constraints/rop_top/func.sdc))
 $(TOP)/2_floorplan.odb: $(STAMPS)/top_floorplan.sum
-	LEVEL=rop_top $(OPENROAD) flow/rop_top/floorplan.tcl 2>&1 | tee $(TOP)/logs/2_floorplan.log
+	LEVEL=rop_top PART_VIEWS=$(EARLY) $(OPENROAD) flow/rop_top/floorplan.tcl 2>&1 | tee $(TOP)/logs/2_floorplan.log
 	test -f $@
 
 $(eval $(call stamp,top_place,$(TOP)/2_floorplan.odb flow/place.tcl flow/stitch.tcl))
 $(TOP)/3_place.odb: $(STAMPS)/top_place.sum
-	LEVEL=rop_top $(OPENROAD) flow/place.tcl 2>&1 | tee $(TOP)/logs/3_place.log
+	LEVEL=rop_top PART_VIEWS=$(EARLY) $(OPENROAD) flow/place.tcl 2>&1 | tee $(TOP)/logs/3_place.log
 	test -f $@
 
 $(eval $(call stamp,top_cts,$(TOP)/3_place.odb flow/rop_top/clock.tcl flow/lib/balance.tcl))
 $(TOP)/4_cts.odb: $(STAMPS)/top_cts.sum
-	LEVEL=rop_top $(OPENROAD) flow/rop_top/clock.tcl 2>&1 | tee $(TOP)/logs/4_cts.log
+	LEVEL=rop_top PART_VIEWS=$(EARLY) $(OPENROAD) flow/rop_top/clock.tcl 2>&1 | tee $(TOP)/logs/4_cts.log
 	test -f $@
 
 $(eval $(call stamp,top_grt,$(TOP)/4_cts.odb flow/route.tcl))
 $(TOP)/5_1_grt.odb: $(STAMPS)/top_grt.sum
-	LEVEL=rop_top $(OPENROAD) flow/route.tcl 2>&1 | tee $(TOP)/logs/5_1_grt.log
+	LEVEL=rop_top PART_VIEWS=$(EARLY) $(OPENROAD) flow/route.tcl 2>&1 | tee $(TOP)/logs/5_1_grt.log
 	test -f $@
 
 $(eval $(call stamp,top_route,$(TOP)/5_1_grt.odb flow/detail_route.tcl))
 $(TOP)/5_route.odb: $(STAMPS)/top_route.sum
-	LEVEL=rop_top $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(TOP)/logs/5_route.log
+	LEVEL=rop_top PART_VIEWS=$(EARLY) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(TOP)/logs/5_route.log
 	test -f $@
 
 # Clock leaves over the slew limit get a second driver and are routed again
 # incrementally; setup misses left after that are mended by flavour swaps,
 # which need no new wiring.
-$(eval $(call stamp,top_clockfix,$(TOP)/5_route.odb flow/clock_fix.tcl flow/clock_fix_apply.tcl))
+$(eval $(call stamp,top_clockfix,$(TOP)/5_route.odb $(addprefix $(PART)/,$(PART_VIEWS)) flow/clock_fix.tcl flow/clock_fix_apply.tcl))
 $(TOP)/5_2_clock.odb: $(STAMPS)/top_clockfix.sum
+	cmp $(EARLY)/rop_part.lef $(PART)/rop_part.lef
 	LEVEL=rop_top $(OPENROAD) flow/clock_fix.tcl 2>&1 | tee $(TOP)/logs/5_2_clock.log
 	test -f $@
 

@@ -20,11 +20,15 @@ if {$stage ne "3_place"} {
   set_propagated_clock [all_clocks]
 }
 
+# The views go to build/LEVEL, or to the folder VIEWS names (the early views
+# that the top is built on).
+set views [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "build/$level"}]
+file mkdir $views
 set corner $::env(CORNER)
-write_timing_model -library_name ${level}_$corner -cell_name $level build/$level/${level}_$corner.lib
+write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers build/$level/$level.lef
+  write_abstract_lef -bloat_occupied_layers $views/$level.lef
 
   # mean clock latency of the registers, for the top's branch balancing
   set sum 0.0
@@ -35,7 +39,7 @@ if {$corner eq "slow"} {
       incr count
     }
   }
-  set latency_file [open build/$level/${level}_slow.latency w]
+  set latency_file [open $views/${level}_slow.latency w]
   puts $latency_file [format %.1f [expr {$sum / $count}]]
   close $latency_file
 }

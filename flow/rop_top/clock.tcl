@@ -43,7 +43,7 @@ proc delay_pin {pin_name buffer_cell} {
       [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]] \
     -buffer_name clkbal_$::balance_index -net_name clkbal_net_$::balance_index
 }
-set latency_file [open build/rop_part/rop_part_slow.latency]
+set latency_file [open $part_views/rop_part_slow.latency]
 set part_latency [string trim [read $latency_file]]
 close $latency_file
 balance_clock_branches clk BUFx4_ASAP7_75t_L 10.0 [dict create rop_part $part_latency]

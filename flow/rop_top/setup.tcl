@@ -1,7 +1,9 @@
 # rop_top: libraries, corners and constraints
 
 set level rop_top
-set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+# The top's detailed routing runs beside the partition's (8 threads) on 15
+# cores, so the top is pinned at 7: results repeat exactly at a fixed count.
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 7}]
 
 source flow/lib/platform.tcl
 source flow/lib/stage.tcl
@@ -12,13 +14,18 @@ if {[info exists ::env(CORNER)]} {
   set corners [list $::env(CORNER) [dict get {slow SS typical TT fast FF} $::env(CORNER)]]
 }
 
-# The partitions come as their placed abstract, with a timing view per corner.
+# The partitions come as their abstract, with a timing view per corner.
+# The top is floorplanned, placed, clocked and routed on the views written
+# from the partition's clock tree (PART_VIEWS=build/rop_part/early), so that
+# both levels route side by side; its clock slew stage, ECO, final stage and
+# sign-off read the views of the routed partition (build/rop_part).
+set part_views [expr {[info exists ::env(PART_VIEWS)] ? $::env(PART_VIEWS) : "build/rop_part"}]
 set fakeram_lib $nldm_dir/fakeram7_256x32.lib
-set macro_lefs [list $platform_dir/lef/fakeram7_256x32.lef build/rop_part/rop_part.lef]
+set macro_lefs [list $platform_dir/lef/fakeram7_256x32.lef $part_views/rop_part.lef]
 read_corners $corners [dict create \
   fakeram7_256x32 [dict create slow $fakeram_lib typical $fakeram_lib fast $fakeram_lib] \
-  rop_part [dict create slow build/rop_part/rop_part_slow.lib typical build/rop_part/rop_part_typical.lib \
-    fast build/rop_part/rop_part_fast.lib]]
+  rop_part [dict create slow $part_views/rop_part_slow.lib typical $part_views/rop_part_typical.lib \
+    fast $part_views/rop_part_fast.lib]]
 
 set sdc constraints/rop_top/func.sdc
 set scan_enable_port tst_scan_en
