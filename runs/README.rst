@@ -32,6 +32,10 @@ Run  Level     Stage         WNS ps  TNS ps  Hold ps  Overflow  DRC     Area um2
 15   rop_part  sign-off      +5.3    0       +0.1     0         0       9,185     56,004  7,653  `009`_
 16   rop_part  sign-off      +5.3    0       +0.1     0         n/r     9,185     56,004  7,653  `009`_
 17   rop_top   routed        n/r     n/r     n/r      0         0       67,401    31,476  6,300  `010`_
+18   flat      flat timing   +5.3    0       -27.7    n/a       n/a     n/r       n/r     n/r    `011`_
+19   rop_part  sign-off      +5.3    0       +6.3     0         0       9,185     56,004  7,653  `012`_
+20   rop_top   clock tree    n/r     n/r     n/r      n/a       n/a     n/r       28,047  6,300  `011`_
+21   rop_top   global route  +9.9    0       +4.0     0         n/a     n/r       28,708  6,300  `011`_
 ===  ========  ============  ======  ======  =======  ========  ======  ========  ======  =====  ======
 
 Run 3 used partition views written from the placed partition, runs 5, 6
@@ -41,7 +45,11 @@ routed partition. Runs 7 to 9 have scan chains stitched, the clock gates'
 branches balanced and hold repaired (15 ps margin in the partition, 5 ps at
 the top); run 9 is a trial that was not carried further with those views. Hold before the clock tree is only indicative. Cell counts leave out taps,
 fill and the partitions. Runs 14 to 16 give the sign-off tool's slack;
-run 17's timing was not read after detailed routing (n/r).
+run 17's timing was not read after detailed routing (n/r). Run 18 is flat
+timing across both levels on the routed top of run 17 and the partition of
+run 16 (worst setup in func at SS, worst hold in shift at SS). Runs 20 and
+21 are a trial of the top's clock tree with the partitions' pins balanced,
+from run 13's placement, in a separate build folder.
 
 .. _001: 001-rop-part-placement.rst
 .. _002: 002-rop-top-placement.rst
@@ -53,6 +61,8 @@ run 17's timing was not read after detailed routing (n/r).
 .. _008: 008-rop-part-router-patches.rst
 .. _009: 009-rop-part-clock-slew-eco.rst
 .. _010: 010-rop-top-route.rst
+.. _011: 011-rop-top-clock-balance.rst
+.. _012: 012-rop-part-hold-eco.rst
 
 ``layout.png`` shows run 15 and run 17. It is drawn by
 ``scripts/layout_picture.py`` at 2 pixels per um from

@@ -8,9 +8,9 @@ The picture shows the routed partition after its clock slew ECO (run 15) and the
 
 ## Status
 
-The design is **not signed off** as a whole. The partition is: run 16 ended `SIGNOFF PASS rop_part: 27 passed` with no pending row for the partition. The top has been routed clean (run 17), but its clock slew ECO stopped in the router on a pin beside a split buffer and was started again with a fix; the top has no GDS, no full `signoff` run, no flat timing on extracted parasitics and no summed IR drop yet, so those items stay open in `signoff/pending`.
+The design is **not signed off** as a whole. The partition is: run 19 (its hold ECO after run 16) ended `SIGNOFF PASS rop_part: 27 passed` with no pending row for the partition. The top has been routed clean (run 17), but that top's clock slew ECO stopped twice in the router, and the flat timing of run 18 showed why its tree needed it: the partitions' clock pins were left out of the branch balancing, so their registers were clocked 115 to 130 ps ahead of the top's. With the pins balanced (runs 20 and 21, a trial from run 13's placement) the top reached global routing without overflow at +9.9 ps setup and +4.0 ps hold, with 34 to 36 ps of slew at the partitions' pins. The whole unit is being built again from the sources with that fix, both levels side by side (the top on views of the partition's clock tree); until that build ends the top has no GDS, no full `signoff` run, no flat timing on its final parasitics and no summed IR drop, so those items stay open in `signoff/pending`.
 
-Run 16 (the partition of run 15, 49 minutes): setup +5.3 ps at SS, hold +0.1 ps at FF, clock slew 47.4 ps at TT, skew 37.7 ps, latency 328.8 ps at SS, no router or judged DRC marker, LVS clean, power 30.3 mW, IR drop 0.43%, mutants 29 of 30 and 19 of 20.
+Run 19 (the partition of run 15 with two hold swaps, 69 minutes): setup +5.3 ps at SS, hold +6.3 ps at FF, power 30.3 mW; run 16 on the same routing: clock slew 47.4 ps at TT, skew 37.7 ps, latency 328.8 ps at SS, no router or judged DRC marker, LVS clean, IR drop 0.43%, mutants 29 of 30 and 19 of 20.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
@@ -25,14 +25,14 @@ Run 16 (the partition of run 15, 49 minutes): setup +5.3 ps at SS, hold +0.1 ps 
 | Coverage, lines and branches | at least 90% | partition 99.74% / 99.07%, top 99.86% / 99.30% | `signoff --only coverage` |
 | Mutants | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20 (partition); the two survivors are equivalent (doc/design_review.rst) | `signoff --only mutants,bench` |
 | Partition setup, sign-off, all modes | no negative slack | +5.3 ps at SS in func and mbist; shift above +4.6 ns | runs 15, 16 |
-| Partition hold, sign-off | no negative slack | +0.1 ps at FF (a scan hop between two held-entry branches) | runs 15, 16 |
+| Partition hold, sign-off | no negative slack | +6.3 ps at FF after the hold ECO (+0.1 ps before it, runs 15, 16) | run 19 |
 | Partition clock slew at TT | at most 60 ps | 47.4 ps (clock slew ECO, 9 leaves split) | run 16 |
 | Partition IR drop | 0.5% share of the 2% | 0.43% | runs 14, 15 |
 | Partition power | | 30.3 mW (banks 17.3 mW) | runs 14, 15 |
 | Partition routing, DRC, LVS | clean | 0 router markers, 0 judged DRC markers, LVS clean | runs 14, 15 |
-| Top routing | clean | detailed routing clean (0 violations, 361,270 um); clock slew ECO rerunning | run 17 |
-| Top clock slew at TT | at most 60 ps | 271.9 ps at three partition clock pins before the ECO | run 17 |
-| Top setup and hold after global routing, on the routed partition's views (flow timer) | no negative slack | +21.3 ps SS / +0.4 ps FF, no overflow | run 13 |
+| Top routing | clean | detailed routing clean (0 violations, 361,270 um) before the clock fix | run 17 |
+| Top clock slew at TT | at most 60 ps | 271.9 ps at three partition clock pins (run 17); 33.7 to 35.8 ps at the pins and 45.8 ps worst with the pins balanced, global routing estimate | runs 17, 21 |
+| Top setup and hold after global routing (flow timer) | no negative slack | +9.9 ps SS / +4.0 ps FF, no overflow, with the pins balanced | run 21 |
 | SLVT share per level | at most 35% | partition 12.3% (run 15), top 3.0% (clock tree) | `make check-vt` |
 | Partition outline | 54% start, height 1.3 x width | 54%, 107.78 x 140.40 um core, 60.7% routed | `make check-final-part` |
 | Channel between stacked partitions | at most 10 um | 9.96 um in both columns | `make check-floorplan-top` |
@@ -40,16 +40,18 @@ Run 16 (the partition of run 15, 49 minutes): setup +5.3 ps at SS, hold +0.1 ps 
 | Partition cells | 27,000 estimated | 45,844 synthesized, 56,004 routed | run 15 |
 | Top: GDS, full run; flat timing; IR sum | | not run | open |
 
-The partition's figures come from runs 14 to 16: the flow of commit 64ebfd1 on the detailed routing of run 10 (flow of commit 44a4a7b), with run 16 on commit 9f24b88 and the partition's last pending row removed (committed with these figures). The top's routing figures come from run 17 (flow of commit 64a9a58, constraints of the same commit), its timing from runs 12 and 13 (commit 0f843ad) and its SLVT share from trial run 9. The netlist simulations ran on the clock tree databases of runs 7 and 9. Function figures are from the RTL of commit 7f64a67 and the bench of commit bbb48af. Runs are listed in [runs/](runs/README.rst). The SRAM has a typical timing view only, so every timing figure that involves a bank is an estimate.
+The partition's figures come from runs 14 to 16: the flow of commit 64ebfd1 on the detailed routing of run 10 (flow of commit 44a4a7b), with run 16 on commit 9f24b88 and the partition's last pending row removed (committed with these figures). Run 19 is the flow of commit 2bb38c4 (the hold ECO) from the partition's ECO stage. The top's routing figures come from run 17 (flow of commit 64a9a58, constraints of the same commit), its flat timing from run 18 on that routing, its clock and global routing figures from runs 20 and 21 (the clock stage that commit 692d6b6 carries, on the flow of commit 29d17ef) and its SLVT share from trial run 9. The netlist simulations ran on the clock tree databases of runs 7 and 9. Function figures are from the RTL of commit 7f64a67 and the bench of commit bbb48af. Runs are listed in [runs/](runs/README.rst). The SRAM has a typical timing view only, so every timing figure that involves a bank is an estimate.
 
 Known weaknesses of this pass:
 
-- The partition's hold margin at FF is 0.1 ps in sign-off. The clock slew ECO moved two held-entry branches 38 ps apart, and a scan hop between them is the worst path. The clock stage should split leaves that straddle a bank, and give each bank its own buffer at its clock pin; a trial of that, outside the flow, brought the worst clock pin to 32.9 ps at global route, but needs a new detailed routing of the partition (runs/009).
+- The partition's hold margin at FF is 6.3 ps in sign-off, reached by two flavour swaps after the clock slew ECO moved two held-entry branches 38 ps apart (runs/012). The clock stage should split leaves that straddle a bank, and give each bank its own buffer at its clock pin; a trial of that, outside the flow, brought the worst clock pin to 32.9 ps at global route, but needs a new detailed routing of the partition (runs/009).
+- The top's own gated branches end 34.1 ps from its free registers at SS against a plan of 25 ps (run 20, `make clock-report`).
+- The top is placed, clocked and routed on the partition's clock-tree views, whose mean register latency (304.1 ps at SS, placement parasitics) is above the routed partition's (291.4 ps in run 19), so the partitions' registers sit about 13 ps ahead of where the top's balancing put them at SS.
 - The partition's leaf clock nets are routed on M2 and M3 where their sinks lie on both sides of a bank, although the clock layers are M4 to M6 (runs/009).
 - Hold repair adds about 8,900 buffers in the partition and 9,000 at the top, mostly on direct scan hops, which leave about 16 ps of hold slack at FF without skew, below the partition flow's 15 ps margin plus the spread between gate branches (runs/004).
 - Detailed routing is slow: 2 h 23 min for the partition, 2 h 06 min for the top, and each clock slew ECO reroutes the whole die incrementally (1 h 35 min for the partition).
 - Four partitions at 30.3 mW each already exceed the 100 mW the top's grid and bumps were sized for.
-- The top's free registers spread about 50 ps at FF over the L, and the trial's flat timing put the partitions' registers 33 to 125 ps after the top's (previous partition views); not measured again on routed views.
+- The top's free registers spread about 50 ps at FF over the L.
 - The hand-off SDCs source the sign-off tool's `sdc.tcl` for their port budgets.
 - Gate-level simulation of the assembled top and the netlist simulations on the final databases have not been run.
 
