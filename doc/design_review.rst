@@ -207,10 +207,20 @@ while writing it and from the mutants that survived it.
   the drain has already taken every kill beat that an accepted fragment
   needs.
 * Inverting the BIST write enable in ``rop_part`` turns off every March
-  compare, so it only shows with a memory fault. The bench's ``bist`` run
-  now sticks one read bit in one bank of each partition through the SRAM
+  compare, and losing ``bist_en`` in one collar's compare turns off that
+  bank's, so both only show with a memory fault. The bench's ``bist`` run
+  sticks one read bit in one bank of each partition through the SRAM
   model's fault package (no reference into the design) and expects exactly
-  those four banks to fail, and the next run to pass.
+  those four banks to fail. A second faulty run does the same with the
+  other twelve banks, so every bank must report a fault once, and the run
+  after it must pass.
+* The order of the read addresses was not checked, so an arbiter that
+  started every turn after partition 0 passed every run. The
+  ``backpressure`` run now holds ARREADY low while one partition's read
+  waits at the port and the other three partitions miss, then expects the
+  four reads in round-robin order from the waiting one. Each partition
+  waits first once, and a flush before these rounds leaves no other miss
+  behind.
 * Inverting ``fill_ready`` in ``rop_fill_evict`` only changes the timing of
   ``axi_rready`` at the ports. The bench's AXI memory now fails RREADY high
   within four edges of a beat when the next beat of the same ID still waits
@@ -219,7 +229,7 @@ while writing it and from the mutants that survived it.
 * The ClipColor reciprocal width for divisors 2 to 7 was reached by no
   random pixel; eight opaque pixel pairs found with the Python reference
   (``NARROW_SOURCE`` and ``NARROW_BACKDROP`` in the bench package) reach it.
-* Two mutants cannot change any output, and stay listed as survivors:
+* Five mutants cannot change any output, and stay listed as survivors:
 
   - bit 1 of red held at 1 in the non-separable unit's comparison
     ``base[0] <= base[1]``. It changes the result only when green equals red
@@ -234,3 +244,38 @@ while writing it and from the mutants that survived it.
     the mutant loads the same read's data one cycle earlier and holds it;
     ``arrived`` differs only in cycles when ``blend_valid`` is low, and the
     blend unit samples what it drives only when its input is valid.
+  - bit 0 of the mode held at 1 in the compare ``in_mode == 4'd3`` that
+    selects ``pivot`` in ``rop_blend_slice``. The compare then also holds
+    for mode 2 (screen), but only modes 3, 8 and 9 use ``pivot`` or
+    ``twice``.
+  - the MARCH case label read as IDLE in the load of ``settle_count`` in
+    ``rop_mbist_ctrl``, so the count is cleared in IDLE and held in MARCH.
+    Reset clears it, and SETTLE ends only as the count wraps from 31 to 0,
+    so it is 0 in every other state of both designs and the two never
+    differ.
+  - the MISS_DRAIN case label read as IDLE in the load of ``line_slot`` in
+    ``rop_fill_evict``. The mutant loads ``victim_slot`` in every drained
+    IDLE cycle instead of at the end of MISS_DRAIN. ``victim_slot`` follows
+    only the valid bits and the round-robin pointer, which change only with
+    an install at the end of FILL or an invalidate at the end of
+    COMMAND_DRAIN, and the first IDLE cycle after either is drained because
+    no pixel can enter the tracker outside IDLE. Reset clears the register
+    to slot 0, which is then also the victim. So both designs hold the
+    same slot whenever SELECT starts (after FLUSH_SCAN both hold
+    ``flush_slot``), and the slot is read only between SELECT and the
+    return to IDLE. In IDLE and MISS_DRAIN it reaches only the bank address
+    pins while the banks are idle.
+* Three mutants take the reset away from a register that its own inputs
+  clear while the reset is held. They can only show after a reset shorter
+  than the specification's minimum of 80 ``clk`` cycles, which the bench
+  never applies, and they stay listed as survivors:
+
+  - ``valid`` of the non-separable unit, a 12-stage shift register behind
+    the front's reset valid, which is clear 13 edges into the partition's
+    reset.
+  - ``line_pipe`` in ``rop_dest_cache``, 3 stages behind line accesses that
+    the reset of ``rop_fill_evict`` stops after one edge, clear after 4.
+  - ``en_q`` in ``rop_mbist_ctrl``, which follows ``state != IDLE`` and is
+    clear after 2 edges. In functional mode the core reset synchronizer
+    holds the core in reset for at least 2 edges after any low pulse on
+    ``rst_n``, and ``bist_en``, its only load, is reset itself.
