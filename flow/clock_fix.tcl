@@ -13,7 +13,8 @@
 set ::env(CORNER) typical
 source flow/$::env(LEVEL)/setup.tcl
 set ::clock_tree_built 1
-load_stage 5_route
+set routed [expr {[info exists ::env(ROUTED_STAGE)] ? $::env(ROUTED_STAGE) : "5_route"}]
+load_stage $routed
 set_propagated_clock [all_clocks]
 
 define_process_corner -ext_model_index 0 X

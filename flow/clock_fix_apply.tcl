@@ -10,7 +10,9 @@
 # unchanged.
 
 source flow/$::env(LEVEL)/setup.tcl
-read_db build/$level/5_route.odb
+# ROUTED_STAGE names the routed database (the top's is 5_hold).
+set routed [expr {[info exists ::env(ROUTED_STAGE)] ? $::env(ROUTED_STAGE) : "5_route"}]
+read_db build/$level/$routed.odb
 set block [ord::get_db_block]
 
 set file [open build/$level/5_2_clock_nets.txt]

@@ -1,0 +1,73 @@
+# Hold buffer ECO of the routed top, first session: pick the endpoints
+#
+# Scan hops between branches of the top's tree that end far apart come out
+# of detailed routing up to 13 ps short of hold at FF, on hold buffers that
+# are already the slowest flavour, so flavour swaps cannot mend them. Each
+# such endpoint gets delay buffers in front of its pin, on a net of its own,
+# so no other path changes. This session decides on extracted parasitics;
+# flow/rop_top/hold_fix_apply.tcl inserts the buffers on the routed database
+# and routes the touched nets again, incrementally.
+
+source flow/rop_top/setup.tcl
+set ::clock_tree_built 1
+load_stage 5_route
+set_propagated_clock [all_clocks]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef build/$level/5_hold.spef
+read_spef build/$level/5_hold.spef
+
+# The stage reads the partition's clock-tree views, whose latency is above
+# the routed partition's, so a path that a partition launches is given 10 ps
+# more. A BUFx2 of the slow flavour adds about 11 ps at FF and 20 ps at SS.
+set target 6.0
+set part_margin 10.0
+set step {fast 10.0 slow 18.0}
+set setup_cost 25.0
+
+set counts {}
+foreach corner {fast slow} {
+  set paths [find_timing_paths -path_delay min -corner $corner -slack_max [expr {$target + $part_margin}] \
+    -group_path_count 5000 -endpoint_path_count 1]
+  foreach path $paths {
+    set slack [get_property $path slack]
+    set start [get_property [lindex [get_property $path points] 0] pin]
+    set goal $target
+    set cell [get_cells -quiet -of_objects $start]
+    if {$cell ne "" && [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+      set goal [expr {$target + $part_margin}]
+    }
+    if {$slack >= $goal} {
+      continue
+    }
+    set end [get_full_name [get_property $path endpoint]]
+    set count [expr {int(ceil(($goal - $slack) / [dict get $step $corner]))}]
+    if {![dict exists $counts $end] || [dict get $counts $end] < $count} {
+      dict set counts $end $count
+    }
+  }
+}
+
+# Setup at the endpoint pays for every buffer at SS.
+set file [open build/$level/5_hold_pins.txt w]
+set buffers 0
+set short 0
+dict for {end count} $counts {
+  set setup [get_property [get_pins $end] slack_max]
+  set allowed [expr {int(floor(($setup - 5.0) / $setup_cost))}]
+  if {$allowed < $count} {
+    utl::warn FLW 181 [format "hold fix: %s needs %d buffers, setup %.1f ps allows %d" $end $count $setup $allowed]
+    incr short
+    set count [expr {max(0, $allowed)}]
+  }
+  if {$count > 0} {
+    puts $file [list $end $count]
+    incr buffers $count
+  }
+}
+close $file
+utl::info FLW 180 [format "hold fix: %d endpoints, %d buffers, %d limited by setup" [dict size $counts] $buffers $short]
+
+file delete build/$level/5_hold.odb
+exec env LEVEL=$level PART_VIEWS=$part_views openroad -no_init -exit flow/rop_top/hold_fix_apply.tcl >@ stdout 2>@ stderr

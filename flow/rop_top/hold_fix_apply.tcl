@@ -1,0 +1,70 @@
+# Hold buffer ECO of the routed top, second session: insert and route
+#
+# Each pin in build/rop_top/5_hold_pins.txt (written by
+# flow/rop_top/hold_fix.tcl) gets its count of buffers in front of it, at the
+# pin. Only the new buffers may move when the rows are legalized. The nets
+# that lost the pin lose their wires, and they and the new nets are routed
+# again, incrementally, on the routed database as the router left it.
+
+source flow/rop_top/setup.tcl
+read_db build/$level/5_route.odb
+set block [ord::get_db_block]
+
+set file [open build/$level/5_hold_pins.txt]
+set requests {}
+foreach line [split [string trim [read $file]] "\n"] {
+  if {$line ne ""} {
+    lappend requests $line
+  }
+}
+close $file
+
+set_routing_layers -signal M2-$route_top -clock M4-$route_top
+set_global_routing_layer_adjustment M2-$route_top 0.25
+global_route -start_incremental
+
+set touched {}
+set buffers {}
+set index 0
+foreach request $requests {
+  lassign $request name count
+  set inst [$block findInst [file dirname $name]]
+  set iterm [$inst findITerm [file tail $name]]
+  lappend touched [$iterm getNet]
+  lassign [$iterm getAvgXY] ok x y
+  for {set k 0} {$k < $count} {incr k} {
+    incr index
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $name] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name holdfix_$index -net_name holdfix_net_$index
+    lappend buffers [$block findInst holdfix_$index]
+    lappend touched [$block findNet holdfix_net_$index]
+  }
+}
+utl::info FLW 182 "hold fix: $index buffers inserted at [llength $requests] pins"
+global_connect
+
+# Only the new buffers move in legalization.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $buffers $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+foreach net [lsort -unique $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc build/$level/reports/5_hold_drc.rpt -verbose 1
+check_antennas -report_file build/$level/reports/5_hold_antennas.txt
+write_db build/$level/5_hold.odb
