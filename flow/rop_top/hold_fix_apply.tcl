@@ -2,9 +2,8 @@
 #
 # Each pin in build/rop_top/5_hold_pins.txt (written by
 # flow/rop_top/hold_fix.tcl) gets its count of buffers in front of it, at the
-# pin. Only the new buffers may move when the rows are legalized. The nets
-# that lost the pin lose their wires, and they and the new nets are routed
-# again, incrementally, on the routed database as the router left it.
+# pin. Only the new buffers may move when the rows are legalized, and the
+# level is routed again on its guides.
 
 source flow/rop_top/setup.tcl
 read_db build/$level/5_route.odb
@@ -23,22 +22,18 @@ set_routing_layers -signal M2-$route_top -clock M4-$route_top
 set_global_routing_layer_adjustment M2-$route_top 0.25
 global_route -start_incremental
 
-set touched {}
 set buffers {}
 set index 0
 foreach request $requests {
   lassign $request name count
-  set inst [$block findInst [file dirname $name]]
-  set iterm [$inst findITerm [file tail $name]]
-  lappend touched [$iterm getNet]
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
   lassign [$iterm getAvgXY] ok x y
   for {set k 0} {$k < $count} {incr k} {
     incr index
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $name] \
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $name] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name holdfix_$index -net_name holdfix_net_$index
-    lappend buffers [$block findInst holdfix_$index]
-    lappend touched [$block findNet holdfix_net_$index]
+      -buffer_name holdfix_$index -net_name holdfix_net_$index]
+    lappend buffers [sta::sta_to_db_inst $buffer]
   }
 }
 utl::info FLW 182 "hold fix: $index buffers inserted at [llength $requests] pins"
@@ -58,7 +53,14 @@ foreach inst $locked {
 }
 check_placement
 
-foreach net [lsort -unique $touched] {
+# With only the touched nets' wires removed, the incremental route stopped
+# after an hour on a pin without access point (DRT-1231) on a net beside
+# the new buffers, so every signal wire goes and the router starts again on
+# the guides, which only the touched nets change.
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
