@@ -36,6 +36,20 @@ stage = "layout"
 reason = "scan flops are swapped in before placement and the chains are stitched after it"
 
 [[allow]]
+what = "unread_input"
+names = ["frag_data[111]", "frag_data[112]", "frag_data[113]", "frag_data[114]", "frag_data[115]", "frag_data[116]",
+  "frag_data[117]", "frag_data[118]", "frag_data[119]", "frag_data[120]", "frag_data[121]", "frag_data[122]",
+  "frag_data[123]", "frag_data[124]", "frag_data[125]", "frag_data[126]", "frag_data[127]"]
+reason = "fragment bits 127 to 111 are reserved, sent as zero and ignored (the fragment format in doc/spec.rst)"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]", "axi_araddr[6]",
+  "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]", "axi_awaddr[6]",
+  "axi_arlen", "axi_awlen", "axi_arsize", "axi_awsize", "axi_arburst", "axi_awburst"]
+reason = "every AXI transfer is one 128-byte line: addresses aligned to 128 bytes, INCR bursts of four 32-byte beats"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup"]
 reason = "lockup latch of scan chain 16, where it passes from the pclk flops to the clk flops"
