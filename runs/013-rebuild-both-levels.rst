@@ -74,3 +74,66 @@ taken out of the flow, so the top goes on from ``5_route`` with flavour
 swaps alone, and the hold misses above are expected in sign-off. The
 stage now removes every signal wire and routes the level again on its
 guides; run 24 is that trial, outside the flow, on a copy of the build.
+
+Partition, run 25
+-----------------
+
+Detailed routing took 1 h 52 min (0 violations), the clock slew ECO split
+the same nine leaves as before in 1 h 15 min, and the setup and hold ECOs
+made the same swaps as in run 19. The routed partition's abstract is
+byte-identical to the early one, and its slow view's mean register latency
+is 291.4 ps. Sign-off gave exactly the figures of run 19::
+
+    setup_slack_ns=0.005267 hold_slack_ns=0.006298 power_mw=30.291
+    SIGNOFF PASS rop_part: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Top, run 26
+-----------
+
+On the routed partition's views the clock slew stage found 40.7 ps at the
+worst register clock pin and split nothing. The setup ECO made no swap, and
+the hold ECO 188, which took the worst hold at FF from -12.6 ps to -2.3 ps
+and left 13 endpoints under 4 ps with no cell to swap::
+
+    [INFO FLW-0171] hold ECO round 1: 188 endpoints under 4.0 ps, 184 swaps, 0 without a cell to swap, hold WNS -2.6 ps
+    [INFO FLW-0171] hold ECO round 3: 13 endpoints under 4.0 ps, 0 swaps, 13 without a cell to swap, hold WNS -2.6 ps
+
+The first full sign-off run of the top failed these items::
+
+    fail constant_output: 40 constant outputs not listed ...: axi_araddr[0] ...
+    fail unread_input: 17 unread inputs not listed ...: frag_data[111] ...
+    fail unlisted/func: 49 crossings with no [[crossing]] entry
+    fail crossings/func: clk to pclk: no bound on the paths to u_apb/cycles_copy[6]$_SDFFE_PN0P_/SI
+    fail slew/func/SS: 35 pins over; worst u_arbiter/_09649_/Y 0.3709 ns (at most 0.32)
+    fail hold/func/FF: -0.002331 ns, u_arbiter/s1_valid$_SDFF_PN0_/QN to u_distributor/in_data[396]$_DFF_P_/SI
+    fail hold/shift/SS: -0.10709 ns, tst_scan_in[17] to u_arbiter/fill_data[52]$_DFF_P_/SI
+
+The structure and crossing items were gaps in the configuration: the
+reserved fragment bits and the fixed AXI burst fields are now listed, and
+the crossing entries name the error echo, the BIST result and the scan data
+that the partitions ignore outside shift. Each passes alone
+(``--only structure``: 7 of 7, ``--only crossings``: 8 of 8). The slew,
+hold and constraint items stay open in ``signoff/pending``.
+
+Project checks on both final databases (``make -k check-final-part
+check-final-top check-vt check-scan-chains check-macro-slack``) all pass:
+SLVT 12.3% and 2.8%, chains of at most 1,914 and 1,573 flops, channels
+9.96 um, macro paths at least 604.6 ps setup at SS and 11.7 ps hold at FF.
+
+Flat timing, run 27
+-------------------
+
+``make flat-timing FLAT_SOURCE=flow`` on the final netlists and SPEFs
+(``build/flat/final/summary.txt``)::
+
+    func   FF  setup 169.3  hold   -4.7  (17 endpoints)
+    func   SS  setup   5.3  hold   12.4
+    shift  FF  setup 840.5  hold  -46.0  (18 endpoints)
+    shift  SS  setup 700.5  hold -107.1  (1 endpoint)
+
+The func misses at FF are links from ``u_part_sw``'s evict data into the
+arbiter (-4.7 to -1.2 ps) and the scan hop that sign-off also reports. The
+top's own sign-off, on the partition's Liberty views, passes the links: the
+partitions' registers are clocked about 13 ps earlier at SS than the top's
+tree was balanced for, because the early views' latency was 304.1 ps
+against 291.4 ps routed.

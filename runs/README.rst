@@ -36,6 +36,11 @@ Run  Level     Stage         WNS ps  TNS ps  Hold ps  Overflow  DRC     Area um2
 19   rop_part  sign-off      +5.3    0       +6.3     0         0       9,185     56,004  7,653  `012`_
 20   rop_top   clock tree    n/r     n/r     n/r      n/a       n/a     n/r       28,047  6,300  `011`_
 21   rop_top   global route  +9.9    0       +4.0     0         n/a     n/r       28,708  6,300  `011`_
+22   rop_top   routed        +26.7   0       -12.6    0         0       67,275    29,734  6,300  `013`_
+23   rop_top   hold buffers  n/r     n/r     n/r      0         n/r     n/r       30,193  6,300  `013`_
+25   rop_part  sign-off      +5.3    0       +6.3     0         0       9,185     56,004  7,653  `013`_
+26   rop_top   sign-off      +26.7   0       -107.1   0         n/r     67,275    29,734  6,300  `013`_
+27   flat      flat timing   +5.3    0       -107.1   n/a       n/a     n/r       n/r     n/r    `013`_
 ===  ========  ============  ======  ======  =======  ========  ======  ========  ======  =====  ======
 
 Run 3 used partition views written from the placed partition, runs 5, 6
@@ -49,7 +54,11 @@ run 17's timing was not read after detailed routing (n/r). Run 18 is flat
 timing across both levels on the routed top of run 17 and the partition of
 run 16 (worst setup in func at SS, worst hold in shift at SS). Runs 20 and
 21 are a trial of the top's clock tree with the partitions' pins balanced,
-from run 13's placement, in a separate build folder.
+from run 13's placement, in a separate build folder. Runs 22 to 27 are a
+new build of both levels from the sources: run 22's timing is the flow
+timer's on extracted parasitics with the partition's early views, run 26's
+setup the flow's final report, its hold the sign-off tool's (shift at SS),
+and run 27 reads the final netlists and SPEFs of both levels.
 
 .. _001: 001-rop-part-placement.rst
 .. _002: 002-rop-top-placement.rst
@@ -63,7 +72,8 @@ from run 13's placement, in a separate build folder.
 .. _010: 010-rop-top-route.rst
 .. _011: 011-rop-top-clock-balance.rst
 .. _012: 012-rop-part-hold-eco.rst
+.. _013: 013-rebuild-both-levels.rst
 
-``layout.png`` shows run 15 and run 17. It is drawn by
+``layout.png`` shows runs 25 and 26. It is drawn by
 ``scripts/layout_picture.py`` at 2 pixels per um from
-``build/rop_part/6_final.odb`` and ``build/rop_top/5_route.odb``.
+``build/rop_part/6_final.odb`` and ``build/rop_top/6_final.odb``.
