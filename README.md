@@ -10,13 +10,14 @@ The picture shows the signed-off partition (run 25) and the top as taken to GDS 
 
 The design is **not signed off** as a whole. Both levels were built again from the sources, side by side, and both have GDS. The partition is signed off: run 25 ended `SIGNOFF PASS rop_part: 27 passed` with the same figures as run 19, which it repeats exactly. The top's first full `signoff` run (run 26) fails on hold, slew, and two configuration items that have since been mended, and flat timing across both levels (run 27) misses hold at FF by 4.7 ps on partition-to-top links. Every miss stands in `signoff/pending` with its figure. The RTL is frozen at commit 59991c6 (section "RTL freeze" of `doc/spec.rst`); no report, review or test has called for a change since.
 
-Run 25 (partition): setup +5.3 ps at SS, hold +6.3 ps at FF, power 30.3 mW, no judged DRC marker, LVS clean, IR drop within its 0.5%, mutants 29 of 30 and 19 of 20. Run 26 (top) passed lock, design, placement, size, grid, macros, routing, parasitics, corners, lvs, coverage, equiv, clocks, exceptions and sdc, and failed the following.
+Run 25 (partition): setup +5.3 ps at SS, hold +6.3 ps at FF, power 30.3 mW, no judged DRC marker, LVS clean, IR drop within its 0.5%, mutants 29 of 30 and 19 of 20. Run 26 (top) passed lock, design, placement, size, grid, macros, routing, parasitics, corners, lvs, coverage, equiv, clocks, exceptions, sdc, ir, gatesim and mutants, and failed the following.
 
 | Check | Run 26 | State |
 |---|---|---|
 | structure | 17 reserved fragment bits unread, 40 fixed AXI burst fields constant, not listed | listed under `[[allow]]` with reasons, structure alone passes 7 of 7 |
 | crossings | 49 crossings unlisted (scan data into the partitions outside shift, the error echo, the BIST result), two entries matching nothing | entries written, crossings alone passes 8 of 8 |
 | constrained | the clk-to-pclk scan hop into `u_apb/cycles_copy[6]` SI has no bound in func and mbist | open |
+| rtl | final netlist against the RTL: 24 outputs (`axi_wstrb`), 1,624 register next states and 62 inputs of `u_part_sw` differ; equiv and gatesim pass | open, not analysed |
 | electrical | 35 pins over the 320 ps slew limit at SS, worst 370.9 ps | open, no slew repair after detailed routing at the top |
 | slack, hold | -2.3 ps at FF in func and mbist (one scan hop), -107.1 ps at SS in shift (port `tst_scan_in[17]`) | open, hold buffer stage on trial (run 24) |
 
@@ -27,8 +28,8 @@ Run 25 (partition): setup +5.3 ps at SS, hold +6.3 ps at FF, power 30.3 mW, no j
 | Hit latency, north port to bank | at most 24 cycles | 11 | `tests/directed` latency |
 | Read-to-write latency L | at most 32 cycles | 25 | `tests/directed` tracker |
 | BIST, March C- on 16 macros, RTL | within 12,000 cycles | 3,893 (bench), 4,710 (all lines dirty) | bench run `bist`, `tests/top` |
-| BIST on the assembled netlist, with one faulty macro | all pass, done within 12,000, the fault on exactly its macro | 2,645 cycles, fault reported on macro 6 only | `make bist-gate` on the clock tree netlists |
-| Scan chains, 20, each at most 2,000 flops | shift clean through all 20 | 1,913 to 1,914 per partition chain, 1,572 to 1,573 at the top; shift clean through all 20 on the clock tree netlists | `make check-scan-chains` on runs 25 and 26, `make scan-sim` |
+| BIST on the assembled netlist, with one faulty macro | all pass, done within 12,000, the fault on exactly its macro | 2,645 cycles, the stuck bit reported on `u_part_ne` bank 2 alone | `make bist-gate` on the final netlists of runs 25 and 26 |
+| Scan chains, 20, each at most 2,000 flops | shift clean through all 20 | 1,913 to 1,914 per partition chain, 1,572 to 1,573 at the top; 36,903 flops shift clean through all 20 | `make check-scan-chains`, `make scan-sim` on runs 25 and 26 |
 | Control outputs known after reset (four-state) | none X or Z | pass, six payload buses listed | `make reset-x` |
 | Coverage, lines and branches | at least 90% | partition 99.74% / 99.07%, top 99.86% / 99.30% | `signoff --only coverage` |
 | Mutants | 85% of 30, 70% of 20 control | partition 29 of 30 and 19 of 20, top 28 of 30 and 16 of 20; survivors argued in doc/design_review.rst | runs 25, `signoff --only mutants` |
@@ -49,7 +50,7 @@ Run 25 (partition): setup +5.3 ps at SS, hold +6.3 ps at FF, power 30.3 mW, no j
 | Partition cells | 27,000 estimated | 45,844 synthesized, 56,004 routed | run 25 |
 | IR drop, both levels added | 2% per rail | partition within its 0.5%; sum not taken yet | open |
 
-The figures come from the flow of commit b08073d (the top's sign-off configuration of run 26 is the one before it, f6e4b98), on the RTL frozen at commit 59991c6 and the bench of commit 6988072. The netlist simulations ran on the clock tree databases of an earlier build (runs 7 and 9) and have not been repeated on the final netlists. Runs are listed in [runs/](runs/README.rst). The SRAM has a typical timing view only, so every timing figure that involves a bank is an estimate.
+The figures come from the flow of commit b08073d (the top's sign-off configuration of run 26 is the one before it, f6e4b98), on the RTL frozen at commit 59991c6 and the bench of commit 6988072. The scan and BIST netlist simulations ran on the final netlists of runs 25 and 26. Runs are listed in [runs/](runs/README.rst). The SRAM has a typical timing view only, so every timing figure that involves a bank is an estimate.
 
 Known weaknesses of this pass:
 
@@ -103,6 +104,7 @@ The flow needs OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog, P
 
 - The top's hold: the hold buffer stage with a full reroute (run 24), then the scan input of chain 17.
 - The top's slew at SS after routing (35 pins, worst 370.9 ps).
-- A whole `signoff run signoff/rop_top.toml` with the mended configuration, the IR sum of both levels, the clock report against the plan, and the netlist simulations on the final netlists.
+- The top's rtl check (final netlist against the RTL), not analysed yet.
+- A whole `signoff run signoff/rop_top.toml` with the mended configuration, the IR sum of both levels and the clock report against the plan.
 - The partition's clock stage: split leaves that straddle a bank and a buffer at each bank's clock pin, so that the clock slew ECO is not needed.
 - The hold-buffer count (chain order by gate branch).
