@@ -137,3 +137,31 @@ top's own sign-off, on the partition's Liberty views, passes the links: the
 partitions' registers are clocked about 13 ps earlier at SS than the top's
 tree was balanced for, because the early views' latency was 304.1 ps
 against 291.4 ps routed.
+
+Clock report and netlist simulations
+------------------------------------
+
+``make clock-report CLOCK_STAGE=6_final FLAT_SOURCE=flow``::
+
+    clk   rop_top  6165 registers  insertion min 663.5  mean 709.9  max 781.5  skew 118.0
+          gated    5256 registers behind 56 gates, worst branch +92.7 from ungated (u_arbiter/u_fill_gate.u_icg)
+    unit  u_part_ne  registers  -8.6 from the top's own, 275.5 after the partition's clk input
+    unit  u_part_sw  registers -13.2 from the top's own, 276.0 after the partition's clk input
+    FAIL clk rop_top skew 118.0 ps, plan at most 80.0
+    FAIL clk rop_top gated branch offset 92.7 ps, plan at most 25.0
+
+The partitions now sit within 13 ps of the top's registers (115 to 130 ps
+before the fix of runs/011). The top's own gated branches, balanced within
+23 ps on placement parasitics at the clock stage, spread to 92.7 ps after
+routing, and that is where the scan-hop hold misses come from.
+
+``make scan-sim`` and ``make bist-gate`` on the final netlists of both
+levels pass: 20 chains and 36,903 flops shift clean, and BIST ends in 2,618
+cycles with the stuck bit reported on ``u_part_ne`` bank 2 alone.
+
+The top's rtl check (final netlist against the RTL) failed with 24 outputs
+(``axi_wstrb``), 1,624 register next states and 62 inputs of ``u_part_sw``
+(``bist_addr``) that differ, while equiv (synthesis against the final
+netlist) and gatesim passed. Both places where it starts are registers that
+the RTL replicates (``bist_addr <= {4{addr_q}}``, the strobe halves), which
+synthesis may merge; this was not analysed further.

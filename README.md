@@ -43,6 +43,7 @@ Run 25 (partition): setup +5.3 ps at SS, hold +6.3 ps at FF, power 30.3 mW, no j
 | Top setup, sign-off | no negative slack | passes in every mode and corner | run 26 |
 | Top hold, sign-off | no negative slack | -2.3 ps at FF (func, mbist), -107.1 ps at SS (shift) | run 26 |
 | Flat timing, both levels, three modes | no negative slack | setup +5.3 ps at SS; hold -4.7 ps at FF (func, mbist), -107.1 ps at SS and -46.0 ps at FF (shift) | run 27, `make flat-timing FLAT_SOURCE=flow` |
+| Clock plan, both levels | skew, insertion, gated branches, partition pin lead | partition within plan; top clk skew 118.0 ps at SS (plan 80), gated branches up to 92.7 ps from the free registers (plan 25); partitions' registers -13.2 to +6.0 ps from the top's (plan met) | `make clock-report CLOCK_STAGE=6_final FLAT_SOURCE=flow` |
 | SLVT share per level | at most 35% | partition 12.3%, top 2.8% | `make check-vt` on runs 25, 26 |
 | Partition outline | 54% start, height 1.3 x width | 54%, 107.78 x 140.40 um core, 60.2% routed | `make check-final-part` |
 | Channel between stacked partitions | at most 10 um | 9.96 um in both columns | `make check-final-top` |
@@ -57,7 +58,7 @@ Known weaknesses of this pass:
 - The top's tree ends its branches up to 90 ps apart at FF, so scan hops between branches need long strings of hold buffers, and after routing 188 endpoints were under 4 ps. Flavour swaps brought the worst from -12.6 ps to -2.3 ps. The hold buffer stage (`flow/rop_top/hold_fix.tcl`) stopped on a pin without access point in its incremental route (run 23) and is on trial with a full reroute (run 24).
 - The scan input `tst_scan_in[17]` reaches its first flop 107 ps short of hold at SS in shift, against the port budget.
 - The top is placed, clocked and routed on the partition's clock-tree views, whose mean register latency (304.1 ps at SS, placement parasitics) is above the routed partition's (291.4 ps), so the partitions' registers sit about 13 ps ahead of where the top's balancing put them, and flat timing finds partition-to-top links 4.7 ps short of hold at FF that the top's sign-off, on the routed partition's views, passes.
-- The top's own gated branches end 34.1 ps from its free registers at SS against a plan of 25 ps (run 20, `make clock-report`).
+- The top's gated branches were balanced to within 23 ps on placement parasitics, but after routing the worst (the arbiter's fill gate) ends 92.7 ps from the free registers at SS, which sets the 118 ps skew and the scan-hop hold misses. The balancing should be repeated on global-route parasitics, or checked after routing.
 - The partition's hold margin at FF is 6.3 ps, reached by two flavour swaps after its clock slew ECO moved two held-entry branches 38 ps apart (runs/012). Its leaf clock nets are routed on M2 and M3 where their sinks lie on both sides of a bank (runs/009).
 - Hold repair adds about 8,900 buffers in the partition and 8,800 at the top, mostly on direct scan hops.
 - Detailed routing is slow: 1 h 52 min for the partition and 1 h 36 min for the top, and the partition's clock slew ECO reroutes the whole die incrementally (1 h 15 min).
