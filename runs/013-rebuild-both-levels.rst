@@ -163,5 +163,7 @@ The top's rtl check (final netlist against the RTL) failed with 24 outputs
 (``axi_wstrb``), 1,624 register next states and 62 inputs of ``u_part_sw``
 (``bist_addr``) that differ, while equiv (synthesis against the final
 netlist) and gatesim passed. Both places where it starts are registers that
-the RTL replicates (``bist_addr <= {4{addr_q}}``, the strobe halves), which
-synthesis may merge; this was not analysed further.
+the RTL replicates (``bist_addr <= {4{addr_q}}``, and the four strobe bits
+of a pixel, which come from one mask bit, so exactly the bits other than
+every fourth differ), and which synthesis may merge. This was not analysed
+further.

@@ -61,22 +61,27 @@ from = ["rst_n", "presetn"]
 modes = ["func", "mbist"]
 reason = "each reset is asserted asynchronously and released through a reset synchronizer in each clock domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "test mode hands both resets straight from their ports to the logic, so the tester applies them in step with the clocks"
+# Shift mode is not searched for crossings, since it only shifts the chains.
 
 # command and status handshake between pclk and clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb*cmd_toggle*", "u_core_ctrl*ack_toggle*", "u_core_ctrl*err_toggle*"]
-reason = "toggle handshake: each toggle crosses through a two-flop synchronizer"
+from = ["u_apb*cmd_toggle*", "u_core_ctrl*ack_toggle*", "u_core_ctrl*err_toggle*", "u_apb*err_echo*"]
+reason = "toggle handshake: each toggle, and the echo of the error toggle, crosses through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb*cmd_code*", "u_apb*surface_base*", "u_apb*surface_pitch*", "u_apb*tile_*shift*", "u_core_ctrl*bist_cycles*", "u_part_*bist_fail*"]
+from = ["u_apb*cmd_code*", "u_apb*surface_base*", "u_apb*surface_pitch*", "u_apb*tile_*shift*", "u_core_ctrl*bist_cycles*", "u_mbist*result*"]
 reason = "commands, configuration and status are held steady while their toggle crosses and are taken only after the synchronized toggle shows"
+
+# Outside shift the scan enable is held low, so every scan flop inside the
+# partitions takes its D input and the scan data they are sent is ignored.
+[[crossing]]
+scheme = "other"
+from = ["tst_scan_in*"]
+to = ["u_part_*scan_in*"]
+modes = ["func", "mbist"]
+reason = "scan data is ignored outside shift: with scan enable low every scan flop takes its D input"
 
 # clock, test and reset pins outside shift
 [[timing.port]]
