@@ -39,7 +39,7 @@ Run  Level     Stage         WNS ps  TNS ps  Hold ps  Overflow  DRC     Area um2
 22   rop_top   routed        +26.7   0       -12.6    0         0       67,275    29,734  6,300  `013`_
 23   rop_top   hold buffers  n/r     n/r     n/r      0         n/r     n/r       30,193  6,300  `013`_
 25   rop_part  sign-off      +5.3    0       +6.3     0         0       9,185     56,004  7,653  `013`_
-26   rop_top   sign-off      +26.7   0       -107.1   0         n/r     67,275    29,734  6,300  `013`_
+26   rop_top   sign-off      +34.7   0       -107.1   0         0       67,275    29,734  6,300  `013`_
 27   flat      flat timing   +5.3    0       -107.1   n/a       n/a     n/r       n/r     n/r    `013`_
 ===  ========  ============  ======  ======  =======  ========  ======  ========  ======  =====  ======
 
@@ -57,7 +57,7 @@ run 16 (worst setup in func at SS, worst hold in shift at SS). Runs 20 and
 from run 13's placement, in a separate build folder. Runs 22 to 27 are a
 new build of both levels from the sources: run 22's timing is the flow
 timer's on extracted parasitics with the partition's early views, run 26's
-setup the flow's final report, its hold the sign-off tool's (shift at SS),
+slack the sign-off tool's (hold in shift at SS),
 and run 27 reads the final netlists and SPEFs of both levels.
 
 .. _001: 001-rop-part-placement.rst

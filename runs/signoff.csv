@@ -18,3 +18,23 @@ rop_part,setup_slack_ns,0.005267
 rop_part,synth_cells,45844
 rop_part,timed_endpoints,47364
 rop_part,wire_length_um,278542
+rop_top,bench_bist_cycles,3893
+rop_top,bench_cycles,17217
+rop_top,bench_hit_pixels_per_kcycle,2000
+rop_top,bench_scanline_pixels_per_kcycle,2000
+rop_top,bench_share_pixels_per_kcycle,2000
+rop_top,bench_window_end_ns,13013
+rop_top,bench_window_start_ns,8918
+rop_top,cell_area_um2,4486.13
+rop_top,core_area_um2,79352.1
+rop_top,die_area_um2,80582.4
+rop_top,excepted_endpoints,604
+rop_top,exceptions,15
+rop_top,hold_slack_ns,-0.107093
+rop_top,max_delays_ns,1
+rop_top,period_ns,1
+rop_top,power_mw,8.03279
+rop_top,setup_slack_ns,0.034693
+rop_top,synth_cells,18198
+rop_top,timed_endpoints,43765
+rop_top,wire_length_um,352973

@@ -10,13 +10,14 @@ The picture shows the signed-off partition (run 25) and the top as taken to GDS 
 
 The design is **not signed off** as a whole. Both levels were built again from the sources, side by side, and both have GDS. The partition is signed off: run 25 ended `SIGNOFF PASS rop_part: 27 passed` with the same figures as run 19, which it repeats exactly. The top's first full `signoff` run (run 26) fails on hold, slew, and two configuration items that have since been mended, and flat timing across both levels (run 27) misses hold at FF by 4.7 ps on partition-to-top links. Every miss stands in `signoff/pending` with its figure. The RTL is frozen at commit 59991c6 (section "RTL freeze" of `doc/spec.rst`); no report, review or test has called for a change since.
 
-Run 25 (partition): setup +5.3 ps at SS, hold +6.3 ps at FF, power 30.3 mW, no judged DRC marker, LVS clean, IR drop within its 0.5%, mutants 29 of 30 and 19 of 20. Run 26 (top) passed lock, design, placement, size, grid, macros, routing, parasitics, corners, lvs, coverage, equiv, clocks, exceptions, sdc, ir, gatesim and mutants, and failed the following.
+Run 25 (partition): setup +5.3 ps at SS, hold +6.3 ps at FF, power 30.3 mW, no judged DRC marker, LVS clean, IR drop within its 0.5%, mutants 29 of 30 and 19 of 20. Run 26 (top, `SIGNOFF FAIL rop_top: 22 passed`) passed lock, design, bench, placement, size, grid, macros, routing, parasitics, corners, lvs, drc, power, ir, coverage, equiv, clocks, exceptions, sdc, gatesim, mutants and goals, and failed the following.
 
 | Check | Run 26 | State |
 |---|---|---|
 | structure | 17 reserved fragment bits unread, 40 fixed AXI burst fields constant, not listed | listed under `[[allow]]` with reasons, structure alone passes 7 of 7 |
 | crossings | 49 crossings unlisted (scan data into the partitions outside shift, the error echo, the BIST result), two entries matching nothing | entries written, crossings alone passes 8 of 8 |
 | constrained | the clk-to-pclk scan hop into `u_apb/cycles_copy[6]` SI has no bound in func and mbist | open |
+| levels | the partition's run had not yet judged its GDS when the top's run started beside it | passes alone (1 of 1) now that run 25 has ended |
 | rtl | final netlist against the RTL: 24 outputs (`axi_wstrb`), 1,624 register next states and 62 inputs of `u_part_sw` differ; equiv and gatesim pass | open, not analysed |
 | electrical | 35 pins over the 320 ps slew limit at SS, worst 370.9 ps | open, no slew repair after detailed routing at the top |
 | slack, hold | -2.3 ps at FF in func and mbist (one scan hop), -107.1 ps at SS in shift (port `tst_scan_in[17]`) | open, hold buffer stage on trial (run 24) |
@@ -40,7 +41,8 @@ Run 25 (partition): setup +5.3 ps at SS, hold +6.3 ps at FF, power 30.3 mW, no j
 | Partition routing, DRC, LVS | clean | 0 router markers, 0 judged DRC markers, LVS clean | run 25 |
 | Top routing | clean | detailed routing clean (0 violations) in 1 h 36 min at 7 threads | run 22 |
 | Top clock slew at TT | at most 60 ps | 40.7 ps worst register clock pin, no leaf split | run 26 (flow's clock slew stage) |
-| Top setup, sign-off | no negative slack | passes in every mode and corner | run 26 |
+| Top setup, sign-off | no negative slack | +34.7 ps, every mode and corner | run 26 |
+| Top routing, DRC, LVS, power | clean | 0 judged DRC markers, LVS clean, 8.0 mW without the partitions | run 26 |
 | Top hold, sign-off | no negative slack | -2.3 ps at FF (func, mbist), -107.1 ps at SS (shift) | run 26 |
 | Flat timing, both levels, three modes | no negative slack | setup +5.3 ps at SS; hold -4.7 ps at FF (func, mbist), -107.1 ps at SS and -46.0 ps at FF (shift) | run 27, `make flat-timing FLAT_SOURCE=flow` |
 | Clock plan, both levels | skew, insertion, gated branches, partition pin lead | partition within plan; top clk skew 118.0 ps at SS (plan 80), gated branches up to 92.7 ps from the free registers (plan 25); partitions' registers -13.2 to +6.0 ps from the top's (plan met) | `make clock-report CLOCK_STAGE=6_final FLAT_SOURCE=flow` |
@@ -49,7 +51,7 @@ Run 25 (partition): setup +5.3 ps at SS, hold +6.3 ps at FF, power 30.3 mW, no j
 | Channel between stacked partitions | at most 10 um | 9.96 um in both columns | `make check-final-top` |
 | Functional macro path slack | at least 50 ps | 604.6 ps setup at SS, 11.7 ps hold at FF | `make check-macro-slack` on run 25 |
 | Partition cells | 27,000 estimated | 45,844 synthesized, 56,004 routed | run 25 |
-| IR drop, both levels added | 2% per rail | partition within its 0.5%; sum not taken yet | open |
+| IR drop, both levels added | 2% per rail | VDD 0.427% + 0.574% = 1.001%, VSS 0.390% + 0.645% = 1.035% | `make check-ir` on runs 25 and 26 |
 
 The figures come from the flow of commit b08073d (the top's sign-off configuration of run 26 is the one before it, f6e4b98), on the RTL frozen at commit 59991c6 and the bench of commit 6988072. The scan and BIST netlist simulations ran on the final netlists of runs 25 and 26. Runs are listed in [runs/](runs/README.rst). The SRAM has a typical timing view only, so every timing figure that involves a bank is an estimate.
 
@@ -106,6 +108,6 @@ The flow needs OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog, P
 - The top's hold: the hold buffer stage with a full reroute (run 24), then the scan input of chain 17.
 - The top's slew at SS after routing (35 pins, worst 370.9 ps).
 - The top's rtl check (final netlist against the RTL), not analysed yet.
-- A whole `signoff run signoff/rop_top.toml` with the mended configuration, the IR sum of both levels and the clock report against the plan.
+- A whole `signoff run signoff/rop_top.toml` with the mended configuration, after the partition's.
 - The partition's clock stage: split leaves that straddle a bank and a buffer at each bank's clock pin, so that the clock slew ECO is not needed.
 - The hold-buffer count (chain order by gate branch).
