@@ -175,13 +175,21 @@ $(TOP)/5_route.odb: $(STAMPS)/top_route.sum
 	LEVEL=rop_top PART_VIEWS=$(EARLY) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(TOP)/logs/5_route.log
 	test -f $@
 
+# Hold misses that routing leaves get delay buffers at their pins, and the
+# level is routed again on its guides (flow/rop_top/hold_fix.tcl), on the
+# partition's early views.
+$(eval $(call stamp,top_hold,$(TOP)/5_route.odb flow/rop_top/hold_fix.tcl flow/rop_top/hold_fix_apply.tcl))
+$(TOP)/5_hold.odb: $(STAMPS)/top_hold.sum
+	LEVEL=rop_top PART_VIEWS=$(EARLY) $(OPENROAD) flow/rop_top/hold_fix.tcl 2>&1 | tee $(TOP)/logs/5_hold.log
+	test -f $@
+
 # Clock leaves over the slew limit get a second driver and are routed again
 # incrementally; setup misses left after that are mended by flavour swaps,
 # which need no new wiring.
-$(eval $(call stamp,top_clockfix,$(TOP)/5_route.odb $(addprefix $(PART)/,$(PART_VIEWS)) flow/clock_fix.tcl flow/clock_fix_apply.tcl))
+$(eval $(call stamp,top_clockfix,$(TOP)/5_hold.odb $(addprefix $(PART)/,$(PART_VIEWS)) flow/clock_fix.tcl flow/clock_fix_apply.tcl))
 $(TOP)/5_2_clock.odb: $(STAMPS)/top_clockfix.sum
 	cmp $(EARLY)/rop_part.lef $(PART)/rop_part.lef
-	LEVEL=rop_top $(OPENROAD) flow/clock_fix.tcl 2>&1 | tee $(TOP)/logs/5_2_clock.log
+	LEVEL=rop_top ROUTED_STAGE=5_hold $(OPENROAD) flow/clock_fix.tcl 2>&1 | tee $(TOP)/logs/5_2_clock.log
 	test -f $@
 
 $(eval $(call stamp,top_eco,$(TOP)/5_2_clock.odb flow/eco.tcl flow/eco_apply.tcl flow/eco_hold.tcl))

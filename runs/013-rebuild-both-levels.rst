@@ -167,3 +167,20 @@ the RTL replicates (``bist_addr <= {4{addr_q}}``, and the four strobe bits
 of a pixel, which come from one mask bit, so exactly the bits other than
 every fourth differ), and which synthesis may merge. This was not analysed
 further.
+
+Hold buffer trial, run 24
+-------------------------
+
+The hold buffer stage with every signal wire removed, on a copy of run 22's
+database and the same 459 buffers, routed the top again on its guides in
+1 h 57 min at 6 threads (beside the other runs) and ended clean::
+
+    Number of violations = 11098, 1728, 1108, 85, 3, 3, 0 (by iteration)
+    [INFO ANT-0002] Found 0 net violations.
+
+On extracted parasitics and the routed partition's views, before any ECO,
+the flow's timer read setup +26.2 ps at SS and hold +10.7 ps at SS and
++1.6 ps at FF (run 22: -4.7 ps and -12.6 ps). The stage is back in the
+flow after ``5_route`` with the full reroute, so the next build of the top
+takes it. The shift miss at ``tst_scan_in[17]`` is a port budget in shift
+mode and is not touched by it.

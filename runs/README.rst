@@ -38,6 +38,7 @@ Run  Level     Stage         WNS ps  TNS ps  Hold ps  Overflow  DRC     Area um2
 21   rop_top   global route  +9.9    0       +4.0     0         n/a     n/r       28,708  6,300  `011`_
 22   rop_top   routed        +26.7   0       -12.6    0         0       67,275    29,734  6,300  `013`_
 23   rop_top   hold buffers  n/r     n/r     n/r      0         n/r     n/r       30,193  6,300  `013`_
+24   rop_top   hold buffers  +26.2   0       +1.6     0         0       n/r       30,193  6,300  `013`_
 25   rop_part  sign-off      +5.3    0       +6.3     0         0       9,185     56,004  7,653  `013`_
 26   rop_top   sign-off      +34.7   0       -107.1   0         0       67,275    29,734  6,300  `013`_
 27   flat      flat timing   +5.3    0       -107.1   n/a       n/a     n/r       n/r     n/r    `013`_

@@ -6,7 +6,7 @@
 # such endpoint gets delay buffers in front of its pin, on a net of its own,
 # so no other path changes. This session decides on extracted parasitics;
 # flow/rop_top/hold_fix_apply.tcl inserts the buffers on the routed database
-# and routes the level again on its guides. The stage is not in the flow yet.
+# and routes the level again on its guides.
 
 source flow/rop_top/setup.tcl
 set ::clock_tree_built 1
