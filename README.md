@@ -57,7 +57,7 @@ The figures come from the flow of commit b08073d (the top's sign-off configurati
 
 Known weaknesses of this pass:
 
-- The top's tree ends its branches up to 90 ps apart at FF, so scan hops between branches need long strings of hold buffers, and after routing 188 endpoints were under 4 ps. Flavour swaps brought the worst from -12.6 ps to -2.3 ps. The hold buffer stage (`flow/rop_top/hold_fix.tcl`) stopped on a pin without access point in its incremental route (run 23); with a full reroute on the guides it routed clean and brought hold to +1.6 ps at FF before any swap (run 24, a trial on a copy of the build). It is in the flow from commit after 8749325, and the top has not been built with it yet.
+- The top's tree ends its branches up to 90 ps apart at FF, so scan hops between branches need long strings of hold buffers, and after routing 188 endpoints were under 4 ps. Flavour swaps brought the worst from -12.6 ps to -2.3 ps. The hold buffer stage (`flow/rop_top/hold_fix.tcl`) stopped on a pin without access point in its incremental route (run 23); with a full reroute on the guides it routed clean and brought hold to +1.6 ps at FF before any swap (run 24, a trial on a copy of the build). It is in the flow from commit 0ceef43, and the top has not been built with it yet.
 - The scan input `tst_scan_in[17]` reaches its first flop 107 ps short of hold at SS in shift, against the port budget.
 - The top is placed, clocked and routed on the partition's clock-tree views, whose mean register latency (304.1 ps at SS, placement parasitics) is above the routed partition's (291.4 ps), so the partitions' registers sit about 13 ps ahead of where the top's balancing put them, and flat timing finds partition-to-top links 4.7 ps short of hold at FF that the top's sign-off, on the routed partition's views, passes.
 - The top's gated branches were balanced to within 23 ps on placement parasitics, but after routing the worst (the arbiter's fill gate) ends 92.7 ps from the free registers at SS, which sets the 118 ps skew and the scan-hop hold misses. The balancing should be repeated on global-route parasitics, or checked after routing.
