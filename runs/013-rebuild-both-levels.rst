@@ -184,3 +184,15 @@ the flow's timer read setup +26.2 ps at SS and hold +10.7 ps at SS and
 flow after ``5_route`` with the full reroute, so the next build of the top
 takes it. The shift miss at ``tst_scan_in[17]`` is a port budget in shift
 mode and is not touched by it.
+
+Slew at the top
+---------------
+
+The flow's own timer, on the final database and SPEF of run 26, counts the
+same 35 slew violations at SS as sign-off (the final stage's report, taken
+before its extraction, showed none). The drivers are 23 BUFx2 and 4 BUFx3
+of the L flavour and 8 INVx3 of the R flavour. Swapping each one flavour
+faster, in a session outside the flow on the same parasitics, left no
+violation and changed neither the worst setup (+26.7 ps at SS) nor the
+worst hold (-2.6 ps at FF), so a slew pass in the setup ECO can mend them
+without new wiring.
