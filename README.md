@@ -8,7 +8,7 @@ The picture shows the signed-off partition (run 25) and the top as taken to GDS 
 
 ## Status
 
-The design is **not signed off** as a whole. Both levels were built again from the sources, side by side, and both have GDS. The partition is signed off: run 25 ended `SIGNOFF PASS rop_part: 27 passed` with the same figures as run 19, which it repeats exactly. The top's first full `signoff` run (run 26) fails on hold, slew, and two configuration items that have since been mended, and flat timing across both levels (run 27) misses hold at FF by 4.7 ps on partition-to-top links. Every miss stands in `signoff/pending` with its figure. The RTL is frozen at commit 59991c6 (section "RTL freeze" of `doc/spec.rst`); no report, review or test has called for a change since.
+The design is **not signed off** as a whole. Both levels were built again from the sources, side by side, and both have GDS. The partition is signed off: run 25 ended `SIGNOFF PASS rop_part: 27 passed` with the same figures as run 19, which it repeats exactly. The top's first full `signoff` run (run 26) fails on hold, slew, one unbounded scan crossing and the rtl comparison, besides three items that have since been mended (two gaps in the configuration, and levels, which the partition's run had not yet given), and flat timing across both levels (run 27) misses hold at FF by 4.7 ps on partition-to-top links. Every miss stands in `signoff/pending` with its figure. The RTL is frozen at commit 59991c6 (section "RTL freeze" of `doc/spec.rst`); no report, review or test has called for a change since.
 
 Run 25 (partition): setup +5.3 ps at SS, hold +6.3 ps at FF, power 30.3 mW, no judged DRC marker, LVS clean, IR drop within its 0.5%, mutants 29 of 30 and 19 of 20. Run 26 (top, `SIGNOFF FAIL rop_top: 22 passed`) passed lock, design, bench, placement, size, grid, macros, routing, parasitics, corners, lvs, drc, power, ir, coverage, equiv, clocks, exceptions, sdc, gatesim, mutants and goals, and failed the following.
 
@@ -19,8 +19,8 @@ Run 25 (partition): setup +5.3 ps at SS, hold +6.3 ps at FF, power 30.3 mW, no j
 | constrained | the clk-to-pclk scan hop into `u_apb/cycles_copy[6]` SI has no bound in func and mbist | open |
 | levels | the partition's run had not yet judged its GDS when the top's run started beside it | passes alone (1 of 1) now that run 25 has ended |
 | rtl | final netlist against the RTL: 24 outputs (`axi_wstrb`), 1,624 register next states and 62 inputs of `u_part_sw` differ; equiv and gatesim pass | open, not analysed |
-| electrical | 35 pins over the 320 ps slew limit at SS, worst 370.9 ps | open, no slew repair after detailed routing at the top |
-| slack, hold | -2.3 ps at FF in func and mbist (one scan hop), -107.1 ps at SS in shift (port `tst_scan_in[17]`) | open, hold buffer stage on trial (run 24) |
+| electrical | 35 pins over the 320 ps slew limit at SS, worst 370.9 ps | open; one flavour swap per driver clears all 35 on the flow's timer |
+| slack, hold | -2.3 ps at FF in func and mbist (one scan hop), -107.1 ps at SS in shift (port `tst_scan_in[17]`) | open; the hold buffer stage, now in the flow, gave +1.6 ps at FF in trial run 24 |
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
