@@ -62,6 +62,49 @@ for {set round 1} {$round <= 40} {incr round} {
 }
 utl::info FLW 162 "ECO: [llength $swaps] flavour swaps"
 
+# slew
+# A driver whose output is over its slew limit moves one flavour faster,
+# which keeps its footprint and wires.
+for {set round 1} {$round <= 2} {incr round} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $report "\n"] {
+    if {![string match "*VIOLATED*" $line]} {
+      continue
+    }
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {$pin eq ""} {
+      continue
+    }
+    if {[get_property $pin direction] ne "output"} {
+      set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    }
+    foreach driver $pin {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  set made 0
+  foreach name [dict keys $drivers] {
+    set inst [get_cells $name]
+    set master [get_property $inst ref_name]
+    if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base vt] || [string match *DFF* $base] \
+      || [string match SDF* $base] || [string match ICG* $base]} {
+      continue
+    }
+    set new ${base}_ASAP7_75t_[dict get $faster $vt]
+    replace_cell $inst [lindex [get_lib_cells */$new] 0]
+    lappend swaps [list [[sta::sta_to_db_inst $inst] getName] $new]
+    incr made
+  }
+  utl::info FLW 163 [format "ECO slew round %d: %d drivers over the limit, %d swaps, %d slew violations left" \
+    $round [dict size $drivers] $made [sta::max_slew_violation_count]]
+  if {!$made} {
+    break
+  }
+}
+
 set file [open build/$level/5_eco_swaps.txt w]
 foreach swap $swaps {
   puts $file $swap

@@ -7,9 +7,10 @@
 # (SLVT to LVT, LVT to RVT): the data path cell whose output has the most
 # setup slack at the slow corner, the launching register included. A swap
 # that takes the worst setup slack below the setup ECO's 5 ps (or below what
-# it was, if that was less) is undone and the cell is not tried again. The
-# swaps are added to build/LEVEL/5_eco_swaps.txt, and flow/eco_apply.tcl
-# makes them all on the routed database and writes 5_eco again.
+# it was, if that was less), or adds a slew violation, is undone and the
+# cell is not tried again. The swaps are added to
+# build/LEVEL/5_eco_swaps.txt, and flow/eco_apply.tcl makes them all on the
+# routed database and writes 5_eco again.
 
 source flow/$::env(LEVEL)/setup.tcl
 set ::clock_tree_built 1
@@ -21,6 +22,7 @@ set hold_margin 4.0
 set setup_margin 5.0
 set slower {SL L L R}
 set setup_floor [expr {min($setup_margin, [sta::time_sta_ui [sta::worst_slack_cmd max]])}]
+set slew_violations [sta::max_slew_violation_count]
 utl::info FLW 170 [format "hold ECO: setup floor %.1f ps, hold WNS %.1f ps" $setup_floor \
   [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
@@ -88,7 +90,7 @@ for {set round 1} {$round <= 20} {incr round} {
     dict set tried $name 1
     replace_cell $inst [lindex [get_lib_cells */$new] 0]
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    if {$setup < $setup_floor} {
+    if {$setup < $setup_floor || [sta::max_slew_violation_count] > $slew_violations} {
       replace_cell $inst [lindex [get_lib_cells */$master] 0]
       continue
     }

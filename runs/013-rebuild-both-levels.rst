@@ -196,3 +196,14 @@ faster, in a session outside the flow on the same parasitics, left no
 violation and changed neither the worst setup (+26.7 ps at SS) nor the
 worst hold (-2.6 ps at FF), so a slew pass in the setup ECO can mend them
 without new wiring.
+
+The setup ECO now has that slew pass, and the hold ECO undoes a swap that
+adds a slew violation. Run on a copy of run 26's clock stage database (a
+trial outside the flow)::
+
+    [INFO FLW-0163] ECO slew round 1: 35 drivers over the limit, 35 swaps, 0 slew violations left
+    [INFO FLW-0171] hold ECO round 1: 188 endpoints under 4.0 ps, 184 swaps, 0 without a cell to swap, hold WNS -2.6 ps
+    [INFO FLW-0164] ECO: 223 flavour swaps made on the routed database
+
+The hold ECO made the same 188 swaps as in run 26. Neither level has been
+built or signed off with it yet.

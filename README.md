@@ -19,7 +19,7 @@ Run 25 (partition): setup +5.3 ps at SS, hold +6.3 ps at FF, power 30.3 mW, no j
 | constrained | the clk-to-pclk scan hop into `u_apb/cycles_copy[6]` SI has no bound in func and mbist | open |
 | levels | the partition's run had not yet judged its GDS when the top's run started beside it | passes alone (1 of 1) now that run 25 has ended |
 | rtl | final netlist against the RTL: 24 outputs (`axi_wstrb`), 1,624 register next states and 62 inputs of `u_part_sw` differ; equiv and gatesim pass | open, not analysed |
-| electrical | 35 pins over the 320 ps slew limit at SS, worst 370.9 ps | open; one flavour swap per driver clears all 35 on the flow's timer |
+| electrical | 35 pins over the 320 ps slew limit at SS, worst 370.9 ps | open; the setup ECO's new slew pass cleared all 35 on a copy (not built yet) |
 | slack, hold | -2.3 ps at FF in func and mbist (one scan hop), -107.1 ps at SS in shift (port `tst_scan_in[17]`) | open; the hold buffer stage, now in the flow, gave +1.6 ps at FF in trial run 24 |
 
 | Target | Specification | Measured | Where |
@@ -101,12 +101,12 @@ The flow needs OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog, P
     signoff run signoff/rop_part.toml
     signoff run signoff/rop_top.toml
 
-`make test` prints one line per suite and closes with `N passed, N failed`. Each stage writes a database and a report to `build/LEVEL/` and is redone only when the content of its inputs changes. The continuous integration script `.ci/run` runs the tests, the function checks and coverage of both levels with mutants on the partition, the partition through placement with its floorplan check and the check's fault case, and `signoff run --early` on both levels. The last whole CI run on this machine passed in 1,154 s (about 19 minutes).
+`make test` prints one line per suite and closes with `N passed, N failed`. Each stage writes a database and a report to `build/LEVEL/` and is redone only when the content of its inputs changes. The continuous integration script `.ci/run` runs the tests, the function checks and coverage of both levels with mutants on the partition, the partition through placement with its floorplan check and the check's fault case, and `signoff run --early` on both levels. The last whole CI run, from a fresh clone of commit 91ec3de with an empty HOME and build folder, passed in 17 min 43 s.
 
 ## Open items
 
 - The top's hold: a build with the hold buffer stage in the flow (trial run 24), then the scan input of chain 17.
-- The top's slew at SS after routing (35 pins, worst 370.9 ps): one flavour swap of each of the 35 drivers clears them all on the flow's timer without moving setup or hold (runs/013), so the setup ECO should get a slew pass.
+- The top's slew at SS after routing (35 pins, worst 370.9 ps): one flavour swap of each of the 35 drivers clears them all on the flow's timer without moving setup or hold; the setup ECO has that pass from commit after e19b270 (trial on a copy of run 26's database, runs/013), and no build has used it yet.
 - The top's rtl check (final netlist against the RTL), not analysed yet.
 - A whole `signoff run signoff/rop_top.toml` with the mended configuration, after the partition's.
 - The partition's clock stage: split leaves that straddle a bank and a buffer at each bank's clock pin, so that the clock slew ECO is not needed.
