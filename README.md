@@ -106,7 +106,7 @@ The flow needs OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog, P
 ## Open items
 
 - The top's hold: a build with the hold buffer stage in the flow (trial run 24), then the scan input of chain 17.
-- The top's slew at SS after routing (35 pins, worst 370.9 ps): one flavour swap of each of the 35 drivers clears them all on the flow's timer without moving setup or hold; the setup ECO has that pass from commit after e19b270 (trial on a copy of run 26's database, runs/013), and no build has used it yet.
+- The top's slew at SS after routing (35 pins, worst 370.9 ps): one flavour swap of each of the 35 drivers clears them all on the flow's timer without moving setup or hold; the setup ECO has that pass from commit 47d3370 (trial on a copy of run 26's database, runs/013), and no build has used it yet.
 - The top's rtl check (final netlist against the RTL), not analysed yet.
 - A whole `signoff run signoff/rop_top.toml` with the mended configuration, after the partition's.
 - The partition's clock stage: split leaves that straddle a bank and a buffer at each bank's clock pin, so that the clock slew ECO is not needed.
