@@ -80,7 +80,7 @@ module rop_axi_arbiter
     return pick;
   endfunction
 
-  logic [1:0] link_up;
+  logic link_up;
 
   // fill request slots
   logic [3:0] request_arrive;
@@ -109,7 +109,6 @@ module rop_axi_arbiter
   logic [1:0] line_part;
   logic [3:0] line_issued;
   logic [3:0] line_moved;
-  logic [1:0] line_last_part;
   logic move;
   logic first_move;
   logic [4:0] line_need;
@@ -128,9 +127,11 @@ module rop_axi_arbiter
   logic write_low;
   logic write_full;
   logic write_accept;
-  logic [15:0] head_strobe;
+  logic [3:0] head_mask;
   logic [EVICT_W-1:0] low_data;
   logic [EVICT_W-1:0] high_data;
+  logic [3:0] low_mask;
+  logic [3:0] high_mask;
   logic [15:0] low_strobe;
   logic [15:0] high_strobe;
   logic low_clk;
@@ -210,11 +211,14 @@ module rop_axi_arbiter
 
   // The partitions leave reset two cycles after us, behind ctl_rst_n and
   // their own port register, and would drop a credit sent before then.
+  // The first of the two cycles is counted by b_ready_q (low in reset, high
+  // after it), so link_up rises one cycle after it; a register of its own
+  // for the first cycle would be a copy of b_ready_q.
   always_ff @(posedge clk) begin
     if (!rst_n)
-      link_up <= '0;
+      link_up <= 1'b0;
     else
-      link_up <= {link_up[0], 1'b1};
+      link_up <= b_ready_q;
   end
 
   // hazard lookup
@@ -254,7 +258,7 @@ module rop_axi_arbiter
       request_arrive <= fill_req_valid;
       request_pending <= (request_pending | request_arrive) & ~read_grant;
       request_credit <= (request_credit | request_ready) & ~request_arrive;
-      request_ready <= ~request_credit & ~request_pending & ~request_arrive & ~request_ready & {4{link_up[1]}};
+      request_ready <= ~request_credit & ~request_pending & ~request_arrive & ~request_ready & {4{link_up}};
       request_clear <= request_pending & ~read_grant & ~request_hazard & {4{!first_move}};
     end
   end
@@ -304,7 +308,7 @@ module rop_axi_arbiter
 
   for (genvar p = 0; p < 4; p++) begin : g_probe
     assign evict_probe[p] = !(line_active && line_part == 2'(p)) && evict_outstanding[p] == 4'd0
-                            && !evict_pending[p] && !evict_credit[p] && link_up[1];
+                            && !evict_pending[p] && !evict_credit[p] && link_up;
   end
 
   always_ff @(posedge clk) begin
@@ -341,14 +345,14 @@ module rop_axi_arbiter
     if (!rst_n) begin
       line_active <= 1'b0;
       line_part <= '0;
-      line_last_part <= '0;
       line_issued <= '0;
       line_moved <= '0;
     end else if (!line_active) begin
       if (line_candidates != '0) begin
         line_active <= 1'b1;
-        line_part <= next_in_turn(line_candidates, line_last_part);
-        line_last_part <= next_in_turn(line_candidates, line_last_part);
+        // line_part keeps the last grant until the next, so it is also
+        // where the turn starts
+        line_part <= next_in_turn(line_candidates, line_part);
         line_issued <= 4'd1;
         line_moved <= '0;
       end
@@ -419,18 +423,23 @@ module rop_axi_arbiter
     .gated_clk  (high_clk)
   );
 
+  // A pixel's four byte strobes are its one mask bit, so each half keeps
+  // the four mask bits and the strobes fan out from them.
+  assign head_mask = fifo_head[EVICT_W +: 4];
+
   for (genvar pixel = 0; pixel < 4; pixel++) begin : g_strobe
-    assign head_strobe[4*pixel +: 4] = {4{fifo_head[EVICT_W+pixel]}};
+    assign low_strobe[4*pixel +: 4] = {4{low_mask[pixel]}};
+    assign high_strobe[4*pixel +: 4] = {4{high_mask[pixel]}};
   end
 
   always_ff @(posedge low_clk) begin
     low_data <= fifo_head[EVICT_W-1:0];
-    low_strobe <= head_strobe;
+    low_mask <= head_mask;
   end
 
   always_ff @(posedge high_clk) begin
     high_data <= fifo_head[EVICT_W-1:0];
-    high_strobe <= head_strobe;
+    high_mask <= head_mask;
   end
 
   assign axi_wdata = {high_data, low_data};

@@ -129,24 +129,42 @@ module rop_core_ctrl
   end
 
   // partition port registers
-  always_ff @(posedge clk) begin
-    ctl_rst_n <= {4{rst_n}};
+  // One copy per partition, placed by that partition's pins so that each
+  // drives one short link. The copies are alike by design; keep tells
+  // synthesis not to merge them.
+  for (genvar p = 0; p < 4; p++) begin : g_part
+    (* keep *) logic rst_n_p;
+    (* keep *) logic cmd_valid_p;
+    (* keep *) logic [1:0] cmd_p;
+
+    always_ff @(posedge clk) begin
+      rst_n_p <= rst_n;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        cmd_valid_p <= 1'b0;
+      else
+        cmd_valid_p <= send;
+    end
+
+    always_ff @(posedge clk) begin
+      cmd_p <= send_code;
+    end
+
+    assign ctl_rst_n[p] = rst_n_p;
+    assign ctl_cmd_valid[p] = cmd_valid_p;
+    assign ctl_cmd[p] = cmd_p;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ctl_cmd_valid <= '0;
       cmd_done_q <= '0;
       idle_q <= '0;
     end else begin
-      ctl_cmd_valid <= {4{send}};
       cmd_done_q <= ctl_cmd_done;
       idle_q <= ctl_idle;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    ctl_cmd <= {4{send_code}};
   end
 
   assign send = (state == FLUSH || state == INVALIDATE) && !started;

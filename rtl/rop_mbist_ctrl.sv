@@ -116,21 +116,20 @@ module rop_mbist_ctrl
   end
 
   // broadcast pipeline
+  // A central register, then one register per partition, placed by that
+  // partition's pins so that each drives one short link. The copies are
+  // alike by design; keep tells synthesis not to merge them. The write data
+  // and the expected read data are the same bit, so each partition has one
+  // register for both.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       en_q <= 1'b0;
       ce_q <= 1'b0;
       clr_q <= 1'b0;
-      bist_en <= '0;
-      bist_ce <= '0;
-      bist_clr <= '0;
     end else begin
       en_q <= state != IDLE;
       ce_q <= state == MARCH;
       clr_q <= state == CLEAR;
-      bist_en <= {4{en_q}};
-      bist_ce <= {4{ce_q}};
-      bist_clr <= {4{clr_q}};
     end
   end
 
@@ -138,11 +137,44 @@ module rop_mbist_ctrl
     we_q <= op_write;
     addr_q <= address;
     data_q <= op_data;
-    bist_we <= {4{we_q}};
-    bist_addr <= {4{addr_q}};
-    bist_wdata <= {4{data_q}};
-    bist_cmp <= {4{!we_q}};
-    bist_exp <= {4{data_q}};
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : g_part
+    (* keep *) logic en_p;
+    (* keep *) logic ce_p;
+    (* keep *) logic clr_p;
+    (* keep *) logic we_p;
+    (* keep *) logic [BANK_ADDR_W-1:0] addr_p;
+    (* keep *) logic data_p;
+    (* keep *) logic cmp_p;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        en_p <= 1'b0;
+        ce_p <= 1'b0;
+        clr_p <= 1'b0;
+      end else begin
+        en_p <= en_q;
+        ce_p <= ce_q;
+        clr_p <= clr_q;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      we_p <= we_q;
+      addr_p <= addr_q;
+      data_p <= data_q;
+      cmp_p <= !we_q;
+    end
+
+    assign bist_en[p] = en_p;
+    assign bist_ce[p] = ce_p;
+    assign bist_clr[p] = clr_p;
+    assign bist_we[p] = we_p;
+    assign bist_addr[p] = addr_p;
+    assign bist_wdata[p] = data_p;
+    assign bist_cmp[p] = cmp_p;
+    assign bist_exp[p] = data_p;
   end
 
   // fail flags

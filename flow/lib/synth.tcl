@@ -65,6 +65,11 @@ read_slang {*}$slang_args {*}$files
 setattr -unset init
 hierarchy -check -top $top
 
+# Registers that the RTL declares keep are copies, one per load (a
+# partition's port register, say). Their cells get the attribute too, so
+# that no pass merges them.
+setattr -set keep 1 w:* a:keep %i {%ci1:+[Q]} t:* %i
+
 # coarse
 synth -top $top -run :fine
 
