@@ -13,9 +13,15 @@ report_stage 1_synth
 source flow/scan.tcl
 
 # outline
-# cells with scan flops and banks at 54% of the core, 1.3 times as tall as wide
+# The outline is fixed at RTL freeze (doc/spec.rst, "Outline at RTL freeze"):
+# core 107.784 x 140.40 um (1,996 sites by 520 rows), die 109.944 x 142.56 um.
+# It came from the netlist of that freeze at 54% starting utilization, 1.3
+# times as tall as wide; a later netlist does not move it. The utilization
+# that the present netlist gives in it is reported.
 set site_width 0.054
 set row_height 0.270
+set core_width [expr {1996 * $site_width}]
+set core_height [expr {520 * $row_height}]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -27,14 +33,12 @@ foreach inst [[ord::get_db_block] getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / 0.54}]
-set core_width [expr {ceil(sqrt($core_area / 1.3) / (4 * $site_width)) * 4 * $site_width}]
-set core_height [expr {ceil(1.3 * $core_width / (2 * $row_height)) * 2 * $row_height}]
 set margin [expr {4 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-utl::info FLW 110 [format "cells %.0f um2, banks %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+utl::info FLW 110 [format "cells %.0f um2, banks %.0f um2, core %.2f x %.2f um, %.1f%% utilization" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

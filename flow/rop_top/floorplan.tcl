@@ -41,6 +41,15 @@ set core_top [expr {$margin + ceil(($north_y + $part_height - $margin) / $row_he
 set die_height [expr {$core_top + $margin}]
 set notch_x [expr {$margin + round(2.0 * $core_width / 3 / $site_width) * $site_width}]
 set notch_y $south_y
+# The outline is fixed at RTL freeze (doc/spec.rst, "Outline at RTL freeze"):
+# 252.072 x 319.68 um, from the partition's fixed die of 109.944 x
+# 142.56 um. The construction above must give it again.
+foreach {figure value fixed} [list "partition width" $part_width 109.944 \
+    "partition height" $part_height 142.56 "die width" $die_width 252.072 "die height" $die_height 319.68] {
+  if {abs($value - $fixed) > 0.0005} {
+    utl::error FLW 121 [format "%s %.3f um, the outline fixed at RTL freeze needs %.3f um" $figure $value $fixed]
+  }
+}
 utl::info FLW 120 [format "die %.2f x %.2f um, spine %.2f, foot %.2f, channel %.2f, notch from x %.2f" \
   $die_width $die_height $spine [expr {$south_y - $margin}] $channel $notch_x]
 
