@@ -72,7 +72,7 @@ $(PART)/3_place.odb: $(STAMPS)/part_place.sum
 	LEVEL=rop_part $(OPENROAD) flow/place.tcl 2>&1 | tee $(PART)/logs/3_place.log
 	test -f $@
 
-$(eval $(call stamp,part_cts,$(PART)/3_place.odb flow/rop_part/clock.tcl flow/lib/balance.tcl))
+$(eval $(call stamp,part_cts,$(PART)/3_place.odb flow/rop_part/clock.tcl flow/lib/balance.tcl flow/lib/clock_split.tcl))
 $(PART)/4_cts.odb: $(STAMPS)/part_cts.sum
 	LEVEL=rop_part $(OPENROAD) flow/rop_part/clock.tcl 2>&1 | tee $(PART)/logs/4_cts.log
 	test -f $@
@@ -91,7 +91,7 @@ $(PART)/5_route.odb: $(STAMPS)/part_route.sum
 # incrementally; setup misses left after that are mended by flavour swaps,
 # which need no new wiring, and hold paths under 4 ps by swaps toward slower
 # flavours (flow/eco_hold.tcl).
-$(eval $(call stamp,part_clockfix,$(PART)/5_route.odb flow/clock_fix.tcl flow/clock_fix_apply.tcl))
+$(eval $(call stamp,part_clockfix,$(PART)/5_route.odb flow/clock_fix.tcl flow/clock_fix_apply.tcl flow/lib/clock_split.tcl))
 $(PART)/5_2_clock.odb: $(STAMPS)/part_clockfix.sum
 	LEVEL=rop_part $(OPENROAD) flow/clock_fix.tcl 2>&1 | tee $(PART)/logs/5_2_clock.log
 	test -f $@
@@ -160,12 +160,12 @@ $(TOP)/3_place.odb: $(STAMPS)/top_place.sum
 	LEVEL=rop_top PART_VIEWS=$(EARLY) $(OPENROAD) flow/place.tcl 2>&1 | tee $(TOP)/logs/3_place.log
 	test -f $@
 
-$(eval $(call stamp,top_cts,$(TOP)/3_place.odb flow/rop_top/clock.tcl flow/lib/balance.tcl))
+$(eval $(call stamp,top_cts,$(TOP)/3_place.odb flow/rop_top/clock.tcl flow/lib/balance.tcl flow/rop_top/balance.tcl flow/lib/clock_split.tcl))
 $(TOP)/4_cts.odb: $(STAMPS)/top_cts.sum
 	LEVEL=rop_top PART_VIEWS=$(EARLY) $(OPENROAD) flow/rop_top/clock.tcl 2>&1 | tee $(TOP)/logs/4_cts.log
 	test -f $@
 
-$(eval $(call stamp,top_grt,$(TOP)/4_cts.odb flow/route.tcl))
+$(eval $(call stamp,top_grt,$(TOP)/4_cts.odb flow/route.tcl flow/rop_top/setup.tcl flow/rop_top/balance.tcl flow/lib/balance.tcl flow/lib/clock_split.tcl scripts/clock_plan.tcl))
 $(TOP)/5_1_grt.odb: $(STAMPS)/top_grt.sum
 	LEVEL=rop_top PART_VIEWS=$(EARLY) $(OPENROAD) flow/route.tcl 2>&1 | tee $(TOP)/logs/5_1_grt.log
 	test -f $@
@@ -186,7 +186,7 @@ $(TOP)/5_hold.odb: $(STAMPS)/top_hold.sum
 # Clock leaves over the slew limit get a second driver and are routed again
 # incrementally; setup misses left after that are mended by flavour swaps,
 # which need no new wiring.
-$(eval $(call stamp,top_clockfix,$(TOP)/5_hold.odb $(addprefix $(PART)/,$(PART_VIEWS)) flow/clock_fix.tcl flow/clock_fix_apply.tcl))
+$(eval $(call stamp,top_clockfix,$(TOP)/5_hold.odb $(addprefix $(PART)/,$(PART_VIEWS)) flow/clock_fix.tcl flow/clock_fix_apply.tcl flow/lib/clock_split.tcl))
 $(TOP)/5_2_clock.odb: $(STAMPS)/top_clockfix.sum
 	cmp $(EARLY)/rop_part.lef $(PART)/rop_part.lef
 	LEVEL=rop_top ROUTED_STAGE=5_hold $(OPENROAD) flow/clock_fix.tcl 2>&1 | tee $(TOP)/logs/5_2_clock.log

@@ -21,13 +21,87 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable
 
+# Each bank's clock pin then gets a buffer of its own, a copy of that leaf's
+# buffer on the same input net, placed at the pin: the leaf itself stays
+# among the collar's registers and does not reach across the macro.
+source flow/lib/clock_split.tcl
+set movable {}
 foreach bank $banks {
   set driver [[[$bank findITerm ce_in] getNet] getFirstOutput]
   while {![[[$driver getInst] getMaster] isSequential]} {
     set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
   }
-  [$bank findITerm clk] connect [[[$driver getInst] findITerm CLK] getNet]
+  set leaf [[[$driver getInst] findITerm CLK] getNet]
+  set clock_pin [$bank findITerm clk]
+  $clock_pin connect $leaf
+  if {[clock_split_buffer $leaf] eq ""} {
+    utl::error FLW 176 "clock split: the leaf [$leaf getName] of [$bank getName] is not driven by a buffer"
+  }
+  lassign [clock_split_clone $leaf [list $clock_pin] bank] copy
+  lappend movable $copy
+  utl::info FLW 177 "clock split: [$bank getName] clk gets [[$copy getMaster] getName] [$copy getName] on the input of [$leaf getName]"
 }
+
+# leaf splitting
+# Leaves whose registers lie on both sides of a bank, or more than 20 um
+# apart, are routed around the macro and reach the slew limit after routing
+# (runs/009). Their sinks are halved under a copy of the buffer now, while
+# the tree is still unrouted, until no leaf is that wide.
+set bank_boxes {}
+foreach bank $banks {
+  lappend bank_boxes [$bank getBBox]
+}
+set reach [ord::microns_to_dbu 20.0]
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set wide {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [clock_split_buffer $net] eq ""} {
+      continue
+    }
+    set sinks [clock_split_sinks $net]
+    set registers 0
+    set xs {}
+    set ys {}
+    foreach iterm $sinks {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        incr registers
+      }
+      lassign [$iterm getAvgXY] ok x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {$registers < 2} {
+      continue
+    }
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    set straddles 0
+    foreach box $bank_boxes {
+      if {$x0 < [$box xMin] && $x1 > [$box xMax] && $y1 > [$box yMin] && $y0 < [$box yMax]} {
+        set straddles 1
+      }
+    }
+    if {$straddles || $x1 - $x0 > $reach || $y1 - $y0 > $reach} {
+      lappend wide $net
+    }
+  }
+  utl::info FLW 178 "clock split pass $pass: [llength $wide] leaves straddle a bank or reach more than 20 um"
+  if {[llength $wide] == 0} {
+    break
+  }
+  foreach net $wide {
+    set split [clock_split_halve $net "s$pass"]
+    if {$split ne ""} {
+      lappend movable {*}[lrange $split 0 1]
+    }
+  }
+}
+# The copies are legalized with the tree's own buffers by the detailed
+# placement at the end of this stage.
+utl::info FLW 179 "clock split: [llength $movable] buffers added or moved"
 set_propagated_clock [all_clocks]
 
 # branch balancing
