@@ -160,7 +160,7 @@ $(TOP)/3_place.odb: $(STAMPS)/top_place.sum
 	LEVEL=rop_top PART_VIEWS=$(EARLY) $(OPENROAD) flow/place.tcl 2>&1 | tee $(TOP)/logs/3_place.log
 	test -f $@
 
-$(eval $(call stamp,top_cts,$(TOP)/3_place.odb flow/rop_top/clock.tcl flow/lib/balance.tcl flow/rop_top/balance.tcl flow/lib/clock_split.tcl))
+$(eval $(call stamp,top_cts,$(TOP)/3_place.odb flow/rop_top/clock.tcl flow/lib/balance.tcl flow/rop_top/balance.tcl flow/lib/clock_split.tcl scripts/clock_plan.tcl))
 $(TOP)/4_cts.odb: $(STAMPS)/top_cts.sum
 	LEVEL=rop_top PART_VIEWS=$(EARLY) $(OPENROAD) flow/rop_top/clock.tcl 2>&1 | tee $(TOP)/logs/4_cts.log
 	test -f $@

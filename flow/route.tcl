@@ -15,6 +15,13 @@ global_route -congestion_iterations 30 -verbose \
 estimate_parasitics -global_routing
 report_stage 5_1_grt_unrepaired
 
+# A level may balance its clock again on these parasitics (the top does).
+if {[info procs route_clock_balance] ne ""} {
+  route_clock_balance
+  estimate_parasitics -global_routing
+  report_stage 5_1_grt_balanced
+}
+
 # repair
 repair_design -slew_margin 20
 repair_timing -setup -setup_margin 10

@@ -56,8 +56,19 @@ set_output_delay {*}$core -min 0 $axi_outputs
 # outside shift, where both are timed to the tester; here they keep a budget
 # only so that every port has one. Holding scan enable low does not stop the
 # timer from checking setup at SI, so the inputs are false here.
-set_input_delay {*}$core -max 500 [get_ports {tst_mode tst_scan_en tst_scan_in*}]
-set_input_delay {*}$core -min 0 [get_ports {tst_mode tst_scan_en tst_scan_in*}]
+#
+# Chain 16 starts at the pclk flops, so its input counts from pclk and the
+# first hop stays inside one clock.
+set core_scan_inputs [get_ports {tst_mode tst_scan_en}]
+foreach port [get_ports tst_scan_in*] {
+  if {[get_full_name $port] ne "tst_scan_in\[16\]"} {
+    lappend core_scan_inputs $port
+  }
+}
+set_input_delay {*}$core -max 500 $core_scan_inputs
+set_input_delay {*}$core -min 0 $core_scan_inputs
+set_input_delay {*}$apb -max 500 [get_ports {tst_scan_in[16]}]
+set_input_delay {*}$apb -min 0 [get_ports {tst_scan_in[16]}]
 set_output_delay {*}$core -max 500 [get_ports tst_scan_out*]
 set_output_delay {*}$core -min 0 [get_ports tst_scan_out*]
 set_false_path -from [get_ports tst_scan_in*]

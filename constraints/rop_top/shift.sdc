@@ -45,7 +45,15 @@ set_output_delay {*}$apb -max 5000 [get_ports tst_bist_*]
 set_output_delay {*}$apb -min 0 [get_ports tst_bist_*]
 
 # tester pins on the core clock
-set core_inputs [get_ports -filter "direction == input" {frag_* kill_* axi_* tst_* rst_n}]
+# Chain 16 starts at the pclk flops, so its input counts from pclk.
+set core_inputs {}
+foreach port [get_ports -filter "direction == input" {frag_* kill_* axi_* tst_* rst_n}] {
+  if {[get_full_name $port] ne "tst_scan_in\[16\]"} {
+    lappend core_inputs $port
+  }
+}
+set_input_delay {*}$apb -max 5000 [get_ports {tst_scan_in[16]}]
+set_input_delay {*}$apb -min 0 [get_ports {tst_scan_in[16]}]
 set core_outputs [get_ports -filter "direction == output" {frag_* kill_* axi_* tst_scan_out*}]
 set_input_delay {*}$core -max 5000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs

@@ -84,6 +84,14 @@ proc branch_arrivals {clock block_latency} {
   return $means
 }
 
+# Parasitics that the rounds measure on: placement estimates at the clock
+# stage; after global routing a level sets "-global_routing" and the two
+# edit hooks, which open and close an incremental global route around each
+# round's insertions.
+set ::balance_parasitics -placement
+proc balance_begin_edit {} {}
+proc balance_end_edit {} {}
+
 # Delay each early branch by a string of buffers in front of its root pin,
 # towards the latest branch of the first round. The first round assumes a
 # generous step per buffer, and later rounds use the delay that the inserted
@@ -92,7 +100,7 @@ proc balance_clock_branches {clock buffer_cell tolerance {block_latency {}}} {
   set delay_step 30.0
   set previous {}
   for {set round 1} {$round <= 4} {incr round} {
-    estimate_parasitics -placement
+    estimate_parasitics {*}$::balance_parasitics
     set means [branch_arrivals $clock $block_latency]
     set latest 0.0
     set earliest 1e9
@@ -123,6 +131,7 @@ proc balance_clock_branches {clock buffer_cell tolerance {block_latency {}}} {
 
     set previous {}
     set total 0
+    balance_begin_edit
     dict for {root figures} $means {
       set shortfall [expr {$target - [lindex $figures 0]}]
       if {$shortfall <= $tolerance / 2} {
@@ -138,6 +147,7 @@ proc balance_clock_branches {clock buffer_cell tolerance {block_latency {}}} {
       dict set previous $root [dict create before [lindex $figures 0] count $count]
       incr total $count
     }
+    balance_end_edit
     utl::info FLW 142 "clock $clock round $round: $total delay buffers"
     if {$total == 0} {
       return
@@ -146,6 +156,7 @@ proc balance_clock_branches {clock buffer_cell tolerance {block_latency {}}} {
 }
 
 set ::balance_index 0
+set ::balance_prefix clkbal
 
 proc delay_pin {pin_name buffer_cell} {
   set pin [get_pins $pin_name]
@@ -154,5 +165,5 @@ proc delay_pin {pin_name buffer_cell} {
   incr ::balance_index
   insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
     -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
-    -buffer_name clkbal_$::balance_index -net_name clkbal_net_$::balance_index
+    -buffer_name ${::balance_prefix}_$::balance_index -net_name ${::balance_prefix}_net_$::balance_index
 }

@@ -3,7 +3,8 @@
 # Each pin in build/rop_top/5_hold_pins.txt (written by
 # flow/rop_top/hold_fix.tcl) gets its count of buffers in front of it, at the
 # pin. Only the new buffers may move when the rows are legalized, and the
-# level is routed again on its guides.
+# level is routed again on its guides. With an empty list the routed
+# database is written unchanged.
 
 source flow/rop_top/setup.tcl
 read_db build/$level/5_route.odb
@@ -17,6 +18,13 @@ foreach line [split [string trim [read $file]] "\n"] {
   }
 }
 close $file
+
+# With no pin to mend the routed database goes on as it is.
+if {[llength $requests] == 0} {
+  utl::info FLW 183 "hold fix: no pin needs a buffer, the routed database is kept"
+  write_db build/$level/5_hold.odb
+  exit
+}
 
 set_routing_layers -signal M2-$route_top -clock M4-$route_top
 set_global_routing_layer_adjustment M2-$route_top 0.25
