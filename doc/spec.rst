@@ -730,6 +730,36 @@ The south edge west of the notch is 141 um, about 2,900 M5 tracks for 676
 pins. The west edge of the foot is only 22 um long, so its 127 pins use M4 and
 M6 at every fourth track, about 200 sites.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The outlines were taken from the netlists at RTL freeze and are fixed
+numbers in the floorplan scripts from then on, so that a later netlist
+change cannot move them and the partition's abstract stays the one the top
+was planned around.
+
+The partition's core came from its cells and banks at 54% starting
+utilization and a height of 1.3 times the width, rounded to four sites
+across and two rows up. That gives 1,996 sites (107.784 um) by 520 rows
+(140.40 um). With a margin of four rows on every side the die is
+109.944 x 142.56 um, 15,674 um2, against the goal of 15,700 um2. The floorplan
+reports the utilization that the present netlist gives in that core.
+
+The top is built around that die. Its width is two partition dies, the
+30.024 um spine and two margins of 1.08 um, 252.072 um. Its height is the
+foot, two partition dies, the channel of about 10 um between them and the
+margins, rounded to rows, 319.68 um. The bounding box of the L is therefore
+80,582 um2, against the goal of 80,600 um2. The notch, the east third of the
+foot, is cut out of that box. The top's floorplan stops if the partition's
+abstract or its own construction no longer gives these figures.
+
+=========  ======================  ==========  =========
+Level      Die                     Area        Goal
+=========  ======================  ==========  =========
+Partition  109.944 x 142.56 um     15,674 um2  15,700 um2
+Top        252.072 x 319.68 um     80,582 um2  80,600 um2
+=========  ======================  ==========  =========
+
 Power
 -----
 
@@ -793,6 +823,33 @@ That leaves a third of the top's 1.5% for an error in the power estimate.
 bump (``a`` of 0.8 um) gives 4.7%, which is why the feed points are spread
 at 2 um steps along every M8 and M9 strap of the rail inside each 16 um pad
 footprint.
+
+Measured power and the bumps again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sustained workload measured 30.3 mW in each partition (run 25) and
+8.0 mW in the top's own logic (run 26), 129.2 mW in all, against the 100 mW
+that the grid was sized for. That is 185 mA per rail at 0.7 V. The outline
+grew more than the power, though. The L, the 80,582 um2 box less the notch of
+about 1,850 um2, covers about 78,700 um2, so the mean density is 1.64 W/mm2,
+below the plan's 1.82 W/mm2. The bumps see the partitions' own density,
+which is higher: 30.3 mW over 15,674 um2 is 1.93 W/mm2, while the spine, foot
+and channel carry 8.0 mW over about 16,000 um2.
+
+The drop in the bump formula is proportional to the density, so at the
+43.2 um pitch the partitions' 1.93 W/mm2 gives 0.90% x 1.93 / 1.82 = 0.95%,
+still within the top's 1.5%, and the mean density gives 0.81%. A pitch of
+50 um would give 1.57% over the partitions, over the share. We therefore
+keep the pitch at 43.2 um, two pitches of the M9 straps, and the count that
+it gives over the L, 46 bumps on VDD and 42 on VSS, each carrying about
+4.0 mA and 4.4 mA. The straps stay as they are, since the formula's sheet
+resistance is that of the present M8 and M9 straps.
+
+The top's sign-off ir check draws each partition's power from the
+partition's own sign-off run unless the configuration says otherwise, and
+ours says nothing, so the top's figure includes four times the partition's
+measured power. The partition's own share, 0.5%, is checked in its own run
+(0.43% in run 16).
 
 The partition grid has M1 and M2 rails, vertical M5 straps over the whole core
 and over the banks, where they meet the banks' M4 supply pins, and horizontal
