@@ -1,25 +1,161 @@
 Integration notes
 =================
 
-Khunjerab-ROP is delivered as one hardened L-shaped block, ``rop_top``, with
-the depth and stencil unit's notch in its south-east corner. The plan gave
-about 212 x 266 um with a notch of about 71 x 22 um. The current top
-floorplan, built around the measured partition, is 252.07 x 319.68 um with a
-22.18 um foot and the notch starting at x = 167.67 um, and these figures will
-move until the block is routed. It holds four copies of the hardened partition
-``rop_part``. These notes list what chip integration must provide and what it
-gets. The ports and registers are specified in the interface document and the
-budgets in the specification.
+Khunjerab-ROP is delivered as one hardened L-shaped block, ``rop_top``, that
+blends fragments for one render backend and talks to the L2 over a 256-bit
+AXI4 master. It holds four copies of the hardened partition ``rop_part``
+around a north-south spine, with a foot below them. The depth and stencil
+unit sits in the notch cut out of the foot's east third. These notes give
+chip integration what it must provide and what it gets. The ports and
+registers are specified in the interface document, and the figures here
+come from the runs listed in the run table.
+
+The top level is not signed off yet. The open items are listed under Known
+limitations below, and figures marked as estimates rest on the typical-only
+SRAM view.
+
+Outline and pins
+----------------
+
+The outline was fixed at RTL freeze and does not move with later builds. The
+bounding box is 252.072 x 319.68 um with its origin at the south-west corner.
+The notch spans x = 168.75 to 252.072 um and y = 0 to 22.176 um, so its inner
+corner is at (168.75, 22.176). The partitions are 109.944 x 142.56 um each,
+with a spine of 30.024 um between the columns and a plain channel of 9.96 um
+between the stacked partitions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Partition
+     - Orientation
+     - Lower-left corner (um)
+   * - ``u_part_nw``
+     - MY
+     - (1.08, 175.776)
+   * - ``u_part_ne``
+     - R0
+     - (141.048, 175.776)
+   * - ``u_part_sw``
+     - R180
+     - (1.08, 23.256)
+   * - ``u_part_se``
+     - MX
+     - (141.048, 23.256)
+
+Every signal pin of the block is on one of four edges, on the layers below.
+VDD and VSS are fed from bumps on M9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 34 14 14
+
+   * - Pins
+     - Edge
+     - Count
+     - Layers
+   * - ``frag_valid``, ``frag_ready``, ``frag_data[127:0]``
+     - North, x = 113.2 to 138.9 um, over the spine
+     - 130
+     - M5, M7
+   * - ``axi_ar*``, ``axi_r*``
+     - South, x = 3.4 to 123.7 um
+     - 320
+     - M5, M7
+   * - ``clk``, ``rst_n``
+     - South, x = 126.0 to 126.4 um, at the spine
+     - 2
+     - M5, M7
+   * - ``axi_aw*``, ``axi_w*``, ``axi_b*``
+     - South, x = 128.1 to 166.6 um
+     - 354
+     - M5, M7
+   * - ``kill_valid``, ``kill_ready``, ``kill_mask[15:0]``
+     - Notch, west edge (x = 168.75 um), y = 14.5 to 21.4 um
+     - 18
+     - M4, M6
+   * - ``apb_*``, ``pclk``, ``presetn``, ``tst_*``
+     - West, along the foot, y = 1.2 to 25.1 um
+     - 127
+     - M4, M6
+   * - Total
+     - 
+     - 951
+     - 
+
+Kill-mask pin order
+~~~~~~~~~~~~~~~~~~~
+
+The kill port has the tightest budget of the block, so the depth
+unit's team should place its outputs in the same order, and the 18 wires then
+run straight across the boundary. The table lists the pins in order along the
+outline, going north up the notch's west edge towards the inner corner. The
+coordinates are pin centres in the top's coordinates.
+
+The table below is the committed file ``doc/kill_pins.txt``, which
+``scripts/kill_pins.tcl`` generates from the top's database (``make
+kill-pins``, also part of ``make handoff``). Sign-off compares the committed
+file with the one just built, so a moved pin shows up there.
+
+.. include:: kill_pins.txt
+
+Orientation
+~~~~~~~~~~~
+
+The block may be placed in R0, MX, MY or R180. These keep its rows
+horizontal and every routing layer in its preferred direction, and a turn by
+90 degrees is not allowed. A mirror moves the notch and the kill pins with
+it, so the depth unit must be placed to match, and after MX or R180 the kill
+pins come in the reverse order of the table. The bumps must be mirrored with
+the block (see Power, IR drop and bumps).
+
+Inside the block the partition is drawn in R0 with every pin on its west
+edge, and the copies are placed so that that edge faces the spine. Its port
+budgets are the same on every port, so one set of partition constraints and
+one set of views hold in all four orientations.
 
 Clocks
 ------
 
-``clk`` is the core clock at 1.0 GHz and enters on the south edge, west of
-the notch. ``pclk`` is the APB clock at 100 MHz, asynchronous to ``clk``, and
-enters on the west edge. In scan shift the tester drives both at 100 MHz.
-``tst_mode`` and ``tst_scan_en`` are static in functional use and go straight
-to buffers inside the block, so they must be driven from the chip's test
-controller without a register stage in between.
+``clk`` is the core clock at 1.0 GHz and ``pclk`` the APB clock at 100 MHz,
+asynchronous to ``clk``. In scan shift the tester drives both at 100 MHz from
+one source. The chip's clock tree sees each clock pin as one sink with the
+insertion delay below, which is the mean clock arrival at the registers
+behind the pin, measured from the pin without a driving cell. ``make
+handoff`` writes the top's figures at every corner
+(``rop_top_CORNER.latency``) and copies the partition's slow figure
+(``rop_part_slow.latency``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 18 34
+
+   * - Clock pin
+     - Location
+     - Frequency
+     - Insertion delay at SS
+   * - ``clk`` of ``rop_top``
+     - South edge, (126.40, 0), M5
+     - 1.0 GHz
+     - 709.9 ps mean, 663.5 to 781.5 ps over its registers (run 26)
+   * - ``pclk`` of ``rop_top``
+     - West edge, (0, 9.52), M4
+     - 100 MHz
+     - not recorded yet
+   * - ``clk`` of ``rop_part``
+     - West edge in R0
+     - 1.0 GHz
+     - 291.4 ps mean (run 25)
+
+The typical and fast figures have not been recorded for any run yet. The
+partitions' ``clk`` pins are inside the block and are balanced by the top's
+tree against the partition's insertion, so that the partitions' registers
+see the same edge as the top's own.
+
+``tst_mode`` and ``tst_scan_en`` are static in functional use and go
+straight to buffers inside the block, so they must be driven from the chip's
+test controller without a register stage in between.
 
 Resets
 ------
@@ -31,13 +167,29 @@ only safe if these three forget their traffic whenever the block does. A
 reset of the block alone would leave the kill stream out of step and let late
 read data land in the wrong line.
 
-Each reset must be asserted for at least 8 ``pclk`` cycles (80 ns) with both
-clocks running. Assertion may be asynchronous, and the block synchronizes the
-release in each clock domain. Integration must check that 80 ns also covers
-the units that share ``rst_n``. ``presetn`` is the APB bus reset and may be
-asserted on its own. A command running in the core then finishes without
-being reported, and a surface command interrupted this way does not load its
-values, so software must issue it again after ``presetn``.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 20 40
+
+   * - Reset
+     - Location
+     - Minimum assertion
+     - Domain and use
+   * - ``rst_n``
+     - South edge, (126.03, 0), M7
+     - 8 ``pclk`` cycles (80 ns), both clocks running
+     - Core, shared with the fragment source, the depth unit and the L2
+       port
+   * - ``presetn``
+     - West edge, (0, 9.94), M6
+     - 8 ``pclk`` cycles (80 ns), both clocks running
+     - APB registers, may be asserted on its own
+
+Assertion may be asynchronous, and the block synchronizes the release in each
+clock domain. Integration must check that 80 ns also covers the units that
+share ``rst_n``. When ``presetn`` is asserted alone, a command running in the
+core finishes without being reported, and a surface command interrupted this
+way does not load its values, so software must issue it again.
 
 After ``rst_n`` the core works on a surface at address 0 with pitch 0, so
 software must issue a surface command before rendering. It writes
@@ -47,30 +199,136 @@ until STATUS.busy reads 0.
 Backend interleave
 ------------------
 
-The partition of a tile is taken after the tile number is shifted by TILE_MAP,
-and the shift must match how the chip deals tiles to its render backends. If a
-unit sees every N-th tile along a row, XSHIFT must equal the number of trailing
-zero bits of N. The shifted tile number then steps by an odd amount, so the
-tiles the unit sees step through all four partitions.
-The same rule sets YSHIFT when tile rows are dealt out. For the 24-way share
-along rows, the agreed setting is XSHIFT 3 and YSHIFT 0, as stated in the
-interface document. A unit that sees every tile keeps the reset value 0. A
-wrong setting is never incorrect, but can cost up to three quarters of the
-throughput.
+The GPU deals tiles to its 24 render backends along each tile row, so one
+unit sees every 24th tile of a row. For this share software writes TILE_MAP
+(offset 0x018) with 0x0000_0003, which is XSHIFT 3 and YSHIFT 0, as agreed in
+the interface document, and then issues a surface command. The consecutive
+tiles of a row that one unit sees then step through all four partitions.
 
-Kill-mask pin order
--------------------
+The rule for other interleaves is this one. If a unit sees every N-th tile
+along a row, XSHIFT must equal the number of trailing zero bits of N, and
+YSHIFT follows the same rule when tile rows are dealt out. A unit that sees
+every tile keeps the reset value 0. A wrong setting is never incorrect, but
+can cost up to three quarters of the throughput.
 
-The kill port (``kill_mask[15:0]``, ``kill_valid`` and ``kill_ready``) sits on
-the notch edges near the inner corner and has the tightest budget of the
-block. The depth unit's team should place its outputs in the same
-order, so that the 18 wires run straight across the boundary. ``make
-kill-pins`` writes the order to ``build/handoff/kill_pins.txt``, one line per
-pin with its name, edge, layer and offset from the notch's inner corner, in
-order along the edge. It reads the top's placed database until a routed one
-exists. In the current floorplan all 18 pins are on the notch's west edge,
-``kill_mask[15]`` nearest the corner (0.71 um) and ``kill_valid`` farthest
-(7.79 um), alternating between M6 and M4.
+Port budgets
+------------
+
+Sign-off times the block against the input and output delays below. The chip
+side must fit its own logic and wire into them. Every signal port of the
+block has a flop directly behind it, except the clocks, the resets,
+``tst_mode`` and ``tst_scan_en``. Each delay counts from the mean clock
+arrival at the block's registers, which the hand-off SDCs name as a register
+clock pin (``-reference_pin``) chosen nearest that mean at every corner.
+Every input, the clocks included, is driven by a ``BUFx2_ASAP7_75t_R`` and
+every output carries 5 fF. The minimum delays are 0 ps.
+
+Uncertainty is 30 ps for setup and 8 ps for hold in every mode, with derates
+of 0.95 and 1.05 on every cell and net and 0.90 and 1.10 on the SRAM.
+
+.. list-table:: Top, func and mbist (the mbist SDC is the func SDC)
+   :header-rows: 1
+   :widths: 40 12 24 24
+
+   * - Ports
+     - Clock
+     - Input delay, max
+     - Output delay, max
+   * - ``frag_valid``, ``frag_data``, ``frag_ready``
+     - ``clk``
+     - 550 ps
+     - 550 ps
+   * - ``kill_valid``, ``kill_mask``, ``kill_ready``
+     - ``clk``
+     - 350 ps
+     - 350 ps
+   * - ``axi_*``
+     - ``clk``
+     - 450 ps
+     - 450 ps
+   * - ``apb_*``
+     - ``pclk``
+     - 4,000 ps
+     - 4,000 ps
+   * - ``tst_bist_done``, ``tst_bist_fail``
+     - ``pclk``
+     -
+     - 5,000 ps
+   * - ``tst_mode``, ``tst_scan_en`` (held at 0)
+     - ``clk``
+     - 500 ps
+     -
+   * - ``tst_scan_in``, ``tst_scan_out`` (false paths)
+     - ``clk``
+     - 500 ps
+     - 500 ps
+   * - ``rst_n``, ``presetn``
+     - none, asynchronous
+     - 1,000 ps to any register, no hold check
+     -
+
+In func and mbist the paths between ``clk`` and ``pclk`` are bounded to
+1,000 ps without clock latency and have no hold check, because commands and
+status cross by toggles through two-flop synchronizers.
+
+.. list-table:: Top, shift (both clocks 10 ns, ``tst_mode``, ``tst_scan_en``, ``rst_n`` and ``presetn`` held at 1)
+   :header-rows: 1
+   :widths: 40 12 24 24
+
+   * - Ports
+     - Clock
+     - Input delay, max
+     - Output delay, max
+   * - ``apb_*``, ``presetn``
+     - ``pclk``
+     - 4,000 ps
+     - 4,000 ps
+   * - ``tst_bist_done``, ``tst_bist_fail``
+     - ``pclk``
+     -
+     - 5,000 ps
+   * - ``frag_*``, ``kill_*``, ``axi_*``, ``tst_*`` inputs and ``rst_n``
+     - ``clk``
+     - 5,000 ps
+     -
+   * - ``frag_*``, ``kill_*``, ``axi_*`` outputs and ``tst_scan_out``
+     - ``clk``
+     -
+     - 5,000 ps
+
+In shift the paths from ``pclk`` registers to the D pins of ``clk`` registers
+keep the 1,000 ps bound without latency and lose their hold check, since
+every flop takes its scan input. The one real crossing, the hop of chain 16
+through its lockup latch, is timed in full.
+
+The partition's budgets are set by us and are the same on every port, so
+they hold whichever edge faces the spine. They count from the mean clock
+arrival at the partition's registers, whose insertion is given under Clocks.
+
+.. list-table:: Partition, every port but ``clk``
+   :header-rows: 1
+   :widths: 16 18 18 24 24
+
+   * - Mode
+     - ``clk`` period
+     - Held inputs
+     - Input delay, max
+     - Output delay, max
+   * - func
+     - 1,000 ps
+     - ``scan_en`` 0
+     - 500 ps
+     - 500 ps
+   * - mbist
+     - 1,000 ps
+     - ``scan_en`` 0, ``bist_en`` 1
+     - 500 ps
+     - 500 ps
+   * - shift
+     - 10,000 ps
+     - ``scan_en`` 1
+     - 5,000 ps
+     - 5,000 ps
 
 AXI port
 --------
@@ -81,52 +339,177 @@ order, accept W beats before their AW, and tolerate RREADY high at most every
 other cycle. The block itself never reads a line before the B response of its
 last write to that line.
 
-Power and test
---------------
+Power, IR drop and bumps
+------------------------
 
-The block is fed on M9 from bumps 40 um apart for each rail, VDD and VSS offset
-by half a pitch, each bump a 16 um pad. The specification derives this pitch
-from the block's power estimate, and the block holds its static drop within 2%
-per rail with that feed.
-
-The 20 scan chains are on ``tst_scan_in[19:0]`` and ``tst_scan_out[19:0]``,
-chain ``4p + k`` in partition ``p`` and chains 16 to 19 in the top. Memory BIST is started over APB (CMD bit 3), and its
-result is read from STATUS and BIST_RESULT or from ``tst_bist_done`` and
-``tst_bist_fail``.
-
-Port budgets
-------------
-
-The block is signed off against the input and output delays of the
-specification's top port table, with a ``BUFx2_ASAP7_75t_R`` driver on every
-input and 5 fF on every output. The chip side must fit its own logic and wire
-into those budgets. Every block port has a flop directly behind it.
-
-Hand-off views
---------------
-
-``make`` builds every view from a clean checkout.
+The figures below are the last recorded ones, from the partition's sign-off
+run 25 and the top's run 26 (``runs/signoff.csv``), with the IR drop of
+``make check-ir`` on those two runs. Power is the sign-off figure on the
+bench's sustained workload at 1.0 GHz, with each SRAM macro taken at 1.5 mW.
+The static drop limit of 2% per rail is shared as 0.5% inside each partition
+and 1.5% at the top, because the drops of the two levels add. The top's drop
+is computed with four times the partition's power drawn at the partitions.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 28 16 16 16 12 12
 
-   * - View
+   * - Level
+     - Power
+     - VDD drop
+     - VSS drop
+     - Share
+     - Run
+   * - ``rop_part``, each of 4
+     - 30.3 mW
+     - 0.427%
+     - 0.390%
+     - 0.5%
+     - 25
+   * - ``rop_top``, own logic
+     - 8.0 mW
+     - 0.574%
+     - 0.645%
+     - 1.5%
+     - 26
+   * - Whole unit, levels added
+     - 129.2 mW
+     - 1.001%
+     - 1.035%
+     - 2%
+     - 25, 26
+
+The grid and bumps were sized for 100 mW, and the measured 129.2 mW still
+fits, because the outline grew more than the power. The specification
+(section Measured power and the bumps again) gives the derivation.
+
+The block is fed on M9 from one bump grid per rail with a pitch of 43.2 um,
+two pitches of the top's M9 straps, so that every bump sits on a strap
+crossing of its own rail. For whole numbers i and j, VDD bumps are centred
+at x = 8.28 + 43.2 i and y = 8.28 + 43.2 j um, and VSS bumps at
+x = 26.68 + 43.2 i and y = 26.68 + 43.2 j um, in the top's coordinates.
+Inside the outline that gives 46 VDD and 42 VSS bumps, each a 16 um pad that feeds every
+M8 and M9 strap of its rail under it, about 4.0 mA per VDD bump and 4.4 mA
+per VSS bump. The drop figures hold only with this pattern.
+``signoff/rop_top.bumps.toml`` lists the feed points, generated by
+``scripts/bump_sources.tcl`` from the top's grid.
+
+Scan and BIST from the tester
+-----------------------------
+
+For scan shift the tester sets ``tst_mode`` and ``tst_scan_en`` to 1, holds
+``rst_n`` and ``presetn`` at 1, and drives ``clk`` and ``pclk`` at 100 MHz from
+one source. Test mode passes the reset pins straight to the logic. The 20
+chains are on ``tst_scan_in[19:0]`` and ``tst_scan_out[19:0]``, chain
+``4p + k`` being chain ``k`` of partition ``p`` (p0 to p3 are ``u_part_nw``,
+``u_part_ne``, ``u_part_sw`` and ``u_part_se``) and chains 16 to 19 the top's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Chains
+     - Content
+     - Length in flops (runs 25, 26)
+   * - 0 to 15
+     - Partition flops, from and to the partition's own ports
+     - 1,913 to 1,914
+   * - 16
+     - About 130 ``pclk`` flops, a lockup latch, then ``clk`` flops
+     - 1,572 to 1,573
+   * - 17 to 19
+     - Top ``clk`` flops
+     - 1,572 to 1,573
+
+Memory BIST runs March C- on all 16 banks at once, at speed on ``clk``, in
+the mbist mode. It is started over APB by a write of 0x8 to CMD (offset
+0x004). The run is done when STATUS.busy reads 0, and then STATUS.bist_done
+is 1, STATUS.bist_fail is the OR of the bank flags and BIST_RESULT (offset
+0x020) holds the fail flag of bank ``b`` of partition ``p`` in bit ``4p +
+b``. A tester without APB reads ``tst_bist_done`` and ``tst_bist_fail``, the
+copies of those two status bits on ``pclk``. A run must end within 12,000
+core cycles, and took 3,893 in the bench's BIST run (runs 25 and 26).
+Straight after ``rst_n`` no line is valid, so such a run needs no AXI
+transfer.
+
+Estimates on the typical-only SRAM view
+---------------------------------------
+
+The ``fakeram7_256x32`` macro has a typical Liberty view only. It is read at
+every corner with a 10% derate either way. Every timing figure that involves
+a bank is therefore an estimate: the macro paths and their 50 ps setup
+margin, the partition's and the top's slack in func and mbist, flat timing,
+and the partition's and the whole unit's Liberty views at SS and FF. The
+power figures take each macro at a fixed 1.5 mW rather than from the view.
+
+Hand-off files
+--------------
+
+``make handoff`` writes the files below to ``build/handoff``, from the final
+databases of both levels and the partition's views. It fails when an input
+is missing, and it fails when a hand-off SDC sources a script or names a path
+of the build machine (``make handoff-sdc-fault`` shows that check failing on
+``tests/cases/handoff/sourced.sdc``). Each SDC, view and parasitic file is
+written in an OpenROAD session of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
      - Contents
-   * - GDS
-     - ``rop_top`` with the partitions merged, and ``rop_part`` alone
-   * - LEF
-     - Abstracts of ``rop_top`` and ``rop_part``
-   * - Liberty
-     - Timing views of both levels at the slow and the fast corner, each
-       written in a session of its own and from constraints without a driving
-       cell on the clock port, so the fast view keeps its own clock-to-output
-   * - Netlist
-     - Final Verilog netlists of both levels
-   * - SPEF
-     - Extracted parasitics of both levels at each corner
-   * - SDC
-     - Constraints of both levels for the ``func``, ``shift`` and ``mbist``
-       modes, the partition's being its port budgets
-   * - Kill-mask pin order
-     - From ``make kill-pins``, as above
+   * - ``rop_top.gds``, ``rop_part.gds``
+     - Copies of the final GDS of both levels, the top with the partitions
+       merged
+   * - ``rop_part.lef``
+     - Partition abstract, as the flow wrote it from the routed partition
+   * - ``rop_part_slow.lib``, ``rop_part_typical.lib``, ``rop_part_fast.lib``
+     - Partition timing views at SS, TT and FF, as the flow wrote them, one
+       corner a session
+   * - ``rop_part_slow.latency``
+     - Partition insertion delay at SS in ps, the mean clock arrival at its
+       registers
+   * - ``rop_part_func.sdc``, ``rop_part_shift.sdc``, ``rop_part_mbist.sdc``
+     - Partition port budgets per mode, stand-alone
+   * - ``rop_part.v``, ``rop_part_nominal.spef``
+     - Partition netlist and the flow's extracted parasitics, for flat timing
+   * - ``rop_top.v``
+     - Top netlist from the final database, without fill and taps
+   * - ``rop_top_nominal.spef``
+     - Top parasitics, extracted with the platform's rules, which hold one
+       model that every timing corner shares
+   * - ``rop_top.lef``
+     - Abstract of the whole block. Its obstructions cover the L only, so
+       the notch stays free for the depth unit
+   * - ``rop_top_slow.lib``, ``rop_top_typical.lib``, ``rop_top_fast.lib``
+     - Timing views of the whole unit at SS, TT and FF, written in func
+       mode without a driving cell on the clock ports
+   * - ``rop_top_slow.latency``, ``rop_top_typical.latency``,
+       ``rop_top_fast.latency``
+     - Insertion delay of ``clk`` and ``pclk`` at each corner in ps
+   * - ``rop_top_func.sdc``, ``rop_top_shift.sdc``, ``rop_top_mbist.sdc``
+     - Top constraints per mode, stand-alone
+   * - ``kill_pins.txt``
+     - Kill-mask pin order, as in the table above
+
+Every hand-off SDC is written by OpenROAD's ``write_sdc`` after the project's
+constraints have been read on the final database with propagated clocks and
+extracted parasitics, so every figure is written out and no helper script is
+needed. The port budgets keep their reference register pin, which exists in
+the netlist. A tool that times the block by its Liberty view instead adds the
+insertion delay of the clock pin.
+
+Known limitations
+-----------------
+
+- The top is not signed off. In run 26 it missed hold by 2.3 ps at FF in func
+  and mbist and by 107.1 ps at SS in shift (``tst_scan_in[17]``), and 35 pins
+  were over the 320 ps slew limit at SS. Flat timing across both levels (run
+  27) missed hold by 4.7 ps at FF on partition-to-top links. The flow now
+  has a hold buffer stage and a slew pass for these misses, and no figures
+  of a build with them are recorded yet.
+- The top's Liberty views time the partitions by their own views, so paths
+  inside a partition appear only as its arcs.
+- The platform's extraction rules have one model, so every timing corner uses
+  the same parasitics.
+- The partition's insertion is recorded at SS only.

@@ -18,13 +18,6 @@ check-floorplan-fault: build/rop_part/3_place.odb
 	  grep '^FAIL bank orientation' build/faults/check_bank_turned.log; \
 	fi
 
-# hand-off: kill-mask pin order for the depth unit's team
-.PHONY: kill-pins
-kill-pins: build/rop_top/3_place.odb build/rop_part/rop_part.lef
-	mkdir -p build/handoff
-	DATABASE=$< PARTITION_LEF=build/rop_part/rop_part.lef OUTPUT=build/handoff/kill_pins.txt \
-	  $(OPENROAD) -no_splash scripts/kill_pins.tcl 2>&1 | grep -v '^\[INFO'
-
 # checks on the final databases
 # These take the files as they are and never start the flow, so a missing
 # database fails the check instead of rebuilding it.

@@ -65,7 +65,6 @@ Known weaknesses of this pass:
 - Hold repair adds about 8,900 buffers in the partition and 8,800 at the top, mostly on direct scan hops.
 - Detailed routing is slow: 1 h 52 min for the partition and 1 h 36 min for the top, and the partition's clock slew ECO reroutes the whole die incrementally (1 h 15 min).
 - Four partitions at 30.3 mW each already exceed the 100 mW the top's grid and bumps were sized for.
-- The hand-off SDCs source the sign-off tool's `sdc.tcl` for their port budgets.
 
 The partition is 1.7 times its cell estimate at `BLEND_SLICES = 2`. The blend datapath alone is about 26,000 cells (unpremultiply by table, two channel slices with division and square-root tables, the non-separable unit with two reciprocal tables, and two recombine multipliers), and the 24-beat queue and fully associative tag store add about 14,000. One slice would bring the partition near 40,000 cells but lowers the unit to 4/3 pixels per clock, below the locked throughput goal, so the parameter stays at 2 and nothing was cut or padded.
 
@@ -94,7 +93,7 @@ The flow needs OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog, P
     make model                      # Murphi models, outside CI, about 3 minutes
     make final-part final-top       # both levels to GDS (build/LEVEL/6_final.*)
     make signoff                    # all of the below from the sources, both levels, hours
-    make handoff                    # GDS, LEF, Liberty per corner, netlists, SPEF and SDC of the top
+    make handoff                    # hand-off views of both levels in build/handoff (doc/integration.rst)
     make -k checks                  # project checks on the final databases
     make scan-sim bist-gate reset-x # netlist simulations of the assembled unit
     make flat-timing clock-report   # flat timing across both levels, clock figures against the plan
