@@ -176,11 +176,14 @@ $(TOP)/5_route.odb: $(STAMPS)/top_route.sum
 	test -f $@
 
 # Hold misses that routing leaves get delay buffers at their pins, and the
-# level is routed again on its guides (flow/rop_top/hold_fix.tcl), on the
-# partition's early views.
-$(eval $(call stamp,top_hold,$(TOP)/5_route.odb flow/rop_top/hold_fix.tcl flow/rop_top/hold_fix_apply.tcl))
+# level is routed again on its guides (flow/rop_top/hold_fix.tcl). From here
+# on the top reads the routed partition's views, after checking that the
+# abstract it was routed against is the same. The partition is finished by
+# then, so the full reroute takes 14 threads.
+$(eval $(call stamp,top_hold,$(TOP)/5_route.odb $(addprefix $(PART)/,$(PART_VIEWS)) flow/rop_top/hold_fix.tcl flow/rop_top/hold_fix_apply.tcl))
 $(TOP)/5_hold.odb: $(STAMPS)/top_hold.sum
-	LEVEL=rop_top PART_VIEWS=$(EARLY) $(OPENROAD) flow/rop_top/hold_fix.tcl 2>&1 | tee $(TOP)/logs/5_hold.log
+	cmp $(EARLY)/rop_part.lef $(PART)/rop_part.lef
+	LEVEL=rop_top THREADS=14 $(OPENROAD) flow/rop_top/hold_fix.tcl 2>&1 | tee $(TOP)/logs/5_hold.log
 	test -f $@
 
 # Clock leaves over the slew limit get a second driver and are routed again
@@ -188,7 +191,6 @@ $(TOP)/5_hold.odb: $(STAMPS)/top_hold.sum
 # which need no new wiring.
 $(eval $(call stamp,top_clockfix,$(TOP)/5_hold.odb $(addprefix $(PART)/,$(PART_VIEWS)) flow/clock_fix.tcl flow/clock_fix_apply.tcl flow/lib/clock_split.tcl))
 $(TOP)/5_2_clock.odb: $(STAMPS)/top_clockfix.sum
-	cmp $(EARLY)/rop_part.lef $(PART)/rop_part.lef
 	LEVEL=rop_top ROUTED_STAGE=5_hold $(OPENROAD) flow/clock_fix.tcl 2>&1 | tee $(TOP)/logs/5_2_clock.log
 	test -f $@
 

@@ -18,31 +18,23 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef build/$level/5_hold.spef
 read_spef build/$level/5_hold.spef
 
-# The stage reads the partition's clock-tree views, whose latency is above
-# the routed partition's, so a path that a partition launches is given 10 ps
-# more. A BUFx2 of the slow flavour adds about 11 ps at FF and 20 ps at SS.
+# The stage reads the routed partition's views. A BUFx2 of the slow flavour
+# adds about 11 ps at FF and 20 ps at SS.
 set target 6.0
-set part_margin 10.0
 set step {fast 10.0 slow 18.0}
 set setup_cost 25.0
 
 set counts {}
 foreach corner {fast slow} {
-  set paths [find_timing_paths -path_delay min -corner $corner -slack_max [expr {$target + $part_margin}] \
+  set paths [find_timing_paths -path_delay min -corner $corner -slack_max $target \
     -group_path_count 5000 -endpoint_path_count 1]
   foreach path $paths {
     set slack [get_property $path slack]
-    set start [get_property [lindex [get_property $path points] 0] pin]
-    set goal $target
-    set cell [get_cells -quiet -of_objects $start]
-    if {$cell ne "" && [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
-      set goal [expr {$target + $part_margin}]
-    }
-    if {$slack >= $goal} {
+    if {$slack >= $target} {
       continue
     }
     set end [get_full_name [get_property $path endpoint]]
-    set count [expr {int(ceil(($goal - $slack) / [dict get $step $corner]))}]
+    set count [expr {int(ceil(($target - $slack) / [dict get $step $corner]))}]
     if {![dict exists $counts $end] || [dict get $counts $end] < $count} {
       dict set counts $end $count
     }
@@ -55,7 +47,11 @@ set buffers 0
 set short 0
 dict for {end count} $counts {
   set setup [get_property [get_pins $end] slack_max]
-  set allowed [expr {int(floor(($setup - 5.0) / $setup_cost))}]
+  # A scan port's path has no setup check, so its slack is infinite.
+  set allowed $count
+  if {$setup < 1e6} {
+    set allowed [expr {int(floor(($setup - 5.0) / $setup_cost))}]
+  }
   if {$allowed < $count} {
     utl::warn FLW 181 [format "hold fix: %s needs %d buffers, setup %.1f ps allows %d" $end $count $setup $allowed]
     incr short
