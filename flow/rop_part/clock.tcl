@@ -108,6 +108,10 @@ set_propagated_clock [all_clocks]
 source flow/lib/balance.tcl
 balance_clock_branches clk BUFx4_ASAP7_75t_L 10.0
 
+# scan chains by clock leaf
+source flow/lib/restitch.tcl
+restitch_scan_chains {0 1 2 3}
+
 # Port budgets count from the tree's mean arrival, so the constraints are
 # read again now that the tree exists.
 set ::clock_tree_built 1
@@ -115,6 +119,10 @@ read_constraints
 estimate_parasitics -placement
 
 # repair
+# The re-stitched hops that leave a leaf, and those into the scan-out
+# buffers, lost the buffers that placement gave the old ones, so
+# repair_design runs first.
+repair_design -slew_margin 20
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 15
 detailed_placement

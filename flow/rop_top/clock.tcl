@@ -21,6 +21,10 @@ set_propagated_clock [all_clocks]
 # branch balancing
 balance_top
 
+# scan chains by clock leaf
+source flow/lib/restitch.tcl
+restitch_scan_chains {16 17 18 19}
+
 # Port budgets count from the trees' mean arrival, so the constraints are
 # read again now that the trees exist.
 set ::clock_tree_built 1
@@ -28,6 +32,10 @@ read_constraints
 estimate_parasitics -placement
 
 # repair
+# The re-stitched hops that leave a leaf, and those into the scan-out
+# buffers, lost the buffers that placement gave the old ones, so
+# repair_design runs first.
+repair_design -slew_margin 20
 repair_timing -setup -setup_margin 10
 repair_timing -hold
 detailed_placement
