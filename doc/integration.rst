@@ -138,15 +138,15 @@ handoff`` writes the top's figures at every corner
    * - ``clk`` of ``rop_top``
      - South edge, (126.40, 0), M5
      - 1.0 GHz
-     - 709.9 ps mean, 663.5 to 781.5 ps over its registers (run 26)
+     - 711.9 ps mean, 663.5 to 736.0 ps over its registers (run 37)
    * - ``pclk`` of ``rop_top``
      - West edge, (0, 9.52), M4
      - 100 MHz
-     - not recorded yet
+     - 88.2 ps mean, 85.9 to 90.7 ps over its registers (run 37)
    * - ``clk`` of ``rop_part``
      - West edge in R0
      - 1.0 GHz
-     - 291.4 ps mean (run 25)
+     - 289.2 ps mean (run 34)
 
 The typical and fast figures have not been recorded for any run yet. The
 partitions' ``clk`` pins are inside the block and are balanced by the top's
@@ -342,13 +342,13 @@ last write to that line.
 Power, IR drop and bumps
 ------------------------
 
-The figures below are the last recorded ones, from the partition's sign-off
-run 25 and the top's run 26 (``runs/signoff.csv``), with the IR drop of
-``make check-ir`` on those two runs. Power is the sign-off figure on the
-bench's sustained workload at 1.0 GHz, with each SRAM macro taken at 1.5 mW.
-The static drop limit of 2% per rail is shared as 0.5% inside each partition
-and 1.5% at the top, because the drops of the two levels add. The top's drop
-is computed with four times the partition's power drawn at the partitions.
+The figures below come from the partition's sign-off run 34 and the top's
+sign-off trial run 37 (``runs/014-closure-build.rst``). Power is the
+sign-off figure on the bench's sustained workload at 1.0 GHz, with each SRAM
+macro taken at 1.5 mW. The static drop limit of 2% per rail is shared as
+0.5% inside each partition and 1.5% at the top, because the drops of the two
+levels add. The top's ir run draws each partition's own measured power,
+30.29 mW, on its instance.
 
 .. list-table::
    :header-rows: 1
@@ -362,26 +362,22 @@ is computed with four times the partition's power drawn at the partitions.
      - Run
    * - ``rop_part``, each of 4
      - 30.3 mW
-     - 0.427%
-     - 0.390%
+     - 0.456%
+     - 0.436%
      - 0.5%
-     - 25
-   * - ``rop_top``, own logic
-     - 8.0 mW
-     - 0.574%
-     - 0.645%
+     - 34
+   * - ``rop_top``, with the partitions
+     - 129.7 mW
+     - 1.848%
+     - 1.665%
      - 1.5%
-     - 26
-   * - Whole unit, levels added
-     - 129.2 mW
-     - 1.001%
-     - 1.035%
-     - 2%
-     - 25, 26
+     - 37
 
-The grid and bumps were sized for 100 mW, and the measured 129.2 mW still
-fits, because the outline grew more than the power. The specification
-(section Measured power and the bumps again) gives the derivation.
+The top's drop is over its share. The worst point is at the supply pins of
+``u_part_se``, where each partition's current enters the top's grid through
+its M6 straps, which the uniform load of the bump derivation does not
+model. The grid and bumps over the partitions are to be derived again, so
+the bump pattern below is not final.
 
 The block is fed on M9 from one bump grid per rail with a pitch of 43.2 um,
 two pitches of the top's M9 straps, so that every bump sits on a strap
@@ -502,12 +498,11 @@ insertion delay of the clock pin.
 Known limitations
 -----------------
 
-- The top is not signed off. In run 26 it missed hold by 2.3 ps at FF in func
-  and mbist and by 107.1 ps at SS in shift (``tst_scan_in[17]``), and 35 pins
-  were over the 320 ps slew limit at SS. Flat timing across both levels (run
-  27) missed hold by 4.7 ps at FF on partition-to-top links. The flow now
-  has a hold buffer stage and a slew pass for these misses, and no figures
-  of a build with them are recorded yet.
+- The top is not signed off. In its sign-off trial (run 37) it missed hold
+  by 9.1 ps at FF on 171 endpoints (the hold buffer stage was not run) and
+  the IR drop share by 0.35% on VDD. Flat timing across both levels finds
+  the same hold miss. The top's gated clock branches end up to 39.3 ps from
+  its free registers at SS after routing (plan 25 ps).
 - The top's Liberty views time the partitions by their own views, so paths
   inside a partition appear only as its arcs.
 - The platform's extraction rules have one model, so every timing corner uses

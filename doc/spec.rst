@@ -837,19 +837,25 @@ which is higher: 30.3 mW over 15,674 um2 is 1.93 W/mm2, while the spine, foot
 and channel carry 8.0 mW over about 16,000 um2.
 
 The drop in the bump formula is proportional to the density, so at the
-43.2 um pitch the partitions' 1.93 W/mm2 gives 0.90% x 1.93 / 1.82 = 0.95%,
-still within the top's 1.5%, and the mean density gives 0.81%. A pitch of
-50 um would give 1.57% over the partitions, over the share. We therefore
-keep the pitch at 43.2 um, two pitches of the M9 straps, and the count that
-it gives over the L, 46 bumps on VDD and 42 on VSS, each carrying about
-4.0 mA and 4.4 mA. The straps stay as they are, since the formula's sheet
-resistance is that of the present M8 and M9 straps.
+43.2 um pitch the partitions' 1.93 W/mm2 would give 0.90% x 1.93 / 1.82 =
+0.95%, within the top's 1.5%, and the mean density 0.81%. The sign-off ir
+run says otherwise. It draws each partition's own measured power
+(30.29 mW, from the partition's sign-off run) on its instance, and the top's
+drop reaches 1.85% on VDD and 1.67% on VSS at the supply pins of the lower
+partitions (run 37). The formula takes the load as spread under the bumps,
+while each partition's current enters the top's grid through its M6 supply
+straps along its width, so the straps and bumps near those pins carry far
+more than their share. Run 26's top passed at 0.57% only because its run had
+no partition power to draw.
 
-The top's sign-off ir check draws each partition's power from the
-partition's own sign-off run unless the configuration says otherwise, and
-ours says nothing, so the top's figure includes four times the partition's
-measured power. The partition's own share, 0.5%, is checked in its own run
-(0.43% in run 16).
+The bumps and the M8 and M9 straps over the partitions must therefore be
+sized for the partitions' pin currents rather than for a mean density. The
+drop scales with the square of the pitch, so bringing 1.85% under about
+1.2%, which leaves room for the estimate, needs a pitch of
+43.2 x sqrt(1.2 / 1.85), about 35 um. The next pitch on the M9 straps is
+21.6 um, four times the bumps over the partitions. That change moves the
+top's grid and is not built yet. The partition's own share, 0.5%, is met in
+its own run (0.46% in run 34).
 
 The partition grid has M1 and M2 rails, vertical M5 straps over the whole core
 and over the banks, where they meet the banks' M4 supply pins, and horizontal

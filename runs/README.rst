@@ -42,6 +42,17 @@ Run  Level     Stage         WNS ps  TNS ps  Hold ps  Overflow  DRC     Area um2
 25   rop_part  sign-off      +5.3    0       +6.3     0         0       9,185     56,004  7,653  `013`_
 26   rop_top   sign-off      +34.7   0       -107.1   0         0       67,275    29,734  6,300  `013`_
 27   flat      flat timing   +5.3    0       -107.1   n/a       n/a     n/r       n/r     n/r    `013`_
+28   rop_part  clock tree    +11.0   0       +10.0    n/a       n/a     9,163     55,515  7,653  `014`_
+29   rop_part  global route  +10.1   0       +13.8    0         n/a     9,185     55,805  7,653  `014`_
+30   rop_top   clock tree    +2.6    0       -4.9     n/a       n/a     67,219    28,860  6,354  `014`_
+31   rop_top   global route  +19.3   0       +4.4     0         n/a     67,347    30,538  6,354  `014`_
+32   rop_top   clock tree    +13.3   0       -3.6     n/a       n/a     67,095    27,370  6,354  `014`_
+33   rop_top   clock tree    +12.2   0       -8.0     n/a       n/a     67,199    28,714  6,354  `014`_
+34   rop_part  sign-off      +9.1    0       +8.3     0         0       9,185     55,805  7,653  `014`_
+35   rop_top   routed        +21.3   0       -19.7    0         0       67,347    30,538  6,354  `014`_
+36   rop_top   clock tree    +2.1    0       -3.3     n/a       n/a     66,885    24,268  6,354  `014`_
+37   rop_top   sign-off      +15.3   0       -9.1     0         0       67,347    30,538  6,354  `014`_
+38   rop_part  clock tree    +9.2    0       +10.6    n/a       n/a     8,764     50,042  7,653  `014`_
 ===  ========  ============  ======  ======  =======  ========  ======  ========  ======  =====  ======
 
 Run 3 used partition views written from the placed partition, runs 5, 6
@@ -60,6 +71,14 @@ new build of both levels from the sources: run 22's timing is the flow
 timer's on extracted parasitics with the partition's early views, run 26's
 slack the sign-off tool's (hold in shift at SS),
 and run 27 reads the final netlists and SPEFs of both levels.
+Runs 28 to 38 are the next build from the sources (runs/014). Runs 32,
+33, 36 and 38 are clock-stage trials in a separate build folder from the
+same placements; run 36 and 38 re-stitch the scan chains by clock leaf.
+Run 35's timing is the flow timer's on extracted parasitics with the
+partition's final views. Run 37 is the sign-off of a top taken from run 35
+through the clock slew, ECO and final stages in a separate build folder,
+with the hold buffer stage skipped, because that stage's reroute was killed
+for memory.
 
 .. _001: 001-rop-part-placement.rst
 .. _002: 002-rop-top-placement.rst
@@ -74,6 +93,7 @@ and run 27 reads the final netlists and SPEFs of both levels.
 .. _011: 011-rop-top-clock-balance.rst
 .. _012: 012-rop-part-hold-eco.rst
 .. _013: 013-rebuild-both-levels.rst
+.. _014: 014-closure-build.rst
 
 ``layout.png`` shows runs 25 and 26. It is drawn by
 ``scripts/layout_picture.py`` at 2 pixels per um from
