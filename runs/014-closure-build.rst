@@ -272,6 +272,52 @@ partition's current enters the top's grid through its M6 supply straps
 instead, so the 43.2 um pitch does not hold. The grid and bumps over the
 partitions must be derived again and the top rebuilt from its floorplan.
 
+Flat timing, clock report and hand-off on runs 34 and 37
+--------------------------------------------------------
+
+``make flat-timing``, ``make clock-report CLOCK_STAGE=6_final`` and
+``make handoff`` ran in the build folder of run 37, with the partition's
+final database, views and sign-off folder of run 34 copied in.
+
+Flat timing (sign-off layouts and extraction of both levels) passes at SS in
+func and shift (setup +9.1 ps, hold +13.8 ps) and misses hold at FF by
+9.1 ps on 175 endpoints, the same paths as the top's own sign-off::
+
+       -9.1  top        top        u_distributor/b_beat[51]$_DFF_P_/QN -> u_distributor/in_data[51]$_DFF_P_/D
+       -7.0  port       top        axi_rdata[11] -> u_arbiter/r_data_q[11]$_DFF_P_/D
+
+Run 27 found 4.7 ps more at FF in flat timing than the top's sign-off, on
+partition-to-top links built on the early views. This time the worst hold
+of the two agrees to 0.1 ps (the top's ECOs ran on the routed partition's
+views), and the ten worst flat paths start at the top's registers or ports,
+none in a partition (the other 165 were not listed). The partitions' registers sit
+-14.8 to +12.4 ps from the top's own (plan 25 ps).
+
+The clock report passes every partition figure and the top's skew (72.4 ps
+at SS, run 26: 118.0 ps), and fails one figure::
+
+    FAIL clk rop_top gated branch offset 39.3 ps, plan at most 25.0   (SS, u_arbiter/u_r_gate.u_icg)
+    FAIL clk rop_top gated branch offset 26.5 ps, plan at most 25.0   (FF)
+
+That is the read data gate, whose flops are among the hold misses. It was
+within 19.1 ps on global-route parasitics.
+
+``make handoff`` wrote both GDS, the partition's LEF, Liberty at three
+corners and insertion, both netlists, the SPEFs, the top's LEF and Liberty
+of the whole unit per corner, and an SDC per mode and level, and its check
+passed (``PASS handoff SDC: 6 files stand alone``). The kill-mask pin order
+built from run 37 equals the committed ``doc/kill_pins.txt``, and the top's
+sign-off compared them (``rebuilt`` passed).
+
+On the same databases ``make scan-sim bist-gate reset-x`` passed (20 chains,
+36,957 flops; BIST done 2,645 core cycles after the start write, with the
+stuck bit reported on ``u_part_ne`` bank 2 alone), and ``make -k checks``
+passed the floorplan, Vt, scan chain and macro slack checks and failed the
+IR sum::
+
+    FAIL sum VDD: 0.456% + 1.848% = 2.303% (at most 2.0%)
+    FAIL sum VSS: 0.436% + 1.665% = 2.101% (at most 2.0%)
+
 Re-stitching by clock leaf, runs 36 and 38
 ------------------------------------------
 
@@ -300,6 +346,7 @@ Not run
 -------
 
 The top's hold buffer stage (killed), and with it a top that the Makefile
-builds to GDS in this session; the CI with the top's mutants (the mutant
-analysis needs about 14 GB a proof job, and the measurement was stopped to
-protect the routings).
+builds to GDS in this session; the top's mutants in CI (the mutant analysis
+needs about 14 GB a proof job, and the measurement was stopped to protect
+the routings). CI from a fresh clone of commit 54673a0 passed in 20 min
+58 s.

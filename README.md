@@ -30,13 +30,16 @@ The design is **not signed off** as a whole. The partition is: run 34, a build f
 | Top slew, crossings, rtl comparison | clean, bounded, equal | pass | run 37 |
 | Top IR drop with the partitions' power | share 1.5% | VDD 1.85%, VSS 1.67% | run 37 |
 | Whole unit power | | 129.7 mW | run 37 |
+| IR drop, both levels added | 2% per rail | VDD 2.303%, VSS 2.101% | `make check-ir` on runs 34, 37 |
+| BIST on the assembled netlist, one faulty macro | done within 12,000 cycles, the fault on exactly its macro | 2,645 cycles, `u_part_ne` bank 2 alone | `make bist-gate` on runs 34, 37 |
+| Scan chains, 20, each at most 2,000 flops | shift clean | 36,957 flops through 20 chains | `make scan-sim`, `make check-scan-chains` |
 | Top clock | skew at most 80 ps, gated branches within 25 ps | skew 72.4 ps, worst gated branch +39.3 ps at SS (`u_arbiter/u_r_gate`) | `make clock-report` on runs 34 and 37 |
 | Flat timing, both levels | no negative slack | setup passes at SS in func and shift; hold -9.1 ps at FF (175 endpoints), the same paths as the top's sign-off | `make flat-timing` on runs 34 and 37 |
 | Partitions' registers against the top's | within 25 ps | -14.8 to +12.4 ps | `make clock-report` |
 | Hold buffers | a few percent of cells | partition 15%, top 29% after global routing; 2,494 and 2,800 at the clock stage with chains re-stitched by leaf (trial runs 38 and 36) | `scripts/hold_buffers.tcl` |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make handoff` built all on runs 34 and 37; the six SDCs stand alone | runs/014 |
 
-The figures come from the flow of commit 34fcff1 for runs 34 and 35, and from the same flow without the hold buffer stage for run 37; runs 36 and 38 are clock-stage trials of the re-stitch that is in the flow from commit 54673a0. Runs are listed in [runs/](runs/README.rst). The SRAM has a typical timing view only, so every timing figure that involves a bank is an estimate. Not run this session: the scan-shift, BIST and four-state reset simulations of the assembled netlists, and the project checks (`make -k checks`) on the new databases.
+The figures come from the flow of commit 34fcff1 for runs 34 and 35, and from the same flow without the hold buffer stage for run 37; runs 36 and 38 are clock-stage trials of the re-stitch that is in the flow from commit 54673a0. Runs are listed in [runs/](runs/README.rst). The SRAM has a typical timing view only, so every timing figure that involves a bank is an estimate. On runs 34 and 37, `make scan-sim bist-gate reset-x` passed (20 chains and 36,957 flops shift clean; BIST done 2,645 core cycles after the start write, the stuck bit reported on `u_part_ne` bank 2 alone; every control output known after reset), and `make -k checks` passed the floorplan, Vt, scan chain and macro slack checks and failed the IR sum (VDD 0.456% + 1.848% = 2.303%, VSS 2.101%, limit 2%).
 
 Known weaknesses of this pass:
 
@@ -79,7 +82,7 @@ The flow needs OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog, P
     signoff run signoff/rop_part.toml
     signoff run signoff/rop_top.toml
 
-`make test` prints one line per suite and closes with `N passed, N failed`. Each stage writes a database and a report to `build/LEVEL/` and is redone only when the content of its inputs changes. The continuous integration script `.ci/run` runs the tests, the function checks and coverage of both levels with mutants on the partition, the partition through placement with its floorplan check and the check's fault case, and `signoff run --early` on both levels. The last whole CI run, from a fresh clone of commit 91ec3de with an empty HOME and build folder, passed in 17 min 43 s.
+`make test` prints one line per suite and closes with `N passed, N failed`. Each stage writes a database and a report to `build/LEVEL/` and is redone only when the content of its inputs changes. The continuous integration script `.ci/run` runs the tests, the function checks and coverage of both levels with mutants on the partition, the partition through placement with its floorplan check and the check's fault case, and `signoff run --early` on both levels. The last whole CI run, from a fresh clone of commit 54673a0 with an empty HOME and build folder, passed in 20 min 58 s.
 
 ## Open items
 
