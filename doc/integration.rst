@@ -490,7 +490,7 @@ written in an OpenROAD session of its own.
 
 Every hand-off SDC is written by OpenROAD's ``write_sdc`` after the project's
 constraints have been read on the final database with propagated clocks and
-extracted parasitics, so every figure is written out and no helper script is
+extracted parasitics, so every figure is written out and no script of the sign-off tool is
 needed. The port budgets keep their reference register pin, which exists in
 the netlist. A tool that times the block by its Liberty view instead adds the
 insertion delay of the clock pin.
