@@ -813,12 +813,11 @@ Pitch      Drop
 50 um      1.48%
 =========  ========
 
-We choose a pitch of 43.2 um per rail, two pitches of the top's M9 straps, so
-that every bump sits on a strap crossing of its own rail. The formula gives
-0.90% there. VDD and VSS bumps are offset by half a pitch in both directions.
-That leaves a third of the top's 1.5% for an error in the power estimate.
-``scripts/bump_sources.tcl`` places the bumps on the top's grid (46 on VDD and
-42 on VSS, counting those at the die's edges) and writes their feed points to
+The plan took a pitch of 43.2 um per rail, two pitches of the top's first M9
+straps, so that every bump sat on a strap crossing of its own rail, with 0.90%
+from the formula. The measured power and the partitions' pin currents changed
+that to 32.4 um (next section). ``scripts/bump_sources.tcl`` places the bumps
+on the top's grid and writes their feed points to
 ``signoff/rop_top.bumps.toml``. The same formula with a single feed point per
 bump (``a`` of 0.8 um) gives 4.7%, which is why the feed points are spread
 at 2 um steps along every M8 and M9 strap of the rail inside each 16 um pad
@@ -848,14 +847,36 @@ straps along its width, so the straps and bumps near those pins carry far
 more than their share. Run 26's top passed at 0.57% only because its run had
 no partition power to draw.
 
-The bumps and the M8 and M9 straps over the partitions must therefore be
-sized for the partitions' pin currents rather than for a mean density. The
-drop scales with the square of the pitch, so bringing 1.85% under about
-1.2%, which leaves room for the estimate, needs a pitch of
-43.2 x sqrt(1.2 / 1.85), about 35 um. The next pitch on the M9 straps is
-21.6 um, four times the bumps over the partitions. That change moves the
-top's grid and is not built yet. The partition's own share, 0.5%, is met in
-its own run (0.46% in run 34).
+The ir run places each partition's current on its M6 supply straps at the
+partition's centre line, so that current reaches the top's grid through the
+nearest M7 straps and runs along M8 and M9 to the bumps. We compared grids on
+the top's floorplan with OpenROAD's grid analysis, with 30.29 mW on each
+partition and the top's 8.0 mW spread over its tap cells, and with the
+sign-off tool's layer resistances. The first row repeats run 37's figures
+exactly, which is why we trust the others.
+
+==============================================  ========  ========
+Top grid and bumps                              VDD       VSS
+==============================================  ========  ========
+M7 10.8 um, M8/M9 21.6 um, bumps 43.2 um        1.85%     1.66%
+M7 10.8 um, M8/M9 10.8 um, bumps 43.2 um        1.47%     1.26%
+M7 10.8 um, M8/M9 10.8 um, bumps 32.4 um        1.20%     0.99%
+M7 5.4 um, M8/M9 10.8 um, bumps 32.4 um         0.96%     0.80%
+==============================================  ========  ========
+
+Pitches are per rail. The step from the third row to the last shows that
+much of the drop at the partitions lies in the partition M6 strap between
+the point where the current enters and the next M7 strap, so M7 over the
+partitions matters as much as the bumps. We take the last row. M7 straps stand every 5.4 um per rail (20% of
+M7, whose signal use was 22% at the last global route), and M8 and M9 have
+one 1.6 um strap per rail every 10.8 um, VDD and VSS 5.4 um apart. Neither
+M8 nor M9 carries signals. Each rail has a bump on every third M9 strap of
+its own, 32.4 um apart both ways, and the other rail's bumps sit half a
+pitch away, so neighbouring bumps of opposite rails are 22.9 um apart and
+16 um pads leave 6.9 um between them. That gives 78 VDD and 70 VSS bumps
+inside the L, about 2.4 mA and 2.6 mA each. The top's 0.96% leaves 0.54% of
+its share for the estimate and for the top's own cells, which the tap cells
+only stand in for.
 
 The partition grid has M1 and M2 rails, vertical M5 straps over the whole core
 and over the banks, where they meet the banks' M4 supply pins, and horizontal
