@@ -175,15 +175,23 @@ $(TOP)/5_route.odb: $(STAMPS)/top_route.sum
 	LEVEL=rop_top PART_VIEWS=$(EARLY) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(TOP)/logs/5_route.log
 	test -f $@
 
+# Gated branches that extraction moves outside the clock plan lose or gain
+# delay buffers in front of their gates (flow/rop_top/clock_trim.tcl).
+$(eval $(call stamp,top_trim,$(TOP)/5_route.odb $(addprefix $(PART)/,$(PART_VIEWS)) flow/rop_top/clock_trim.tcl flow/rop_top/clock_trim_apply.tcl flow/rop_top/balance.tcl flow/lib/balance.tcl scripts/clock_plan.tcl))
+$(TOP)/5_trim.odb: $(STAMPS)/top_trim.sum
+	cmp $(EARLY)/rop_part.lef $(PART)/rop_part.lef
+	LEVEL=rop_top $(OPENROAD) flow/rop_top/clock_trim.tcl 2>&1 | tee $(TOP)/logs/5_trim.log
+	test -f $@
+
 # Hold misses that routing leaves get delay buffers at their pins, and the
 # level is routed again on its guides (flow/rop_top/hold_fix.tcl). From here
 # on the top reads the routed partition's views, after checking that the
 # abstract it was routed against is the same. The partition is finished by
-# then, so the full reroute takes 14 threads.
-$(eval $(call stamp,top_hold,$(TOP)/5_route.odb $(addprefix $(PART)/,$(PART_VIEWS)) flow/rop_top/hold_fix.tcl flow/rop_top/hold_fix_apply.tcl))
+# then, so the full reroute takes 10 threads, beside the partition's sign-off.
+$(eval $(call stamp,top_hold,$(TOP)/5_trim.odb $(addprefix $(PART)/,$(PART_VIEWS)) flow/rop_top/hold_fix.tcl flow/rop_top/hold_fix_apply.tcl))
 $(TOP)/5_hold.odb: $(STAMPS)/top_hold.sum
 	cmp $(EARLY)/rop_part.lef $(PART)/rop_part.lef
-	LEVEL=rop_top THREADS=14 $(OPENROAD) flow/rop_top/hold_fix.tcl 2>&1 | tee $(TOP)/logs/5_hold.log
+	LEVEL=rop_top THREADS=10 $(OPENROAD) flow/rop_top/hold_fix.tcl 2>&1 | tee $(TOP)/logs/5_hold.log
 	test -f $@
 
 # Clock leaves over the slew limit get a second driver and are routed again

@@ -10,7 +10,7 @@
 
 source flow/rop_top/setup.tcl
 set ::clock_tree_built 1
-load_stage 5_route
+load_stage 5_trim
 set_propagated_clock [all_clocks]
 
 define_process_corner -ext_model_index 0 X

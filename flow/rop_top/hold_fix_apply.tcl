@@ -7,7 +7,7 @@
 # database is written unchanged.
 
 source flow/rop_top/setup.tcl
-read_db build/$level/5_route.odb
+read_db build/$level/5_trim.odb
 set block [ord::get_db_block]
 
 set file [open build/$level/5_hold_pins.txt]
@@ -19,8 +19,16 @@ foreach line [split [string trim [read $file]] "\n"] {
 }
 close $file
 
-# With no pin to mend the routed database goes on as it is.
-if {[llength $requests] == 0} {
+# With no pin to mend and every net wired the routed database goes on as it
+# is. The clock trim leaves the nets that it touched to this stage.
+set unwired 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unwired
+  }
+}
+utl::info FLW 189 "hold fix: $unwired nets without wires"
+if {[llength $requests] == 0 && $unwired == 0} {
   utl::info FLW 183 "hold fix: no pin needs a buffer, the routed database is kept"
   write_db build/$level/5_hold.odb
   exit
