@@ -8,7 +8,7 @@ The picture shows the signed-off partition (run 34) and the top of sign-off tria
 
 ## Status
 
-The design is **not signed off** as a whole. The partition is: run 34, a build from the sources, ended `SIGNOFF PASS rop_part: 28 passed` with setup +9.1 ps and hold +8.3 ps. The top is not. Its build stopped after detailed routing, because the full reroute of its hold buffer stage was killed by the out-of-memory killer while a sign-off ran beside it. The same routed top, taken through the clock slew, ECO and final stages without that stage (trial run 37, in a separate build folder), ended `SIGNOFF FAIL rop_top: 25 passed` and misses two things: hold by 9.1 ps at FF on 171 endpoints, which the skipped stage was to mend, and the top's IR drop share (1.85% against 1.5%), which now counts the partitions' own power. Its rtl, electrical and constrained checks, which failed in run 26, now pass; they failed in run 37 only on their pending rows, which have been removed. Every miss stands in `signoff/pending` with its figure. The RTL was changed after freeze for the rtl check (runs/014).
+The design is **not signed off** as a whole. The partition is: run 39, a build from its clock stage with the scan chains re-stitched by clock leaf (commit 60c400c), ended `SIGNOFF PASS rop_part: 28 passed` with setup +6.1 ps and hold +9.5 ps. The top is not. Its last sign-off, trial run 37 of the previous build, ended `SIGNOFF FAIL rop_top: 25 passed` on hold (-9.1 ps at FF, 171 endpoints, its hold buffer stage skipped) and on the top's IR drop share (1.85% against 1.5%). Both causes were worked on in this build: the top's grid and bumps were derived again for the partitions' pin currents (0.96% and 0.80% on the floorplan), and a new stage trims the gated branches on extracted parasitics after routing, ahead of the hold buffer stage, which now needs 221 buffers instead of 1,478. The top of this build was still in its hold stage's reroute when these figures were written, so its sign-off, flat timing, clock report and IR sum are not yet measured, and the top rows below still come from run 37. Every miss stands in `signoff/pending` with its figure. The RTL was changed after freeze for the rtl check (runs/014).
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
@@ -17,18 +17,18 @@ The design is **not signed off** as a whole. The partition is: run 34, a build f
 | Hit latency, north port to bank | at most 24 cycles | 11 | `tests/directed` latency |
 | Read-to-write latency L | at most 32 cycles | 25 | `tests/directed` tracker |
 | BIST, March C- on 16 macros, RTL | within 12,000 cycles | 3,893 (bench), 4,710 (all lines dirty) | bench run `bist`, `tests/top` |
-| Coverage, lines and branches | at least 90% | top 100% / 99.48% | run 37 |
-| Mutants | 85% of 30, 70% of 20 control | partition 29 of 30 and 19 of 20, top 28 of 30 and 16 of 20 | runs 34, 37 |
-| Partition setup and hold, sign-off | no negative slack | +9.1 ps at SS, +8.3 ps at FF | run 34 |
-| Partition clock slew at TT, skew, latency | at most 60 ps | 41.0 ps, 49.0 ps, 325.8 ps at SS, no clock slew ECO | run 34 |
-| Partition power, IR drop | share 0.5% | 30.3 mW, 0.46% | run 34 |
-| Partition routing, DRC, LVS | clean | clean | run 34 |
-| Partition outline | die at most 15,700 um2 | 109.944 x 142.56 um, 15,674 um2 | run 34 |
+| Coverage, lines and branches | at least 90% | partition 100% / 99.38%, top 100% / 99.48% | runs 39, 37 |
+| Mutants | 85% of 30, 70% of 20 control | partition 29 of 30 and 19 of 20, top 28 of 30 and 16 of 20 | runs 39, 37 |
+| Partition setup and hold, sign-off | no negative slack | +6.1 ps at SS, +9.5 ps at FF | run 39 |
+| Partition clock slew at TT, skew, latency | at most 60 ps | 43.1 ps, 46.1 ps, 324.6 ps at SS, no clock slew ECO | run 39 |
+| Partition power, IR drop | share 0.5% | 30.2 mW, 0.43% | run 39 |
+| Partition routing, DRC, LVS | clean | clean | run 39 |
+| Partition outline | die at most 15,700 um2 | 109.944 x 142.56 um, 15,674 um2 | run 39 |
 | Top outline | bounding box at most 80,600 um2 | 252.072 x 319.68 um, 80,582 um2 | run 37 |
 | Top setup, sign-off | no negative slack | +15.3 ps at SS | run 37 |
 | Top hold, sign-off | no negative slack | -9.1 ps at FF (171 endpoints, hold buffer stage skipped); +13.8 ps at SS in shift | run 37 |
 | Top slew, crossings, rtl comparison | clean, bounded, equal | pass | run 37 |
-| Top IR drop with the partitions' power | share 1.5% | VDD 1.85%, VSS 1.67% | run 37 |
+| Top IR drop with the partitions' power | share 1.5% | VDD 1.85%, VSS 1.67% (run 37); new grid and bumps 0.96%, 0.80% on the floorplan, not yet signed off | run 37, record 015 |
 | Whole unit power | | 129.7 mW | run 37 |
 | IR drop, both levels added | 2% per rail | VDD 2.303%, VSS 2.101% | `make check-ir` on runs 34, 37 |
 | BIST on the assembled netlist, one faulty macro | done within 12,000 cycles, the fault on exactly its macro | 2,645 cycles, `u_part_ne` bank 2 alone | `make bist-gate` on runs 34, 37 |
@@ -36,17 +36,17 @@ The design is **not signed off** as a whole. The partition is: run 34, a build f
 | Top clock | skew at most 80 ps, gated branches within 25 ps | skew 72.4 ps, worst gated branch +39.3 ps at SS (`u_arbiter/u_r_gate`) | `make clock-report` on runs 34 and 37 |
 | Flat timing, both levels | no negative slack | setup passes at SS in func and shift; hold -9.1 ps at FF (175 endpoints), the same paths as the top's sign-off | `make flat-timing` on runs 34 and 37 |
 | Partitions' registers against the top's | within 25 ps | -14.8 to +12.4 ps | `make clock-report` |
-| Hold buffers | a few percent of cells | partition 15%, top 29% after global routing; 2,494 and 2,800 at the clock stage with chains re-stitched by leaf (trial runs 38 and 36) | `scripts/hold_buffers.tcl` |
+| Hold buffers | a few percent of cells | after global routing, partition 2,608 (5.2%), top 3,465 (13.9%); runs 29 and 31 had 15% and 29% | `scripts/hold_buffers.tcl`, record 015 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make handoff` built all on runs 34 and 37; the six SDCs stand alone | runs/014 |
 
-The figures come from the flow of commit 34fcff1 for runs 34 and 35, and from the same flow without the hold buffer stage for run 37; runs 36 and 38 are clock-stage trials of the re-stitch that is in the flow from commit 54673a0. Runs are listed in [runs/](runs/README.rst). The SRAM has a typical timing view only, so every timing figure that involves a bank is an estimate. On runs 34 and 37, `make scan-sim bist-gate reset-x` passed (20 chains and 36,957 flops shift clean; BIST done 2,645 core cycles after the start write, the stuck bit reported on `u_part_ne` bank 2 alone; every control output known after reset), and `make -k checks` passed the floorplan, Vt, scan chain and macro slack checks and failed the IR sum (VDD 0.456% + 1.848% = 2.303%, VSS 2.101%, limit 2%).
+The partition's figures come from run 39 (flow of commit 60c400c, record 015). The top's come from the flow of commit 34fcff1 for run 35 and from the same flow without the hold buffer stage for run 37 (record 014). Runs are listed in [runs/](runs/README.rst). The SRAM has a typical timing view only, so every timing figure that involves a bank is an estimate. On runs 34 and 37, `make scan-sim bist-gate reset-x` passed (20 chains and 36,957 flops shift clean; BIST done 2,645 core cycles after the start write, the stuck bit reported on `u_part_ne` bank 2 alone; every control output known after reset), and `make -k checks` passed the floorplan, Vt, scan chain and macro slack checks and failed the IR sum (VDD 0.456% + 1.848% = 2.303%, VSS 2.101%, limit 2%). These have not been run on the build of record 015.
 
 Known weaknesses of this pass:
 
-- The top's clock balance on global-route parasitics held the gated branches within 19.1 ps, yet after routing the AXI read gate's branch ends 39.3 ps after the free registers at SS, and the read data port flops miss hold.
-- The top's tree matches the partitions' 300 ps of inner latency with strings of delay buffers in every branch, so its branches share only the clock port, clock reconvergence pessimism removal gets nothing back, and hold repair adds buffers to nearly every hop between branches. Taking the partitions off the tree cut the hold buffers by 17% in a trial (run 32); re-stitching the chains by leaf cuts them by 62% (run 36).
-- The top's grid and bumps were derived for a uniform load and do not carry the partitions' pin currents within the top's share.
-- The partition's mean register latency is 15 ps lower routed (289.2 ps) than on the views the top was clocked on (304.1 ps).
+- After routing, extraction speeds the top's free registers (mostly wire) more than its gated branches (mostly balancing buffers), so the gated branches end up to 37 ps late although global-route parasitics held them within 18 ps. The new trim stage corrects this by whole buffers of about 23 ps, so a branch can stay up to about 12 ps off.
+- The top's tree matches the partitions' 300 ps of inner latency with strings of delay buffers in every branch, so its branches share only the clock port and clock reconvergence pessimism removal gets nothing back. The top's 2,748 functional hold buffers sit mostly at the AXI and link port flops.
+- The ir run places a partition's whole current on its M6 straps at the partition's centre line, and the new grid was sized against that placement. The partition's own analysis feeds the same straps as ideal sources. Neither is the real spread.
+- The partition's setup margin fell from +9.1 to +6.1 ps in this build.
 
 The partition is 1.7 times its cell estimate at `BLEND_SLICES = 2`. The blend datapath alone is about 26,000 cells, and the 24-beat queue and fully associative tag store add about 14,000. One slice would lower the unit to 4/3 pixels per clock, below the locked throughput goal, so the parameter stays at 2 and nothing was cut or padded.
 
