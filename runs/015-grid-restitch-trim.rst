@@ -110,3 +110,22 @@ Mutants, all / control   29/30, 19/20    29/30, 19/20
 Setup lost 3 ps. The flow's own timer gave +6.1 ps as well after its ECO
 stage, which found nothing to swap, so the loss comes from the build and
 not from a difference between the timers.
+
+Top hold stage
+--------------
+
+The hold stage routed the whole top again on its guides at 10 threads
+beside the partition's sign-off, with the 221 hold buffers and the 27
+trimmed nets. Its router took 11,374, 1,815, 1,517, 59, 12, 10 and 10
+violations through its first seven iterations (22, 28, 21, 11, 27, 3 and
+2 minutes); the fifth, on guide tiles, ran on one thread for most of its
+27 minutes.
+
+What was not run
+----------------
+
+When this record was written the top's hold stage was still routing, so
+the top's clock slew stage, ECOs and final stage, its sign-off, flat
+timing, the clock report, the IR sum, ``make handoff`` and the netlist
+simulations have not been run on this build. The new grid's IR figure
+comes from the floorplan comparison above, not from the top's sign-off.
