@@ -8,7 +8,7 @@ The picture shows the signed-off partition (run 34) and the top of sign-off tria
 
 ## Status
 
-The design is **not signed off** as a whole. The partition is: run 39, a build from its clock stage with the scan chains re-stitched by clock leaf (commit 60c400c), ended `SIGNOFF PASS rop_part: 28 passed` with setup +6.1 ps and hold +9.5 ps. The top is not. Its last sign-off, trial run 37 of the previous build, ended `SIGNOFF FAIL rop_top: 25 passed` on hold (-9.1 ps at FF, 171 endpoints, its hold buffer stage skipped) and on the top's IR drop share (1.85% against 1.5%). Both causes were worked on in this build: the top's grid and bumps were derived again for the partitions' pin currents (0.96% and 0.80% on the floorplan), and a new stage trims the gated branches on extracted parasitics after routing, ahead of the hold buffer stage, which now needs 221 buffers instead of 1,478. The top of this build was still in its hold stage's reroute when these figures were written, so its sign-off, flat timing, clock report and IR sum are not yet measured, and the top rows below still come from run 37. Every miss stands in `signoff/pending` with its figure. The RTL was changed after freeze for the rtl check (runs/014).
+The design is **not signed off** as a whole. The partition is: run 39, a build from its clock stage with the scan chains re-stitched by clock leaf (flow of commit 60c400c), ended `SIGNOFF PASS rop_part: 28 passed` with setup +6.1 ps and hold +9.5 ps. The top of the same build reached GDS, but only a partial sign-off run (run 44, `--only slack,ir,electrical,constrained`) was made on it before the session ended, so it has no sign-off verdict. In that run hold passes at last (+4.3 ps at FF, setup +12.4 ps at SS), the top's IR drop passes with the new grid and bumps (VDD 0.961%, VSS 0.799% against 1.5%; both levels added 1.388% and 1.190% against 2%), constrained passes, and one pin misses the slew limit (`wire5449/A`, 354.6 ps against 320 ps, on a 170 um net with no repeater). The top's clock report passes its plan (skew 43.4 ps, worst gated branch +16.5 ps at SS) after the new clock trim stage. The rest of the top's sign-off (rtl, bench, coverage, mutants, DRC, LVS and the others), flat timing, the netlist simulations and the hand-off were not run on this build; the top rows below that name run 37 come from the previous build. Every open item stands in `signoff/pending` with its figure. The RTL was changed after freeze for the rtl check (runs/014).
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
@@ -25,25 +25,27 @@ The design is **not signed off** as a whole. The partition is: run 39, a build f
 | Partition routing, DRC, LVS | clean | clean | run 39 |
 | Partition outline | die at most 15,700 um2 | 109.944 x 142.56 um, 15,674 um2 | run 39 |
 | Top outline | bounding box at most 80,600 um2 | 252.072 x 319.68 um, 80,582 um2 | run 37 |
-| Top setup, sign-off | no negative slack | +15.3 ps at SS | run 37 |
-| Top hold, sign-off | no negative slack | -9.1 ps at FF (171 endpoints, hold buffer stage skipped); +13.8 ps at SS in shift | run 37 |
-| Top slew, crossings, rtl comparison | clean, bounded, equal | pass | run 37 |
-| Top IR drop with the partitions' power | share 1.5% | VDD 1.85%, VSS 1.67% (run 37); new grid and bumps 0.96%, 0.80% on the floorplan, not yet signed off | run 37, record 015 |
+| Top setup, sign-off | no negative slack | +12.4 ps at SS | run 44 (partial) |
+| Top hold, sign-off | no negative slack | +4.3 ps at FF, +14.8 ps at SS, every mode | run 44 (partial) |
+| Top slew | at most 320 ps | one pin at 354.6 ps (`wire5449/A`) | run 44 (partial) |
+| Top crossings, rtl comparison | bounded, equal | pass | run 37 |
+| Top IR drop with the partitions' power | share 1.5% | VDD 0.961%, VSS 0.799% | run 44 (partial) |
 | Whole unit power | | 129.7 mW | run 37 |
-| IR drop, both levels added | 2% per rail | VDD 2.303%, VSS 2.101% | `make check-ir` on runs 34, 37 |
+| IR drop, both levels added | 2% per rail | VDD 1.388%, VSS 1.190% | `make check-ir` on runs 39, 44 |
 | BIST on the assembled netlist, one faulty macro | done within 12,000 cycles, the fault on exactly its macro | 2,645 cycles, `u_part_ne` bank 2 alone | `make bist-gate` on runs 34, 37 |
 | Scan chains, 20, each at most 2,000 flops | shift clean | 36,957 flops through 20 chains | `make scan-sim`, `make check-scan-chains` |
-| Top clock | skew at most 80 ps, gated branches within 25 ps | skew 72.4 ps, worst gated branch +39.3 ps at SS (`u_arbiter/u_r_gate`) | `make clock-report` on runs 34 and 37 |
+| Top clock | skew at most 80 ps, gated branches within 25 ps | skew 43.4 ps, worst gated branch +16.5 ps at SS, +13.4 ps at FF | `make clock-report` on the flow's final databases of record 015 |
 | Flat timing, both levels | no negative slack | setup passes at SS in func and shift; hold -9.1 ps at FF (175 endpoints), the same paths as the top's sign-off | `make flat-timing` on runs 34 and 37 |
 | Partitions' registers against the top's | within 25 ps | -14.8 to +12.4 ps | `make clock-report` |
 | Hold buffers | a few percent of cells | after global routing, partition 2,608 (5.2%), top 3,465 (13.9%); runs 29 and 31 had 15% and 29% | `scripts/hold_buffers.tcl`, record 015 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make handoff` built all on runs 34 and 37; the six SDCs stand alone | runs/014 |
 
-The partition's figures come from run 39 (flow of commit 60c400c, record 015). The top's come from the flow of commit 34fcff1 for run 35 and from the same flow without the hold buffer stage for run 37 (record 014). Runs are listed in [runs/](runs/README.rst). The SRAM has a typical timing view only, so every timing figure that involves a bank is an estimate. On runs 34 and 37, `make scan-sim bist-gate reset-x` passed (20 chains and 36,957 flops shift clean; BIST done 2,645 core cycles after the start write, the stuck bit reported on `u_part_ne` bank 2 alone; every control output known after reset), and `make -k checks` passed the floorplan, Vt, scan chain and macro slack checks and failed the IR sum (VDD 0.456% + 1.848% = 2.303%, VSS 2.101%, limit 2%). These have not been run on the build of record 015.
+The partition's figures and the top's run 44 come from the flow of commit 60c400c (record 015). The top's rows that name run 37 come from the flow of commit 34fcff1 without the hold buffer stage (record 014). Runs are listed in [runs/](runs/README.rst). The SRAM has a typical timing view only, so every timing figure that involves a bank is an estimate. On runs 34 and 37, `make scan-sim bist-gate reset-x` passed (20 chains and 36,957 flops shift clean; BIST done 2,645 core cycles after the start write, the stuck bit reported on `u_part_ne` bank 2 alone; every control output known after reset), and `make -k checks` passed the floorplan, Vt, scan chain and macro slack checks and failed the IR sum (VDD 0.456% + 1.848% = 2.303%, VSS 2.101%, limit 2%). These have not been run on the build of record 015.
 
 Known weaknesses of this pass:
 
-- After routing, extraction speeds the top's free registers (mostly wire) more than its gated branches (mostly balancing buffers), so the gated branches end up to 37 ps late although global-route parasitics held them within 18 ps. The new trim stage corrects this by whole buffers of about 23 ps, so a branch can stay up to about 12 ps off.
+- After routing, extraction speeds the top's free registers (mostly wire) more than its gated branches (mostly balancing buffers), so the gated branches came out up to 37 ps late although global-route parasitics held them within 18 ps. The new trim stage corrects this by whole buffers of about 23 ps, so a branch can stay up to about 12 ps off (+16.5 ps worst after it).
+- The top's hold margin at FF is thin (+4.3 ps), and flat timing, which found hold 4 to 6 ps worse inside a block than alone in other designs, has not been run on this build.
 - The top's tree matches the partitions' 300 ps of inner latency with strings of delay buffers in every branch, so its branches share only the clock port and clock reconvergence pessimism removal gets nothing back. The top's 2,748 functional hold buffers sit mostly at the AXI and link port flops.
 - The ir run places a partition's whole current on its M6 straps at the partition's centre line, and the new grid was sized against that placement. The partition's own analysis feeds the same straps as ideal sources. Neither is the real spread.
 - The partition's setup margin fell from +9.1 to +6.1 ps in this build.
