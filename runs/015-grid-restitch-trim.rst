@@ -121,11 +121,51 @@ violations through its first seven iterations (22, 28, 21, 11, 27, 3 and
 2 minutes); the fifth, on guide tiles, ran on one thread for most of its
 27 minutes.
 
-What was not run
-----------------
+Top after the hold stage, run 44
+--------------------------------
 
-When this record was written the top's hold stage was still routing, so
-the top's clock slew stage, ECOs and final stage, its sign-off, flat
-timing, the clock report, the IR sum, ``make handoff`` and the netlist
-simulations have not been run on this build. The new grid's IR figure
-comes from the floorplan comparison above, not from the top's sign-off.
+The router reached 0 violations in its eighth iteration, and the later
+stages ran in 12 minutes: the clock slew stage found no leaf over 55 ps
+(worst 42.6 ps at TT), the setup ECO made 38 flavour swaps and the hold ECO
+42. The flow's timer ended at setup +7.6 ps (SS) and hold +4.4 ps (FF), with
+25,115 cells.
+
+Time was short, so the top got a partial sign-off run
+(``--only slack,ir,electrical,constrained``, in its own output folder)
+rather than a full one::
+
+    FAIL  electrical   10 of 19 items passed
+            fail slew/func/SS: 1 pins over; worst wire5449/A 0.3546 ns (at most 0.32)
+    FAIL  slack        51 of 52 items passed
+            fail pending/hold/*: nothing fails under the pending row rop_top:slack:hold/*: remove the row
+    PASS  constrained  26 of 26 items passed
+    FAIL  ir           2 of 3 items passed
+            fail pending/drop/*: nothing fails under the pending row rop_top:ir:drop/*: remove the row
+
+Both pending rows have been removed, since what they listed now passes.
+
+=========================  ===================  ===================
+Figure                     Run 37               Run 44
+=========================  ===================  ===================
+Setup, SS                  +15.3 ps             +12.4 ps
+Hold, FF                   -9.1 ps              +4.3 ps
+Hold, SS                   +13.8 ps (shift)     +14.8 ps
+IR drop VDD / VSS          1.85% / 1.67%        0.961% / 0.799%
+Both levels added          2.303% / 2.101%      1.388% / 1.190%
+Slew misses                0                    1 (354.6 ps)
+Top skew, SS               72.4 ps              43.4 ps
+Worst gated branch SS/FF   +39.3 / +26.5 ps     +16.5 / +13.4 ps
+=========================  ===================  ===================
+
+The IR figures equal the floorplan comparison's to 0.01%. The clock figures
+are ``make clock-report`` on the flow's final databases (its top part; the
+flat part read the sign-off folder, which this partial run did not fill).
+
+The slew miss is ``net8374``, which runs about 170 um from ``wire8398``
+(BUFx16f, at the west edge, y = 168 um) to ``wire5449`` in the foot with no
+repeater. It needs a repeater at its middle. That ECO was not made.
+
+The rest of the top's sign-off (rtl, bench, coverage, mutants, DRC, LVS and
+others), flat timing on the sign-off folders, ``make handoff``, the netlist
+simulations and the project's other checks were not run on this build. The
+partition's run 39 is a full sign-off.

@@ -4,7 +4,7 @@ Khunjerab-ROP is the blend unit of one GPU render backend. It takes a 128-bit st
 
 ![Final partition (left) and final top level (right)](runs/layout.png)
 
-The picture shows the signed-off partition (run 34) and the top of sign-off trial run 37, cells colored by unit (blend datapath orange, input queue blue, tag store green, tracker magenta, collars purple, fill and evict yellow; at the top, fragment FIFO blue, kill FIFO cyan, distributor green, AXI arbiter yellow, APB magenta, BIST orange). Partitions are dark gray and the banks are outlined. It is drawn by `scripts/layout_picture.py` at 2 pixels per um from the two final databases.
+The picture shows the signed-off partition (run 39) and the top of the same build (partial sign-off run 44), cells colored by unit (blend datapath orange, input queue blue, tag store green, tracker magenta, collars purple, fill and evict yellow; at the top, fragment FIFO blue, kill FIFO cyan, distributor green, AXI arbiter yellow, APB magenta, BIST orange). Partitions are dark gray and the banks are outlined. It is drawn by `scripts/layout_picture.py` at 2 pixels per um from the two final databases.
 
 ## Status
 
