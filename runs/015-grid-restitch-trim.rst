@@ -169,3 +169,20 @@ The rest of the top's sign-off (rtl, bench, coverage, mutants, DRC, LVS and
 others), flat timing on the sign-off folders, ``make handoff``, the netlist
 simulations and the project's other checks were not run on this build. The
 partition's run 39 is a full sign-off.
+
+Flat timing
+-----------
+
+``make flat-timing FLAT_SOURCE=flow`` read the flow's final netlists and
+SPEFs of both levels, since the top's sign-off folder of run 44 has no
+parasitics. In func it passes setup at SS (+6.1 ps, inside a partition) and
+misses hold at FF on two endpoints::
+
+       -5.8  top        u_part_nw  u_mbist/bist_addr[1]$_DFF_P_/QN -> u_part_nw/bist_addr_q[1]$_DFF_P_/D
+       -0.3  top        u_part_nw  u_mbist/bist_addr[3]$_DFF_P_/QN -> u_part_nw/bist_addr_q[3]$_DFF_P_/D
+    FAIL flat func FF: hold -5.8 ps, TNS -6.1 ps, 2 endpoints
+
+The top's sign-off, which reads the partition's FF timing view, gives these
+links at least +4.3 ps, so flat timing and the top's sign-off disagree by
+about 10 ps on links into a partition in this build. The cause was not
+found before the session ended. Shift and mbist were still running.
