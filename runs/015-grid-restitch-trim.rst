@@ -161,9 +161,12 @@ The IR figures equal the floorplan comparison's to 0.01%. The clock figures
 are ``make clock-report`` on the flow's final databases (its top part; the
 flat part read the sign-off folder, which this partial run did not fill).
 
-The slew miss is ``net8374``, which runs about 170 um from ``wire8398``
-(BUFx16f, at the west edge, y = 168 um) to ``wire5449`` in the foot with no
-repeater. It needs a repeater at its middle. That ECO was not made.
+The slew miss is ``net8374``. Design repair's wire buffers lead a net from
+the channel between the partitions west to ``wire8398`` (BUFx16f at x =
+1.4, y = 168 um) and from there straight down over ``u_part_sw`` on M7 to
+``wire5449`` in the foot (x = 26.6, y = 20.9 um). Over the partition there
+are no rows, so nothing can repeat the 147 um between them. The net should
+reach the foot by the spine instead. That fix was not made.
 
 The rest of the top's sign-off (rtl, bench, coverage, mutants, DRC, LVS and
 others), flat timing on the sign-off folders, ``make handoff``, the netlist

@@ -8,7 +8,7 @@ The picture shows the signed-off partition (run 39) and the top of the same buil
 
 ## Status
 
-The design is **not signed off** as a whole. The partition is: run 39, a build from its clock stage with the scan chains re-stitched by clock leaf (flow of commit 60c400c), ended `SIGNOFF PASS rop_part: 28 passed` with setup +6.1 ps and hold +9.5 ps. The top of the same build reached GDS, but only a partial sign-off run (run 44, `--only slack,ir,electrical,constrained`) was made on it before the session ended, so it has no sign-off verdict. In that run hold passes at last (+4.3 ps at FF, setup +12.4 ps at SS), the top's IR drop passes with the new grid and bumps (VDD 0.961%, VSS 0.799% against 1.5%; both levels added 1.388% and 1.190% against 2%), constrained passes, and one pin misses the slew limit (`wire5449/A`, 354.6 ps against 320 ps, on a 170 um net with no repeater). The top's clock report passes its plan (skew 43.4 ps, worst gated branch +16.5 ps at SS) after the new clock trim stage. Flat timing on the flow's final netlists and SPEFs misses hold by 5.8 ps at FF on two BIST address links from the top into `u_part_nw`, which the top's sign-off, on the partition's timing views, does not see. The rest of the top's sign-off (rtl, bench, coverage, mutants, DRC, LVS and the others), the netlist simulations and the hand-off were not run on this build; the top rows below that name run 37 come from the previous build. Every open item stands in `signoff/pending` with its figure. The RTL was changed after freeze for the rtl check (runs/014).
+The design is **not signed off** as a whole. The partition is: run 39, a build from its clock stage with the scan chains re-stitched by clock leaf (flow of commit 60c400c), ended `SIGNOFF PASS rop_part: 28 passed` with setup +6.1 ps and hold +9.5 ps. The top of the same build reached GDS, but only a partial sign-off run (run 44, `--only slack,ir,electrical,constrained`) was made on it before the session ended, so it has no sign-off verdict. In that run hold passes at last (+4.3 ps at FF, setup +12.4 ps at SS), the top's IR drop passes with the new grid and bumps (VDD 0.961%, VSS 0.799% against 1.5%; both levels added 1.388% and 1.190% against 2%), constrained passes, and one pin misses the slew limit (`wire5449/A`, 354.6 ps against 320 ps, at the end of 147 um of M7 over `u_part_sw`, where no repeater can stand). The top's clock report passes its plan (skew 43.4 ps, worst gated branch +16.5 ps at SS) after the new clock trim stage. Flat timing on the flow's final netlists and SPEFs misses hold by 5.8 ps at FF on two BIST address links from the top into `u_part_nw`, which the top's sign-off, on the partition's timing views, does not see. The rest of the top's sign-off (rtl, bench, coverage, mutants, DRC, LVS and the others), the netlist simulations and the hand-off were not run on this build; the top rows below that name run 37 come from the previous build. Every open item stands in `signoff/pending` with its figure. The RTL was changed after freeze for the rtl check (runs/014).
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
