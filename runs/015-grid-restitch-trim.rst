@@ -187,5 +187,6 @@ misses hold at FF on two endpoints::
 
 The top's sign-off, which reads the partition's FF timing view, gives these
 links at least +4.3 ps, so flat timing and the top's sign-off disagree by
-about 10 ps on links into a partition in this build. The cause was not
-found before the session ended. Shift and mbist were still running.
+about 10 ps on links into a partition in this build. Shift and mbist give
+the same two endpoints at FF and pass at SS. The cause was not found before
+the session ended.
