@@ -190,3 +190,16 @@ links at least +4.3 ps, so flat timing and the top's sign-off disagree by
 about 10 ps on links into a partition in this build. Shift and mbist give
 the same two endpoints at FF and pass at SS. The cause was not found before
 the session ended.
+
+Clock report, flat part
+-----------------------
+
+``make clock-report CLOCK_STAGE=6_final FLAT_SOURCE=flow`` (the flow's
+netlists and SPEFs) passed every level and the assembled unit::
+
+    PASS clocks flat SS: 0 of 28 checks outside the plan
+    PASS clocks flat FF: 0 of 28 checks outside the plan
+
+The partitions' registers sit +1.9 to +14.6 ps from the top's at SS (mean
+693.0 to 705.7 ps against 691.1 ps), so the clock plan row is removed from
+the pending list.

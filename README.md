@@ -36,7 +36,7 @@ The design is **not signed off** as a whole. The partition is: run 39, a build f
 | Scan chains, 20, each at most 2,000 flops | shift clean | 36,957 flops through 20 chains | `make scan-sim`, `make check-scan-chains` |
 | Top clock | skew at most 80 ps, gated branches within 25 ps | skew 43.4 ps, worst gated branch +16.5 ps at SS, +13.4 ps at FF | `make clock-report` on the flow's final databases of record 015 |
 | Flat timing, both levels | no negative slack | every mode passes at SS (func setup +6.1 ps); hold -5.8 ps at FF in func, shift and mbist on 2 BIST address links into `u_part_nw` (the top's sign-off gives +4.3 ps on its partition views) | `make flat-timing FLAT_SOURCE=flow` on the final databases of record 015 |
-| Partitions' registers against the top's | within 25 ps | -14.8 to +12.4 ps (previous build; not read on this one) | `make clock-report` on runs 34 and 37 |
+| Partitions' registers against the top's | within 25 ps | +1.9 to +14.6 ps at SS | `make clock-report FLAT_SOURCE=flow` on the final databases of record 015 |
 | Hold buffers | a few percent of cells | after global routing, partition 2,608 (5.2%), top 3,465 (13.9%); runs 29 and 31 had 15% and 29% | `scripts/hold_buffers.tcl`, record 015 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make handoff` built all on runs 34 and 37; the six SDCs stand alone | runs/014 |
 
