@@ -112,14 +112,21 @@ $(PART)/6_final.gds: $(STAMPS)/part_final.sum
 
 # The views come from the routed partition, so that they carry the latency of
 # its tree, which the top's tree balances against. Each corner's timing view
-# comes from a session of its own.
-$(eval $(call stamp,part_abstract,$(PART)/6_final.gds flow/abstract.tcl))
+# comes from a session of its own, after a session that measures the slew of
+# each input's driver (flow/view_slews.tcl): the view carries that slew but
+# not the driver's delay.
+$(eval $(call stamp,part_abstract,$(PART)/6_final.gds flow/abstract.tcl flow/view_slews.tcl))
 PART_VIEWS := rop_part.lef rop_part_slow.lib rop_part_typical.lib rop_part_fast.lib rop_part_slow.latency
 $(addprefix $(PART)/,$(PART_VIEWS)) &: $(STAMPS)/part_abstract.sum
 	for corner in fast typical slow; do \
+	  LEVEL=rop_part CORNER=$$corner $(OPENROAD) flow/view_slews.tcl 2>&1 | tee $(PART)/logs/5_slews_$$corner.log || exit 1; \
 	  LEVEL=rop_part STAGE=6_final CORNER=$$corner $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(PART)/logs/5_abstract_$$corner.log || exit 1; \
 	done
 	test -f $(PART)/rop_part.lef
+
+# The final stage writes the routed partition's netlist and SPEF beside its
+# GDS; the top's hold stage reads them for flat timing.
+$(PART)/6_final.v $(PART)/6_final.spef: $(PART)/6_final.gds ;
 
 # Early views, from the partition's clock tree with placement parasitics: the
 # top is floorplanned, placed, clocked and routed on them while the partition
@@ -184,11 +191,15 @@ $(TOP)/5_trim.odb: $(STAMPS)/top_trim.sum
 	test -f $@
 
 # Hold misses that routing leaves get delay buffers at their pins, and the
-# level is routed again on its guides (flow/rop_top/hold_fix.tcl). From here
+# level is routed again on its guides (flow/rop_top/hold_fix.tcl). The misses
+# come from the top on the partition's views and from flat timing with the
+# partition's netlist and SPEF, which see the partition's on-chip variation
+# that the views leave out. Scan outputs over the slew limit get their
+# repeaters placed by the spine in the same reroute. From here
 # on the top reads the routed partition's views, after checking that the
 # abstract it was routed against is the same. The partition is finished by
 # then, so the full reroute takes 10 threads, beside the partition's sign-off.
-$(eval $(call stamp,top_hold,$(TOP)/5_trim.odb $(addprefix $(PART)/,$(PART_VIEWS)) flow/rop_top/hold_fix.tcl flow/rop_top/hold_fix_apply.tcl))
+$(eval $(call stamp,top_hold,$(TOP)/5_trim.odb $(addprefix $(PART)/,$(PART_VIEWS)) $(PART)/6_final.v $(PART)/6_final.spef flow/rop_top/hold_fix.tcl flow/rop_top/hold_fix_apply.tcl flow/rop_top/hold_flat.tcl flow/rop_top/scan_out_path.tcl scripts/flat_timing.tcl))
 $(TOP)/5_hold.odb: $(STAMPS)/top_hold.sum
 	cmp $(EARLY)/rop_part.lef $(PART)/rop_part.lef
 	LEVEL=rop_top THREADS=10 $(OPENROAD) flow/rop_top/hold_fix.tcl 2>&1 | tee $(TOP)/logs/5_hold.log

@@ -2,8 +2,10 @@
 #
 # Each pin in build/rop_top/5_hold_pins.txt (written by
 # flow/rop_top/hold_fix.tcl) gets its count of buffers in front of it, at the
-# pin. Only the new buffers may move when the rows are legalized, and the
-# level is routed again on its guides. With an empty list the routed
+# pin, and the scan outputs in build/rop_top/5_hold_scan_out.txt get their
+# repeaters placed by the spine (flow/rop_top/scan_out_path.tcl). Only the
+# new buffers and those repeaters may move when the rows are legalized, and
+# the level is routed again on its guides. With an empty list the routed
 # database is written unchanged.
 
 source flow/rop_top/setup.tcl
@@ -28,7 +30,10 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 189 "hold fix: $unwired nets without wires"
-if {[llength $requests] == 0 && $unwired == 0} {
+set file [open build/$level/5_hold_scan_out.txt]
+set slow_scan_outs [string trim [read $file]]
+close $file
+if {[llength $requests] == 0 && $unwired == 0 && [llength $slow_scan_outs] == 0} {
   utl::info FLW 183 "hold fix: no pin needs a buffer, the routed database is kept"
   write_db build/$level/5_hold.odb
   exit
@@ -37,6 +42,7 @@ if {[llength $requests] == 0 && $unwired == 0} {
 set_routing_layers -signal M2-$route_top -clock M4-$route_top
 set_global_routing_layer_adjustment M2-$route_top 0.25
 global_route -start_incremental
+source flow/rop_top/scan_out_path.tcl
 
 set buffers {}
 set index 0
@@ -53,6 +59,7 @@ foreach request $requests {
   }
 }
 utl::info FLW 182 "hold fix: $index buffers inserted at [llength $requests] pins"
+lappend buffers {*}$scan_out_moved
 global_connect
 
 # Only the new buffers move in legalization.
