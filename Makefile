@@ -115,7 +115,7 @@ $(PART)/6_final.gds: $(STAMPS)/part_final.sum
 # comes from a session of its own, after a session that measures the slew of
 # each input's driver (flow/view_slews.tcl): the view carries that slew but
 # not the driver's delay.
-$(eval $(call stamp,part_abstract,$(PART)/6_final.gds flow/abstract.tcl flow/view_slews.tcl))
+$(eval $(call stamp,part_abstract,$(PART)/6_final.gds flow/abstract.tcl flow/view_slews.tcl flow/lib/view_inputs.tcl))
 PART_VIEWS := rop_part.lef rop_part_slow.lib rop_part_typical.lib rop_part_fast.lib rop_part_slow.latency
 $(addprefix $(PART)/,$(PART_VIEWS)) &: $(STAMPS)/part_abstract.sum
 	for corner in fast typical slow; do \

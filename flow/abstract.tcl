@@ -10,38 +10,16 @@ set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "6_final"}]
 if {$stage ne "3_place"} {
   set ::clock_tree_built 1
 }
-# The final views are written without the data inputs' driving cells, which
-# write_timing_model would count into every input arc; each input gets the
-# slew of its driver instead, measured by flow/view_slews.tcl. The early
-# views (STAGE=4_cts) keep the drivers: the top's floorplan, placement, tree
-# and routing were built on them, and from the clock trim stage on the top
-# reads the final views.
+# The final views carry each input's driver slew but not its delay
+# (flow/lib/view_inputs.tcl). The early views (STAGE=4_cts) keep the
+# drivers: the top's floorplan, placement, tree and routing were built on
+# them, and from the clock trim stage on the top reads the final views.
 if {$stage eq "6_final"} {
+  source flow/lib/view_inputs.tcl
   set views [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "build/$level"}]
-  set slews $views/${level}_$::env(CORNER).slews.tcl
-  if {![file readable $slews]} {
-    utl::error FLW 192 "view: $slews is missing (flow/view_slews.tcl writes it)"
+  read_without_input_drivers $views/${level}_$::env(CORNER).slews.tcl {
+    load_stage $stage
   }
-  set data_inputs {}
-  rename set_driving_cell flow_set_driving_cell
-  proc set_driving_cell {args} {
-    set inputs [lmap object [all_inputs -no_clocks] {get_full_name $object}]
-    foreach port [lmap object [get_ports [lindex $args end]] {get_full_name $object}] {
-      if {$port ni $inputs} {
-        utl::error FLW 193 "view: set_driving_cell on $port, which is no data input"
-      }
-      lappend ::data_inputs $port
-    }
-  }
-  load_stage $stage
-  rename set_driving_cell {}
-  rename flow_set_driving_cell set_driving_cell
-  set inputs [llength [all_inputs -no_clocks]]
-  if {[llength [lsort -unique $data_inputs]] != $inputs} {
-    utl::error FLW 194 "view: driving cells on [llength [lsort -unique $data_inputs]] of $inputs data inputs"
-  }
-  source $slews
-  utl::info FLW 195 "view: $inputs data inputs take their drivers' slews from $slews"
 } else {
   load_stage $stage
 }

@@ -1,14 +1,7 @@
 # Input slews for a level's final timing views, one corner a session
 #
-# write_timing_model counts an input's driving cell into that input's setup
-# and hold arcs. The top then adds its own driver's delay on top, so a view
-# written with set_driving_cell on its inputs reads hold at every input about
-# one driver delay too well (21 ps at FF on bist_addr[1], where flat timing
-# found -5.8 ps and the top on the view +20.1 ps). This session reads the
-# constraints as the flow does and writes, for each data input, the slew that
-# its driving cell gives at the port, rise and fall, early and late. The view
-# session (flow/abstract.tcl) then reads the same constraints without the
-# inputs' driving cells and applies these slews instead.
+# The constraints are read as the flow reads them, and each data input's
+# driver slew at its port is written out for flow/lib/view_inputs.tcl.
 
 source flow/$::env(LEVEL)/setup.tcl
 set timing_view 1

@@ -99,6 +99,8 @@ handoff-top:
 	    SPEF=$(HANDOFF)/rop_top_$${rc%%:*}.spef,scripts/handoff_extract.tcl); \
 	done
 	for corner in $(HANDOFF_CORNERS); do \
+	  $(call session,rop_top_slews_$$corner,LEVEL=rop_top CORNER=$$corner PART_VIEWS=$(HANDOFF_PART_VIEWS) \
+	    VIEWS=$(HANDOFF),flow/view_slews.tcl); \
 	  $(call session,rop_top_views_$$corner,CORNER=$$corner DATABASE=$(HANDOFF_TOP_DB) SPEF=$(HANDOFF_TOP_SPEF) \
 	    PART_VIEWS=$(HANDOFF_PART_VIEWS) OUTPUT=$(HANDOFF),scripts/handoff_views.tcl); \
 	done

@@ -15,14 +15,17 @@ read_db $::env(DATABASE)
 read_spef $::env(SPEF)
 
 # The clock ports get no driving cell in a view (::timing_view), so the
-# arcs and the insertion below count from the pin.
-set timing_view 1
-set ::clock_tree_built 1
-read_sdc constraints/rop_top/func.sdc
-set_propagated_clock [all_clocks]
-
+# arcs and the insertion below count from the pin. The data inputs keep
+# their drivers' slews only (flow/lib/view_inputs.tcl).
 set output $::env(OUTPUT)
 file mkdir $output
+source flow/lib/view_inputs.tcl
+set timing_view 1
+set ::clock_tree_built 1
+read_without_input_drivers $output/rop_top_$corner.slews.tcl {
+  read_sdc constraints/rop_top/func.sdc
+}
+set_propagated_clock [all_clocks]
 write_timing_model -library_name rop_top_$corner -cell_name rop_top $output/rop_top_$corner.lib
 
 # mean clock arrival at the registers
