@@ -232,22 +232,27 @@ while writing it and from the mutants that survived it.
 * Five mutants cannot change any output, and stay listed as survivors:
 
   - bit 1 of red held at 1 in the non-separable unit's comparison
-    ``base[0] <= base[1]``. It changes the result only when green equals red
-    or red plus one with red's bit 1 clear. Equal channels swap the minimum
-    and middle indices of two equal values, which gives the same result.
-    Red plus one never occurs: all three channels come from one
-    unpremultiply with one alpha, and enumerating the RTL arithmetic over
-    all 256 alphas and 256 channel values shows distinct results at least 4
-    apart, the 1,023 clamp included.
+    ``base[0] <= base[1]``, which finds the minimum of the SetSat base
+    color. The comparison changes only when green equals red, or when green
+    is red plus one and red's bit 1 is clear. Equal channels then swap the
+    minimum and middle indices of two equal values, and both channels get 0
+    either way. Green one above red never occurs, because all three
+    channels come from one unpremultiply with one alpha (the source for hue,
+    the destination for saturation). Every alpha and channel value run
+    through ``rop_blend_front`` gives distinct results at least 4 apart, the
+    1,023 clamp included.
   - the inverted load condition of ``arrived <= issued`` in
-    ``rop_dest_cache``. Tracker reads leave at most every second cycle, so
-    the mutant loads the same read's data one cycle earlier and holds it;
-    ``arrived`` differs only in cycles when ``blend_valid`` is low, and the
-    blend unit samples what it drives only when its input is valid.
+    ``rop_dest_cache``. Reads go out only in the tracker's read slots, at
+    least two cycles apart, so the mutant loads a read's payload one cycle
+    after its issue instead of two and holds it through the cycle of
+    ``blend_valid`` (``DST_STAGES`` is 0 at two slices). ``arrived`` differs
+    only in cycles when ``blend_valid`` is low, and every register of the
+    blend unit that takes ``in_src``, ``in_dst``, ``in_count``, ``in_mode``
+    or ``in_tag`` loads only with ``in_valid``.
   - bit 0 of the mode held at 1 in the compare ``in_mode == 4'd3`` that
     selects ``pivot`` in ``rop_blend_slice``. The compare then also holds
     for mode 2 (screen), but only modes 3, 8 and 9 use ``pivot`` or
-    ``twice``.
+    ``twice``, and for them the compare is unchanged.
   - the MARCH case label read as IDLE in the load of ``settle_count`` in
     ``rop_mbist_ctrl``, so the count is cleared in IDLE and held in MARCH.
     Reset clears it, and SETTLE ends only as the count wraps from 31 to 0,
@@ -279,3 +284,14 @@ while writing it and from the mutants that survived it.
     clear after 2 edges. In functional mode the core reset synchronizer
     holds the core in reset for at least 2 edges after any low pulse on
     ``rst_n``, and ``bist_en``, its only load, is reset itself.
+
+  While the reset is held, stray ones in the first two can still open clock
+  gates, so the mutant may load the data registers of the blend stages from
+  the non-separable unit on, or the partition's ``evict_data`` register,
+  where the original holds them. These registers have no reset and keep
+  arbitrary values through any reset of the original too. Each is loaded
+  again before anything reads it. A stage register is read only for the
+  pixel that loaded it, in the cycles after that pixel's valid, and
+  ``evict_data`` loads at the same edge as every ``evict_valid``. The arbiter's evict port
+  registers load only with ``evict_valid``, so an old ``evict_data`` never
+  reaches the AXI port.

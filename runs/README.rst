@@ -59,6 +59,7 @@ Run  Level     Stage         WNS ps  TNS ps  Hold ps  Overflow  DRC     Area um2
 42   rop_top   clock tree    -1.8    -1.8    -14.1    n/a       n/a     66,873    24,088  6,354  `015`_
 43   rop_top   global route  +13.8   0       +4.7     0         n/a     66,939    24,922  6,354  `015`_
 44   rop_top   sign-off      +12.4   0       +4.3     0         n/r     66,952    25,115  6,354  `015`_
+45   rop_top   sign-off      +12.4   0       +4.3     0         0       66,952    25,115  6,354  `015`_
 ===  ========  ============  ======  ======  =======  ========  ======  ========  ======  =====  ======
 
 Run 3 used partition views written from the placed partition, runs 5, 6
