@@ -461,7 +461,8 @@ written in an OpenROAD session of its own.
      - Partition abstract, as the flow wrote it from the routed partition
    * - ``rop_part_slow.lib``, ``rop_part_typical.lib``, ``rop_part_fast.lib``
      - Partition timing views at SS, TT and FF, as the flow wrote them, one
-       corner a session
+       corner a session, each input at its driver's slew without the
+       driver's delay
    * - ``rop_part_slow.latency``
      - Partition insertion delay at SS in ps, the mean clock arrival at its
        registers
@@ -479,7 +480,8 @@ written in an OpenROAD session of its own.
        the notch stays free for the depth unit
    * - ``rop_top_slow.lib``, ``rop_top_typical.lib``, ``rop_top_fast.lib``
      - Timing views of the whole unit at SS, TT and FF, written in func
-       mode without a driving cell on the clock ports
+       mode without a driving cell on the clock ports, and each data input
+       at its driver's slew without the driver's delay
    * - ``rop_top_slow.latency``, ``rop_top_typical.latency``,
        ``rop_top_fast.latency``
      - Insertion delay of ``clk`` and ``pclk`` at each corner in ps
@@ -505,6 +507,13 @@ Known limitations
   its free registers at SS after routing (plan 25 ps).
 - The top's Liberty views time the partitions by their own views, so paths
   inside a partition appear only as its arcs.
+- OpenROAD's ``write_timing_model`` leaves the derates out of a view, so the
+  setup and hold arcs at a view's inputs lack the block's own on-chip
+  variation. At FF that is about 10 ps of hold at the partition's inputs,
+  where the 165 ps tree inside gets no late derate. The top's hold stage
+  therefore closes against flat timing with the partition's netlist and
+  SPEF, and an integrator who times the unit by its Liberty view should
+  keep a similar margin at its inputs, or time it flat.
 - The platform's extraction rules have one model, so every timing corner uses
   the same parasitics.
 - The partition's insertion is recorded at SS only.

@@ -60,6 +60,7 @@ Run  Level     Stage         WNS ps  TNS ps  Hold ps  Overflow  DRC     Area um2
 43   rop_top   global route  +13.8   0       +4.7     0         n/a     66,939    24,922  6,354  `015`_
 44   rop_top   sign-off      +12.4   0       +4.3     0         n/r     66,952    25,115  6,354  `015`_
 45   rop_top   sign-off      +12.4   0       +4.3     0         0       66,952    25,115  6,354  `015`_
+46   rop_top   sign-off      +16.3   0       +5.4     0         0       66,953    25,129  6,354  `016`_
 ===  ========  ============  ======  ======  =======  ========  ======  ========  ======  =====  ======
 
 Run 3 used partition views written from the placed partition, runs 5, 6
@@ -78,7 +79,7 @@ new build of both levels from the sources: run 22's timing is the flow
 timer's on extracted parasitics with the partition's early views, run 26's
 slack the sign-off tool's (hold in shift at SS),
 and run 27 reads the final netlists and SPEFs of both levels.
-Runs 39 to 44 are the build of runs/015 (run 44 a partial sign-off of the top, slack, ir, electrical and constrained only, with no DRC, n/r): the partition from its clock stage with the chains re-stitched by leaf, the top from its floorplan with the new grid, on the partition's early views. Runs 28 to 38 are the next build from the sources (runs/014). Runs 32,
+Run 45 is the full sign-off of that top, and run 46 the top's sign-off after it was built again from its clock trim stage on the partition's new final views (runs/016). Runs 39 to 44 are the build of runs/015 (run 44 a partial sign-off of the top, slack, ir, electrical and constrained only, with no DRC, n/r): the partition from its clock stage with the chains re-stitched by leaf, the top from its floorplan with the new grid, on the partition's early views. Runs 28 to 38 are the next build from the sources (runs/014). Runs 32,
 33, 36 and 38 are clock-stage trials in a separate build folder from the
 same placements; run 36 and 38 re-stitch the scan chains by clock leaf.
 Run 35's timing is the flow timer's on extracted parasitics with the
@@ -102,7 +103,8 @@ for memory.
 .. _013: 013-rebuild-both-levels.rst
 .. _014: 014-closure-build.rst
 .. _015: 015-grid-restitch-trim.rst
+.. _016: 016-views-flat-hold-scan-out.rst
 
-``layout.png`` shows runs 39 and 44. It is drawn by
+``layout.png`` shows runs 39 and 46. It is drawn by
 ``scripts/layout_picture.py`` at 2 pixels per um from
 ``build/rop_part/6_final.odb`` and ``build/rop_top/6_final.odb``.
