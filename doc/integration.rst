@@ -500,11 +500,10 @@ insertion delay of the clock pin.
 Known limitations
 -----------------
 
-- The top is not signed off. In its sign-off trial (run 37) it missed hold
-  by 9.1 ps at FF on 171 endpoints (the hold buffer stage was not run) and
-  the IR drop share by 0.35% on VDD. Flat timing across both levels finds
-  the same hold miss. The top's gated clock branches end up to 39.3 ps from
-  its free registers at SS after routing (plan 25 ps).
+- Both levels are signed off (partition run 39, top run 46), but no release
+  has been built from a clean checkout yet. The margins are thin: hold
+  +5.4 ps at FF at the top and in flat timing, and the top's worst slew
+  0.4 ps inside its limit.
 - The top's Liberty views time the partitions by their own views, so paths
   inside a partition appear only as its arcs.
 - OpenROAD's ``write_timing_model`` leaves the derates out of a view, so the

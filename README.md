@@ -50,6 +50,7 @@ Known weaknesses of this pass:
 - After routing, extraction speeds the top's free registers (mostly wire) more than its gated branches (mostly balancing buffers). The trim stage corrects this by whole buffers of about 23 ps, so a branch can stay up to about 12 ps off (+16.9 ps worst after it).
 - The top's tree matches the partitions' 300 ps of inner latency with strings of delay buffers in every branch, so its branches share only the clock port and clock reconvergence pessimism removal gets nothing back. The top's 2,748 functional hold buffers sit mostly at the AXI and link port flops.
 - The scan re-stitch ends chain 19 at the north end of the spine, far from its port, and a stage after routing places its scan-out repeaters by the spine. The re-stitch itself was not changed, since that rebuilds the top from its clock tree.
+- `scripts/flat_timing.tcl` writes a corrected copy of each sequential Liberty file into its output folder, and two sessions of one corner that start together in a new folder race on that copy (one session stopped on it when flat timing was run on the sign-off layouts at six jobs). Fixing it reruns the top's hold stage, which reads the script, so it waits for the next build.
 - The ir run places a partition's whole current on its M6 straps at the partition's centre line, and the grid was sized against that placement. The partition's own analysis feeds the same straps as ideal sources. Neither is the real spread.
 
 The partition is 1.7 times its cell estimate at `BLEND_SLICES = 2`. The blend datapath alone is about 26,000 cells, and the 24-beat queue and fully associative tag store add about 14,000. One slice would lower the unit to 4/3 pixels per clock, below the locked throughput goal, so the parameter stays at 2 and nothing was cut or padded.
