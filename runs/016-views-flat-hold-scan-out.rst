@@ -172,9 +172,15 @@ give the same worst hold at FF (+5.4 ps). A first try ran beside the top's
 sign-off, and its shift sessions were stopped by the kernel for memory while
 the mutant proofs ran, so the whole table was run again afterwards.
 
+Flat timing on the sign-off tool's own layouts and extraction
+(``make flat-timing``, with runs 39 and 46 in ``build/signoff``) gave the
+same figures in every mode and corner. Its func session at SS stopped at
+first, because two SS sessions started together in a new output folder and
+raced on the script's corrected Liberty copy, and passed when run alone
+(setup +6.1 ps, hold +14.2 ps).
+
 Not run
 -------
 
-Flat timing on the sign-off tool's own layouts and extraction
-(``FLAT_SOURCE=signoff``), the release run from a clean checkout, and the
-top's mutants in CI (about 48 minutes in runs 45 and 46).
+The release run from a clean checkout, and the top's mutants in CI (about
+48 minutes in runs 45 and 46).
