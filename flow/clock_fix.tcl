@@ -37,7 +37,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
   dict set nets [$net getName] 1
 }
-utl::info FLW 170 [format "clock fix: worst register clock slew %.1f ps at TT, %d pins over %.0f ps on %d nets" \
+utl::info FLW 211 [format "clock fix: worst register clock slew %.1f ps at TT, %d pins over %.0f ps on %d nets" \
   $worst $over $target [dict size $nets]]
 
 set file [open build/$level/5_2_clock_nets.txt w]

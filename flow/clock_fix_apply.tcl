@@ -26,7 +26,7 @@ foreach line [split [string trim [read $file]] "\n"] {
 close $file
 
 if {[llength $names] == 0} {
-  utl::info FLW 171 "clock fix: no clock net to split"
+  utl::info FLW 212 "clock fix: no clock net to split"
   write_db build/$level/5_2_clock.odb
   exit
 }
@@ -40,7 +40,7 @@ set movable {}
 foreach name $names {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
-    utl::error FLW 172 "clock fix: no net $name"
+    utl::error FLW 213 "clock fix: no net $name"
   }
   set split [clock_split_halve $net split]
   if {$split eq ""} {

@@ -21,7 +21,7 @@ foreach line $lines {
   set inst [$block findInst $name]
   set master [$db findMaster $master_name]
   if {$inst eq "NULL" || $master eq "NULL"} {
-    utl::error FLW 163 "ECO: cannot swap $name to $master_name"
+    utl::error FLW 210 "ECO: cannot swap $name to $master_name"
   }
   $inst swapMaster $master
   incr count

@@ -179,6 +179,6 @@ if {$level eq "rop_part"} {
     }
     set index [expr {16 + $k}]
     stitch_chain tst_scan_in tst_scan_out $index $chain
-    utl::info FLW 121 "scan chain $index: [llength $chain] cells"
+    utl::info FLW 209 "scan chain $index: [llength $chain] cells"
   }
 }

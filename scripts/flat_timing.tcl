@@ -59,13 +59,17 @@ foreach lib [cell_libs $corner] {
   if {[string match *_SEQ_* $lib]} {
     set fixed $output/liberty/[file tail $lib]
     if {![file exists $fixed] || [file mtime $fixed] < [file mtime $lib]} {
+      # Each session writes its own temporary copy and renames it in one
+      # step, so that sessions of one corner started together don't write
+      # into the same file.
+      set temp $fixed.[pid].new
       set in [open $lib]
       set text [read $in]
       close $in
-      set out [open $fixed.new w]
+      set out [open $temp w]
       puts -nonewline $out [string map {{when : "(ENA) + (!ENA * SE)";} {}} $text]
       close $out
-      file rename -force $fixed.new $fixed
+      file rename -force $temp $fixed
     }
     set lib $fixed
   }

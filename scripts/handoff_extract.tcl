@@ -15,5 +15,5 @@ set spef $::env(SPEF)
 file delete $spef
 write_spef $spef
 if {![file exists $spef]} {
-  utl::error FLW 190 "no parasitics extracted from $::env(DATABASE)"
+  utl::error FLW 222 "no parasitics extracted from $::env(DATABASE)"
 }

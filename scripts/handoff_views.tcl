@@ -78,6 +78,6 @@ foreach line $lines {
 }
 close $file
 if {$cut == 0} {
-  utl::error FLW 191 "no obstruction over the bounding box found in $lef"
+  utl::error FLW 223 "no obstruction over the bounding box found in $lef"
 }
 puts "$cut obstructions in $lef cut to the L"

@@ -58,14 +58,14 @@ proc scan_chain {index} {
   while {1} {
     set next [scan_next $net]
     if {[llength $next] != 1} {
-      utl::error FLW 190 "restitch: chain $index has [llength $next] scan inputs after [llength $chain] cells"
+      utl::error FLW 215 "restitch: chain $index has [llength $next] scan inputs after [llength $chain] cells"
     }
     set inst [lindex $next 0]
     if {[$inst getName] eq "scan_out_buffer_$index"} {
       return $chain
     }
     if {[dict exists $seen $inst]} {
-      utl::error FLW 191 "restitch: chain $index loops back to [$inst getName]"
+      utl::error FLW 216 "restitch: chain $index loops back to [$inst getName]"
     }
     dict set seen $inst 1
     lappend chain $inst
@@ -188,7 +188,7 @@ proc restitch_scan_chains {indices} {
   }
   set chained [llength [lsearch -all -glob [lmap inst [concat {*}$old_chains] {[$inst getMaster] getName}] SDF*]]
   if {$chained != $scan_flops} {
-    utl::error FLW 196 "restitch: $chained of $scan_flops scan flops on chains [join $indices {, }]"
+    utl::error FLW 221 "restitch: $chained of $scan_flops scan flops on chains [join $indices {, }]"
   }
 
   # leaves of the pooled flops
@@ -202,7 +202,7 @@ proc restitch_scan_chains {indices} {
     dict lappend leaves $net $flop
   }
   if {[dict size $clocks] != 1} {
-    utl::error FLW 192 "restitch: pooled flops on clocks [dict keys $clocks], expected one"
+    utl::error FLW 217 "restitch: pooled flops on clocks [dict keys $clocks], expected one"
   }
 
   # leaves in a serpentine
@@ -233,7 +233,7 @@ proc restitch_scan_chains {indices} {
     lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $net]
   }
   set leaf_order [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
-  utl::info FLW 193 [format "restitch: %d flops on %d leaves of %s, strips %.1f um high" \
+  utl::info FLW 218 [format "restitch: %d flops on %d leaves of %s, strips %.1f um high" \
     [llength $pool] [dict size $leaves] [dict keys $clocks] [ord::dbu_to_microns $strip]]
 
   # flops of a leaf in a short path
@@ -326,9 +326,9 @@ proc restitch_scan_chains {indices} {
   # chains as connected against the plan
   foreach index $indices {
     if {[scan_chain $index] ne [dict get $chains $index]} {
-      utl::error FLW 194 "restitch: chain $index as connected differs from its new order"
+      utl::error FLW 219 "restitch: chain $index as connected differs from its new order"
     }
   }
-  utl::info FLW 195 [format "restitch: %d hops reconnected, %d repeaters and %d nets removed, hops within one leaf %d before and %d after" \
+  utl::info FLW 220 [format "restitch: %d hops reconnected, %d repeaters and %d nets removed, hops within one leaf %d before and %d after" \
     $moved $removed_cells $removed_nets [same_leaf_hops $old_chains] [same_leaf_hops [dict values $chains]]]
 }

@@ -35,7 +35,7 @@ foreach bank $banks {
   set clock_pin [$bank findITerm clk]
   $clock_pin connect $leaf
   if {[clock_split_buffer $leaf] eq ""} {
-    utl::error FLW 176 "clock split: the leaf [$leaf getName] of [$bank getName] is not driven by a buffer"
+    utl::error FLW 214 "clock split: the leaf [$leaf getName] of [$bank getName] is not driven by a buffer"
   }
   lassign [clock_split_clone $leaf [list $clock_pin] bank] copy
   lappend movable $copy

@@ -47,10 +47,10 @@ set notch_y $south_y
 foreach {figure value fixed} [list "partition width" $part_width 109.944 \
     "partition height" $part_height 142.56 "die width" $die_width 252.072 "die height" $die_height 319.68] {
   if {abs($value - $fixed) > 0.0005} {
-    utl::error FLW 121 [format "%s %.3f um, the outline fixed at RTL freeze needs %.3f um" $figure $value $fixed]
+    utl::error FLW 208 [format "%s %.3f um, the outline fixed at RTL freeze needs %.3f um" $figure $value $fixed]
   }
 }
-utl::info FLW 120 [format "die %.2f x %.2f um, spine %.2f, foot %.2f, channel %.2f, notch from x %.2f" \
+utl::info FLW 207 [format "die %.2f x %.2f um, spine %.2f, foot %.2f, channel %.2f, notch from x %.2f" \
   $die_width $die_height $spine [expr {$south_y - $margin}] $channel $notch_x]
 
 set die_right [expr {$die_width - $margin}]
