@@ -61,6 +61,7 @@ Run  Level     Stage         WNS ps  TNS ps  Hold ps  Overflow  DRC     Area um2
 44   rop_top   sign-off      +12.4   0       +4.3     0         n/r     66,952    25,115  6,354  `015`_
 45   rop_top   sign-off      +12.4   0       +4.3     0         0       66,952    25,115  6,354  `015`_
 46   rop_top   sign-off      +16.3   0       +5.4     0         0       66,953    25,129  6,354  `016`_
+47   rop_top   global route  +13.8   0       +3.4     0         n/a     66,910    24,542  6,354  `017`_
 ===  ========  ============  ======  ======  =======  ========  ======  ========  ======  =====  ======
 
 Run 3 used partition views written from the placed partition, runs 5, 6
@@ -104,6 +105,7 @@ for memory.
 .. _014: 014-closure-build.rst
 .. _015: 015-grid-restitch-trim.rst
 .. _016: 016-views-flat-hold-scan-out.rst
+.. _017: 017-release-build-hold-causes.rst
 
 ``layout.png`` shows runs 39 and 46. It is drawn by
 ``scripts/layout_picture.py`` at 2 pixels per um from

@@ -48,9 +48,8 @@ Known weaknesses of this pass:
 - The early views, on which the top was floorplanned, placed, clocked and routed, still count the inputs' driver delays. Only the final views, read from the clock trim stage on, were written again.
 - Margins are thin: top hold +5.4 ps at FF, the worst slew 0.4 ps inside its limit, the partition's setup +6.1 ps, and the flow's own timer gave +2.0 ps of setup at the top on `frag_ready`'s port budget.
 - After routing, extraction speeds the top's free registers (mostly wire) more than its gated branches (mostly balancing buffers). The trim stage corrects this by whole buffers of about 23 ps, so a branch can stay up to about 12 ps off (+16.9 ps worst after it).
-- The top's tree matches the partitions' 300 ps of inner latency with strings of delay buffers in every branch, so its branches share only the clock port and clock reconvergence pessimism removal gets nothing back. The top's 2,748 functional hold buffers sit mostly at the AXI and link port flops.
+- The top's tree matches the partitions' inner latency with a separate string of 8 to 15 delay buffers in each branch, straight from the clock port, so two branches share only the port and the flow's timer credits no clock reconvergence pessimism between them (0.0 ps on the paths read in record 017). With 700 to 870 ps of latency at SS, the 5% derates alone spread two branches' arrivals by 70 to 85 ps. This sets most of the top's hold buffers: two thirds of the delay that repair adds is on input port paths, whose budgets count from one reference register's clock, and the rest mostly between branches (record 017).
 - The scan re-stitch ends chain 19 at the north end of the spine, far from its port, and a stage after routing places its scan-out repeaters by the spine. The re-stitch itself was not changed, since that rebuilds the top from its clock tree.
-- `scripts/flat_timing.tcl` writes a corrected copy of each sequential Liberty file into its output folder, and two sessions of one corner that start together in a new folder race on that copy (one session stopped on it when flat timing was run on the sign-off layouts at six jobs). Fixing it reruns the top's hold stage, which reads the script, so it waits for the next build.
 - The ir run places a partition's whole current on its M6 straps at the partition's centre line, and the grid was sized against that placement. The partition's own analysis feeds the same straps as ideal sources. Neither is the real spread.
 
 The partition is 1.7 times its cell estimate at `BLEND_SLICES = 2`. The blend datapath alone is about 26,000 cells, and the 24-beat queue and fully associative tag store add about 14,000. One slice would lower the unit to 4/3 pixels per clock, below the locked throughput goal, so the parameter stays at 2 and nothing was cut or padded.
@@ -67,7 +66,7 @@ The partition is 1.7 times its cell estimate at `BLEND_SLICES = 2`. The blend da
 | `flow/` | Tcl flow on Yosys and OpenROAD, per-level setup, floorplan and clock scripts |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations with the locked limits |
 | `tests/` | unit and directed tests; `tests/cases/` holds inputs the project writes |
-| `scripts/` | test runner, project checks (floorplan, scan chains, Vt, macro slack, IR sum), flat timing, clock report, bump feed points, layout picture |
+| `scripts/` | test runner, project checks (floorplan, scan chains, Vt, macro slack, IR sum), flat timing, clock report, hold buffer counts and causes, bump feed points, layout picture |
 | `runs/` | run table, run records and the layout picture |
 
 ## Tools
@@ -91,6 +90,6 @@ The flow needs OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog, P
 
 ## Open items
 
-- The release run: `make signoff` from a clean checkout of one commit, then both levels' sign-off with `--release`, a `v1.0` tag and its release note. The full build takes longer than one working session (the top's two detailed routes alone take about 3.5 hours).
-- Hold buffers at the top: 13.9% of its cells after global routing, above a few percent.
-- The top's mutants in CI: in sign-off runs 45 and 46 they took about 48 minutes at 8 and 9 jobs (in run 45 the proof that sorts out equivalent mutants took 28 minutes of it, at about 14 GB), against a CI run of about 21 minutes, so they run in every sign-off of the top but not in CI.
+- The release run: `make signoff` from a clean checkout of one commit, then both levels' sign-off with `--release`, a `v1.0` tag and its release note. That build started from commit ff286c1 (record 017) and takes longer than one working session (the top's two detailed routes alone take about 3.5 hours).
+- Hold buffers at the top: 13.9% of its cells after global routing, above a few percent. The cause is the shape of the top's tree (record 017); leaving out the clock stage's hold repair gave 12.0% (run 47), and a shared trunk for the top's branches is the change that record 017 points to, not yet tried.
+- The top's mutants in CI: in sign-off run 46 the check took 47 minutes, 23 of them in the Yosys step that prepares the proof of equivalent mutants (one core, 15 GB peak), before the 100 mutant runs (12 minutes at 9 jobs), against a CI run of about 21 minutes. They run in every sign-off of the top but not in CI.
