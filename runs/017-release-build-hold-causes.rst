@@ -1,5 +1,5 @@
 Release build, flat timing's Liberty copy, where the top's hold buffers come from
-===============================================================================
+=================================================================================
 
 What was run
 ------------
@@ -11,9 +11,14 @@ What was run
 - On the build of record 016 (partition run 39, top run 46): flat timing
   with two sessions of one corner started together in a new folder, and an
   analysis of the top's hold repair (``scripts/hold_causes.tcl``).
-- Run 47: the top's clock stage without its hold repair, then global
-  routing as in the flow, from the placed top of record 015, in a scratch
-  checkout. It did not go into the release build, which had started.
+- Runs 47 to 49: the top's clock stage changed, then global routing as in
+  the flow, from the placed top of record 015 on the early views
+  (``LEVEL=rop_top THREADS=4 PART_VIEWS=build/rop_part/early``, then
+  ``flow/rop_top/clock.tcl``, ``flow/route.tcl`` and
+  ``scripts/hold_buffers.tcl``). The code of runs 48 and 49 is on the branch
+  ``trial/top-clock-trunk``; run 47 is that of commit ff286c1 with the clock
+  stage's ``repair_timing -hold`` left out. None of them went into the
+  release build, which had started.
 
 Flat timing's Liberty copy
 --------------------------
@@ -52,22 +57,22 @@ stands above it. With the repair's 15 ps margin (``HOLD_BELOW=15``):
 ==============================  =========  ========  ========
 Start to end                    Endpoints  Sum ps    Worst ps
 ==============================  =========  ========  ========
-``axi_rdata`` to gated           256       -16,682   -77.4
-``frag_data`` to gated           111       -12,212   -112.6
-``kill_mask`` to gated            16        -1,114   -75.3
-other ports                       35          -651   -75.2
-gated to gated                   877        -9,957   -74.2
-gated to free                    121        -2,656   -97.8
-free to gated                     42        -1,631   -82.2
-free to free                      51          -176   -18.1
-free to partition                  1            -1   -0.5
-total                          1,510       -45,079
+``axi_rdata`` to gated          256        -16,682   -77.4
+``frag_data`` to gated          111        -12,212   -112.6
+``kill_mask`` to gated          16         -1,114    -75.3
+other ports                     35         -651      -75.2
+gated to gated                  877        -9,957    -74.2
+gated to free                   121        -2,656    -97.8
+free to gated                   42         -1,631    -82.2
+free to free                    51         -176      -18.1
+free to partition               1          -1        -0.5
+total                           1,510      -45,079
 ==============================  =========  ========  ========
 
 Two thirds of the delay that repair has to add is on the input ports'
-paths. A first version of the
-script, with ideal clocks and the fast corner alone, showed only 383
-endpoints under zero; the table above is the one that matches the flow.
+paths. A first version of the script, with ideal clocks and the fast
+corner alone, showed only 383 endpoints under zero; the table above is the
+one that matches the flow.
 
 The path from ``frag_data[109]`` (slack -96.7 ps at SS) shows the cause.
 The port budget's minimum delay of 0 counts from the clock at a reference
@@ -94,17 +99,62 @@ stage, whose balance global routing changes again.
 
 Run 47 tried the last of these alone:
 
-==========================  ============  ============
-Top, after global routing   Run 43        Run 47
-==========================  ============  ============
-Clock stage hold repair     yes           no
-Hold buffers                3,465 (13.9%) 2,954 (12.0%)
-Functional / scan hop       2,748 / 717   2,314 / 640
-Setup, SS                   +13.8 ps      +13.8 ps
-Hold, SS / FF               +6.7 / +4.7   +9.9 / +3.4
-Standard cells              24,922        24,542
-Overflow                    0             0
-==========================  ============  ============
+==========================  ==============  ==============
+Top, after global routing   Run 43          Run 47
+==========================  ==============  ==============
+Clock stage hold repair     yes             no
+Hold buffers                3,465 (13.9%)   2,954 (12.0%)
+Functional / scan hop       2,748 / 717     2,314 / 640
+Setup, SS                   +13.8 ps        +13.8 ps
+Hold, SS / FF               +6.7 / +4.7     +9.9 / +3.4
+Standard cells              24,922          24,542
+Overflow                    0               0
+==========================  ==============  ==============
 
 It saves 511 buffers and leaves the shape of the tree, and so most of the
-buffers, as they were. The shared trunk was not tried in this session.
+buffers, as they were.
+
+Runs 48 and 49 then tried the trunk, both without the clock stage's hold
+repair. In run 48 the clock port drives one root buffer, which drives the
+partitions' pins through one net and every top register through another
+(the clock gates' inputs and the root of the free registers), and the tree
+builder buffers each of those nets and each gate's output
+(``clock_tree_synthesis -clk_nets``). The branches under the trunk still got
+their balancing strings of their own (330 and 83 delay buffers in the first
+two rounds). Run 49 also puts the balancing delay in front of the highest
+clock buffer below which every branch needs it, so that branches share it
+(59 and 9 delay buffers in the same rounds).
+
+==========================  =============  =============  =============
+Top, after global routing   Run 47         Run 48         Run 49
+==========================  =============  =============  =============
+Trunk, shared balancing     no, no         yes, no        yes, yes
+Hold buffers                2,954 (12.0%)  2,723 (11.1%)  2,659 (11.1%)
+Functional / scan hop       2,314 / 640    2,165 / 558    2,171 / 488
+Setup, SS                   +13.8 ps       +11.4 ps       +13.6 ps
+Hold, SS / FF               +9.9 / +3.4    +5.8 / +4.1    +6.2 / +4.2
+Standard cells              24,542         24,508         23,870
+Free registers at SS        n/r            669.7 ps       729.9 ps
+==========================  =============  =============  =============
+
+Reconvergence credit now comes where branches share the trunk: the worst
+register-to-register hold path of run 48, between two gates of the kill
+FIFO, got 26.2 ps. But the delay that repair has to add, with its 15 ps
+margin and the hold buffers taken out, stayed at 46.1 ns (run 48) and
+45.9 ns (run 49), against 45.1 ns on run 43. In run 49 the paths between
+gated branches fell from 10.0 to 7.5 ns, while those from the partitions
+to gated branches rose from none to 4.9 ns and the ``axi_rdata`` inputs
+from 16.7 to 21.2 ns, since the top's latency at SS rose by about 50 ps on
+global-route parasitics.
+
+The input ports set the count: their budgets count from the clock at one
+reference register, and their paths get no reconvergence credit (0.0 ps on
+``frag_data[109]`` and ``axi_rdata[10]`` in run 49 too, although there the
+reference register's clock path and the capturing one share the root and
+the trunk, about 200 ps at SS). Their hold then follows the top's whole
+latency (about 650 to 750 ps at SS), which the partitions' inner latency (268 ps at SS) and the
+way to their pins (about 385 to 425 ps) set. The trunk therefore moves few
+buffers. What would move them is a shorter way from the clock port to the
+partitions' pins and to the top's gates, which lowers every branch's
+latency and with it the derates' spread; that was not tried. The miss stays
+listed, at 13.9% in the release flow and 11.1% at best in these trials.

@@ -62,6 +62,8 @@ Run  Level     Stage         WNS ps  TNS ps  Hold ps  Overflow  DRC     Area um2
 45   rop_top   sign-off      +12.4   0       +4.3     0         0       66,952    25,115  6,354  `015`_
 46   rop_top   sign-off      +16.3   0       +5.4     0         0       66,953    25,129  6,354  `016`_
 47   rop_top   global route  +13.8   0       +3.4     0         n/a     66,910    24,542  6,354  `017`_
+48   rop_top   global route  +11.4   0       +4.1     0         n/a     66,899    24,508  6,354  `017`_
+49   rop_top   global route  +13.6   0       +4.2     0         n/a     66,845    23,870  6,354  `017`_
 ===  ========  ============  ======  ======  =======  ========  ======  ========  ======  =====  ======
 
 Run 3 used partition views written from the placed partition, runs 5, 6

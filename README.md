@@ -48,7 +48,7 @@ Known weaknesses of this pass:
 - The early views, on which the top was floorplanned, placed, clocked and routed, still count the inputs' driver delays. Only the final views, read from the clock trim stage on, were written again.
 - Margins are thin: top hold +5.4 ps at FF, the worst slew 0.4 ps inside its limit, the partition's setup +6.1 ps, and the flow's own timer gave +2.0 ps of setup at the top on `frag_ready`'s port budget.
 - After routing, extraction speeds the top's free registers (mostly wire) more than its gated branches (mostly balancing buffers). The trim stage corrects this by whole buffers of about 23 ps, so a branch can stay up to about 12 ps off (+16.9 ps worst after it).
-- The top's tree matches the partitions' inner latency with a separate string of 8 to 15 delay buffers in each branch, straight from the clock port, so two branches share only the port and the flow's timer credits no clock reconvergence pessimism between them (0.0 ps on the paths read in record 017). With 700 to 870 ps of latency at SS, the 5% derates alone spread two branches' arrivals by 70 to 85 ps. This sets most of the top's hold buffers: two thirds of the delay that repair adds is on input port paths, whose budgets count from one reference register's clock, and the rest mostly between branches (record 017).
+- The top's tree matches the partitions' inner latency with a separate string of 8 to 15 delay buffers in each branch, straight from the clock port, so two branches share only the port and the flow's timer credits no clock reconvergence pessimism between them (0.0 ps on the paths read in record 017). With 700 to 870 ps of latency at SS on global-route parasitics, the 5% derates alone spread two branches' arrivals by 70 to 85 ps. Input port paths get no reconvergence credit even where their reference register shares the clock path (trial run 49). This sets most of the top's hold buffers: two thirds of the delay that repair adds is on input port paths, the rest mostly between branches (record 017).
 - The scan re-stitch ends chain 19 at the north end of the spine, far from its port, and a stage after routing places its scan-out repeaters by the spine. The re-stitch itself was not changed, since that rebuilds the top from its clock tree.
 - The ir run places a partition's whole current on its M6 straps at the partition's centre line, and the grid was sized against that placement. The partition's own analysis feeds the same straps as ideal sources. Neither is the real spread.
 
@@ -91,5 +91,5 @@ The flow needs OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog, P
 ## Open items
 
 - The release run: `make signoff` from a clean checkout of one commit, then both levels' sign-off with `--release`, a `v1.0` tag and its release note. That build started from commit ff286c1 (record 017) and takes longer than one working session (the top's two detailed routes alone take about 3.5 hours).
-- Hold buffers at the top: 13.9% of its cells after global routing, above a few percent. The cause is the shape of the top's tree (record 017); leaving out the clock stage's hold repair gave 12.0% (run 47), and a shared trunk for the top's branches is the change that record 017 points to, not yet tried.
+- Hold buffers at the top: 13.9% of its cells after global routing, above a few percent. Two thirds of the delay that repair adds is on input port paths, whose hold follows the top's whole clock latency (record 017). Three trials on the clock stage (no hold repair there, a shared trunk, shared balancing delay; runs 47 to 49, branch `trial/top-clock-trunk`) reached 11.1% at best. A shorter way from the clock port to the partitions' pins, which would lower every branch's latency, was not tried.
 - The top's mutants in CI: in sign-off run 46 the check took 47 minutes, 23 of them in the Yosys step that prepares the proof of equivalent mutants (one core, 15 GB peak), before the 100 mutant runs (12 minutes at 9 jobs), against a CI run of about 21 minutes. They run in every sign-off of the top but not in CI.
