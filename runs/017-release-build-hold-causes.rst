@@ -158,3 +158,30 @@ buffers. What would move them is a shorter way from the clock port to the
 partitions' pins and to the top's gates, which lowers every branch's
 latency and with it the derates' spread; that was not tried. The miss stays
 listed, at 13.9% in the release flow and 11.1% at best in these trials.
+
+Release build
+-------------
+
+A clean clone of commit ff286c1 with an empty build folder ran
+``make -j2 signoff`` from 00:25. Both levels' stages reproduced the
+databases of records 015 and 016: the partition's final netlist and slow
+view, the top's synthesis netlist, and the lists that the top's trim and
+hold stages wrote (branches to trim, 201 hold pins, the scan output to
+move) are byte for byte those of the build of runs 39 and 46. The
+partition's first detailed-route iterations left the same violation counts
+(16,891, 2,394, 1,717).
+
+Once the partition's views were written, its release sign-off ran beside
+the top's hold stage, in a folder of its own (run 50)::
+
+    signoff run signoff/rop_part.toml --release -j 5 --out build/signoff-release/rop_part
+    SIGNOFF PASS rop_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    figures: ... die_area_um2=15674 ... power_mw=30.235 period_ns=1 setup_slack_ns=0.006103
+      hold_slack_ns=0.009521 timed_endpoints=47364 exceptions=3 excepted_endpoints=0
+
+Every check passed, with lock and record among them (the figures equal
+run 39's). Its report lists the inputs it read by hash; the final GDS is
+``bd7339b6...``, the final database ``0e889787...``. A first start of this
+run, from a checkout that could not reach the specification's lock folder,
+showed the lock check as not applicable and was stopped after eight minutes;
+the run above is the second start.
