@@ -500,10 +500,17 @@ insertion delay of the clock pin.
 Known limitations
 -----------------
 
-- Both levels are signed off (partition run 39, top run 46), but no release
-  has been built from a clean checkout yet. The margins are thin: hold
-  +5.4 ps at FF at the top and in flat timing, and the top's worst slew
-  0.4 ps inside its limit.
+- Both levels are signed off (partition run 39, top run 46). The release
+  build from a clean checkout of commit ff286c1 reproduced the partition's
+  databases and passed its release sign-off (run 50); the top's part of it
+  had not ended when this was written. The margins are thin: hold +5.4 ps
+  at FF at the top and in flat timing, and the top's worst slew 0.4 ps
+  inside its limit.
+- The input ports' hold budgets (minimum delay 0 from the clock at one
+  reference register) cost the top most of its hold buffers, since the
+  top's clock latency is 650 to 750 ps at SS and the derates count all of
+  it on those paths. A source that holds its data longer than the budget
+  would need none of them, but the block does not rely on that.
 - The top's Liberty views time the partitions by their own views, so paths
   inside a partition appear only as its arcs.
 - OpenROAD's ``write_timing_model`` leaves the derates out of a view, so the
