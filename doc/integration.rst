@@ -501,9 +501,9 @@ Known limitations
 -----------------
 
 - Both levels are signed off (partition run 39, top run 46). The release
-  build from a clean checkout of commit ff286c1 reproduced the partition's
-  databases and passed its release sign-off (run 50); the top's part of it
-  had not ended when this was written. The margins are thin: hold +5.4 ps
+  build from a clean checkout of commit ff286c1 reproduced both levels'
+  final databases and passed the partition's release sign-off (run 50);
+  the top's release sign-off had not run when this was written. The margins are thin: hold +5.4 ps
   at FF at the top and in flat timing, and the top's worst slew 0.4 ps
   inside its limit.
 - The input ports' hold budgets (minimum delay 0 from the clock at one

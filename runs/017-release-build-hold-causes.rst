@@ -185,3 +185,13 @@ run 39's). Its report lists the inputs it read by hash; the final GDS is
 run, from a checkout that could not reach the specification's lock folder,
 showed the lock check as not applicable and was stopped after eight minutes;
 the run above is the second start.
+
+The top's part of the build ended at 05:46, also the same as before: its
+final netlist and DEF are byte for byte those of run 46, its SPEF differs
+only in the date line, and both levels' GDS files differ only in the
+timestamps of their library and structure records (203 records in the
+partition's, 221 in the top's, and no other record). The flow's timer gave
+the top setup +2.0 ps at SS and hold +4.2 ps at FF with 25,129 cells, as
+in record 016. ``make signoff`` then went on to its sign-off runs, the
+hand-off and the project checks, and the top's release sign-off was still
+to run.
