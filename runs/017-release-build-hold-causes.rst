@@ -192,6 +192,15 @@ only in the date line, and both levels' GDS files differ only in the
 timestamps of their library and structure records (203 records in the
 partition's, 221 in the top's, and no other record). The flow's timer gave
 the top setup +2.0 ps at SS and hold +4.2 ps at FF with 25,129 cells, as
-in record 016. ``make signoff`` then went on to its sign-off runs, the
-hand-off and the project checks, and the top's release sign-off was still
-to run.
+in record 016. ``make signoff`` then ran its sign-off runs at 8 jobs and
+the hand-off::
+
+    SIGNOFF PASS rop_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rop_top: 31 passed; not applicable: frozen, antenna, faults
+
+The top's run passed lock, rebuilt (the kill-mask pin order just built
+equals the committed one), levels and record (22 figures, equal to run
+46's: setup +16.3 ps, hold +5.4 ps, 129.42 mW). The project checks
+(floorplan, SLVT share, scan chains, macro slack, IR sum) passed; flat
+timing, the netlist simulations and the clock report were running when
+this was written, and the top's release sign-off was still to run.
