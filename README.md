@@ -8,7 +8,7 @@ The picture shows the signed-off partition (run 39) and the signed-off top of th
 
 ## Status
 
-Both levels are signed off on the current build. The partition's run 39 (flow of commit 60c400c) ended `SIGNOFF PASS rop_part: 28 passed` with setup +6.1 ps and hold +9.5 ps. The top's run 46 (flow of commit 299129a, built from its clock trim stage on the same partition) ended `SIGNOFF PASS rop_top: 30 passed` with setup +16.3 ps at SS, hold +5.4 ps at FF, no slew pin over the limit (worst 319.6 ps against 320 ps) and IR drop 0.961% on VDD. Two changes closed the top (runs/016). The partition's timing views no longer count each input's driver delay into its arcs, and the top's hold stage also reads flat timing with the partition's netlist and SPEF, since the views carry none of the partition's own on-chip variation. Chain 19's scan-out repeaters now run down the spine and along the foot instead of 147 um over `u_part_sw`. Flat timing across both levels now passes in every mode and corner (hold +5.4 ps at FF), and the clock report, the hand-off, the netlist simulations and the project checks pass on this build (figures below). The release build, from a clean clone of commit ff286c1 with an empty build folder, reproduced both levels' final databases (netlists and DEF byte for byte, GDS but for timestamps), and the partition's release sign-off on it passed (run 50: `SIGNOFF PASS rop_part: 29 passed`, the same figures as run 39). The sign-off runs of `make signoff` and the top's release sign-off had not ended when this was written, so there is no v1.0 tag yet (record 017). Every open item stands in `signoff/pending` with its figure. The RTL was changed after freeze for the rtl check (runs/014).
+Both levels are signed off on the current build. The partition's run 39 (flow of commit 60c400c) ended `SIGNOFF PASS rop_part: 28 passed` with setup +6.1 ps and hold +9.5 ps. The top's run 46 (flow of commit 299129a, built from its clock trim stage on the same partition) ended `SIGNOFF PASS rop_top: 30 passed` with setup +16.3 ps at SS, hold +5.4 ps at FF, no slew pin over the limit (worst 319.6 ps against 320 ps) and IR drop 0.961% on VDD. Two changes closed the top (runs/016). The partition's timing views no longer count each input's driver delay into its arcs, and the top's hold stage also reads flat timing with the partition's netlist and SPEF, since the views carry none of the partition's own on-chip variation. Chain 19's scan-out repeaters now run down the spine and along the foot instead of 147 um over `u_part_sw`. Flat timing across both levels now passes in every mode and corner (hold +5.4 ps at FF), and the clock report, the hand-off, the netlist simulations and the project checks pass on this build (figures below). The release build, from a clean clone of commit ff286c1 with an empty build folder, reproduced both levels' final databases (netlists and DEF byte for byte, GDS but for timestamps), and the partition's release sign-off on it passed (run 50: `SIGNOFF PASS rop_part: 29 passed`, the same figures as run 39). `make signoff`'s own sign-off runs on that build passed too (`SIGNOFF PASS rop_part: 29 passed`, `SIGNOFF PASS rop_top: 31 passed`, with lock, rebuilt, levels and record) and so did the project checks; its flat timing, netlist simulations and clock report, and the top's release sign-off, had not ended when this was written, so there is no v1.0 tag yet (record 017). Every open item stands in `signoff/pending` with its figure. The RTL was changed after freeze for the rtl check (runs/014).
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
@@ -90,6 +90,6 @@ The flow needs OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog, P
 
 ## Open items
 
-- The release run: `make signoff` from a clean checkout of one commit, then both levels' sign-off with `--release`, a `v1.0` tag and its release note. That build started from commit ff286c1 (record 017) and built both levels' final databases, the same as those of runs 39 and 46; the partition's release sign-off passed (run 50), and the runs of `make signoff` and the top's release sign-off were still to end.
+- The release run: `make signoff` from a clean checkout of one commit, then both levels' sign-off with `--release`, a `v1.0` tag and its release note. That build, from commit ff286c1 (record 017), gave the same final databases as runs 39 and 46; `make signoff`'s sign-off runs and the partition's release sign-off (run 50) passed, and the top's release sign-off is still to run.
 - Hold buffers at the top: 13.9% of its cells after global routing, above a few percent. Two thirds of the delay that repair adds is on input port paths, whose hold follows the top's whole clock latency (record 017). Three trials on the clock stage (no hold repair there, a shared trunk, shared balancing delay; runs 47 to 49, branch `trial/top-clock-trunk`) reached 11.1% at best. A shorter way from the clock port to the partitions' pins, which would lower every branch's latency, was not tried.
 - The top's mutants in CI: in sign-off run 46 the check took 47 minutes, 23 of them in the Yosys step that prepares the proof of equivalent mutants (one core, 15 GB peak), before the 100 mutant runs (12 minutes at 9 jobs), against a CI run of about 21 minutes. They run in every sign-off of the top but not in CI.
