@@ -201,6 +201,27 @@ the hand-off::
 The top's run passed lock, rebuilt (the kill-mask pin order just built
 equals the committed one), levels and record (22 figures, equal to run
 46's: setup +16.3 ps, hold +5.4 ps, 129.42 mW). The project checks
-(floorplan, SLVT share, scan chains, macro slack, IR sum) passed; flat
-timing, the netlist simulations and the clock report were running when
-this was written, and the top's release sign-off was still to run.
+(floorplan, SLVT share, scan chains, macro slack, IR sum) passed, and so did
+the rest, and ``make signoff`` ended with exit 0 at 07:40:
+
+- flat timing, on the sign-off runs' layouts and extraction::
+
+      mode   corner  setup ps      TNS ps   ends   hold ps      TNS ps   ends   no RC time s result
+      func   SS           6.1         0.0      0      14.2         0.0      0       0    364 PASS
+      func   FF         142.8         0.0      0       5.4         0.0      0       0    375 PASS
+      shift  SS         683.1         0.0      0      14.2         0.0      0       0    409 PASS
+      shift  FF         843.8         0.0      0       5.4         0.0      0       0    404 PASS
+      mbist  SS           6.1         0.0      0      14.2         0.0      0       0    400 PASS
+      mbist  FF         142.8         0.0      0       5.4         0.0      0       0    387 PASS
+
+- ``scan-sim: PASS, 20 chains, 36957 flops``
+- ``bist-gate: PASS, every macro passes the clean run, and the stuck bit
+  fails u_part_ne bank 2 alone`` (``BIST_CYCLES 2618`` in both runs; the
+  README's 2,645 of record 016 was not compared with this figure here)
+- ``reset-x: PASS, 20 outputs known, 6 listed data outputs known or
+  qualified``
+- the clock report: every level and the flat unit at SS and FF, 0 checks
+  outside the plan.
+
+The top's release sign-off had not run when the working session ended; it
+takes about 55 minutes and is the next step, with the v1.0 tag.

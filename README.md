@@ -8,7 +8,7 @@ The picture shows the signed-off partition (run 39) and the signed-off top of th
 
 ## Status
 
-Both levels are signed off on the current build. The partition's run 39 (flow of commit 60c400c) ended `SIGNOFF PASS rop_part: 28 passed` with setup +6.1 ps and hold +9.5 ps. The top's run 46 (flow of commit 299129a, built from its clock trim stage on the same partition) ended `SIGNOFF PASS rop_top: 30 passed` with setup +16.3 ps at SS, hold +5.4 ps at FF, no slew pin over the limit (worst 319.6 ps against 320 ps) and IR drop 0.961% on VDD. Two changes closed the top (runs/016). The partition's timing views no longer count each input's driver delay into its arcs, and the top's hold stage also reads flat timing with the partition's netlist and SPEF, since the views carry none of the partition's own on-chip variation. Chain 19's scan-out repeaters now run down the spine and along the foot instead of 147 um over `u_part_sw`. Flat timing across both levels now passes in every mode and corner (hold +5.4 ps at FF), and the clock report, the hand-off, the netlist simulations and the project checks pass on this build (figures below). The release build, from a clean clone of commit ff286c1 with an empty build folder, reproduced both levels' final databases (netlists and DEF byte for byte, GDS but for timestamps), and the partition's release sign-off on it passed (run 50: `SIGNOFF PASS rop_part: 29 passed`, the same figures as run 39). `make signoff`'s own sign-off runs on that build passed too (`SIGNOFF PASS rop_part: 29 passed`, `SIGNOFF PASS rop_top: 31 passed`, with lock, rebuilt, levels and record) and so did the project checks; its flat timing, netlist simulations and clock report, and the top's release sign-off, had not ended when this was written, so there is no v1.0 tag yet (record 017). Every open item stands in `signoff/pending` with its figure. The RTL was changed after freeze for the rtl check (runs/014).
+Both levels are signed off on the current build. The partition's run 39 (flow of commit 60c400c) ended `SIGNOFF PASS rop_part: 28 passed` with setup +6.1 ps and hold +9.5 ps. The top's run 46 (flow of commit 299129a, built from its clock trim stage on the same partition) ended `SIGNOFF PASS rop_top: 30 passed` with setup +16.3 ps at SS, hold +5.4 ps at FF, no slew pin over the limit (worst 319.6 ps against 320 ps) and IR drop 0.961% on VDD. Two changes closed the top (runs/016). The partition's timing views no longer count each input's driver delay into its arcs, and the top's hold stage also reads flat timing with the partition's netlist and SPEF, since the views carry none of the partition's own on-chip variation. Chain 19's scan-out repeaters now run down the spine and along the foot instead of 147 um over `u_part_sw`. Flat timing across both levels now passes in every mode and corner (hold +5.4 ps at FF), and the clock report, the hand-off, the netlist simulations and the project checks pass on this build (figures below). The release build, from a clean clone of commit ff286c1 with an empty build folder, reproduced both levels' final databases (netlists and DEF byte for byte, GDS but for timestamps), and the partition's release sign-off on it passed (run 50: `SIGNOFF PASS rop_part: 29 passed`, the same figures as run 39). `make signoff`'s own sign-off runs on that build passed too (`SIGNOFF PASS rop_part: 29 passed`, `SIGNOFF PASS rop_top: 31 passed`, with lock, rebuilt, levels and record) and so did every project check, flat timing in every mode and corner, the netlist simulations and the clock report (`make signoff` exit 0). The top's release sign-off has not run yet, so there is no v1.0 tag yet (record 017). Every open item stands in `signoff/pending` with its figure. The RTL was changed after freeze for the rtl check (runs/014).
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
