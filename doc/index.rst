@@ -14,4 +14,5 @@ over AXI.
    blend
    models
    integration
+   release
    design_review

@@ -500,10 +500,10 @@ insertion delay of the clock pin.
 Known limitations
 -----------------
 
-- Both levels are signed off (partition run 39, top run 46). The release
-  build from a clean checkout of commit ff286c1 reproduced both levels'
-  final databases and passed the partition's release sign-off (run 50);
-  the top's release sign-off had not run when this was written. The margins are thin: hold +5.4 ps
+- Both levels are signed off in release 1.0 (tag ``v1.0``, commit
+  ff286c1): from a clean checkout of that commit, ``make signoff`` rebuilt
+  the final databases of partition run 39 and top run 46, and both release
+  sign-offs passed (runs 50 and 51, doc/release.rst). The margins are thin: hold +5.4 ps
   at FF at the top and in flat timing, and the top's worst slew 0.4 ps
   inside its limit.
 - The input ports' hold budgets (minimum delay 0 from the clock at one

@@ -7,7 +7,8 @@ What was run
 - Commit ff286c1 fixed the race in ``scripts/flat_timing.tcl`` and made the
   flow's message ids unique. The release build then started from a clean
   clone of that commit, with an empty build folder: ``make -j2 signoff``.
-  Its results follow in the release section below as they come.
+  Its results, and both levels' release sign-offs on it (runs 50 and 51),
+  are in the release section below.
 - On the build of record 016 (partition run 39, top run 46): flat timing
   with two sessions of one corner started together in a new folder, and an
   analysis of the top's hold repair (``scripts/hold_causes.tcl``).
@@ -216,12 +217,46 @@ the rest, and ``make signoff`` ended with exit 0 at 07:40:
 
 - ``scan-sim: PASS, 20 chains, 36957 flops``
 - ``bist-gate: PASS, every macro passes the clean run, and the stuck bit
-  fails u_part_ne bank 2 alone`` (``BIST_CYCLES 2618`` in both runs; the
-  README's 2,645 of record 016 was not compared with this figure here)
+  fails u_part_ne bank 2 alone``. Each run's log gives both counts:
+  ``BIST_CYCLES 2618`` is the controller's own cycle count, read over APB,
+  and ``tst_bist_done`` rises 2,645 core cycles after the APB start write,
+  as the bench counts them. The 27 cycles between the two lie outside the
+  controller's count (the start command crosses from pclk first); they
+  were not broken down further. The README's 2,645 is the second count
 - ``reset-x: PASS, 20 outputs known, 6 listed data outputs known or
   qualified``
 - the clock report: every level and the flat unit at SS and FF, 0 checks
   outside the plan.
 
-The top's release sign-off had not run when the working session ended; it
-takes about 55 minutes and is the next step, with the v1.0 tag.
+The top's release sign-off then ran in the same checkout and build folder,
+in a folder of its own, alone on the machine (run 51)::
+
+    signoff run signoff/rop_top.toml --release -j 8 --out build/signoff-release/rop_top
+    SIGNOFF PASS rop_top: 31 passed; not applicable: frozen, antenna, faults
+    figures: ... die_area_um2=80582 ... power_mw=129.42 period_ns=1
+      setup_slack_ns=0.016322 hold_slack_ns=0.005414 timed_endpoints=44086
+      exceptions=15 excepted_endpoints=600
+
+It took 49 minutes, 44 of them in the mutants check, whose proof
+preparation took 18 (record 016's run 46: 47 and 23). Every check passed,
+with lock, rebuilt (the kill-mask pin order), levels and record among them;
+the figures equal run 46's (setup +16.3 ps at SS, hold +5.4 ps at FF,
+clock latency 774.7 ps at SS, skew 43.7 ps, IR drop 0.961%, 28 of 30
+mutants and 16 of 20 control mutants). The final GDS is ``3c3e5b9d...``,
+the final database ``599b3718...``.
+
+With both release sign-offs passed on commit ff286c1, that commit is tagged
+``v1.0`` and ``doc/release.rst`` is its release note.
+
+The partition's views, one corner a session
+-------------------------------------------
+
+One corner's view written in a session that holds several corners gets the
+slow corner's clock-to-output, which would hide hold misses at the top.
+``flow/abstract.tcl`` writes each corner in a session of its own
+(``CORNER=slow``, ``typical``, ``fast``; ``flow/rop_part/setup.tcl`` then
+loads that corner alone), and from an SDC without the clock port's driving
+cell. In the release build's views, the outputs' first clock-to-output
+value (smallest load and slew) spans 378.8 to 573.3 ps in the slow view,
+279.4 to 422.6 ps in the typical and 221.8 to 335.4 ps in the fast, so the
+fast view does not carry the slow delays.

@@ -65,6 +65,7 @@ Run  Level     Stage         WNS ps  TNS ps  Hold ps  Overflow  DRC     Area um2
 48   rop_top   global route  +11.4   0       +4.1     0         n/a     66,899    24,508  6,354  `017`_
 49   rop_top   global route  +13.6   0       +4.2     0         n/a     66,845    23,870  6,354  `017`_
 50   rop_part  sign-off      +6.1    0       +9.5     0         0       8,776     50,179  7,653  `017`_
+51   rop_top   sign-off      +16.3   0       +5.4     0         0       66,953    25,129  6,354  `017`_
 ===  ========  ============  ======  ======  =======  ========  ======  ========  ======  =====  ======
 
 Run 3 used partition views written from the placed partition, runs 5, 6

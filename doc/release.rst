@@ -1,0 +1,99 @@
+Release 1.0
+===========
+
+Tag ``v1.0``, on commit ff286c1. The tag was made once both release
+sign-offs below had passed; this note was written after it, so it is not in
+the tagged commit, whose flow, constraints and RTL it describes.
+
+How it was built
+----------------
+
+From a clean clone of commit ff286c1 with an empty build folder::
+
+    make -j2 signoff
+    signoff run signoff/rop_part.toml --release -j 5 --out build/signoff-release/rop_part
+    signoff run signoff/rop_top.toml --release -j 8 --out build/signoff-release/rop_top
+
+``make signoff`` built both levels from the RTL to GDS, ran both levels'
+sign-off, the hand-off views, flat timing across both levels, the netlist
+simulations, the project checks and the clock report, and ended with exit
+0 after about seven and a quarter hours. Both levels' final databases came
+out the same as those of runs 39 and 46 (netlists and DEF byte for byte,
+SPEF but for its date line, GDS but for its timestamp records). The
+sign-off tool is ``signoff`` 1.6d. Record 017 in ``runs/`` gives the
+figures.
+
+Sign-off verdicts
+-----------------
+
+======== ================================================ ====== =====================================
+Level    Release sign-off                                 Run    Final GDS (SHA-256, first 8)
+======== ================================================ ====== =====================================
+rop_part ``SIGNOFF PASS rop_part: 29 passed``             50     ``bd7339b6``
+rop_top  ``SIGNOFF PASS rop_top: 31 passed``              51     ``3c3e5b9d``
+======== ================================================ ====== =====================================
+
+Both ran with ``--release``, and both passed lock (the specification's
+limits unchanged) and record. At the partition frozen, antenna, rebuilt,
+levels and faults had nothing to judge; at the top frozen, antenna and
+faults. Both levels are therefore signed off.
+
+Main figures of the release runs:
+
+========================== ============================ ============================
+Figure                     rop_part (run 50)            rop_top (run 51)
+========================== ============================ ============================
+Setup, worst               +6.1 ps at SS                +16.3 ps at SS
+Hold, worst                +9.5 ps at FF                +5.4 ps at FF
+Die                        109.944 x 142.56 um          252.072 x 319.68 um
+Power                      30.2 mW                      129.4 mW, the whole unit
+IR drop                    0.43%                        VDD 0.961%
+Clock latency, skew        324.6 ps at SS, 46.1 ps      774.7 ps at SS, 43.7 ps
+Placed cells               50,179                       25,129 (186,572 at all levels)
+Mutants, all / control     29 of 30, 19 of 20           28 of 30, 16 of 20
+========================== ============================ ============================
+
+Beside them, from the same build: flat timing with both levels' netlists
+and extracted parasitics passes in func, shift and mbist at SS and FF
+(setup +6.1 ps at SS, hold +5.4 ps at FF); scan shifts through all 20 chains
+(36,957 flops); March C- on all 16 macros, started over APB, ends 2,645 core
+cycles after the start write and reports an injected stuck bit on
+``u_part_ne`` bank 2 alone; every control output is known after reset; the
+floorplan, SLVT share, scan chain, macro slack and IR sum checks pass, and
+the clock report finds no check outside the clock plan.
+
+What the release contains
+-------------------------
+
+- RTL (``rtl/``), the testbench and models (``tb/``, ``model/``), the
+  constraints per level and mode (``constraints/``), the flow (``flow/``,
+  ``Makefile``, ``mk/``) and the sign-off configurations (``signoff/``).
+- ``make handoff``: both levels' GDS; the partition's LEF abstract, Liberty
+  at SS, TT and FF and its budgets as an SDC per mode; the top's netlist,
+  SPEF per extraction corner, LEF abstract, Liberty of the whole unit and an
+  SDC per mode, every SDC standing alone.
+- The kill-mask pin order for the depth unit (``doc/kill_pins.txt``, built
+  from the final top database and compared by the top's sign-off).
+- The integration notes (``doc/integration.rst``) and the run records
+  (``runs/``).
+
+Still listed as misses
+----------------------
+
+These stand in ``signoff/pending`` with their figures; neither is a sign-off
+check.
+
+- Hold buffers: after global routing, 2,608 in the partition (5.2% of its
+  cells) and 3,465 at the top (13.9%), against a goal of a few percent. At
+  the top two thirds of the delay that hold repair adds is on input port
+  paths, whose hold follows the top's whole clock latency (about 775 ps at
+  SS). Three trials on the top's clock stage reached 11.1% at best
+  (record 017).
+- The top's mutants are not in CI: in the top's sign-off they took 47
+  minutes in run 46 and 44 in run 51, of which the sign-off tool's
+  preparation of the equivalence proof took 23 and 18, against a CI run of
+  about 20 minutes. They run in every top sign-off.
+
+Margins are thin: hold +5.4 ps at the top at FF and +9.5 ps in the
+partition, setup +6.1 ps in the partition. Every timing figure that involves
+an SRAM bank rests on its typical-only view with 10% derates either way.

@@ -8,7 +8,7 @@ The picture shows the signed-off partition (run 39) and the signed-off top of th
 
 ## Status
 
-Both levels are signed off on the current build. The partition's run 39 (flow of commit 60c400c) ended `SIGNOFF PASS rop_part: 28 passed` with setup +6.1 ps and hold +9.5 ps. The top's run 46 (flow of commit 299129a, built from its clock trim stage on the same partition) ended `SIGNOFF PASS rop_top: 30 passed` with setup +16.3 ps at SS, hold +5.4 ps at FF, no slew pin over the limit (worst 319.6 ps against 320 ps) and IR drop 0.961% on VDD. Two changes closed the top (runs/016). The partition's timing views no longer count each input's driver delay into its arcs, and the top's hold stage also reads flat timing with the partition's netlist and SPEF, since the views carry none of the partition's own on-chip variation. Chain 19's scan-out repeaters now run down the spine and along the foot instead of 147 um over `u_part_sw`. Flat timing across both levels now passes in every mode and corner (hold +5.4 ps at FF), and the clock report, the hand-off, the netlist simulations and the project checks pass on this build (figures below). The release build, from a clean clone of commit ff286c1 with an empty build folder, reproduced both levels' final databases (netlists and DEF byte for byte, GDS but for timestamps), and the partition's release sign-off on it passed (run 50: `SIGNOFF PASS rop_part: 29 passed`, the same figures as run 39). `make signoff`'s own sign-off runs on that build passed too (`SIGNOFF PASS rop_part: 29 passed`, `SIGNOFF PASS rop_top: 31 passed`, with lock, rebuilt, levels and record) and so did every project check, flat timing in every mode and corner, the netlist simulations and the clock report (`make signoff` exit 0). The top's release sign-off has not run yet, so there is no v1.0 tag yet (record 017). Every open item stands in `signoff/pending` with its figure. The RTL was changed after freeze for the rtl check (runs/014).
+Release 1.0 is signed off at both levels. Tag `v1.0` is on commit ff286c1, and its release note is [doc/release.rst](doc/release.rst). From a clean clone of that commit with an empty build folder, `make signoff` built both levels from the RTL to GDS and ran everything below (exit 0), and the release sign-offs then ended `SIGNOFF PASS rop_part: 29 passed` (run 50) and `SIGNOFF PASS rop_top: 31 passed` (run 51), lock and record among them (record 017). The build reproduced the final databases of the partition's run 39 and the top's run 46 (netlists and DEF byte for byte, SPEF but for its date line, GDS but for timestamps), so the figures below are those of runs 50 and 51 and equal those of runs 39 and 46. At the top, setup is +16.3 ps at SS, hold +5.4 ps at FF, no slew pin is over the limit (worst 319.6 ps against 320 ps) and IR drop is 0.961% on VDD. Two changes closed the top (runs/016). The partition's timing views no longer count each input's driver delay into its arcs, and the top's hold stage also reads flat timing with the partition's netlist and SPEF, since the views carry none of the partition's own on-chip variation. Chain 19's scan-out repeaters run down the spine and along the foot instead of 147 um over `u_part_sw`. Flat timing across both levels passes in every mode and corner (hold +5.4 ps at FF), and the clock report, the hand-off, the netlist simulations and the project checks pass on the release build. Two targets are still missed and stand in `signoff/pending` with their figures: the top's hold buffers (13.9% of its cells) and the top's mutants in CI. The RTL was changed after freeze for the rtl check (runs/014).
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
@@ -17,30 +17,30 @@ Both levels are signed off on the current build. The partition's run 39 (flow of
 | Hit latency, north port to bank | at most 24 cycles | 11 | `tests/directed` latency |
 | Read-to-write latency L | at most 32 cycles | 25 | `tests/directed` tracker |
 | BIST, March C- on 16 macros, RTL | within 12,000 cycles | 3,893 (bench), 4,710 (all lines dirty) | bench run `bist`, `tests/top` |
-| Coverage, lines and branches | at least 90% | partition 100% / 99.38%, top 100% / 99.48% | runs 39, 46 |
-| Mutants | 85% of 30, 70% of 20 control | partition 29 of 30 and 19 of 20, top 28 of 30 and 16 of 20 | runs 39, 46 |
-| Partition setup and hold, sign-off | no negative slack | +6.1 ps at SS, +9.5 ps at FF | run 39 |
-| Partition clock slew at TT, skew, latency | at most 60 ps | 43.1 ps, 46.1 ps, 324.6 ps at SS, no clock slew ECO | run 39 |
-| Partition power, IR drop | share 0.5% | 30.2 mW, 0.43% | run 39 |
-| Partition routing, DRC, LVS | clean | clean | run 39 |
-| Partition outline | die at most 15,700 um2 | 109.944 x 142.56 um, 15,674 um2 | run 39 |
-| Top outline | bounding box at most 80,600 um2 | 252.072 x 319.68 um, 80,582 um2 | run 46 |
-| Top setup, sign-off | no negative slack | +16.3 ps at SS | run 46 |
-| Top hold, sign-off | no negative slack | +5.4 ps at FF, +14.2 ps at SS, every mode | run 46 |
-| Top slew | at most 320 ps | worst 319.6 ps (`place4467/Y`), no pin over | run 46 |
-| Top crossings, rtl comparison | bounded, equal | pass | run 46 |
-| Top IR drop with the partitions' power | share 1.5% | VDD 0.961%, VSS 0.799% | run 46 |
-| Whole unit power | | 129.4 mW | run 46 |
-| IR drop, both levels added | 2% per rail | VDD 1.388%, VSS 1.190% | `make check-ir` on runs 39, 46 |
-| BIST on the assembled netlist, one faulty macro | done within 12,000 cycles, the fault on exactly its macro | 2,645 cycles, `u_part_ne` bank 2 alone | `make bist-gate` on runs 39, 46 |
-| Scan chains, 20, each at most 2,000 flops | shift clean | 36,957 flops through 20 chains | `make scan-sim`, `make check-scan-chains` on runs 39, 46 |
-| Top clock | skew at most 80 ps, gated branches within 25 ps | skew 43.2 ps, worst gated branch +16.9 ps at SS, +13.5 ps at FF | `make clock-report` on the final databases of record 016 |
-| Flat timing, both levels | no negative slack | passes in func, shift and mbist at SS and FF: setup +6.1 ps at SS (inside a partition), hold +5.4 ps at FF | `make flat-timing FLAT_SOURCE=flow` on the final databases of record 016 |
-| Partitions' registers against the top's | within 25 ps | +2.0 to +15.1 ps at SS, +3.1 to +16.6 ps at FF | `make clock-report FLAT_SOURCE=flow`, record 016 |
+| Coverage, lines and branches | at least 90% | partition 100% / 99.38%, top 100% / 99.48% | runs 50, 51 (= 39, 46) |
+| Mutants | 85% of 30, 70% of 20 control | partition 29 of 30 and 19 of 20, top 28 of 30 and 16 of 20 | runs 50, 51 (= 39, 46) |
+| Partition setup and hold, sign-off | no negative slack | +6.1 ps at SS, +9.5 ps at FF | run 50 (= 39) |
+| Partition clock slew at TT, skew, latency | at most 60 ps | 43.1 ps, 46.1 ps, 324.6 ps at SS, no clock slew ECO | run 50 (= 39) |
+| Partition power, IR drop | share 0.5% | 30.2 mW, 0.43% | run 50 (= 39) |
+| Partition routing, DRC, LVS | clean | clean | run 50 (= 39) |
+| Partition outline | die at most 15,700 um2 | 109.944 x 142.56 um, 15,674 um2 | run 50 (= 39) |
+| Top outline | bounding box at most 80,600 um2 | 252.072 x 319.68 um, 80,582 um2 | run 51 (= 46) |
+| Top setup, sign-off | no negative slack | +16.3 ps at SS | run 51 (= 46) |
+| Top hold, sign-off | no negative slack | +5.4 ps at FF, +14.2 ps at SS, every mode | run 51 (= 46) |
+| Top slew | at most 320 ps | worst 319.6 ps (`place4467/Y`), no pin over | run 51 (= 46) |
+| Top crossings, rtl comparison | bounded, equal | pass | run 51 (= 46) |
+| Top IR drop with the partitions' power | share 1.5% | VDD 0.961%, VSS 0.799% | run 51 (= 46) |
+| Whole unit power | | 129.4 mW | run 51 (= 46) |
+| IR drop, both levels added | 2% per rail | VDD 1.388%, VSS 1.190% | `make check-ir` in the release build |
+| BIST on the assembled netlist, one faulty macro | done within 12,000 cycles, the fault on exactly its macro | 2,645 cycles, `u_part_ne` bank 2 alone | `make bist-gate` in the release build |
+| Scan chains, 20, each at most 2,000 flops | shift clean | 36,957 flops through 20 chains | `make scan-sim`, `make check-scan-chains` in the release build |
+| Top clock | skew at most 80 ps, gated branches within 25 ps | skew 43.2 ps, worst gated branch +16.9 ps at SS, +13.5 ps at FF | `make clock-report` in the release build (record 017) |
+| Flat timing, both levels | no negative slack | passes in func, shift and mbist at SS and FF: setup +6.1 ps at SS (inside a partition), hold +5.4 ps at FF | `make flat-timing` in the release build (record 017) |
+| Partitions' registers against the top's | within 25 ps | +2.0 to +15.1 ps at SS, +3.1 to +16.6 ps at FF | `make clock-report` in the release build (record 017) |
 | Hold buffers | a few percent of cells | after global routing, partition 2,608 (5.2%), top 3,465 (13.9%), and 235 more at the top's hold stage; runs 29 and 31 had 15% and 29% | `scripts/hold_buffers.tcl`, records 015 and 016 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make handoff` built all on runs 39 and 46; the six SDCs stand alone | record 016 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make handoff` built all in the release build; the six SDCs stand alone | records 016, 017 |
 
-The partition's figures come from the flow of commit 60c400c (record 015) and the top's from the flow of commit 299129a (record 016), on the same partition databases. Runs are listed in [runs/](runs/README.rst). The SRAM has a typical timing view only, so every timing figure that involves a bank is an estimate. On this build, `make scan-sim bist-gate reset-x` passed (20 chains and 36,957 flops shift clean, BIST done 2,645 core cycles after the start write with the stuck bit reported on `u_part_ne` bank 2 alone, every control output known after reset), and `make -k checks` passed the floorplan, SLVT share, scan chain, macro slack and IR sum checks (the IR sum once run 46 had written its report).
+The figures come from the release build of commit ff286c1 (tag `v1.0`, record 017): the release sign-off runs 50 and 51, and the project checks, netlist simulations, flat timing and clock report that `make signoff` ran in the same build folder. Its stages gave the same databases as the builds of records 015 (partition) and 016 (top). Runs are listed in [runs/](runs/README.rst). The SRAM has a typical timing view only, so every timing figure that involves a bank is an estimate. In the release build, `make scan-sim bist-gate reset-x` passed (20 chains and 36,957 flops shift clean; BIST done 2,645 core cycles after the start write, with the controller's own count, read over APB, at 2,618, and the stuck bit reported on `u_part_ne` bank 2 alone; every control output known after reset), and `make -k checks` passed the floorplan, SLVT share, scan chain, macro slack and IR sum checks.
 
 Known weaknesses of this pass:
 
@@ -90,6 +90,5 @@ The flow needs OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog, P
 
 ## Open items
 
-- The release run: `make signoff` from a clean checkout of one commit, then both levels' sign-off with `--release`, a `v1.0` tag and its release note. That build, from commit ff286c1 (record 017), gave the same final databases as runs 39 and 46; `make signoff`'s sign-off runs and the partition's release sign-off (run 50) passed, and the top's release sign-off is still to run.
 - Hold buffers at the top: 13.9% of its cells after global routing, above a few percent. Two thirds of the delay that repair adds is on input port paths, whose hold follows the top's whole clock latency (record 017). Three trials on the clock stage (no hold repair there, a shared trunk, shared balancing delay; runs 47 to 49, branch `trial/top-clock-trunk`) reached 11.1% at best. A shorter way from the clock port to the partitions' pins, which would lower every branch's latency, was not tried.
-- The top's mutants in CI: in sign-off run 46 the check took 47 minutes, 23 of them in the Yosys step that prepares the proof of equivalent mutants (one core, 15 GB peak), before the 100 mutant runs (12 minutes at 9 jobs), against a CI run of about 21 minutes. They run in every sign-off of the top but not in CI.
+- The top's mutants in CI: in sign-off run 46 the check took 47 minutes, 23 of them in the Yosys step that prepares the proof of equivalent mutants (one core, 15 GB peak), before the 100 mutant runs (12 minutes at 9 jobs), and in release run 51 it took 44 minutes, 18 of them in that step, against a CI run of about 21 minutes. They run in every sign-off of the top but not in CI.
