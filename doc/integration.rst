@@ -509,8 +509,11 @@ Known limitations
 - The input ports' hold budgets (minimum delay 0 from the clock at one
   reference register) cost the top most of its hold buffers, since the
   top's clock latency is 650 to 750 ps at SS and the derates count all of
-  it on those paths. A source that holds its data longer than the budget
-  would need none of them, but the block does not rely on that.
+  it on those paths. Since the top's registers are balanced to the
+  partitions' registers, the latency cannot fall much below about 500 ps
+  at SS with any tree of this top (runs/018). A source that holds its data
+  longer than the budget would need none of them, but the block does not
+  rely on that.
 - The top's Liberty views time the partitions by their own views, so paths
   inside a partition appear only as its arcs.
 - OpenROAD's ``write_timing_model`` leaves the derates out of a view, so the

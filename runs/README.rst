@@ -66,6 +66,7 @@ Run  Level     Stage         WNS ps  TNS ps  Hold ps  Overflow  DRC     Area um2
 49   rop_top   global route  +13.6   0       +4.2     0         n/a     66,845    23,870  6,354  `017`_
 50   rop_part  sign-off      +6.1    0       +9.5     0         0       8,776     50,179  7,653  `017`_
 51   rop_top   sign-off      +16.3   0       +5.4     0         0       66,953    25,129  6,354  `017`_
+52   rop_top   global route  +13.4   0       +2.8     0         n/a     66,838    23,820  6,354  `018`_
 ===  ========  ============  ======  ======  =======  ========  ======  ========  ======  =====  ======
 
 Run 3 used partition views written from the placed partition, runs 5, 6
@@ -91,7 +92,11 @@ Run 35's timing is the flow timer's on extracted parasitics with the
 partition's final views. Run 37 is the sign-off of a top taken from run 35
 through the clock slew, ECO and final stages in a separate build folder,
 with the hold buffer stage skipped, because that stage's reroute was killed
-for memory.
+for memory. Runs 47 to 49 and 52 are trials of the top's clock stage, each
+followed by global routing, from the placed top of runs/015 on the early
+views, in a separate build folder (runs/017, runs/018). Runs 50 and 51 are
+the release sign-offs of version 1.0, on the release build of commit
+ff286c1 (runs/017).
 
 .. _001: 001-rop-part-placement.rst
 .. _002: 002-rop-top-placement.rst
@@ -110,6 +115,7 @@ for memory.
 .. _015: 015-grid-restitch-trim.rst
 .. _016: 016-views-flat-hold-scan-out.rst
 .. _017: 017-release-build-hold-causes.rst
+.. _018: 018-top-clock-latency.rst
 
 ``layout.png`` shows runs 39 and 46. It is drawn by
 ``scripts/layout_picture.py`` at 2 pixels per um from

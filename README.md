@@ -48,7 +48,7 @@ Known weaknesses of this pass:
 - The early views, on which the top was floorplanned, placed, clocked and routed, still count the inputs' driver delays. Only the final views, read from the clock trim stage on, were written again.
 - Margins are thin: top hold +5.4 ps at FF, the worst slew 0.4 ps inside its limit, the partition's setup +6.1 ps, and the flow's own timer gave +2.0 ps of setup at the top on `frag_ready`'s port budget.
 - After routing, extraction speeds the top's free registers (mostly wire) more than its gated branches (mostly balancing buffers). The trim stage corrects this by whole buffers of about 23 ps, so a branch can stay up to about 12 ps off (+16.9 ps worst after it).
-- The top's tree matches the partitions' inner latency with a separate string of 8 to 15 delay buffers in each branch, straight from the clock port, so two branches share only the port and the flow's timer credits no clock reconvergence pessimism between them (0.0 ps on the paths read in record 017). With 700 to 870 ps of latency at SS on global-route parasitics, the 5% derates alone spread two branches' arrivals by 70 to 85 ps. Input port paths get no reconvergence credit even where their reference register shares the clock path (trial run 49). This sets most of the top's hold buffers: two thirds of the delay that repair adds is on input port paths, the rest mostly between branches (record 017).
+- The top's tree matches the partitions' inner latency with a separate string of 8 to 17 delay buffers in each branch, straight from the clock port, so two branches share only the port and the flow's timer credits no clock reconvergence pessimism between them (0.0 ps on the paths read in record 017). The strings are the tree builder's own latency balancing (95 delay buffers), and they overshoot: right after the tree the latest branch stood 100 to 135 ps behind the partitions' registers, and the flow's balancing then raised every branch to it (record 018). With 700 to 870 ps of latency at SS on global-route parasitics, the 5% derates alone spread two branches' arrivals by 70 to 85 ps. Input port paths get no reconvergence credit even where their reference register shares the clock path (trial run 49). This sets most of the top's hold buffers: two thirds of the delay that repair adds is on input port paths, the rest mostly between branches (record 017).
 - The scan re-stitch ends chain 19 at the north end of the spine, far from its port, and a stage after routing places its scan-out repeaters by the spine. The re-stitch itself was not changed, since that rebuilds the top from its clock tree.
 - The ir run places a partition's whole current on its M6 straps at the partition's centre line, and the grid was sized against that placement. The partition's own analysis feeds the same straps as ideal sources. Neither is the real spread.
 
@@ -66,7 +66,7 @@ The partition is 1.7 times its cell estimate at `BLEND_SLICES = 2`. The blend da
 | `flow/` | Tcl flow on Yosys and OpenROAD, per-level setup, floorplan and clock scripts |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations with the locked limits |
 | `tests/` | unit and directed tests; `tests/cases/` holds inputs the project writes |
-| `scripts/` | test runner, project checks (floorplan, scan chains, Vt, macro slack, IR sum), flat timing, clock report, hold buffer counts and causes, bump feed points, layout picture |
+| `scripts/` | test runner, project checks (floorplan, scan chains, Vt, macro slack, IR sum), flat timing, clock report, hold buffer counts and causes, clock paths and a tree builder probe, bump feed points, layout picture |
 | `runs/` | run table, run records and the layout picture |
 
 ## Tools
@@ -90,5 +90,5 @@ The flow needs OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog, P
 
 ## Open items
 
-- Hold buffers at the top: 13.9% of its cells after global routing, above a few percent. Two thirds of the delay that repair adds is on input port paths, whose hold follows the top's whole clock latency (record 017). Three trials on the clock stage (no hold repair there, a shared trunk, shared balancing delay; runs 47 to 49, branch `trial/top-clock-trunk`) reached 11.1% at best. A shorter way from the clock port to the partitions' pins, which would lower every branch's latency, was not tried.
+- Hold buffers at the top: 13.9% of its cells after global routing in the release flow, above a few percent. Two thirds of the delay that repair adds is on input port paths, whose hold follows the top's whole clock latency (record 017). Three trials on the clock stage (no hold repair there, a shared trunk, shared balancing delay; runs 47 to 49, branch `trial/top-clock-trunk`) reached 11.1% at best, and a fourth (run 52, branch `trial/top-clock-center`: a repeated spine from the clock port to the die's centre and the partitions', the gates' and the free registers' roots side by side there) reached 10.0%, with 28% less delay for repair to add (record 018). What limits it is the input budgets: with a minimum delay of 0 from a register's clock, no reconvergence credit on those paths and 5% derates each way, a path from an input needs about a tenth of the latency plus 23 ps, and the top's latency cannot fall much below about 500 ps at SS, since its registers are balanced to the partitions' registers, 304 ps behind their clock pin. Run 52's clock stage is not in the release flow: it needs the top rebuilt from its clock stage and signed off again.
 - The top's mutants in CI: in sign-off run 46 the check took 47 minutes, 23 of them in the Yosys step that prepares the proof of equivalent mutants (one core, 15 GB peak), before the 100 mutant runs (12 minutes at 9 jobs), and in release run 51 it took 44 minutes, 18 of them in that step, against a CI run of about 21 minutes. They run in every sign-off of the top but not in CI.
