@@ -137,7 +137,14 @@ gates, and a gate of the arbiter's FIFO and its three levels add another
 130 ps. The partitions' root was found at (126.0, 291.3) after the stage,
 120 um from where the trunk placed it (126.0, 170.9, at the middle of the
 four pins), so the north partitions' pins come at about 300 ps without
-balancing and the south ones at about 220; what moved it was not found.
+balancing and the south ones at about 220. The tree builder moved it: each
+of the three roots ended beside the root buffer that the tree builder made
+for its net (``clk_part_root`` at (126.0, 291.3) by ``clkbuf_0_clk_part``
+at (126.0, 291.6), ``clk_core_root`` at (121.1, 160.1) by
+``clkbuf_0_clk_core`` at (121.1, 160.4), ``clk_free_root`` at
+(113.2, 144.7) by ``clkbuf_0_clk_regs`` at (113.2, 145.3)), and for the
+four partition pins it made a tree of two clusters ("Sinks 2") rooted at
+the north pair.
 
 What limits the input ports
 ---------------------------
@@ -167,5 +174,8 @@ This was the fourth trial on the top's hold buffers, and the best figure,
 10.0% after global routing, is a trial's, not the release flow's (13.9%).
 The miss stays listed. Taking run 52's clock stage into the flow needs the
 top rebuilt from its clock stage and signed off again, which did not fit in
-this session; the partitions' root should then stand where the trunk
-places it.
+this session. The four partition pins would then need a tree of the flow's
+own rather than the tree builder's, which moves the net's driver to the
+root it chooses; the top's latest gated branches, at about 569 ps before
+balancing in run 52, would then set the latency instead of the north
+partitions (about 604 ps with their inner latency).
