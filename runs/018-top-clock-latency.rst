@@ -176,6 +176,9 @@ The miss stays listed. Taking run 52's clock stage into the flow needs the
 top rebuilt from its clock stage and signed off again, which did not fit in
 this session. The four partition pins would then need a tree of the flow's
 own rather than the tree builder's, which moves the net's driver to the
-root it chooses; the top's latest gated branches, at about 569 ps before
-balancing in run 52, would then set the latency instead of the north
-partitions (about 604 ps with their inner latency).
+root it chooses. How much that could still take off is bounded by the top's
+own branches: in run 52's clock stage the arbiter's gated branches, the
+latest, came at 497 to 511 ps at SS with the delay of their balancing
+buffers taken out (``scripts/clock_paths.tcl`` with ``STAGE`` set to that
+database), against 643 to 666 ps with it. Those figures leave the wire in
+front of each balancing buffer out as well, so they are a lower bound.
