@@ -136,8 +136,8 @@ centre, the gates' tree takes four levels (278 to 439 ps) to reach 56
 gates, and a gate of the arbiter's FIFO and its three levels add another
 130 ps. The partitions' root was found at (126.0, 291.3) after the stage,
 120 um from where the trunk placed it (126.0, 170.9, at the middle of the
-four pins), so the north partitions' pins come at about 300 ps without
-balancing and the south ones at about 220. The tree builder moved it: each
+four pins); the north partitions' pins came at 351 ps and the south ones
+at 344, through one and three balancing buffers. The tree builder moved it: each
 of the three roots ended beside the root buffer that the tree builder made
 for its net (``clk_part_root`` at (126.0, 291.3) by ``clkbuf_0_clk_part``
 at (126.0, 291.6), ``clk_core_root`` at (121.1, 160.1) by
@@ -157,8 +157,8 @@ register at latency L needs about 0.10 L + 23 ps minus its own shortest
 delay. The top's registers are balanced to the partitions' registers (the
 clock plan allows 25 ps between them), and those sit 304 ps behind the
 partition's clock pin at SS in the early views. With about 200 ps to reach
-the partitions' pins from a port at the die's edge (run 52's came at 220
-to 300 ps before balancing), L cannot fall much below about 500 ps at SS,
+the partitions' pins from a port at the die's edge (run 52's spine alone
+takes 173 ps to the centre), L cannot fall much below about 500 ps at SS,
 where each input path would still need about 73 ps less its own delay.
 The 383 input endpoints of ``axi_rdata``,
 ``frag_data`` and ``kill_mask`` therefore need hold buffers with any tree
@@ -180,5 +180,5 @@ root it chooses. How much that could still take off is bounded by the top's
 own branches: in run 52's clock stage the arbiter's gated branches, the
 latest, came at 497 to 511 ps at SS with the delay of their balancing
 buffers taken out (``scripts/clock_paths.tcl`` with ``STAGE`` set to that
-database), against 643 to 666 ps with it. Those figures leave the wire in
+database), against 641 to 666 ps with it. Those figures leave the wire in
 front of each balancing buffer out as well, so they are a lower bound.
