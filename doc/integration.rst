@@ -510,7 +510,7 @@ Known limitations
   reference register) cost the top most of its hold buffers, since the
   top's clock latency is 650 to 750 ps at SS and the derates count all of
   it on those paths. Since the top's registers are balanced to the
-  partitions' registers, the latency cannot fall much below about 500 ps
+  partitions' registers, the latency cannot fall much below about 550 ps
   at SS with any tree of this top (runs/018). A source that holds its data
   longer than the budget would need none of them, but the block does not
   rely on that.

@@ -88,8 +88,8 @@ check.
   the top two thirds of the delay that hold repair adds is on input port
   paths, whose hold follows the top's whole clock latency (about 775 ps at
   SS). Three trials on the top's clock stage reached 11.1% at best
-  (record 017), and a fourth, made after the release on a trial branch,
-  10.0% (record 018); none of them is in the release.
+  (record 017), and two more, made after the release on a trial branch,
+  10.0% and 8.2% (record 018); none of them is in the release.
 - The top's mutants are not in CI: in the top's sign-off they took 47
   minutes in run 46 and 44 in run 51, of which the sign-off tool's
   preparation of the equivalence proof took 23 and 18, against a CI run of

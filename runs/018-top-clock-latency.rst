@@ -26,6 +26,9 @@ What was run
   (commit aa3de88, on top of ``trial/top-clock-trunk``). It is not in the
   release flow. ``scripts/hold_causes.tcl`` was also run again on run 49's
   database with ``HOLD_BELOW=15`` for the comparison below.
+- Run 53: a fifth trial, the same way, from run 52's code with the
+  partitions' pins taken off the tree builder (commit 48e6162 on the same
+  branch).
 
 Where the release top's latency comes from
 ------------------------------------------
@@ -156,29 +159,70 @@ uncertainty and the repair's 15 ps margin, a path from an input to a
 register at latency L needs about 0.10 L + 23 ps minus its own shortest
 delay. The top's registers are balanced to the partitions' registers (the
 clock plan allows 25 ps between them), and those sit 304 ps behind the
-partition's clock pin at SS in the early views. With about 200 ps to reach
-the partitions' pins from a port at the die's edge (run 52's spine alone
-takes 173 ps to the centre), L cannot fall much below about 500 ps at SS,
-where each input path would still need about 73 ps less its own delay.
-The 383 input endpoints of ``axi_rdata``,
-``frag_data`` and ``kill_mask`` therefore need hold buffers with any tree
-of this top; a lower latency only shortens them. Reaching a few percent of
-the top's cells would need the input budgets, the derates or the
-partitions' inner latency to change, and none of those is the flow's to
-change.
+partition's clock pin at SS in the early views. The partitions' pins lie
+up to 290 um from the clock port, and in run 53 (below) they came at 254
+to 269 ps, so L cannot fall much below about 550 ps at SS, where each
+input path would still need about 78 ps less its own delay. The 383 input
+endpoints of ``axi_rdata``, ``frag_data`` and ``kill_mask`` therefore
+need hold buffers with any tree of this top; a lower latency only shortens them (though in run 53 their
+sum did not fall with the latency). Reaching a few percent of the top's
+cells would need the input budgets (a minimum of 0 ns, in the locked
+limits), the 5% derates (the architecture's) or the partitions' inner
+latency (the released partition's) to change.
+
+Run 53
+------
+
+Run 53 takes the partitions' four pins away from the tree builder: the
+centre drives a chain of the flow's own to a buffer between the two north
+pins and one to a buffer between the two south pins, and the tree builder
+gets only the gates' and the free registers' roots. The spine and the
+chains are repeated every 80 um or less rather than every 40, since the
+spine of run 52 took 31.5 ps per 36 um stage and fewer, longer stages were
+expected to be faster: the port's root buffer, one repeater at
+(125.2, 71.3) and the centre at (123.8, 149.8); one repeater and an end
+buffer on each chain.
+
+==========================  =============  =============
+Top, after global routing   Run 52         Run 53
+==========================  =============  =============
+Hold buffers                2,383 (10.0%)  1,920 (8.2%)
+Functional / scan hop       1,969 / 414    1,538 / 382
+Setup, SS                   +13.4 ps       +12.3 ps
+Hold, SS / FF               +7.3 / +2.8    +13.1 / +4.2
+Standard cells              23,820         23,342
+Overflow                    0              0
+Free registers at SS        699.0 ps       624.7 ps
+Branches after the tree     443 to 632 ps  399 to 564 ps
+Partitions' pins            344 to 352 ps  254 to 269 ps
+==========================  =============  =============
+
+(The last two rows at SS on placement parasitics in the clock stage:
+branch means before balancing, ``FLW-0140`` round 1, and the pins' arrival
+after balancing, from ``scripts/clock_paths.tcl``.) The partitions' pins now
+come 80 to 100 ps earlier, and after balancing the branches stood at 550 to
+581 ps in the clock stage, against 611 to 665 ps in run 52. The hold
+buffers fell by 19%. The delay that repair has to add, with the buffers
+taken out and the 15 ps margin, did not fall with them: 34.2 ns over 1,348
+endpoints, against 33.1 ns over 1,346 in run 52, with ``axi_rdata`` at
+13.8 ns and ``frag_data`` at 9.0 ns. Why the input paths' deficit did not
+follow the lower latency was not found; the budgets count from one
+reference register, so its branch's place among the balanced branches
+(within the plan's 25 ps) counts too.
 
 Outcome
 -------
 
-This was the fourth trial on the top's hold buffers, and the best figure,
-10.0% after global routing, is a trial's, not the release flow's (13.9%).
-The miss stays listed. Taking run 52's clock stage into the flow needs the
-top rebuilt from its clock stage and signed off again, which did not fit in
-this session. The four partition pins would then need a tree of the flow's
-own rather than the tree builder's, which moves the net's driver to the
-root it chooses. How much that could still take off is bounded by the top's
-own branches: in run 52's clock stage the arbiter's gated branches, the
-latest, came at 497 to 511 ps at SS with the delay of their balancing
-buffers taken out (``scripts/clock_paths.tcl`` with ``STAGE`` set to that
-database), against 641 to 666 ps with it. Those figures leave the wire in
-front of each balancing buffer out as well, so they are a lower bound.
+These were the fourth and fifth trials on the top's hold buffers, and the
+best figure, 8.2% after global routing (run 53), is a trial's, not the
+release flow's (13.9%). The miss stays listed. Taking run 53's clock stage
+into the flow needs the top rebuilt from its clock stage and signed off
+again: in the release build the top's stages from the clock tree to the
+final database took about 4 h 45 min (beside the partition's stages for
+part of it) and its sign-off 49 minutes, which did not fit in this
+session. In run 53's clock stage the arbiter's gated
+branches, the latest, came at 454 to 472 ps at SS with the delay of their
+balancing buffers taken out (``scripts/clock_paths.tcl``), a lower bound
+since that leaves out the wire in front of each balancing buffer too, and
+the partitions' registers at about 560 ps (pins at 254 to 269 ps plus 304 ps
+inside). The partitions' inner latency now sets the top's.

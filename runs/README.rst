@@ -67,6 +67,7 @@ Run  Level     Stage         WNS ps  TNS ps  Hold ps  Overflow  DRC     Area um2
 50   rop_part  sign-off      +6.1    0       +9.5     0         0       8,776     50,179  7,653  `017`_
 51   rop_top   sign-off      +16.3   0       +5.4     0         0       66,953    25,129  6,354  `017`_
 52   rop_top   global route  +13.4   0       +2.8     0         n/a     66,838    23,820  6,354  `018`_
+53   rop_top   global route  +12.3   0       +4.2     0         n/a     66,802    23,342  6,354  `018`_
 ===  ========  ============  ======  ======  =======  ========  ======  ========  ======  =====  ======
 
 Run 3 used partition views written from the placed partition, runs 5, 6
@@ -92,7 +93,7 @@ Run 35's timing is the flow timer's on extracted parasitics with the
 partition's final views. Run 37 is the sign-off of a top taken from run 35
 through the clock slew, ECO and final stages in a separate build folder,
 with the hold buffer stage skipped, because that stage's reroute was killed
-for memory. Runs 47 to 49 and 52 are trials of the top's clock stage, each
+for memory. Runs 47 to 49, 52 and 53 are trials of the top's clock stage, each
 followed by global routing, from the placed top of runs/015 on the early
 views, in a separate build folder (runs/017, runs/018). Runs 50 and 51 are
 the release sign-offs of version 1.0, on the release build of commit
