@@ -28,7 +28,10 @@ What was run
   database with ``HOLD_BELOW=15`` for the comparison below.
 - Run 53: a fifth trial, the same way, from run 52's code with the
   partitions' pins taken off the tree builder (commit 48e6162 on the same
-  branch).
+  branch). The three trial commits of runs 48, 49, 52 and 53 (c475c69 to
+  48e6162) are also kept as ``runs/018-top-clock-center.patch``, written by
+  ``git format-patch --stdout ff286c1..48e6162``; ``git am`` applies it to
+  commit ff286c1.
 
 Where the release top's latency comes from
 ------------------------------------------
