@@ -208,10 +208,34 @@ come 80 to 100 ps earlier, and after balancing the branches stood at 550 to
 buffers fell by 19%. The delay that repair has to add, with the buffers
 taken out and the 15 ps margin, did not fall with them: 34.2 ns over 1,348
 endpoints, against 33.1 ns over 1,346 in run 52, with ``axi_rdata`` at
-13.8 ns and ``frag_data`` at 9.0 ns. Why the input paths' deficit did not
-follow the lower latency was not found; the budgets count from one
-reference register, so its branch's place among the balanced branches
-(within the plan's 25 ps) counts too.
+13.8 ns and ``frag_data`` at 9.0 ns. One input path shows why (read at SS
+on placement parasitics with the hold buffers taken out, from
+``axi_rdata[10]`` to ``u_arbiter/r_data_q[10]``):
+
+==============================  ============================  ============================
+                                Run 52                        Run 53
+==============================  ============================  ============================
+Reference register (budget)     ``u_kill_in.u_fifo/``         ``u_arbiter/``
+                                ``beat_data[10]``             ``evict_data_q[308]``
+Its clock, early                593.0 ps                      512.6 ps
+Capturing register's, late      655.4 ps                      578.8 ps
+Apart                           62.4 ps                       66.2 ps
+Shared clock path, early/late   360.6 / 406.7 ps              288.3 / 325.4 ps
+Reconvergence credit            0.0 ps                        0.0 ps
+Data path (port, input buffer)  52.9 ps                       52.9 ps
+Slack                           -20.2 ps                      -24.0 ps
+==============================  ============================  ============================
+
+The budgets' reference is the register whose clock comes at the tree's
+mean arrival, so it changes with the tree. The latency fell by 77 ps, which
+took about 8 ps off the derates' spread, but the new reference register
+sits earlier among the balanced branches than the old one did, and the
+capturing branch (``u_arbiter/u_r_gate``) is among the latest in both, so
+the two clocks ended 4 ps further apart. On these paths the branches'
+spread within the clock plan (25 ps) counts as much as the latency. An
+input's capturing branch balanced to the early side of the plan would take
+that back, at the cost of the same amount of the input's setup; that was
+not tried.
 
 Outcome
 -------
