@@ -32,6 +32,11 @@ What was run
   48e6162) are also kept as ``runs/018-top-clock-center.patch``, written by
   ``git format-patch --stdout ff286c1..48e6162``; ``git am`` applies it to
   commit ff286c1.
+- On runs 52 and 53 after global routing: the worst hold path from
+  ``axi_rdata[10]`` at SS (``report_checks -path_delay min -format
+  full_clock_expanded``), in a short session that takes the hold buffers out
+  as ``scripts/hold_causes.tcl`` does; that session is not in the
+  repository.
 
 Where the release top's latency comes from
 ------------------------------------------
