@@ -1,14 +1,16 @@
 Release 1.0
 ===========
 
-Tag ``v1.0``, on commit ff286c1. The tag was made once both release
-sign-offs below had passed; this note was written after it, so it is not in
-the tagged commit, whose flow, constraints and RTL it describes.
+Release 1.0 is commit ff286c126aba6b1d1b7d02badff387660cdbcfbf on branch
+``main``. This note was written after both release sign-offs below had
+passed, so it is not in that commit, whose flow, constraints and RTL it
+describes. A release is named by its full commit hash, since only ``main``
+is kept.
 
 How it was built
 ----------------
 
-From a clean clone of commit ff286c1 with an empty build folder::
+From a clean clone of that commit with an empty build folder::
 
     make -j2 signoff
     signoff run signoff/rop_part.toml --release -j 5 --out build/signoff-release/rop_part
@@ -49,9 +51,22 @@ Die                        109.944 x 142.56 um          252.072 x 319.68 um
 Power                      30.2 mW                      129.4 mW, the whole unit
 IR drop                    0.43%                        VDD 0.961%
 Clock latency, skew        324.6 ps at SS, 46.1 ps      774.7 ps at SS, 43.7 ps
-Placed cells               50,179                       25,129 (186,572 at all levels)
+Placed cells               50,179                       25,129
+Synthesized logic cells    42,344                       17,196 (186,572 at all levels)
 Mutants, all / control     29 of 30, 19 of 20           28 of 30, 16 of 20
 ========================== ============================ ============================
+
+The cell figures are the sign-off tool's. Placed cells count every
+standard cell of the final layout but fill, decap and tap cells, so they
+include the scan flops, the clock tree and its balancing buffers, and the
+repair and hold buffers. At the top the four partitions are macros and not
+counted, so the whole unit holds 4 x 50,179 + 25,129 = 225,845 placed cells.
+The figure at all levels (``all_levels_cells``) is the synthesized logic
+cells instead, buffers and ties aside, of each level's netlist, with every
+partition copy counted: 4 x 42,344 + 17,196 = 186,572. Counting every cell
+of synthesis, the unit has 4 x 45,844 + 18,385 = 201,761. The hold buffers
+after global routing (2,608 in the partition, 3,465 at the top, and 235
+more at the top's hold stage) are among the placed cells.
 
 Beside them, from the same build: flat timing with both levels' netlists
 and extracted parasitics passes in func, shift and mbist at SS and FF

@@ -3,6 +3,10 @@
 
 SIGNOFF_JOBS ?= 8
 
+# SIGNOFF_FLAGS=--release runs both sign-offs at the release bars, so that a
+# release build needs no second run of the top's mutants.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
 signoff: final-part final-top
-	SIGNOFF_JOBS=$(SIGNOFF_JOBS) bash scripts/signoff_all.sh
+	SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" bash scripts/signoff_all.sh

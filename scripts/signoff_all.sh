@@ -4,13 +4,14 @@
 # Every step runs, and the script fails when any of them did.
 set -uo pipefail
 jobs=${SIGNOFF_JOBS:-8}
+read -r -a flags <<< "${SIGNOFF_FLAGS:-}"
 status=0
 
-signoff run signoff/rop_part.toml -j "$jobs" || status=1
+signoff run signoff/rop_part.toml "${flags[@]}" -j "$jobs" || status=1
 
 # The top's run compares the kill-mask pin order with the hand-off's.
 make handoff || status=1
-signoff run signoff/rop_top.toml -j "$jobs" || status=1
+signoff run signoff/rop_top.toml "${flags[@]}" -j "$jobs" || status=1
 make -k checks flat-timing scan-sim bist-gate reset-x || status=1
 make clock-report CLOCK_STAGE=6_final || status=1
 
