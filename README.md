@@ -86,9 +86,8 @@ The flow needs OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog, P
     signoff run signoff/rop_part.toml
     signoff run signoff/rop_top.toml
 
-`make test` prints one line per suite and closes with `N passed, N failed`. Each stage writes a database and a report to `build/LEVEL/` and is redone only when the content of its inputs changes. The continuous integration script `.ci/run` runs the tests, the function checks and coverage of both levels with mutants on the partition, the partition through placement with its floorplan check and the check's fault case, and `signoff run --early` on both levels. The last whole CI run, from a fresh clone of commit 7dac946 with an empty HOME and build folder, passed in 21 min 42 s.
+`make test` prints one line per suite and closes with `N passed, N failed`. Each stage writes a database and a report to `build/LEVEL/` and is redone only when the content of its inputs changes. The continuous integration script `.ci/run` runs the tests, the function checks and coverage of both levels with mutants at both levels, the partition through placement with its floorplan check and the check's fault case, and `signoff run --early` on both levels. The top's mutant check starts first and the rest runs beside it. It sets CI's time, about 25 minutes, above the aim of 20, because the sign-off tool prepares the proof of equivalent mutants in two single-core Yosys steps of about 21 minutes and 15 GB each. The other jobs are sized to fit beside them on 15 cores and 48 GB: a whole CI run from a fresh clone with an empty HOME and build folder, of commit f72bb68 with this `.ci/run` and nothing else changed, passed in 25 min 1 s, beside other runs on the machine, with a peak of about 32.5 GB in its own processes (35.4 GB on the machine).
 
 ## Open items
 
 - Hold buffers at the top: 13.9% of its cells after global routing in the release flow, above a few percent. Two thirds of the delay that repair adds is on input port paths, whose hold follows the top's whole clock latency (record 017). Three trials on the clock stage (no hold repair there, a shared trunk, shared balancing delay; runs 47 to 49, branch `trial/top-clock-trunk`) reached 11.1% at best, a fourth (run 52, branch `trial/top-clock-center`: a repeated spine from the clock port to the die's centre and the partitions', the gates' and the free registers' roots side by side there) reached 10.0%, and a fifth (run 53, the partitions' pins on repeater chains of the flow's own, since the tree builder moves a net's driver to the root it picks) 8.2%, with the free registers at 625 ps at SS after global routing against 699 ps in run 52 (record 018). What limits it is the input budgets: with a minimum delay of 0 from a register's clock, no reconvergence credit on those paths and 5% derates each way, a path from an input needs about a tenth of the latency plus 23 ps, and the top's latency cannot fall much below about 550 ps at SS, since its registers are balanced to the partitions' registers, 304 ps behind their clock pins, which lie up to 290 um from the clock port. Run 53's clock stage is not in the release flow: it needs the top rebuilt from its clock stage and signed off again (about 5.5 hours).
-- The top's mutants in CI: in sign-off run 46 the check took 47 minutes, 23 of them in the Yosys step that prepares the proof of equivalent mutants (one core, 15 GB peak), before the 100 mutant runs (12 minutes at 9 jobs), and in release run 51 it took 44 minutes, 18 of them in that step, against a CI run of about 21 minutes. They run in every sign-off of the top but not in CI.
