@@ -128,10 +128,11 @@ $(addprefix $(PART)/,$(PART_VIEWS)) &: $(STAMPS)/part_abstract.sum
 # GDS; the top's hold stage reads them for flat timing.
 $(PART)/6_final.v $(PART)/6_final.spef: $(PART)/6_final.gds ;
 
-# Early views, from the partition's clock tree with placement parasitics: the
-# top is floorplanned, placed, clocked and routed on them while the partition
-# routes. From its clock slew stage on the top reads the routed partition's
-# views, after checking that the abstract it was routed against is the same.
+# Early views, from the partition's clock tree with placement parasitics.
+# Their latency is not the routed partition's (runs/019), so the top is built
+# on the final views from its floorplan on. A trial of the top's stages can
+# start before the partition is routed with TOP_VIEWS=$(PART)/early; from
+# the clock trim stage on the abstract must then be the final one.
 EARLY := $(PART)/early
 $(eval $(call stamp,part_early,$(PART)/4_cts.odb flow/abstract.tcl))
 $(addprefix $(EARLY)/,$(PART_VIEWS)) &: $(STAMPS)/part_early.sum
@@ -145,6 +146,8 @@ early-part: $(PART)/3_place.odb
 
 # top level
 
+TOP_VIEWS ?= $(PART)
+
 synth-top: $(TOP)/1_synth.v
 floorplan-top: $(TOP)/2_floorplan.odb
 place-top: $(TOP)/3_place.odb
@@ -157,36 +160,36 @@ $(TOP)/1_synth.v: $(STAMPS)/top_synth.sum
 	mkdir -p $(TOP)/logs
 	LEVEL=rop_top $(YOSYS) -q -l $(TOP)/logs/1_synth.log -c flow/lib/synth.tcl
 
-$(eval $(call stamp,top_floorplan,$(TOP)/1_synth.v $(addprefix $(EARLY)/,$(PART_VIEWS)) flow/rop_top/setup.tcl flow/rop_top/floorplan.tcl flow/scan.tcl $(FLOW_LIB) constraints/rop_top/func.sdc))
+$(eval $(call stamp,top_floorplan,$(TOP)/1_synth.v $(addprefix $(TOP_VIEWS)/,$(PART_VIEWS)) flow/rop_top/setup.tcl flow/rop_top/floorplan.tcl flow/scan.tcl $(FLOW_LIB) constraints/rop_top/func.sdc))
 $(TOP)/2_floorplan.odb: $(STAMPS)/top_floorplan.sum
-	LEVEL=rop_top PART_VIEWS=$(EARLY) $(OPENROAD) flow/rop_top/floorplan.tcl 2>&1 | tee $(TOP)/logs/2_floorplan.log
+	LEVEL=rop_top PART_VIEWS=$(TOP_VIEWS) $(OPENROAD) flow/rop_top/floorplan.tcl 2>&1 | tee $(TOP)/logs/2_floorplan.log
 	test -f $@
 
 $(eval $(call stamp,top_place,$(TOP)/2_floorplan.odb flow/place.tcl flow/stitch.tcl))
 $(TOP)/3_place.odb: $(STAMPS)/top_place.sum
-	LEVEL=rop_top PART_VIEWS=$(EARLY) $(OPENROAD) flow/place.tcl 2>&1 | tee $(TOP)/logs/3_place.log
+	LEVEL=rop_top PART_VIEWS=$(TOP_VIEWS) $(OPENROAD) flow/place.tcl 2>&1 | tee $(TOP)/logs/3_place.log
 	test -f $@
 
 $(eval $(call stamp,top_cts,$(TOP)/3_place.odb flow/rop_top/clock.tcl flow/lib/balance.tcl flow/rop_top/balance.tcl flow/lib/clock_split.tcl flow/lib/restitch.tcl scripts/clock_plan.tcl))
 $(TOP)/4_cts.odb: $(STAMPS)/top_cts.sum
-	LEVEL=rop_top PART_VIEWS=$(EARLY) $(OPENROAD) flow/rop_top/clock.tcl 2>&1 | tee $(TOP)/logs/4_cts.log
+	LEVEL=rop_top PART_VIEWS=$(TOP_VIEWS) $(OPENROAD) flow/rop_top/clock.tcl 2>&1 | tee $(TOP)/logs/4_cts.log
 	test -f $@
 
 $(eval $(call stamp,top_grt,$(TOP)/4_cts.odb flow/route.tcl flow/rop_top/setup.tcl flow/rop_top/balance.tcl flow/lib/balance.tcl flow/lib/clock_split.tcl scripts/clock_plan.tcl))
 $(TOP)/5_1_grt.odb: $(STAMPS)/top_grt.sum
-	LEVEL=rop_top PART_VIEWS=$(EARLY) $(OPENROAD) flow/route.tcl 2>&1 | tee $(TOP)/logs/5_1_grt.log
+	LEVEL=rop_top PART_VIEWS=$(TOP_VIEWS) $(OPENROAD) flow/route.tcl 2>&1 | tee $(TOP)/logs/5_1_grt.log
 	test -f $@
 
 $(eval $(call stamp,top_route,$(TOP)/5_1_grt.odb flow/detail_route.tcl))
 $(TOP)/5_route.odb: $(STAMPS)/top_route.sum
-	LEVEL=rop_top PART_VIEWS=$(EARLY) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(TOP)/logs/5_route.log
+	LEVEL=rop_top PART_VIEWS=$(TOP_VIEWS) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(TOP)/logs/5_route.log
 	test -f $@
 
 # Gated branches that extraction moves outside the clock plan lose or gain
 # delay buffers in front of their gates (flow/rop_top/clock_trim.tcl).
 $(eval $(call stamp,top_trim,$(TOP)/5_route.odb $(addprefix $(PART)/,$(PART_VIEWS)) flow/rop_top/clock_trim.tcl flow/rop_top/clock_trim_apply.tcl flow/rop_top/balance.tcl flow/lib/balance.tcl scripts/clock_plan.tcl))
 $(TOP)/5_trim.odb: $(STAMPS)/top_trim.sum
-	cmp $(EARLY)/rop_part.lef $(PART)/rop_part.lef
+	cmp $(TOP_VIEWS)/rop_part.lef $(PART)/rop_part.lef
 	LEVEL=rop_top $(OPENROAD) flow/rop_top/clock_trim.tcl 2>&1 | tee $(TOP)/logs/5_trim.log
 	test -f $@
 
@@ -201,7 +204,7 @@ $(TOP)/5_trim.odb: $(STAMPS)/top_trim.sum
 # then, so the full reroute takes 10 threads, beside the partition's sign-off.
 $(eval $(call stamp,top_hold,$(TOP)/5_trim.odb $(addprefix $(PART)/,$(PART_VIEWS)) $(PART)/6_final.v $(PART)/6_final.spef flow/rop_top/hold_fix.tcl flow/rop_top/hold_fix_apply.tcl flow/rop_top/hold_flat.tcl flow/rop_top/scan_out_path.tcl scripts/flat_timing.tcl))
 $(TOP)/5_hold.odb: $(STAMPS)/top_hold.sum
-	cmp $(EARLY)/rop_part.lef $(PART)/rop_part.lef
+	cmp $(TOP_VIEWS)/rop_part.lef $(PART)/rop_part.lef
 	LEVEL=rop_top THREADS=10 $(OPENROAD) flow/rop_top/hold_fix.tcl 2>&1 | tee $(TOP)/logs/5_hold.log
 	test -f $@
 

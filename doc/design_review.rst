@@ -186,6 +186,123 @@ says so.
        for the 24-way share, agreed with chip integration.
      - ``+test=share``, ``tests/top`` tb_distributor tile_map
 
+Clock plan review
+-----------------
+
+The clock plan of release 1.1 (the partitions' ``clk`` pins at the channel
+end, the top's trunk, the latency budget) was reviewed the same way by a
+reviewer who had no part in it and saw only the requirements and the
+specification. Rows C1 to C10 are that review. Figures in the failing cases
+are the reviewer's, worked from the kit's libraries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - Medium
+     - Capture branches for the inputs balanced 15 ps early gain 15.8 ps at
+       SS against an input's need of 0.1 x 480 + 23 = 71 ps less its 53 ps
+       of path, so every input still needs a cell, and each port register
+       that loads a FIFO entry clocked at the mean now needs 74 ps of hold
+       against 71 ps of clock to output.
+     - The early capture branches were taken out. In the trial with them the
+       inputs' total hold shortfall was 24.0 ns, against 22.8 ns in run 53
+       without them. Hold repair adds the inputs' delay, with the ``HB``
+       delay cells allowed.
+     - Runs 56 and 58, ``scripts/hold_causes.tcl`` by class (record 019)
+   * - C2
+     - Medium
+     - One balancing buffer (about 24 ps) is larger than the 10 ps window,
+       so a branch can overshoot the latest by up to half a step and the
+       next pass aims at the new latest. The latency then rises pass by
+       pass.
+     - Seen in runs 54 and 56 (the latest branch rose from 404 to 419 ps in
+       the partition and from 543 to 573 ps at the top). Buffer counts now
+       round down unless a branch is short by three quarters of a step. The
+       latest branch still rose by 9 ps in the partition in run 57, so the
+       fault is only reduced.
+     - ``FLW-0140`` lines of the clock stage, runs 54 to 58 (record 019)
+   * - C3
+     - Medium
+     - A hop between two gated branches, or from a gated branch to a free
+       register, shares only the trunk. With 330 to 360 ps unshared it needs
+       about 77 ps of hold at SS against 71 ps of clock to output, so scan
+       hops and FIFO loads between branches need buffers.
+     - No change to the tree. The scan chains are stitched by clock leaf, so
+       most hops stay inside one branch. The remaining gated-to-gated and
+       scan-hop buffers are counted by class.
+     - ``scripts/hold_causes.tcl`` classes in record 019
+   * - C4
+     - Medium
+     - Branches are balanced at SS only. A branch padded with buffers and
+       one delayed by wire match at SS and part by about 20 ps at FF, and
+       the partition pins' branch carries more wire than the top's
+       registers.
+     - The clock report measures every figure at SS and FF against the
+       plan, and flat timing checks the links at FF. Balancing at FF as a
+       second goal was not done.
+     - ``make clock-report`` at SS and FF, ``make flat-timing``
+   * - C5
+     - Medium
+     - A partition input's minimum delay of 0 makes each of its 383 inputs
+       take hold cells (1,627 of the partition's 2,897 in run 54), though
+       the top drives each from a flop with at least 38 ps of clock to
+       output at FF.
+     - No change. The fastest flop that the top may use, an ``SDFHx4`` in
+       SLVT, gives 25.4 ps at FF, and the plan allows the partitions'
+       registers 25 ps from the top's, which leaves no margin for a larger
+       minimum. The ``HB`` delay cells cut the count instead.
+     - Hold buffer counts of runs 54 and 57 (record 019)
+   * - C6
+     - Medium
+     - "Every top port has a flop directly behind it" cannot hold for the
+       AXI ready inputs, or a beat would be taken twice.
+     - The specification was wrong, not the RTL. The ready inputs reach the
+       load enables through logic, and the text now says so.
+     - ``+test=workload`` and ``+test=random`` against ``tb/axi_memory.sv``,
+       whose ready inputs vary
+   * - C7
+     - Low
+     - At the limits of the plan (350 ps of insertion, 25 ps between the
+       levels) the top's registers would sit at 545 ps and sign-off at
+       about 603 ps.
+     - The clock report now checks the trunk (170 ps to each pin) and the
+       top's mean latency (480 ps) directly, so the sum is held by
+       measurement and not by the windows.
+     - ``make clock-report``
+   * - C8
+     - Low
+     - The port's ``BUFx2`` cannot take 15 ps at SS. Its smallest table
+       entry is 24.4 ps and about 29 ps into the root buffer.
+     - Figure corrected. The 70 ps line still holds with about 16 ps spare.
+     - Sign-off latency less the clock report's, record 019
+   * - C9
+     - Low
+     - In shift a chain into a partition takes 5 ns at the tester pin plus
+       0.15 to 0.3 ns of the top's wire, against the partition's own 5 ns
+       input budget.
+     - No change. Shift runs at 10 ns and flat timing in shift passes with
+       the real wire. A 4 ns partition scan budget would make that visible
+       at the partition too.
+     - ``make flat-timing`` in shift
+   * - C10
+     - Low
+     - The clock section used the first plan's outline, in which
+       (126, 0) lies east of the spine, and put the four pins within 20 um
+       of each other, though the east and west pins face each other across
+       the 30 um spine.
+     - The clock section now gives the frozen outline's figures: the spine's
+       centre at 126.0 um, the pins at x = 111.0 and 141.05 um, within
+       22 um of their middle.
+     - ``FLW-0232`` in the top's clock stage
+       log, ``make check-floorplan-top``
+
 A few checks of the architecture have no row of their own. The 24-cycle hit
 latency is measured by ``tests/directed`` latency (11 cycles). The arbiter's
 turn order and its error reporting are covered by ``tests/top`` tb_arbiter

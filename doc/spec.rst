@@ -604,8 +604,12 @@ tag store and tracker, blend, collars. Signals use M1 to M6.
 Pins. All 581 partition pins are on the west edge, on M4 and M6 between the M6
 supply straps. That edge is 117 um long and offers about 2,400 M4 tracks, so
 pin density is no concern. From north to south the groups follow the data:
-link, commands and ``clk``, fill request, fill, evict, BIST, scan. The fill
-and evict pins then sit level with the collars.
+link, commands, fill request, fill, evict, BIST, scan. The fill and evict
+pins then sit level with the collars. ``clk`` stands alone at the south end
+of the edge, below the scan pins. In every orientation that end faces the
+channel between the two partitions of a column, so the four ``clk`` pins lie
+within about 20 um of each other at the spine's crossing with the channels,
+near the die's centre (see "Clock latency budget").
 
 .. list-table::
    :header-rows: 1
@@ -926,11 +930,79 @@ Partition registers against the    at most 25 ps
 top's, in the assembled unit
 =================================  ===============
 
+At the top the tree hangs below a trunk of the flow's own. A root buffer at
+the ``clk`` port drives a spine of repeaters, one every 80 um or less, to the
+partitions' four pins, and the spine stage nearest the top's registers
+also drives a centre buffer with two roots side by side, the clock gates'
+inputs and the free registers. The tree builder buffers only those two roots'
+nets and each gate's output, so every branch shares the root and the spine,
+and balancing puts delay that all branches below a buffer need in front of
+that buffer, where they share it.
+
 The first plan aimed at 250 ps of partition insertion. The tree with its
 gates balanced measures about 285 ps, because every gate adds a level and the
 early branches are brought up to the latest rather than the reverse. The
 insertion itself costs no slack, since the port budgets count from the mean
 arrival, but it adds to the on-chip variation that the 5% derates cover.
+
+Clock latency budget
+--------------------
+
+The port budgets count from the mean clock arrival, so latency costs no slack
+by itself. It costs hold instead. The 5% derates act on the whole clock path
+of two registers that share only the port, and an input port's minimum delay
+of 0 is counted from the mean arrival with no reconvergence credit, so every
+input path needs about a tenth of the latency plus 23 ps of its own delay
+(runs/018). In release 1.0 the top's registers sat at 774.7 ps at SS in the
+sign-off report, and 13.9% of the top's cells were hold buffers.
+
+We budget the latency in one measure, the clock report's: from the ``clk``
+pin without a driving cell, at SS, with no derate, and with each partition
+counted at its slow view's insertion. Sign-off adds two things to that
+figure, the port's ``BUFx2`` driving cell with the net it drives, and the 5%
+late derate. We take their sum as one line, measured as the sign-off figure
+less the clock report's on the same database (774.7 against 690.6 ps on
+release 1.0, 84.1 ps, of which the ``BUFx2`` driving 145 um of wire to the
+root took about 50).
+
+=====================================  =============  ==========
+Part                                   Release 1.0    Budget
+=====================================  =============  ==========
+Trunk, ``clk`` port to the partitions  419 to 431 ps  170 ps
+``clk`` pins
+Partition insertion (slow view)        287.9 ps       300 ps
+Partitions' registers                  707 to 719 ps  470 ps
+Top registers, mean                    690.6 ps       480 ps
+Sign-off's driving cell and derate     84.1 ps        70 ps
+Sign-off ``clock_latency_ns`` at SS    774.7 ps       550 ps
+=====================================  =============  ==========
+
+The trunk runs from the port at the foot of the spine (126.0 um, the
+spine's centre line in the frozen outline, at y = 0) straight up the spine to
+the four partition ``clk`` pins, which lie at x = 111.0 and 141.05 um and
+y = 164 and 176 um, within 22 um of their middle at (126.0, 170.8). With a
+stage every 80 um or less that is a root at the port, two repeaters and one
+``BUFx16f`` at the pins' middle. The partitions' registers are the latest
+branch of the unit, so they get this shortest way. The top's own registers
+hang one stage lower, below a centre buffer that the spine stage nearest to
+them drives, and are balanced up to the partitions' registers, which the
+plan holds within 25 ps. Their budget is therefore the partitions' 470 ps
+plus a few picoseconds for that offset, rounded to 480 ps. With the root
+buffer at the port the ``BUFx2`` drives a few micrometres, which takes
+about 29 ps at SS (its smallest table entry is 24.4 ps), and 5% of 480 ps is
+24 ps, so 70 ps covers that line with about 16 ps to spare, and the sum is
+550 ps.
+
+The latency does not take the inputs' hold buffers away. A ``frag_*``,
+``axi_*`` or ``kill_*`` input is timed from the register at the mean arrival,
+early, to a capturing register, late, so it needs about a tenth of the
+latency plus the hold uncertainty and the flop's hold time, some 60 ps at
+500 ps, of which its input buffer and wire give about 20. A capturing branch
+balanced early by that much would break the plan's 25 ps for a gated branch
+and move the same shortfall onto the paths out of those registers, and
+15 ps early did not lower the inputs' total shortfall (runs/019). The
+delay is therefore added by hold repair, which may use the kit's ``HB``
+delay cells for it (an ``HB4xp67`` gives 34 ps at FF, a ``BUFx2`` 13 ps).
 
 Timing budgets
 --------------
@@ -943,7 +1015,12 @@ alone, so the partition's flow repairs hold with 15 ps of margin. The top
 keeps 5 ps, because its tree spans the whole L and with a larger margin
 nearly every scan hop and port flop there would take buffers.
 
-Every top port has a flop directly behind it, and the budgets outside the unit
+Every top data input has a flop directly behind it and every output a flop
+in front of it. The AXI ready inputs (``axi_awready``, ``axi_wready``,
+``axi_arready``) are the exception. They reach the load enables of the
+valid and payload registers through logic, so that a beat is taken exactly
+once, and the response channels' ``axi_bvalid`` and ``axi_rvalid`` pass one
+gate with our ready before their flop. The budgets outside the unit
 are the requirements'.
 
 =====================  ==================  ===========  =====================

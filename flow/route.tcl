@@ -25,7 +25,13 @@ if {[info procs route_clock_balance] ne ""} {
 # repair
 repair_design -slew_margin 20
 repair_timing -setup -setup_margin 10
+# Hold repair may use the HB delay cells, which the platform's list bars with
+# every other weak cell. An HB4xp67 gives 34 ps at FF where the BUFx2 that
+# repair took before gives 13, so a path needs fewer cells (runs/019). They
+# stay barred for every other repair.
+unset_dont_use {HB*xp67_ASAP7*}
 repair_timing -hold -hold_margin 15
+set_dont_use {HB*xp67_ASAP7*}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/$level/reports/congestion_repair.rpt

@@ -8,6 +8,12 @@ set plan(PART_SKEW_PS) 60
 # top trees, clk and pclk
 set plan(SKEW_PS) 80
 
+# latency budget at SS (doc/spec.rst, clock latency budget): the trunk from
+# the clk port to each partition's clk pin, and the mean of the top's own
+# clk registers
+set plan(TRUNK_PS) 170
+set plan(TOP_LATENCY_PS) 480
+
 # A gated branch's mean against the ungated registers of its clock.
 set plan(GATE_OFFSET_PS) 25
 

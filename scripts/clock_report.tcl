@@ -287,6 +287,9 @@ dict for {clock entries} $flops {
       set skew_limit [expr {$level eq "rop_part" ? $plan(PART_SKEW_PS) : $plan(SKEW_PS)}]
       judge "$clock $label skew" $skew $skew_limit
       judge "$clock $label gated branch offset" [expr {abs($worst_offset)}] $plan(GATE_OFFSET_PS)
+      if {$level ne "rop_part" && $clock eq "clk" && $corner eq "SS"} {
+        judge "clk $label mean latency" $mean $plan(TOP_LATENCY_PS)
+      }
       if {$level eq "rop_part" && $clock eq "clk" && $corner eq "SS"} {
         judge "clk partition mean insertion" $mean \
           [list [expr {$plan(PART_INSERTION_PS) - $plan(INSERTION_TOLERANCE_PS)}] \
@@ -319,6 +322,7 @@ foreach block $blocks {
   set lead [expr {[dict get $means clk top] - $time}]
   note [format "block %-10s clk pin %6.1f, %6.1f ahead of the top's registers" $name $time $lead]
   if {$corner eq "SS"} {
+    judge "$name clk pin arrival" $time $plan(TRUNK_PS)
     judge "$name clk pin lead" $lead \
       [list [expr {$plan(PART_INSERTION_PS) - $plan(INSERTION_TOLERANCE_PS)}] \
         [expr {$plan(PART_INSERTION_PS) + $plan(INSERTION_TOLERANCE_PS)}]] within

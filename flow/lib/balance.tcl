@@ -131,20 +131,19 @@ proc balance_clock_branches {clock buffer_cell tolerance {block_latency {}}} {
 
     set previous {}
     set total 0
+    set plan [balance_plan $clock $means $target $delay_step $tolerance]
     balance_begin_edit
-    dict for {root figures} $means {
-      set shortfall [expr {$target - [lindex $figures 0]}]
-      if {$shortfall <= $tolerance / 2} {
-        continue
-      }
-      set count [expr {int(floor($shortfall / $delay_step + 0.5))}]
-      if {$count <= 0} {
-        continue
-      }
+    foreach {pin count roots} $plan {
       for {set step 0} {$step < $count} {incr step} {
-        delay_pin $root $buffer_cell
+        delay_pin $pin $buffer_cell
       }
-      dict set previous $root [dict create before [lindex $figures 0] count $count]
+      foreach root $roots {
+        if {[dict exists $previous $root]} {
+          dict set previous $root count [expr {[dict get $previous $root count] + $count}]
+        } else {
+          dict set previous $root [dict create before [lindex [dict get $means $root] 0] count $count]
+        }
+      }
       incr total $count
     }
     balance_end_edit
@@ -166,4 +165,92 @@ proc delay_pin {pin_name buffer_cell} {
   insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
     -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
     -buffer_name ${::balance_prefix}_$::balance_index -net_name ${::balance_prefix}_net_$::balance_index
+}
+
+# Where the delay goes. Each branch root short of the target by S needs S
+# of delay. A clock buffer whose branches all need at least M takes the
+# buffers for M in front of its input, shared by every branch below it, and
+# only the rest goes in front of each branch's root. Returns a flat list of
+# {pin count roots}, the roots being the branches that the pin delays.
+proc balance_plan {clock means target step tolerance} {
+  set ::balance_need {}
+  dict for {root figures} $means {
+    dict set ::balance_need $root [expr {$target - [lindex $figures 0]}]
+  }
+  set ::balance_out {}
+  set net [[[ord::get_db_block] findBTerm $clock] getNet]
+  balance_walk $net 0.0 $step $tolerance
+  return $::balance_out
+}
+
+# the sinks of a clock net that are branch roots or buffers to follow
+proc balance_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {[dict exists $::balance_need $name]} {
+      lappend sinks [list root $name $iterm]
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential]} {
+      continue
+    }
+    set out [$inst findITerm Y]
+    if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+      lappend sinks [list buffer $name $iterm]
+    }
+  }
+  return $sinks
+}
+
+# the branch roots below a clock net, with the least need among them
+proc balance_below {net} {
+  set roots {}
+  set least 1e9
+  foreach sink [balance_sinks $net] {
+    lassign $sink kind name iterm
+    if {$kind eq "root"} {
+      lappend roots $name
+      set least [expr {min($least, [dict get $::balance_need $name])}]
+    } else {
+      lassign [balance_below [[[$iterm getInst] findITerm Y] getNet]] below_roots below_least
+      lappend roots {*}$below_roots
+      set least [expr {min($least, $below_least)}]
+    }
+  }
+  return [list $roots $least]
+}
+
+# A branch rounds its buffer count down unless it is short by more than
+# three quarters of a step. Rounding to the nearest let a branch overshoot
+# the latest by up to half a step (12 ps), and the next pass then aimed at
+# that one, so the latency rose 20 to 30 ps over the passes (runs/019).
+proc balance_walk {net above step tolerance} {
+  foreach sink [balance_sinks $net] {
+    lassign $sink kind name iterm
+    if {$kind eq "root"} {
+      set roots [list $name]
+      set need [dict get $::balance_need $name]
+    } else {
+      lassign [balance_below [[[$iterm getInst] findITerm Y] getNet]] roots need
+      if {[llength $roots] == 0} {
+        continue
+      }
+    }
+    set count 0
+    if {$need - $above > $tolerance / 2} {
+      set count [expr {int(floor(($need - $above) / $step + 0.25))}]
+    }
+    if {$count > 0} {
+      lappend ::balance_out $name $count $roots
+    }
+    if {$kind eq "buffer"} {
+      balance_walk [[[$iterm getInst] findITerm Y] getNet] [expr {$above + $count * $step}] $step $tolerance
+    }
+  }
 }

@@ -205,10 +205,13 @@ proc restitch_scan_chains {indices} {
     utl::error FLW 217 "restitch: pooled flops on clocks [dict keys $clocks], expected one"
   }
 
-  # leaves in a serpentine
+  # leaves in a loop of strips
   # The strip height is the side of a square holding one leaf on average
   # over the box of the leaf centres, so that the strips come out about as
-  # long as they are many.
+  # long as they are many. The loop goes out on the even strips and comes
+  # back on the odd ones, so the last chain ends in the strips where the
+  # first one starts, near the scan ports, instead of at the far end of the
+  # level (runs/019). Its last strip runs towards the last scan-out port.
   set centres {}
   dict for {net flops} $leaves {
     set xs 0
@@ -226,15 +229,31 @@ proc restitch_scan_chains {indices} {
   set y0 [tcl::mathfunc::min {*}$ys]
   set area [expr {double([tcl::mathfunc::max {*}$xs] - $x0) * ([tcl::mathfunc::max {*}$ys] - $y0)}]
   set strip [expr {max(1, int(sqrt($area / [dict size $centres])))}]
+  set rows [expr {([tcl::mathfunc::max {*}$ys] - $y0) / $strip + 1}]
+  set sequence {}
+  for {set row 0} {$row < $rows} {incr row 2} {
+    lappend sequence $row
+  }
+  for {set row [expr {$rows - 1 - ($rows % 2)}]} {$row >= 1} {incr row -2} {
+    lappend sequence $row
+  }
+  set rank {}
+  foreach row $sequence index [lsearch -all $sequence *] {
+    dict set rank $row $index
+  }
+  lassign [scan_centre [$block findInst scan_out_buffer_[lindex $indices end]]] end_x
+  set last_west [expr {$end_x < ($x0 + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set flip [expr {(([llength $sequence] - 1) % 2 == 1) != $last_west}]
   set keyed {}
   dict for {net centre} $centres {
     lassign $centre x y
-    set row [expr {($y - $y0) / $strip}]
-    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $net]
+    set position [dict get $rank [expr {($y - $y0) / $strip}]]
+    set westward [expr {($position % 2 == 1) != $flip}]
+    lappend keyed [list $position [expr {$westward ? -$x : $x}] $net]
   }
   set leaf_order [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
-  utl::info FLW 218 [format "restitch: %d flops on %d leaves of %s, strips %.1f um high" \
-    [llength $pool] [dict size $leaves] [dict keys $clocks] [ord::dbu_to_microns $strip]]
+  utl::info FLW 218 [format "restitch: %d flops on %d leaves of %s, %d strips %.1f um high" \
+    [llength $pool] [dict size $leaves] [dict keys $clocks] $rows [ord::dbu_to_microns $strip]]
 
   # flops of a leaf in a short path
   set first [lindex $indices 0]

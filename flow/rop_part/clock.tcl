@@ -21,6 +21,24 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable
 
+# tree builder's delay buffers
+# Its own latency balancing puts delay buffers in front of the free
+# registers' root and of some clock gates, and overshoots: the tag store's
+# gates came out latest at 411 ps at SS, 10 ps behind the latest branch
+# without them (runs/019). Branch balancing below does the same work from
+# measured arrivals, so they are taken out first. remove_buffers with no
+# name would strip every buffer, so it runs only on a list.
+set delay_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match delaybuf_* [$inst getName]]} {
+    lappend delay_buffers [$inst getName]
+  }
+}
+if {[llength $delay_buffers] > 0} {
+  remove_buffers {*}$delay_buffers
+}
+utl::info FLW 230 "clock tree: [llength $delay_buffers] delay buffers of the tree builder removed"
+
 # Each bank's clock pin then gets a buffer of its own, a copy of that leaf's
 # buffer on the same input net, placed at the pin: the leaf itself stays
 # among the collar's registers and does not reach across the macro.
@@ -121,10 +139,11 @@ estimate_parasitics -placement
 # repair
 # The re-stitched hops that leave a leaf, and those into the scan-out
 # buffers, lost the buffers that placement gave the old ones, so
-# repair_design runs first.
+# repair_design runs first. Hold is repaired after global routing only, as
+# at the top: on placement parasitics this stage's repair added buffers that
+# the next stage's parasitics did not need (run 47, runs/017).
 repair_design -slew_margin 20
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -85,9 +85,18 @@ tapcell -distance 25 -halo_width_x 2 -halo_width_y 2 \
 # commands, fill and evict level with the collars, then BIST and scan. They
 # use M4 alone, since the kit's M4 and M6 tracks cannot both line up on a
 # mirrored copy (MX, R180) at the top.
+#
+# clk is placed by itself at the south end of the edge. At the top that end
+# faces the channel between the stacked partitions in every orientation, so
+# the four clock pins meet near the die's centre, where the top's clock
+# trunk ends (doc/spec.rst, "Clock latency budget").
+set m4_width [ord::dbu_to_microns [[[ord::get_db_tech] findLayer M4] getWidth]]
+set clk_y [expr {0.012 + 0.048 * round(($margin + 1.0 - 0.012) / 0.048)}]
+place_pin -pin_name clk -layer M4 -location [list [expr {2 * $m4_width}] $clk_y] \
+  -pin_size [list [expr {4 * $m4_width}] $m4_width]
 set pin_groups {
   in_*
-  {ctl_* clk}
+  ctl_*
   fill_req_*
   {fill_valid fill_ready fill_data*}
   evict_*
@@ -100,7 +109,7 @@ foreach patterns $pin_groups {
   lappend weights [expr {[llength [get_ports $patterns]] + 20}]
 }
 set weight_total [tcl::mathop::+ {*}$weights]
-set edge_length [expr {$core_height - 2.0}]
+set edge_length [expr {$core_height - 4.0}]
 set edge_top [expr {$margin + $core_height - 1.0}]
 foreach patterns $pin_groups weight $weights {
   set bottom [expr {$edge_top - $edge_length * $weight / $weight_total}]

@@ -9,11 +9,15 @@ source flow/rop_top/balance.tcl
 # clock gates by their sinks, before the tree is built
 place_clock_gates
 
-# The partitions' clock pins are sinks like our own flops; their views carry
-# the latency inside each partition, which the tree builder balances against.
-# With balanced levels the gated branches are built as part of the tree, with
-# as many levels as the free registers' branch.
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+# trunk and trees
+# The tree builder gets the gates' and the free registers' roots at the end
+# of the trunk. With balanced levels the gated branches are built with as
+# many levels as the free registers' branch.
+source flow/rop_top/trunk.tcl
+set ::trunk_other_clocks {pclk}
+set ::trunk_spacing 80.0
+set trunk_nets [build_trunk clk BUFx10_ASAP7_75t_L]
+clock_tree_synthesis -clk_nets [join $trunk_nets " "] -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -balance_levels
 set_propagated_clock [all_clocks]
@@ -37,7 +41,9 @@ estimate_parasitics -placement
 # repair_design runs first.
 repair_design -slew_margin 20
 repair_timing -setup -setup_margin 10
-repair_timing -hold
+# Hold is repaired after global routing and not here: on placement
+# parasitics the repair at this stage added buffers that global routing
+# showed were not needed (run 47, runs/017).
 detailed_placement
 check_placement
 estimate_parasitics -placement
