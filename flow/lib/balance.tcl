@@ -121,8 +121,13 @@ proc balance_clock_branches {clock buffer_cell tolerance {block_latency {}}} {
       set shift [expr {$shift + [lindex [dict get $means $root] 0] - [dict get $inserted before]}]
       incr buffers [dict get $inserted count]
     }
+    # The measured mean can fall well under a buffer's own delay where the
+    # buffers of one round load each other's drivers, and the next round then
+    # overshoots the latest branch (18.5 ps measured and two buffers of
+    # 26 ps each in run 58's third round), so it is taken no lower than
+    # 25 ps, about a BUFx4 stage at SS.
     if {$buffers > 0 && $shift > 0} {
-      set delay_step [expr {$shift / $buffers}]
+      set delay_step [expr {max(25.0, $shift / $buffers)}]
       utl::info FLW 141 [format "clock %s: %.1f ps per delay buffer" $clock $delay_step]
     }
     if {$target - $earliest <= $tolerance} {
