@@ -931,13 +931,16 @@ top's, in the assembled unit
 =================================  ===============
 
 At the top the tree hangs below a trunk of the flow's own. A root buffer at
-the ``clk`` port drives a spine of repeaters, one every 80 um or less, to the
-partitions' four pins, and the spine stage nearest the top's registers
-also drives a centre buffer with two roots side by side, the clock gates'
-inputs and the free registers. The tree builder buffers only those two roots'
-nets and each gate's output, so every branch shares the root and the spine,
-and balancing puts delay that all branches below a buffer need in front of
-that buffer, where they share it.
+the ``clk`` port drives a spine of repeaters, one every 80 um or less, to one
+``BUFx16f`` at the middle of the partitions' four pins, which drives nothing
+else. The top's own roots hang from the spine stage nearest to each of them,
+through repeaters of their own where that stage is far: the free registers,
+the clock gates south of the pins (the arbiter, the kill FIFO and most of the
+distributor) and the gates north of them (the fragment FIFO). The tree
+builder buffers only those three roots' nets and each gate's output, so
+every branch shares the port's root and part of the spine, and balancing
+puts delay that all branches below a buffer need in front of that buffer,
+where they share it.
 
 The first plan aimed at 250 ps of partition insertion. The tree with its
 gates balanced measures about 285 ps, because every gate adds a level and the
@@ -981,17 +984,16 @@ The trunk runs from the port at the foot of the spine (126.0 um, the
 spine's centre line in the frozen outline, at y = 0) straight up the spine to
 the four partition ``clk`` pins, which lie at x = 111.0 and 141.05 um and
 y = 164 and 176 um, within 22 um of their middle at (126.0, 170.8). With a
-stage every 80 um or less that is a root at the port, two repeaters and one
+stage every 80 um or less that is a root at the port, two repeaters and the
 ``BUFx16f`` at the pins' middle. The partitions' registers are the latest
-branch of the unit, so they get this shortest way. The top's own registers
-hang one stage lower, below a centre buffer that the spine stage nearest to
-them drives, and are balanced up to the partitions' registers, which the
-plan holds within 25 ps. Their budget is therefore the partitions' 470 ps
-plus a few picoseconds for that offset, rounded to 480 ps. With the root
-buffer at the port the ``BUFx2`` drives a few micrometres, which takes
-about 29 ps at SS (its smallest table entry is 24.4 ps), and 5% of 480 ps is
-24 ps, so 70 ps covers that line with about 16 ps to spare, and the sum is
-550 ps.
+branch of the unit, so they get this shortest way and their last stage
+carries no other load. The top's own registers are balanced up to the
+partitions' registers, which the plan holds within 25 ps, so their budget
+is the partitions' 470 ps plus a few picoseconds for that offset, rounded
+to 480 ps. With the root buffer at the port the ``BUFx2`` drives a few
+micrometres, which takes about 29 ps at SS (its smallest table entry is
+24.4 ps), and 5% of 480 ps is 24 ps, so 70 ps covers that line with about
+16 ps to spare, and the sum is 550 ps.
 
 The latency does not take the inputs' hold buffers away. A ``frag_*``,
 ``axi_*`` or ``kill_*`` input is timed from the register at the mean arrival,

@@ -1,15 +1,15 @@
 # rop_top clock trunk: a repeated spine from the clock port to the
-# partitions' clk pins, and a centre buffer for the top's own trees
+# partitions' clk pins, with the top's own roots hanging from it
 #
 # Without it the tree builder reaches each branch through a string of delay
 # buffers of its own, straight from the clock port, so two branches share
 # only the port and the derates count their whole latency against each other
 # on every path between them. Here the port drives one root buffer and a
-# spine of repeaters up to the partitions' pins. The spine stage nearest the
-# top's registers also drives a centre buffer, which drives two roots side by
-# side: the clock gates' inputs (clk_core) and the free registers
-# (clk_regs). Balancing puts the delay that meets the partitions' inner
-# latency at the highest buffer that the branches needing it share.
+# spine of repeaters up to the partitions' pins, and each of the top's roots
+# (the free registers, and the clock gates south and north of the pins)
+# hangs from the spine stage nearest to it. Balancing puts the delay that
+# meets the partitions' inner latency at the highest buffer that the
+# branches needing it share.
 #
 # The trunk's own buffers are BUFx10: the tree builder skips a net that a
 # cell of its buffer list drives (CTS-0105), and then buffers none of it.
@@ -77,23 +77,12 @@ proc build_trunk {clock buffer_cell} {
       lappend free $iterm
     }
   }
-  # Two roots for the tree builder: the free registers (clk_regs) and the
-  # clock gates (clk_core), each at the middle of its sinks, below a centre
-  # buffer at their middle.
-  set free_root [trunk_buffer $buffer_cell $free [trunk_location $free] ${clock}_free_root ${clock}_regs]
-  set core_root [trunk_buffer $buffer_cell $gates [trunk_location $gates] ${clock}_core_root ${clock}_core]
-  set roots [list [$free_root findITerm A] [$core_root findITerm A]]
-  set centre_inst [trunk_buffer $buffer_cell $roots [trunk_location $roots] ${clock}_centre ${clock}_centre_net]
-
-  # The partitions' registers are the latest branch, so their four pins get
-  # the shortest way from the port: the spine, repeated every trunk_spacing
-  # um or less, ends in one BUFx16f at the middle of the pins, which meet at
-  # the channel end of the spine. The tree builder gets none of them, since
-  # it moves a net's driver beside the root buffer it makes (run 52 lost its
-  # partitions' root 120 um north so). The centre buffer hangs from the
-  # spine stage nearest to it, a stage below the partitions, because the
-  # top's own trees come out earlier and are balanced up to them anyway
-  # (runs/019).
+  # The spine, repeated every trunk_spacing um or less, runs from the port
+  # to one BUFx16f at the middle of the partitions' four pins, which meet at
+  # the channel end of the spine. The partitions' registers are the latest
+  # branch, so nothing else hangs on that last buffer. The tree builder gets
+  # none of the pins, since it moves a net's driver beside the root buffer it
+  # makes (run 52 lost its partitions' root 120 um north so).
   lassign [trunk_location $parts] parts_x parts_y
   set spread 0.0
   foreach iterm $parts {
@@ -107,29 +96,80 @@ proc build_trunk {clock buffer_cell} {
   set port_x [ord::dbu_to_microns [$box xMin]]
   set port_y [ord::dbu_to_microns [expr {[$box yMin] + 2000}]]
   set spine [trunk_chain $buffer_cell $parts [list $parts_x $parts_y] [list $port_x $port_y] ${clock}_part]
-  set part_end [lindex $spine end]
-  $part_end swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-  set root [trunk_buffer $buffer_cell [list [[lindex $spine 0] findITerm A] [$centre_inst findITerm A]] \
-    [list $port_x $port_y] ${clock}_root ${clock}_root_net]
-  lassign [trunk_location [list [$centre_inst findITerm A]]] centre_x centre_y
-  set feed $root
-  set feed_distance 1e9
-  foreach inst [concat [list $root] [lrange $spine 0 end-1]] {
-    lassign [trunk_location [list [$inst findITerm Y]]] x y
-    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-    if {$distance < $feed_distance} {
-      set feed $inst
-      set feed_distance $distance
+  [lindex $spine end] swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+
+  # Roots for the tree builder, each at the middle of its sinks: the free
+  # registers (clk_regs), and the clock gates in two groups, south and north
+  # of the partitions' pins (clk_core_south, clk_core_north). The gates lie
+  # all along the spine, from the arbiter in the foot to the fragment FIFO
+  # at the north port, and one root at their middle took the arbiter's
+  # clock up the spine and 150 um back down (run 58, runs/019). Each root
+  # hangs from the spine stage nearest to it (the port's root or a
+  # repeater), through repeaters of its own where that is far.
+  set south {}
+  set north {}
+  foreach iterm $gates {
+    lassign [trunk_location [list $iterm]] x y
+    if {$y < $parts_y} {
+      lappend south $iterm
+    } else {
+      lappend north $iterm
     }
   }
-  if {$feed ne $root} {
-    set centre_input [$centre_inst findITerm A]
-    $centre_input disconnect
-    $centre_input connect [[$feed findITerm Y] getNet]
+  set count [expr {[llength $spine] - 1}]
+  set feeds [list [list $port_x $port_y]]
+  for {set k 1} {$k <= $count} {incr k} {
+    set f [expr {double($k) / ($count + 1)}]
+    lappend feeds [list [expr {$port_x + ($parts_x - $port_x) * $f}] [expr {$port_y + ($parts_y - $port_y) * $f}]]
   }
-  utl::info FLW 232 [format "clock trunk: partition pins within %.1f um of (%.1f, %.1f), %d spine stages, centre fed by %s" \
-    $spread $parts_x $parts_y [llength $spine] [$feed getName]]
-  set movable [concat [list $root] $spine [list $centre_inst $free_root $core_root]]
+  set groups [list regs $free]
+  if {[llength $south] > 0} {
+    lappend groups core_south $south
+  }
+  if {[llength $north] > 0} {
+    lappend groups core_north $north
+  }
+  set root_nets {}
+  set root_chains {}
+  foreach {name group} $groups {
+    lassign [trunk_location $group] x y
+    set best 0
+    set best_distance 1e9
+    foreach feed $feeds index [lsearch -all $feeds *] {
+      lassign $feed feed_x feed_y
+      set distance [expr {abs($feed_x - $x) + abs($feed_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    set chain [trunk_chain $buffer_cell $group [list $x $y] [lindex $feeds $best] ${clock}_${name}_root]
+    [[[lindex $chain end] findITerm Y] getNet] rename ${clock}_$name
+    lappend root_nets ${clock}_$name
+    lappend root_chains $best $chain
+    utl::info FLW 234 [format "clock trunk: %s root at (%.1f, %.1f), %.1f um from spine stage %d, %d repeaters" \
+      $name $x $y $best_distance $best [expr {[llength $chain] - 1}]]
+  }
+
+  # the port's root, then each root chain on the output of its stage
+  set loads [list [[lindex $spine 0] findITerm A]]
+  foreach {best chain} $root_chains {
+    lappend loads [[lindex $chain 0] findITerm A]
+  }
+  set root [trunk_buffer $buffer_cell $loads [list $port_x $port_y] ${clock}_root ${clock}_root_net]
+  set stages [concat [list $root] [lrange $spine 0 end-1]]
+  set roots {}
+  foreach {best chain} $root_chains {
+    if {$best > 0} {
+      set input [[lindex $chain 0] findITerm A]
+      $input disconnect
+      $input connect [[[lindex $stages $best] findITerm Y] getNet]
+    }
+    lappend roots {*}$chain
+  }
+  utl::info FLW 232 [format "clock trunk: partition pins within %.1f um of (%.1f, %.1f), %d spine stages" \
+    $spread $parts_x $parts_y [llength $spine]]
+  set movable [concat [list $root] $spine $roots]
   clock_split_legalize $movable
   foreach inst $movable {
     set sinks [llength [clock_split_sinks [[$inst findITerm Y] getNet]]]
@@ -142,7 +182,7 @@ proc build_trunk {clock buffer_cell} {
 
   # the nets that the tree builder is to buffer: the trunk's, every clock
   # gate's output, and the other clocks' port nets
-  set nets [list ${clock}_core ${clock}_regs]
+  set nets $root_nets
   foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
       set out [$inst findITerm GCLK]
