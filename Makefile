@@ -170,7 +170,7 @@ $(TOP)/3_place.odb: $(STAMPS)/top_place.sum
 	LEVEL=rop_top PART_VIEWS=$(TOP_VIEWS) $(OPENROAD) flow/place.tcl 2>&1 | tee $(TOP)/logs/3_place.log
 	test -f $@
 
-$(eval $(call stamp,top_cts,$(TOP)/3_place.odb flow/rop_top/clock.tcl flow/lib/balance.tcl flow/rop_top/balance.tcl flow/lib/clock_split.tcl flow/lib/restitch.tcl scripts/clock_plan.tcl))
+$(eval $(call stamp,top_cts,$(TOP)/3_place.odb flow/rop_top/clock.tcl flow/rop_top/trunk.tcl flow/lib/balance.tcl flow/rop_top/balance.tcl flow/lib/clock_split.tcl flow/lib/restitch.tcl scripts/clock_plan.tcl))
 $(TOP)/4_cts.odb: $(STAMPS)/top_cts.sum
 	LEVEL=rop_top PART_VIEWS=$(TOP_VIEWS) $(OPENROAD) flow/rop_top/clock.tcl 2>&1 | tee $(TOP)/logs/4_cts.log
 	test -f $@
