@@ -68,6 +68,12 @@ Run  Level     Stage         WNS ps  TNS ps  Hold ps  Overflow  DRC     Area um2
 51   rop_top   sign-off      +16.3   0       +5.4     0         0       66,953    25,129  6,354  `017`_
 52   rop_top   global route  +13.4   0       +2.8     0         n/a     66,838    23,820  6,354  `018`_
 53   rop_top   global route  +12.3   0       +4.2     0         n/a     66,802    23,342  6,354  `018`_
+54   rop_part  global route  +8.8    0       +15.0    0         n/a     8,804     50,543  7,653  `019`_
+55   rop_part  global route  +12.9   0       +15.0    0         n/a     8,830     50,849  7,653  `019`_
+56   rop_top   global route  +12.2   0       +4.5     0         n/a     66,806    23,455  6,354  `019`_
+57   rop_part  global route  +10.4   0       +14.9    0         n/a     8,677     48,254  7,653  `019`_
+58   rop_top   global route  +13.2   0       +3.7     0         n/a     66,727    22,003  6,354  `019`_
+59   rop_top   global route  +14.0   0       -5.3     0         n/a     66,720    21,949  6,354  `019`_
 ===  ========  ============  ======  ======  =======  ========  ======  ========  ======  =====  ======
 
 Run 3 used partition views written from the placed partition, runs 5, 6
@@ -97,7 +103,9 @@ for memory. Runs 47 to 49, 52 and 53 are trials of the top's clock stage, each
 followed by global routing, from the placed top of runs/015 on the early
 views, in a separate build folder (runs/017, runs/018). Runs 50 and 51 are
 the release sign-offs of version 1.0, on the release build of commit
-ff286c1 (runs/017).
+ff286c1 (runs/017). Runs 54 to 59 are trials of the release 1.1 clock plan
+at both levels after global routing, in a build folder of their own, the
+top on each partition's early views (runs/019).
 
 .. _001: 001-rop-part-placement.rst
 .. _002: 002-rop-top-placement.rst
@@ -117,6 +125,7 @@ ff286c1 (runs/017).
 .. _016: 016-views-flat-hold-scan-out.rst
 .. _017: 017-release-build-hold-causes.rst
 .. _018: 018-top-clock-latency.rst
+.. _019: 019-clock-latency-plan.rst
 
 ``layout.png`` shows runs 39 and 46. It is drawn by
 ``scripts/layout_picture.py`` at 2 pixels per um from

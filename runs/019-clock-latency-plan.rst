@@ -1,0 +1,218 @@
+The clock latency plan of release 1.1, judged at global routing
+===============================================================
+
+What was run
+------------
+
+All runs below stop after global routing, in a build folder of their own
+that started from the databases of release 1.0. The partition was rebuilt
+from its floorplan, because its ``clk`` pin moved. The top was rebuilt from
+its floorplan on each partition's early views
+(``make build/rop_top/5_1_grt.odb TOP_VIEWS=build/rop_part/early``).
+Hold buffers are counted by ``scripts/hold_buffers.tcl``, the top's hold
+shortfall by class by ``scripts/hold_causes.tcl`` with ``HOLD_BELOW=15``,
+and the top's clock figures by ``make clock-report`` on the global route
+database (``CLOCK_STAGE=5_1_grt``, placement estimates, no driving cell).
+The partition's tree was also read branch by branch on its placed database,
+with the tree builder alone and with each option below, in sessions that
+wrote no database. None of these runs was taken through detailed routing.
+
+The release build of the chosen flow started from a clean clone of commit
+e716a59 with an empty build folder (``make -j2 signoff
+SIGNOFF_FLAGS=--release``). It did not end in this session (see the end of
+this record).
+
+Why the partition's insertion is about 300 ps
+----------------------------------------------
+
+With the release flow's tree on the partition's placement, at SS with the
+port's ``BUFx2``, the branches came at 314.6 to 385.7 ps before balancing,
+and balancing lifts every branch to the latest. The latest were the tag
+store's clock gates, behind two of the tree builder's delay buffers::
+
+    clkbuf_0_clk       BUFx12  ( 54.0,  74.6)  135.5 ps
+    clkbuf_2_3_0_clk   BUFx12  ( 49.5,  99.7)  178.8 ps
+    delaybuf_3_clk     BUFx12  ( 55.8, 110.2)  227.1 ps
+    delaybuf_2_clk     BUFx12  ( 43.0, 101.9)  260.7 ps
+    clkbuf_leaf_14_clk BUFx8   ( 36.6,  99.3)  295.4 ps
+
+The tree builder's own latency balancing (17 to 22 delay buffers) overshoots
+there. Without its delay buffers the latest branch is the fill gate's 256
+registers at 401 ps: three buffer levels, the ``ICGx1`` and its subtree. The
+other options changed the latest branch by 3 ps or less:
+
+================================================  ==========  ==========
+Partition tree alone, SS, placement, latest        Release     Pin at the
+branch                                             pin         channel end
+================================================  ==========  ==========
+Flow's tree                                        385.7 ps    411.1 ps
+``-balance_levels``                                385.7 ps
+Clusters of 30 within 60 um                        385.8 ps
+Tree builder's delay buffers taken out                         401.1 ps
+and the gates placed among their registers                     403.2 ps
+and BUFx16f in the list, BUFx24 root                           405.9 ps
+================================================  ==========  ==========
+
+The pin at the channel end costs 25 ps inside (the root is now about 120 um
+from the pin, and the view's pin capacitance rose from 12.9 to 23.6 fF),
+against about 100 um less trunk for the north partitions at the top. Taking
+the tree builder's delay buffers out gives 10 ps back and is in the flow.
+What remains is the gated branches' depth, which a stronger or cloned gate
+would cut; the architecture fixes ``ICGx1`` and the gates were not cloned,
+so the window stays at 300 +/- 50 ps.
+
+Runs
+----
+
+====  ========  ==========================================================
+Run   Level     Change
+====  ========  ==========================================================
+54    rop_part  ``clk`` at the channel end, tree builder's delay buffers
+                out, balancing delay shared at the highest buffer, chains
+                re-stitched in a loop of strips
+55    rop_part  run 54 with each branch's delay at its own root, as in
+                release 1.0
+56    rop_top   run 53's trunk with the pins at the channel end, the inputs'
+                capture branches aimed 15 ps early, on run 54's views
+57    rop_part  run 54, buffer counts rounded down, no hold repair at the
+                clock stage, HB delay cells for hold repair
+58    rop_top   spine from the port to the partitions' pins, the top's two
+                roots one stage lower, no early capture branches, HB delay
+                cells, on run 57's views
+59    rop_top   run 58 with the balancing step taken no lower than 25 ps
+60    rop_top   run 59 with each of the top's roots (free registers, gates
+                south and north of the pins) fed from the nearest spine
+                stage
+====  ========  ==========================================================
+
+==========================  ======  ======  ======  ======  ======
+Partition, global route     Rel.    54      55      57      Rel.
+                            1.0                             build
+==========================  ======  ======  ======  ======  ======
+Setup, SS                   +10.8   +8.8    n/r     +10.4   n/r
+Hold, FF                    +14.9   +15.0   n/r     +14.9   n/r
+Standard cells              50,179  50,543  50,849  48,254  n/r
+Hold buffers                2,608   2,897   3,023   1,082
+Share of cells              5.2%    5.7%    5.9%    2.2%
+Functional / scan hop       1,529   1,719   1,769   406
+                            / 1,079 / 1,178 / 1,254 / 676
+Balancing buffers           161     86      195     n/r
+Early view latency          304.1   311.9   n/r     299.8
+==========================  ======  ======  ======  ======  ======
+
+(Rel. 1.0 is record 017's release build; its hold buffers are after global
+routing too.) Run 54 had more hold buffers than release 1.0, and 1,627 of
+them sat behind input ports (1,109 on ``fill_data``, 464 on ``in_data``):
+each partition input has a minimum delay of 0 from the mean clock and needs
+about 45 ps. Run 55 shows that sharing the balancing delay was not the
+cause (more buffers with each branch's delay at its own root). Run 57's
+change is the hold repair's cells: the platform's list of cells not to use
+bars every ``*xp*`` cell, and with it the HB delay cells, so repair strung
+``BUFx2`` cells of 13 ps at FF. With ``HB1xp67`` to ``HB4xp67`` allowed for
+hold repair alone, it took 1,082 ``HB4xp67`` (34 ps at FF each). The clock
+stage's own hold repair was left out as at the top (run 47).
+
+==========================  ======  ======  ======  ======  ======
+Top, global route           Run 53  Run 56  Run 58  Run 59  Run 60
+==========================  ======  ======  ======  ======  ======
+Setup, SS                   +12.3   +12.2   +13.2   +14.0   n/r
+Hold, FF (flow timer)       +4.2    +4.5    +3.7    -5.3    n/r
+Standard cells              23,342  23,455  22,003  21,949  n/r
+Hold buffers                1,920   2,251   754     863     n/r
+Share of cells              8.2%    9.6%    3.4%    3.9%    n/r
+Functional / scan hop       1,538   1,782   404     529     n/r
+                            / 382   / 469   / 350   / 334
+Free registers, SS          624.7   606.4   578.7   554.4   n/r
+(FLW-0144, with driver)
+Top mean, clock report      n/r     n/r     511.5   477.7   n/r
+Partition pins, clock       n/r     n/r     230.6   206.4   n/r
+report
+==========================  ======  ======  ======  ======  ======
+
+Run 56's trial of early capture branches did not help: the inputs' hold
+shortfall (with hold buffers taken out, 15 ps margin) was 24.0 ns over 388
+endpoints (``axi_rdata`` 15.5 ns, ``frag_data`` 7.4 ns), against 22.8 ns in
+run 53. The input's need follows the whole latency (its reference register
+early, its capturing register late), about 60 ps at 600 ps, and a 15 ps
+aim got lost among the other branches' spread (the three branches came 3 to
+12 ps ahead). The trial was taken out of the flow, and the design review's
+row C1 reached the same point from the other side.
+
+Run 58 reads the trunk's own stages at SS, with the port's ``BUFx2``,
+on global route parasitics::
+
+    clk_root          BUFx10   (126.4,   2.4)   34.9 ps
+    clk_part_rep_1    BUFx10   (126.3,  58.3)   73.6 ps
+    clk_part_rep_2    BUFx10   (126.5, 113.7)  112.8 ps
+    clkbal_grt_595439 BUFx4    (126.0, 170.4)  151.7 ps
+    clkbal_285304     BUFx4    (126.0, 170.6)  180.4 ps
+    clk_part          BUFx16f  (126.0, 170.9)  205.5 ps
+    clkbal_grt_375417 BUFx4    (113.2, 177.9)  268.5 ps   u_part_nw/clk 271.3 ps
+
+A spine stage of 55 um takes 39 ps, and the pins' stage is the heavy one
+(four pins of 23.6 fF). The partitions also got three balancing buffers:
+they were not the latest branch any more. The arbiter's gated branches were
+(525.9 ps in the first round), because their gates' root stood at the
+middle of all 56 gates, 167 um up the spine, and their clock came back down
+to the foot. Run 60 gives the gates south and north of the pins roots of
+their own, and each root hangs from the spine stage nearest to it. At the
+clock stage the top's latest own branch then came at 441 ps and the
+partitions' at 512 ps, and the free registers ended at 508.0 ps against
+529.5 ps in run 59.
+
+The balancing also let the latency creep up. In run 58's clock stage the
+latest branch rose from 525.9 to 542.8 ps over four rounds, because the
+third round measured 18.5 ps per buffer (buffers of one round load each
+other's drivers) and put two buffers of about 26 ps on a branch. The step
+is now taken no lower than 25 ps (run 59: 533.1 ps at the clock stage,
+free registers 554.4 ps after global routing against 578.7).
+
+Latency against the budget
+--------------------------
+
+On release 1.0's global route database the clock report read 691.8 ps for
+the top's registers and 409 to 421 ps at the partitions' pins, against
+690.6 ps and 419 to 431 ps on its final database, so the placement
+estimate at global routing is within 1% of the final extraction there. On
+that basis run 59's top registers stand at 477.7 ps against the budget of
+480 ps, and its pins at 206 ps against 170 ps, on the early views. The
+pins' budget was derived from an assumed 35 to 45 ps per 80 um stage and a
+light pin stage; the measured pin stage is about 60 ps. Sign-off's figure
+was not measured, since no top of this flow was routed.
+
+Hold buffers by class
+---------------------
+
+With the hold buffers taken out, the delay that repair has to add (15 ps
+margin, endpoints and sum of slack):
+
+==============================  ==================  ==================
+Class                           Run 56              Run 58
+==============================  ==================  ==================
+``axi_rdata`` to gated          256, -15,527.7 ps   256, -15,134.1 ps
+``frag_data`` to gated          111, -7,359.3 ps    111, -7,465.5 ps
+``kill_mask`` to gated          16, -764.7 ps       16, -704.1 ps
+other ports                     28, -565.3 ps       28, -630.3 ps
+gated to gated                  743, -7,409.4 ps    650, -7,058.7 ps
+gated to free, free to gated    85, -1,904.0 ps     82, -1,667.2 ps
+free to free                    48, -183.7 ps       47, -180.1 ps
+to a partition pin              0                   42, -120.0 ps
+total                           1,287, -33,714.3    1,232, -32,960.0
+==============================  ==================  ==================
+
+The input classes did not shrink with the latency (the need follows the
+latency by a tenth, and run 58 stands only 28 ps below run 56 after global
+routing), and the count of hold buffers fell from 2,251 to 754 mostly
+because each ``HB4xp67`` gives about 2.6 times a ``BUFx2``'s delay. The
+shortfall itself is still about 33 ns, two thirds of it on the inputs.
+
+What was not run
+----------------
+
+No run here went through detailed routing, extraction or sign-off, so no
+figure above is a sign-off figure. Run 59 left hold at -5.3 ps at FF in the
+flow's own timer after global routing, where repair ran out of its margin
+on a few paths; the top's later hold stages were not run on it. The
+release build of this flow was started (partition stages in this session)
+and is to be taken on in one build folder in the next session; its
+partition had not finished detailed routing when this record was written.
