@@ -144,11 +144,18 @@ handoff`` writes the top's figures at every corner
      - 100 MHz
      - 88.2 ps mean, 85.9 to 90.7 ps over its registers (run 37)
    * - ``clk`` of ``rop_part``
-     - West edge in R0
+     - West edge in R0, (0.048, 2.076), M4, the south end
      - 1.0 GHz
-     - 289.2 ps mean (run 34)
+     - 289.2 ps mean (run 34, with the pin at y = 114)
 
-The typical and fast figures have not been recorded for any run yet. The
+These figures are release 1.0's. Release 1.1 moves the partition's ``clk``
+pin to the south end of its edge, which faces the channel between the
+stacked partitions in every orientation, and feeds the four pins from a
+trunk of its own (doc/spec.rst, clock latency budget). Its insertion delays,
+power and IR shares are not written here until its release build has
+ended; after global routing its partition's early view read 299.8 ps and
+the top's registers 477.7 ps at SS (runs/019). The typical and fast
+figures have not been recorded for any run yet. The
 partitions' ``clk`` pins are inside the block and are balanced by the top's
 tree against the partition's insertion, so that the partitions' registers
 see the same edge as the top's own.
@@ -500,8 +507,8 @@ insertion delay of the clock pin.
 Known limitations
 -----------------
 
-- Both levels are signed off in release 1.0 (tag ``v1.0``, commit
-  ff286c1): from a clean checkout of that commit, ``make signoff`` rebuilt
+- Both levels are signed off in release 1.0 (commit
+  ff286c126aba6b1d1b7d02badff387660cdbcfbf): from a clean checkout of that commit, ``make signoff`` rebuilt
   the final databases of partition run 39 and top run 46, and both release
   sign-offs passed (runs 50 and 51, doc/release.rst). The margins are thin: hold +5.4 ps
   at FF at the top and in flat timing, and the top's worst slew 0.4 ps

@@ -1,5 +1,26 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is not signed off yet. It changes the clock plan, the flow and
+the CI script, and leaves the RTL and the testbench as released: the
+partitions' ``clk`` pin alone at the channel end of their edge, a trunk of
+the flow's own at the top, shared balancing delay, hold repair after
+global routing only with the kit's HB delay cells allowed, scan chains
+re-stitched in a loop, the top built on the final partition views, and the
+top's mutants in CI. Record 019 judges these after global routing. Its
+release build (a clean clone, an empty build folder, ``make -j2 signoff
+SIGNOFF_FLAGS=--release``) started from commit
+e716a59 of ``main``. It is moved on to the later commits, which changed
+only the top's trunk, the Makefile's stamp of it and documents, once the
+partition is finished and before the top's floorplan stage, and it had
+reached the partition's detailed routing when this note was written. The note gains its verdicts, figures and commit once that build
+and its sign-offs have ended.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit ff286c126aba6b1d1b7d02badff387660cdbcfbf on branch
 ``main``. This note was written after both release sign-offs below had
@@ -8,7 +29,7 @@ describes. A release is named by its full commit hash, since only ``main``
 is kept.
 
 How it was built
-----------------
+~~~~~~~~~~~~~~~~
 
 From a clean clone of that commit with an empty build folder::
 
@@ -26,7 +47,7 @@ sign-off tool is ``signoff`` 1.6d. Record 017 in ``runs/`` gives the
 figures.
 
 Sign-off verdicts
------------------
+~~~~~~~~~~~~~~~~~
 
 ======== ================================================ ====== =====================================
 Level    Release sign-off                                 Run    Final GDS (SHA-256, first 8)
@@ -78,7 +99,7 @@ floorplan, SLVT share, scan chain, macro slack and IR sum checks pass, and
 the clock report finds no check outside the clock plan.
 
 What the release contains
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - RTL (``rtl/``), the testbench and models (``tb/``, ``model/``), the
   constraints per level and mode (``constraints/``), the flow (``flow/``,
@@ -93,7 +114,7 @@ What the release contains
   (``runs/``).
 
 Still listed as misses
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 These stand in ``signoff/pending`` with their figures; neither is a sign-off
 check.
