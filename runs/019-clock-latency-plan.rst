@@ -115,17 +115,17 @@ stage's own hold repair was left out as at the top (run 47).
 ==========================  ======  ======  ======  ======  ======
 Top, global route           Run 53  Run 56  Run 58  Run 59  Run 60
 ==========================  ======  ======  ======  ======  ======
-Setup, SS                   +12.3   +12.2   +13.2   +14.0   n/r
-Hold, FF (flow timer)       +4.2    +4.5    +3.7    -5.3    n/r
-Standard cells              23,342  23,455  22,003  21,949  n/r
-Hold buffers                1,920   2,251   754     863     n/r
-Share of cells              8.2%    9.6%    3.4%    3.9%    n/r
-Functional / scan hop       1,538   1,782   404     529     n/r
-                            / 382   / 469   / 350   / 334
-Free registers, SS          624.7   606.4   578.7   554.4   n/r
+Setup, SS                   +12.3   +12.2   +13.2   +14.0   +11.6
+Hold, FF (flow timer)       +4.2    +4.5    +3.7    -5.3    -4.2
+Standard cells              23,342  23,455  22,003  21,949  21,908
+Hold buffers                1,920   2,251   754     863     768
+Share of cells              8.2%    9.6%    3.4%    3.9%    3.5%
+Functional / scan hop       1,538   1,782   404     529     427
+                            / 382   / 469   / 350   / 334   / 341
+Free registers, SS          624.7   606.4   578.7   554.4   542.3
 (FLW-0144, with driver)
-Top mean, clock report      n/r     n/r     511.5   477.7   n/r
-Partition pins, clock       n/r     n/r     230.6   206.4   n/r
+Top mean, clock report      n/r     n/r     511.5   477.7   488.7
+Partition pins, clock       n/r     n/r     230.6   206.4   211.5
 report
 ==========================  ======  ======  ======  ======  ======
 
@@ -158,7 +158,17 @@ to the foot. Run 60 gives the gates south and north of the pins roots of
 their own, and each root hangs from the spine stage nearest to it. At the
 clock stage the top's latest own branch then came at 441 ps and the
 partitions' at 512 ps, and the free registers ended at 508.0 ps against
-529.5 ps in run 59.
+529.5 ps in run 59 (the same stage rerun from run 58's placement, in a
+session that wrote no build database). After global routing the two
+measures part: the flow's own (global route parasitics, with the port's
+driver) puts run 60's free registers 12 ps earlier than run 59's, and the
+clock report (placement estimates, no driver) puts its top registers 11 ps
+later, since the spine stage that now also feeds two roots slows the
+partitions' pins by 5 ps. The clock report also puts the partitions'
+registers (pins plus the early view's 299.8 ps) 22.6 ps behind the top's in
+run 60 and 28.5 ps in run 59, against the plan's 25 ps. Run 60's trunk is
+in the flow, for its balance between the levels and its fewer hold
+buffers; run 59's would have given about 11 ps less latency.
 
 The balancing also let the latency creep up. In run 58's clock stage the
 latest branch rose from 525.9 to 542.8 ps over four rounds, because the
@@ -175,7 +185,8 @@ the top's registers and 409 to 421 ps at the partitions' pins, against
 690.6 ps and 419 to 431 ps on its final database, so the placement
 estimate at global routing is within 1% of the final extraction there. On
 that basis run 59's top registers stand at 477.7 ps against the budget of
-480 ps, and its pins at 206 ps against 170 ps, on the early views. The
+480 ps and run 60's at 488.7 ps, and the pins at 206 and 212 ps against
+170 ps, on the early views. The
 pins' budget was derived from an assumed 35 to 45 ps per 80 um stage and a
 light pin stage; the measured pin stage is about 60 ps. Sign-off's figure
 was not measured, since no top of this flow was routed.

@@ -10,7 +10,7 @@ The picture shows release 1.0's signed-off partition (run 39) and top (run 46), 
 
 Release 1.0 is signed off at both levels. It is commit ff286c126aba6b1d1b7d02badff387660cdbcfbf on `main`, and its release note is [doc/release.rst](doc/release.rst). From a clean clone of that commit with an empty build folder, `make signoff` built both levels from the RTL to GDS and ran everything in the table (exit 0), and the release sign-offs then ended `SIGNOFF PASS rop_part: 29 passed` (run 50) and `SIGNOFF PASS rop_top: 31 passed` (run 51), lock and record among them (record 017). At the top, setup is +16.3 ps at SS, hold +5.4 ps at FF, no slew pin is over the limit (worst 319.6 ps against 320 ps) and IR drop is 0.961% on VDD. Its weakest part is the clock: 774.7 ps of latency at SS at the top, and 13.9% of the top's cells were hold buffers after global routing.
 
-Release 1.1 is in progress on `main` and is not signed off. Its flow changes the clock and nothing else (RTL and testbench as released): the partitions' `clk` pin stands alone at the channel end of their spine-facing edge, so all four meet near the die's centre; the top's tree hangs from a trunk of the flow's own, a repeated spine from the port straight to the partitions' pins with the top's roots fed from the nearest spine stage; balancing delay is shared where branches share a buffer; hold repair runs after global routing only and may use the kit's HB delay cells; the scan chains are re-stitched in a loop so that the last chain ends by its port; and the top is built on the final partition views. Judged after global routing (record 019), the partition's hold buffers fell from 2,608 to 1,082 (2.2%) and the top's from 3,465 to 754 to 863 (3.4% to 3.9%), and the top's registers came at 477.7 ps in the clock report against 691.8 ps for release 1.0 measured the same way. None of this is a sign-off figure: the release build of this flow (clean clone, empty build folder, `make -j2 signoff SIGNOFF_FLAGS=--release`) started in this pass and had not finished when this was written, and the top's latency and hold buffers after its final stage stand in `signoff/pending` until it has. The clock plan was reviewed as the plan was (rows C1 to C10 of [doc/design_review.rst](doc/design_review.rst)).
+Release 1.1 is in progress on `main` and is not signed off. Its flow changes the clock and nothing else (RTL and testbench as released): the partitions' `clk` pin stands alone at the channel end of their spine-facing edge, so all four meet near the die's centre; the top's tree hangs from a trunk of the flow's own, a repeated spine from the port straight to the partitions' pins with the top's roots fed from the nearest spine stage; balancing delay is shared where branches share a buffer; hold repair runs after global routing only and may use the kit's HB delay cells; the scan chains are re-stitched in a loop so that the last chain ends by its port; and the top is built on the final partition views. Judged after global routing (record 019), the partition's hold buffers fell from 2,608 to 1,082 (2.2%) and the top's from 3,465 to 768 (3.5%, run 60), and the top's registers came at 488.7 ps in the clock report against 691.8 ps for release 1.0 measured the same way. None of this is a sign-off figure: the release build of this flow (clean clone, empty build folder, `make -j2 signoff SIGNOFF_FLAGS=--release`) started in this pass and had not finished when this was written, and the top's latency and hold buffers after its final stage stand in `signoff/pending` until it has. The clock plan was reviewed as the plan was (rows C1 to C10 of [doc/design_review.rst](doc/design_review.rst)).
 
 The top's mutants now run in CI at every landing (see Use).
 
@@ -38,11 +38,11 @@ The top's mutants now run in CI at every landing (see Use).
 | IR drop, both levels added | 2% per rail | VDD 1.388%, VSS 1.190% | not built yet | `make check-ir` in the release build |
 | BIST on the assembled netlist, one faulty macro | done within 12,000 cycles, the fault on exactly its macro | 2,645 cycles, `u_part_ne` bank 2 alone | not built yet | `make bist-gate` in the release build |
 | Scan chains, 20, each at most 2,000 flops | shift clean | 36,957 flops through 20 chains | not built yet | `make scan-sim`, `make check-scan-chains` in the release build |
-| Top clock latency at SS, sign-off | at most 550 ps | 774.7 ps | not built yet; top registers at 477.7 ps in the clock report after global routing on early views (run 59), against 691.8 ps for release 1.0 measured the same way | sign-off `clock_latency_ns`, `make clock-report` (record 019) |
+| Top clock latency at SS, sign-off | at most 550 ps | 774.7 ps | not built yet; top registers at 488.7 ps in the clock report after global routing on early views with the flow's trunk (run 60, 477.7 ps in run 59), against 691.8 ps for release 1.0 measured the same way | sign-off `clock_latency_ns`, `make clock-report` (record 019) |
 | Top clock | skew at most 80 ps, gated branches within 25 ps | skew 43.2 ps, worst gated branch +16.9 ps at SS, +13.5 ps at FF | not built yet | `make clock-report` in the release build (record 017) |
 | Flat timing, both levels | no negative slack | passes in func, shift and mbist at SS and FF: setup +6.1 ps at SS (inside a partition), hold +5.4 ps at FF | not built yet | `make flat-timing` in the release build (record 017) |
 | Partitions' registers against the top's | within 25 ps | +2.0 to +15.1 ps at SS, +3.1 to +16.6 ps at FF | not built yet | `make clock-report` in the release build (record 017) |
-| Hold buffers | a few percent of cells | after global routing, partition 2,608 (5.2%), top 3,465 (13.9%), and 235 more at the top's hold stage; runs 29 and 31 had 15% and 29% | after global routing, partition 1,082 (2.2%, run 57), top 754 (3.4%, run 58) and 863 (3.9%, run 59); the release build is not routed yet | `scripts/hold_buffers.tcl`, records 015 and 016 |
+| Hold buffers | a few percent of cells | after global routing, partition 2,608 (5.2%), top 3,465 (13.9%), and 235 more at the top's hold stage; runs 29 and 31 had 15% and 29% | after global routing, partition 1,082 (2.2%, run 57), top 768 (3.5%, run 60, the flow's trunk; 754 and 863 in runs 58 and 59); the release build is not routed yet | `scripts/hold_buffers.tcl`, records 015 and 016 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make handoff` built all in the release build; the six SDCs stand alone | not built yet | records 016, 017 |
 
 The release 1.0 figures come from the release build of commit ff286c1 (record 017): the release sign-off runs 50 and 51, and the project checks, netlist simulations, flat timing and clock report that `make signoff` ran in the same build folder. Its stages gave the same databases as the builds of records 015 (partition) and 016 (top). Runs are listed in [runs/](runs/README.rst). The SRAM has a typical timing view only, so every timing figure that involves a bank is an estimate. In the release build, `make scan-sim bist-gate reset-x` passed (20 chains and 36,957 flops shift clean; BIST done 2,645 core cycles after the start write, with the controller's own count, read over APB, at 2,618, and the stuck bit reported on `u_part_ne` bank 2 alone; every control output known after reset), and `make -k checks` passed the floorplan, SLVT share, scan chain, macro slack and IR sum checks.
@@ -59,8 +59,8 @@ Known weaknesses of the release 1.1 flow so far (record 019):
 
 - An input's hold need follows the top's whole latency (reference register early, capturing register late, no reconvergence credit), so the delay that hold repair adds stayed at about 33 ns after global routing, two thirds of it on `axi_rdata`, `frag_data` and `kill_mask`. The count of hold buffers fell mostly because each `HB4xp67` gives about 2.6 times a `BUFx2`'s delay. Capture branches aimed 15 ps early did not help and were taken out.
 - Balancing lets the latency creep up: the latest branch rose 7 to 17 ps over its rounds at the top's clock stage, since a round's buffers load each other's drivers. The step is now taken no lower than 25 ps, which reduced it.
-- The trunk to the partitions' pins read 206 ps after global routing against its budget of 170 ps: the pins' stage drives four pins of 23.6 fF each and takes about 60 ps. The top's registers met their budget of 480 ps (477.7 ps) on early views. `make clock-report` checks both budgets and fails while the trunk misses.
-- The branches are balanced on global-route parasitics, but the clock report with placement estimates (which matched the final extraction within 1% on release 1.0) put the partitions' registers 28 ps behind the top's in run 59, outside the plan's 25 ps. Flat timing after routing is the check for the links.
+- The trunk to the partitions' pins read 212 ps after global routing (run 60) against its budget of 170 ps: the pins' stage drives four pins of 23.6 fF each and takes about 60 ps. The top's registers read 488.7 ps against their budget of 480 ps on early views. `make clock-report` checks both budgets and fails while they miss.
+- The branches are balanced on global-route parasitics, but the clock report with placement estimates (which matched the final extraction within 1% on release 1.0) puts the partitions' registers 22.6 ps behind the top's in run 60 and 28.5 ps in run 59, against the plan's 25 ps, and the two measures rank runs 59 and 60 the opposite way (record 019). Flat timing after routing is the check for the links.
 - A partition input keeps a minimum delay of 0, so about half the partition's hold cells sit on inputs. The top's fastest flop (an `SDFHx4` in SLVT, 25.4 ps at FF) and the plan's 25 ps between levels leave no room for a larger minimum (design review row C5).
 
 The partition is 1.7 times its cell estimate at `BLEND_SLICES = 2`. The blend datapath alone is about 26,000 cells, and the 24-beat queue and fully associative tag store add about 14,000. One slice would lower the unit to 4/3 pixels per clock, below the locked throughput goal, so the parameter stays at 2 and nothing was cut or padded.
@@ -103,6 +103,6 @@ The flow needs OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog, P
 ## Open items
 
 - Release 1.1 is not built to sign-off. Its release build (a clean clone of the landed flow with an empty build folder under `/var/cache`) was started in this pass and is to be taken on in the same folder, then `signoff run ... --release` at both levels, the hand-off views and `doc/integration.rst`'s insertion delays, power and IR shares from it.
-- The top's clock latency at SS (target 550 ps at sign-off) is not measured at sign-off yet. After global routing on early views the clock report read 477.7 ps for the top's registers (run 59); release 1.0 measured the same way read 691.8 ps and signed off at 774.7 ps.
+- The top's clock latency at SS (target 550 ps at sign-off) is not measured at sign-off yet. After global routing on early views the clock report read 488.7 ps for the top's registers with the flow's trunk (run 60) and 477.7 ps in run 59; release 1.0 measured the same way read 691.8 ps and signed off at 774.7 ps.
 - Hold buffers: after global routing, 1,082 in the partition (2.2%, run 57) and 754 to 863 at the top (3.4% to 3.9%, runs 58 and 59), against at most 5% at the top after its final stage and no more than 5.2% in the partition. The final stages of the top add the hold stage's buffers, which were not run on this flow.
-- The trunk's budget of 170 ps to the partitions' pins is missed after global routing (206 ps, run 59).
+- The trunk's budget of 170 ps to the partitions' pins is missed after global routing (212 ps in run 60, 206 ps in run 59), and the top's registers stand 9 ps over their budget of 480 ps in run 60.
