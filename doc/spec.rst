@@ -947,6 +947,11 @@ gates balanced measures about 285 ps, because every gate adds a level and the
 early branches are brought up to the latest rather than the reverse. The
 insertion itself costs no slack, since the port budgets count from the mean
 arrival, but it adds to the on-chip variation that the 5% derates cover.
+Release 1.1 keeps the window. The pin at the channel end adds about 25 ps
+inside (the tree's root is 120 um from the pin), taking the tree builder's
+own delay buffers out gives 10 ps back, and what remains is the depth of
+the gated branches (three buffer levels, the ``ICGx1`` and its subtree),
+which the options of the tree builder did not change (runs/019).
 
 Clock latency budget
 --------------------
