@@ -83,6 +83,8 @@ Run   Level     Change
 60    rop_top   run 59 with each of the top's roots (free registers, gates
                 south and north of the pins) fed from the nearest spine
                 stage
+61    rop_top   run 60 with no root fed from the last repeater and a
+                BUFx24 at the pins
 ====  ========  ==========================================================
 
 ==========================  ======  ======  ======  ======  ======
@@ -169,6 +171,14 @@ registers (pins plus the early view's 299.8 ps) 22.6 ps behind the top's in
 run 60 and 28.5 ps in run 59, against the plan's 25 ps. Run 60's trunk is
 in the flow, for its balance between the levels and its fewer hold
 buffers; run 59's would have given about 11 ps less latency.
+
+Run 61 tried to take the load off the partitions' path: no root on the last
+repeater before the pins, and a ``BUFx24`` for the pins' stage. The pins
+came 11.5 ps earlier (200 ps in the clock report), but the first repeater
+now fed all three roots and the latest branch at the clock stage rose from
+509.9 to 520.3 ps, the top's registers read 480.6 ps, the free registers
+555.2 ps in the flow's measure, and repair took 912 hold buffers (4.1%). It
+is not in the flow.
 
 The balancing also let the latency creep up. In run 58's clock stage the
 latest branch rose from 525.9 to 542.8 ps over four rounds, because the

@@ -75,6 +75,7 @@ Run  Level     Stage         WNS ps  TNS ps  Hold ps  Overflow  DRC     Area um2
 58   rop_top   global route  +13.2   0       +3.7     0         n/a     66,727    22,003  6,354  `019`_
 59   rop_top   global route  +14.0   0       -5.3     0         n/a     66,720    21,949  6,354  `019`_
 60   rop_top   global route  +11.6   0       -4.2     0         n/a     66,716    21,908  6,354  `019`_
+61   rop_top   global route  +20.0   0       +1.2     0         n/a     n/r       22,039  6,354  `019`_
 ===  ========  ============  ======  ======  =======  ========  ======  ========  ======  =====  ======
 
 Run 3 used partition views written from the placed partition, runs 5, 6
@@ -104,7 +105,7 @@ for memory. Runs 47 to 49, 52 and 53 are trials of the top's clock stage, each
 followed by global routing, from the placed top of runs/015 on the early
 views, in a separate build folder (runs/017, runs/018). Runs 50 and 51 are
 the release sign-offs of version 1.0, on the release build of commit
-ff286c1 (runs/017). Runs 54 to 60 are trials of the release 1.1 clock plan
+ff286c1 (runs/017). Runs 54 to 61 are trials of the release 1.1 clock plan
 at both levels after global routing, in a build folder of their own, the
 top on each partition's early views (runs/019).
 
