@@ -103,7 +103,22 @@ Early view latency          304.1   311.9   n/r     299.8
 ==========================  ======  ======  ======  ======  ======
 
 (Rel. 1.0 is record 017's release build; its hold buffers are after global
-routing too.) Run 54 had more hold buffers than release 1.0, and 1,627 of
+routing too.) By class, with ``scripts/hold_ports.tcl`` for the strings
+that start at an input port and ``scripts/hold_buffers.tcl`` for scan hops
+(the partition has no partition link of its own):
+
+==============================  ======  ======  ======
+Partition hold buffers          Rel.    54      57
+                                1.0
+==============================  ======  ======  ======
+Behind an input port            1,447   1,627   378
+(``fill_data``, ``in_data``)    (1,020, (1,109, (256,
+                                379)    464)    103)
+Scan hop                        1,079   1,178   676
+Register to register            82      92      28
+Total                           2,608   2,897   1,082
+==============================  ======  ======  ======
+ Run 54 had more hold buffers than release 1.0, and 1,627 of
 them sat behind input ports (1,109 on ``fill_data``, 464 on ``in_data``):
 each partition input has a minimum delay of 0 from the mean clock and needs
 about 45 ps. Run 55 shows that sharing the balancing delay was not the
