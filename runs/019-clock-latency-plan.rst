@@ -105,7 +105,9 @@ Early view latency          304.1   311.9   n/r     299.8
 (Rel. 1.0 is record 017's release build; its hold buffers are after global
 routing too.) By class, with ``scripts/hold_ports.tcl`` for the strings
 that start at an input port and ``scripts/hold_buffers.tcl`` for scan hops
-(the partition has no partition link of its own):
+(the partition has no partition link of its own). Register to register is
+the functional count less the port count; the few strings on ``scan_in``
+(3 to 7) count both as port and as scan hop there.
 
 ==============================  ======  ======  ======
 Partition hold buffers          Rel.    54      57
