@@ -244,6 +244,38 @@ routing), and the count of hold buffers fell from 2,251 to 754 mostly
 because each ``HB4xp67`` gives about 2.6 times a ``BUFx2``'s delay. The
 shortfall itself is still about 33 ns, two thirds of it on the inputs.
 
+Scan chains
+-----------
+
+The re-stitch now lays the leaves out and back in a loop of strips, so the
+last chain ends in the strips where the first one starts. Read with
+``scripts/chain_ends.tcl`` after global routing, the distance from each top
+chain's last cell to its scan-out port:
+
+==========  ===================  ===========
+Chain       Release 1.0 (run     Run 60
+            43's database)
+==========  ===================  ===========
+16          170.6 um             211.3 um
+17          239.8 um             351.8 um
+18          347.8 um             303.5 um
+19          435.1 um             55.1 um
+==========  ===================  ===========
+
+Chain 19 now ends 55 um from its port instead of at the north end of the
+spine. The middle chains still end mid-way along the loop, as they did,
+and their scan-out nets were not read after routing.
+
+Views the top is built on
+-------------------------
+
+The top of release 1.0 was clocked and routed on the early views, whose
+latency (304.1 ps) stood 16.2 ps above the final views' (287.9 ps). From
+release 1.1 on the top is built on the final views from its floorplan on.
+Runs 56 to 61 still used early views (311.9 and 299.8 ps), so their top
+latency carries that difference; the final views of run 57's flow come
+from the release build.
+
 What was not run
 ----------------
 
