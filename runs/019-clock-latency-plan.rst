@@ -253,8 +253,8 @@ last chain ends in the strips where the first one starts. Read with
 chain's last cell to its scan-out port:
 
 ==========  ===================  ===========
-Chain       Release 1.0 (run     Run 60
-            43's database)
+Chain       Release 1.0          Run 60
+            (release build)
 ==========  ===================  ===========
 16          170.6 um             211.3 um
 17          239.8 um             351.8 um
