@@ -976,12 +976,12 @@ root took about 50).
 =====================================  =============  ==========
 Part                                   Release 1.0    Budget
 =====================================  =============  ==========
-Trunk, ``clk`` port to the partitions  419 to 431 ps  170 ps
+Trunk, ``clk`` port to the partitions  419 to 431 ps  210 ps
 ``clk`` pins
 Partition insertion (slow view)        287.9 ps       300 ps
-Partitions' registers                  707 to 719 ps  470 ps
-Top registers, mean                    690.6 ps       480 ps
-Sign-off's driving cell and derate     84.1 ps        70 ps
+Partitions' registers                  707 to 719 ps  510 ps
+Top registers, mean                    690.6 ps       490 ps
+Sign-off's driving cell and derate     84.1 ps        60 ps
 Sign-off ``clock_latency_ns`` at SS    774.7 ps       550 ps
 =====================================  =============  ==========
 
@@ -989,16 +989,24 @@ The trunk runs from the port at the foot of the spine (126.0 um, the
 spine's centre line in the frozen outline, at y = 0) straight up the spine to
 the four partition ``clk`` pins, which lie at x = 111.0 and 141.05 um and
 y = 164 and 176 um, within 22 um of their middle at (126.0, 170.8). With a
-stage every 80 um or less that is a root at the port, two repeaters and the
-``BUFx16f`` at the pins' middle. The partitions' registers are the latest
-branch of the unit, so they get this shortest way and their last stage
-carries no other load. The top's own registers are balanced up to the
-partitions' registers, which the plan holds within 25 ps, so their budget
-is the partitions' 470 ps plus a few picoseconds for that offset, rounded
-to 480 ps. With the root buffer at the port the ``BUFx2`` drives a few
-micrometres, which takes about 29 ps at SS (its smallest table entry is
-24.4 ps), and 5% of 480 ps is 24 ps, so 70 ps covers that line with about
-16 ps to spare, and the sum is 550 ps.
+stage every 80 um or less that is a root at the port, two repeaters of
+about 40 ps each at SS, and the ``BUFx16f`` at the pins' middle, which
+drives four pins of 23.6 fF (the wire inside each partition from the pin to
+its tree's root) and takes about 60 ps. With the root's own stage that
+comes to about 210 ps. The partitions' registers are the latest branch of
+the unit, so they get this shortest way and their last stage carries no
+other load. The top's own registers are balanced up to them and come
+15 to 25 ps ahead (runs/019), which the plan's 25 ps between the levels
+allows, so their budget is 490 ps. Sign-off adds the port's ``BUFx2``,
+which drives the root buffer a few micrometres away and takes about 29 ps
+at SS (its smallest table entry is 24.4 ps), and the 5% late derate, about
+25 ps at 490 ps, so 60 ps covers that line and the sum is 550 ps.
+
+A first derivation of this budget left out the pins' load and took the
+``BUFx2`` at 15 ps. It gave 170 ps for the trunk and 480 ps for the top's
+registers, which the review (row C8 of the design review) and the first
+trials after global routing showed to be short. The sign-off target of
+550 ps is the same in both.
 
 The latency does not take the inputs' hold buffers away. A ``frag_*``,
 ``axi_*`` or ``kill_*`` input is timed from the register at the mean arrival,

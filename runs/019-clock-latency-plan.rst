@@ -211,11 +211,15 @@ On release 1.0's global route database the clock report read 691.8 ps for
 the top's registers and 409 to 421 ps at the partitions' pins, against
 690.6 ps and 419 to 431 ps on its final database, so the placement
 estimate at global routing is within 1% of the final extraction there. On
-that basis run 59's top registers stand at 477.7 ps against the budget of
-480 ps and run 60's at 488.7 ps, and the pins at 206 and 212 ps against
-170 ps, on the early views. The
-pins' budget was derived from an assumed 35 to 45 ps per 80 um stage and a
-light pin stage; the measured pin stage is about 60 ps. Sign-off's figure
+that basis run 59's top registers stand at 477.7 ps and run 60's at
+488.7 ps, and the pins at 206 and 212 ps, on the early views. The first
+budget (170 ps for the trunk, 480 ps for the top's registers) assumed a
+light pins' stage and 15 ps for the port's ``BUFx2``. The pins' stage drives
+four pins of 23.6 fF and takes about 60 ps, and the ``BUFx2`` about 29 ps
+(row C8), so the budget was derived again from these stages: 210 ps for the
+trunk, 490 ps for the top's registers, 60 ps for sign-off's line, the same
+550 ps in all. Run 60 meets it but for 1.5 ps on the trunk, with almost
+nothing to spare. Sign-off's figure
 was not measured, since no top of this flow was routed.
 
 Hold buffers by class

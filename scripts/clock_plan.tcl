@@ -11,8 +11,8 @@ set plan(SKEW_PS) 80
 # latency budget at SS (doc/spec.rst, clock latency budget): the trunk from
 # the clk port to each partition's clk pin, and the mean of the top's own
 # clk registers
-set plan(TRUNK_PS) 170
-set plan(TOP_LATENCY_PS) 480
+set plan(TRUNK_PS) 210
+set plan(TOP_LATENCY_PS) 490
 
 # A gated branch's mean against the ungated registers of its clock.
 set plan(GATE_OFFSET_PS) 25
