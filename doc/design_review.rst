@@ -272,15 +272,17 @@ are the reviewer's, worked from the kit's libraries.
      - At the limits of the plan (350 ps of insertion, 25 ps between the
        levels) the top's registers would sit at 545 ps and sign-off at
        about 603 ps.
-     - The clock report now checks the trunk (170 ps to each pin) and the
-       top's mean latency (480 ps) directly, so the sum is held by
+     - The clock report now checks the trunk (210 ps to each pin) and the
+       top's mean latency (490 ps) directly, so the sum is held by
        measurement and not by the windows.
      - ``make clock-report``
    * - C8
      - Low
      - The port's ``BUFx2`` cannot take 15 ps at SS. Its smallest table
        entry is 24.4 ps and about 29 ps into the root buffer.
-     - Figure corrected. The 70 ps line still holds with about 16 ps spare.
+     - Figure corrected, and the budget derived again with it and the pins'
+       load: 60 ps for that line, 490 ps for the top's registers, 210 ps
+       for the trunk, still 550 ps in all.
      - Sign-off latency less the clock report's, record 019
    * - C9
      - Low
