@@ -266,8 +266,10 @@ Chain       Release 1.0          Run 60
 19          435.1 um             55.1 um
 ==========  ===================  ===========
 
-Chain 19 now ends 55 um from its port instead of at the north end of the
-spine. The middle chains still end mid-way along the loop, as they did,
+In the partition (run 57 against release 1.0's build) chains 0 to 3 end
+96.6, 198.8, 90.5 and 11.1 um from their ports, against 112.7, 127.9, 148.2
+and 232.4 um. Chain 19 now ends 55 um from its port instead of at the north
+end of the spine. The middle chains still end mid-way along the loop, as they did,
 and their scan-out nets were not read after routing.
 
 Views the top is built on
