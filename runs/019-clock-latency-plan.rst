@@ -15,7 +15,11 @@ and the top's clock figures by ``make clock-report`` on the global route
 database (``CLOCK_STAGE=5_1_grt``, placement estimates, no driving cell).
 The partition's tree was also read branch by branch on its placed database,
 with the tree builder alone and with each option below, in sessions that
-wrote no database. None of these runs was taken through detailed routing.
+wrote no database. None of these runs was taken through detailed routing. Runs 57 and 58 ran
+the flow of commit 0a17eb2, run 59 that of e716a59 and run 60 that of
+01cd47a (the release flow's top). Runs 54 to 56 and 61 ran working states
+that were changed before they were committed (the early capture branches of
+run 56 and the trunk of run 61 are not on ``main``).
 
 The release build of the chosen flow started from a clean clone of commit
 e716a59 with an empty build folder (``make -j2 signoff
