@@ -286,13 +286,33 @@ Runs 56 to 61 still used early views (311.9 and 299.8 ps), so their top
 latency carries that difference; the final views of run 57's flow come
 from the release build.
 
+Release build, as far as it got
+-------------------------------
+
+The release build (a clean clone of commit e716a59, an empty build folder,
+``make -j2 signoff SIGNOFF_FLAGS=--release``) synthesized both levels and
+took the partition through detailed routing, which ended with 0 violations
+after 2 h 10 min on 8 threads beside the trials. On that routed database
+``scripts/hold_buffers.tcl`` counts 1,082 hold buffers of 48,241 cells
+(2.2%: 403 functional, 679 scan hop), and ``make clock-report
+CLOCK_LEVEL=rop_part CLOCK_STAGE=5_route`` (placement estimates) reads::
+
+    clk   rop_part  7653 registers  insertion min 245.7  mean 277.4  max 297.3  skew 51.7
+    PASS clocks rop_part SS: 0 of 7 checks outside the plan
+
+The clock slew stage then found two register clock pins at 55.3 ps at TT,
+over its 55 ps aim, on one leaf, split it, and routed again incrementally.
+That reroute stood at 864 violations after its second round, about 45
+minutes in, when this record was written, so the partition had no final
+database or views yet, and no top stage had run. The build folder is kept
+for the next pass.
+
 What was not run
 ----------------
 
-No run here went through detailed routing, extraction or sign-off, so no
+No trial run here went through detailed routing, extraction or sign-off,
+and the release build had not reached the partition's final stage, so no
 figure above is a sign-off figure. Run 59 left hold at -5.3 ps at FF in the
 flow's own timer after global routing, where repair ran out of its margin
 on a few paths; the top's later hold stages were not run on it. The
-release build of this flow was started (partition stages in this session)
-and is to be taken on in one build folder in the next session; its
-partition had not finished detailed routing when this record was written.
+release build is to be taken on in its build folder.
