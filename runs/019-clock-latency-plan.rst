@@ -292,7 +292,7 @@ Release build, as far as it got
 The release build (a clean clone of commit e716a59, an empty build folder,
 ``make -j2 signoff SIGNOFF_FLAGS=--release``) synthesized both levels and
 took the partition through detailed routing, which ended with 0 violations
-after 2 h 10 min on 8 threads beside the trials. On that routed database
+after 1 h 32 min on 8 threads beside the trials. On that routed database
 ``scripts/hold_buffers.tcl`` counts 1,082 hold buffers of 48,241 cells
 (2.2%: 403 functional, 679 scan hop), and ``make clock-report
 CLOCK_LEVEL=rop_part CLOCK_STAGE=5_route`` (placement estimates) reads::
