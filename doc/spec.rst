@@ -928,6 +928,9 @@ An SRAM clock pin against the      at most 60 ps
 level's register mean
 Partition registers against the    at most 25 ps
 top's, in the assembled unit
+Trunk, ``clk`` port to each        at most 210 ps
+partition ``clk`` pin, SS
+Top registers' mean, SS            at most 490 ps
 =================================  ===============
 
 At the top the tree hangs below a trunk of the flow's own. A root buffer at

@@ -91,40 +91,43 @@ Run   Level     Change
                 BUFx24 at the pins
 ====  ========  ==========================================================
 
-==========================  ======  ======  ======  ======  ======
-Partition, global route     Rel.    54      55      57      Rel.
-                            1.0                             build
-==========================  ======  ======  ======  ======  ======
-Setup, SS                   +10.8   +8.8    n/r     +10.4   n/r
-Hold, FF                    +14.9   +15.0   n/r     +14.9   n/r
-Standard cells              50,179  50,543  50,849  48,254  n/r
-Hold buffers                2,608   2,897   3,023   1,082
-Share of cells              5.2%    5.7%    5.9%    2.2%
-Functional / scan hop       1,529   1,719   1,769   406
-                            / 1,079 / 1,178 / 1,254 / 676
-Balancing buffers           161     86      195     n/r
-Early view latency          304.1   311.9   n/r     299.8
-==========================  ======  ======  ======  ======  ======
+==========================  =======  =======  =======  =======  =======
+Partition, global route     Rel.     54       55       57       Release
+                            1.0                                 build
+==========================  =======  =======  =======  =======  =======
+Setup, SS                   +10.8    +8.8     +12.9    +10.4    +10.4
+Hold, FF                    +14.9    +15.0    +15.0    +14.9    +14.9
+Standard cells              50,179   50,543   50,849   48,254   48,241
+Hold buffers                2,608    2,897    3,023    1,082    1,082
+Share of cells              5.2%     5.7%     5.9%     2.2%     2.2%
+Functional                  1,529    1,719    1,769    406      403
+Scan hop                    1,079    1,178    1,254    676      679
+Balancing buffers           161      86       195      74       73
+Early view latency          304.1    311.9    n/r      299.8    n/r
+==========================  =======  =======  =======  =======  =======
 
 (Rel. 1.0 is record 017's release build; its hold buffers are after global
-routing too.) By class, with ``scripts/hold_ports.tcl`` for the strings
+routing too. The release build column is this flow's release build of
+commit e716a59, below, which builds no early views; its hold buffers are
+counted after detailed routing, which adds none.) By class, with ``scripts/hold_ports.tcl`` for the strings
 that start at an input port and ``scripts/hold_buffers.tcl`` for scan hops
 (the partition has no partition link of its own). Register to register is
 the functional count less the port count; the few strings on ``scan_in``
 (3 to 7) count both as port and as scan hop there.
 
-==============================  ======  ======  ======
-Partition hold buffers          Rel.    54      57
+==============================  =======  =======  =======
+Partition hold buffers          Rel.     54       57
                                 1.0
-==============================  ======  ======  ======
-Behind an input port            1,447   1,627   378
-(``fill_data``, ``in_data``)    (1,020, (1,109, (256,
-                                379)    464)    103)
-Scan hop                        1,079   1,178   676
-Register to register            82      92      28
-Total                           2,608   2,897   1,082
-==============================  ======  ======  ======
- Run 54 had more hold buffers than release 1.0, and 1,627 of
+==============================  =======  =======  =======
+Behind an input port            1,447    1,627    378
+of which ``fill_data``          1,020    1,109    256
+of which ``in_data``            379      464      103
+Scan hop                        1,079    1,178    676
+Register to register            82       92       28
+Total                           2,608    2,897    1,082
+==============================  =======  =======  =======
+
+Run 54 had more hold buffers than release 1.0, and 1,627 of
 them sat behind input ports (1,109 on ``fill_data``, 464 on ``in_data``):
 each partition input has a minimum delay of 0 from the mean clock and needs
 about 45 ps. Run 55 shows that sharing the balancing delay was not the
