@@ -91,7 +91,7 @@ $(PART)/5_route.odb: $(STAMPS)/part_route.sum
 # incrementally; setup misses left after that are mended by flavour swaps,
 # which need no new wiring, and hold paths under 4 ps by swaps toward slower
 # flavours (flow/eco_hold.tcl).
-$(eval $(call stamp,part_clockfix,$(PART)/5_route.odb flow/clock_fix.tcl flow/clock_fix_apply.tcl flow/lib/clock_split.tcl))
+$(eval $(call stamp,part_clockfix,$(PART)/5_route.odb flow/clock_fix.tcl flow/clock_fix_apply.tcl flow/lib/clock_split.tcl flow/lib/split_reroute.tcl))
 $(PART)/5_2_clock.odb: $(STAMPS)/part_clockfix.sum
 	LEVEL=rop_part $(OPENROAD) flow/clock_fix.tcl 2>&1 | tee $(PART)/logs/5_2_clock.log
 	test -f $@
@@ -160,7 +160,7 @@ $(TOP)/1_synth.v: $(STAMPS)/top_synth.sum
 	mkdir -p $(TOP)/logs
 	LEVEL=rop_top $(YOSYS) -q -l $(TOP)/logs/1_synth.log -c flow/lib/synth.tcl
 
-$(eval $(call stamp,top_floorplan,$(TOP)/1_synth.v $(addprefix $(TOP_VIEWS)/,$(PART_VIEWS)) flow/rop_top/setup.tcl flow/rop_top/floorplan.tcl flow/scan.tcl $(FLOW_LIB) constraints/rop_top/func.sdc))
+$(eval $(call stamp,top_floorplan,$(TOP)/1_synth.v $(addprefix $(TOP_VIEWS)/,$(PART_VIEWS)) flow/rop_top/setup.tcl flow/lib/split_reroute.tcl flow/rop_top/floorplan.tcl flow/scan.tcl $(FLOW_LIB) constraints/rop_top/func.sdc))
 $(TOP)/2_floorplan.odb: $(STAMPS)/top_floorplan.sum
 	LEVEL=rop_top PART_VIEWS=$(TOP_VIEWS) $(OPENROAD) flow/rop_top/floorplan.tcl 2>&1 | tee $(TOP)/logs/2_floorplan.log
 	test -f $@
@@ -211,7 +211,7 @@ $(TOP)/5_hold.odb: $(STAMPS)/top_hold.sum
 # Clock leaves over the slew limit get a second driver and are routed again
 # incrementally; setup misses left after that are mended by flavour swaps,
 # which need no new wiring.
-$(eval $(call stamp,top_clockfix,$(TOP)/5_hold.odb $(addprefix $(PART)/,$(PART_VIEWS)) flow/clock_fix.tcl flow/clock_fix_apply.tcl flow/lib/clock_split.tcl))
+$(eval $(call stamp,top_clockfix,$(TOP)/5_hold.odb $(addprefix $(PART)/,$(PART_VIEWS)) flow/clock_fix.tcl flow/clock_fix_apply.tcl flow/lib/clock_split.tcl flow/lib/split_reroute.tcl))
 $(TOP)/5_2_clock.odb: $(STAMPS)/top_clockfix.sum
 	LEVEL=rop_top ROUTED_STAGE=5_hold $(OPENROAD) flow/clock_fix.tcl 2>&1 | tee $(TOP)/logs/5_2_clock.log
 	test -f $@

@@ -11,6 +11,7 @@
 
 source flow/$::env(LEVEL)/setup.tcl
 source flow/lib/clock_split.tcl
+source flow/lib/split_reroute.tcl
 # ROUTED_STAGE names the routed database (the top's is 5_hold).
 set routed [expr {[info exists ::env(ROUTED_STAGE)] ? $::env(ROUTED_STAGE) : "5_route"}]
 read_db build/$level/$routed.odb
