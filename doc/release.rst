@@ -16,8 +16,9 @@ SIGNOFF_FLAGS=--release``) started from commit
 e716a59 of ``main``. It is moved on to the later commits, which changed
 only the top's trunk, the Makefile's stamp of it and documents, once the
 partition is finished and before the top's floorplan stage, and it had
-taken the partition through detailed routing into its clock slew stage
-when this note was written. The note gains its verdicts, figures and commit once that build
+taken the partition through detailed routing into its clock slew stage,
+which stopped on DRT-1231 and went on from commit 757b029 with the rip-up
+that the top already had, when this note was written. The note gains its verdicts, figures and commit once that build
 and its sign-offs have ended.
 
 Release 1.0

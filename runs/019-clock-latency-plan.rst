@@ -305,10 +305,21 @@ CLOCK_LEVEL=rop_part CLOCK_STAGE=5_route`` (placement estimates) reads::
 
 The clock slew stage then found two register clock pins at 55.3 ps at TT,
 over its 55 ps aim, on one leaf, split it, and routed again incrementally.
-That reroute stood at 864 violations after its second round, about 45
-minutes in, when this record was written, so the partition had no final
-database or views yet, and no top stage had run. The build folder is kept
-for the next pass.
+That reroute stopped in its third round, 70 minutes in::
+
+    Error: clock_fix_apply.tcl, 65 DRT-1231
+    Error: clock_fix.tcl, 49 child process exited abnormally
+
+the trap that the top met in record 016 (a split buffer takes a pin's
+access point beside it). The top's setup already ripped up the nets within
+3 um of each split buffer before that reroute; the partition did not, since
+release 1.0's partition split no leaf. The rip-up moved to
+``flow/lib/split_reroute.tcl``, which both levels' clock slew stage now
+sources (commit 757b029), and the release build went on from its clock slew
+stage on that commit. Its earlier stages' inputs are the same in both
+commits, so make kept them. The partition had no final database or views
+yet when this record was written, and no top stage had run. The build
+folder is kept for the next pass.
 
 What was not run
 ----------------

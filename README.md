@@ -10,7 +10,7 @@ The picture shows release 1.0's signed-off partition (run 39) and top (run 46), 
 
 Release 1.0 is signed off at both levels. It is commit ff286c126aba6b1d1b7d02badff387660cdbcfbf on `main`, and its release note is [doc/release.rst](doc/release.rst). From a clean clone of that commit with an empty build folder, `make signoff` built both levels from the RTL to GDS and ran everything in the table (exit 0), and the release sign-offs then ended `SIGNOFF PASS rop_part: 29 passed` (run 50) and `SIGNOFF PASS rop_top: 31 passed` (run 51), lock and record among them (record 017). At the top, setup is +16.3 ps at SS, hold +5.4 ps at FF, no slew pin is over the limit (worst 319.6 ps against 320 ps) and IR drop is 0.961% on VDD. Its weakest part is the clock: 774.7 ps of latency at SS at the top, and 13.9% of the top's cells were hold buffers after global routing.
 
-Release 1.1 is in progress on `main` and is not signed off. Its flow changes the clock and nothing else (RTL and testbench as released): the partitions' `clk` pin stands alone at the channel end of their spine-facing edge, so all four meet near the die's centre; the top's tree hangs from a trunk of the flow's own, a repeated spine from the port straight to the partitions' pins with the top's roots fed from the nearest spine stage; balancing delay is shared where branches share a buffer; hold repair runs after global routing only and may use the kit's HB delay cells; the scan chains are re-stitched in a loop so that the last chain ends by its port; and the top is built on the final partition views. Judged after global routing (record 019, runs of commits 0a17eb2 to 01cd47a in a build folder of their own), the partition's hold buffers fell from 2,608 to 1,082 (2.2%) and the top's from 3,465 to 768 (3.5%, run 60), and the top's registers came at 488.7 ps in the clock report against 691.8 ps for release 1.0 measured the same way. None of this is a sign-off figure: the release build of this flow (clean clone, empty build folder, `make -j2 signoff SIGNOFF_FLAGS=--release`) started in this pass and had taken the partition through detailed routing (0 violations, 1,082 hold buffers, 277.4 ps of insertion in the clock report) into its clock slew stage when this was written, and the top's latency and hold buffers after its final stage stand in `signoff/pending` until it has. The clock plan was reviewed as the plan was (rows C1 to C10 of [doc/design_review.rst](doc/design_review.rst)).
+Release 1.1 is in progress on `main` and is not signed off. Its flow changes the clock and nothing else (RTL and testbench as released): the partitions' `clk` pin stands alone at the channel end of their spine-facing edge, so all four meet near the die's centre; the top's tree hangs from a trunk of the flow's own, a repeated spine from the port straight to the partitions' pins with the top's roots fed from the nearest spine stage; balancing delay is shared where branches share a buffer; hold repair runs after global routing only and may use the kit's HB delay cells; the scan chains are re-stitched in a loop so that the last chain ends by its port; and the top is built on the final partition views. Judged after global routing (record 019, runs of commits 0a17eb2 to 01cd47a in a build folder of their own), the partition's hold buffers fell from 2,608 to 1,082 (2.2%) and the top's from 3,465 to 768 (3.5%, run 60), and the top's registers came at 488.7 ps in the clock report against 691.8 ps for release 1.0 measured the same way. None of this is a sign-off figure: the release build of this flow (clean clone, empty build folder, `make -j2 signoff SIGNOFF_FLAGS=--release`) started in this pass and had taken the partition through detailed routing (0 violations, 1,082 hold buffers, 277.4 ps of insertion in the clock report) into its clock slew stage, whose reroute stopped on DRT-1231 beside a split leaf and was started again with the rip-up that the top already had (record 019), when this was written, and the top's latency and hold buffers after its final stage stand in `signoff/pending` until it has. The clock plan was reviewed as the plan was (rows C1 to C10 of [doc/design_review.rst](doc/design_review.rst)).
 
 The top's mutants now run in CI at every landing (see Use).
 
