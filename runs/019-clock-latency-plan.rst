@@ -310,7 +310,7 @@ That reroute stopped in its third round, 70 minutes in::
     Error: clock_fix_apply.tcl, 65 DRT-1231
     Error: clock_fix.tcl, 49 child process exited abnormally
 
-the trap that the top met in record 016 (a split buffer takes a pin's
+the trap that the top met in records 010 and 013 (a split buffer takes a pin's
 access point beside it). The top's setup already ripped up the nets within
 3 um of each split buffer before that reroute; the partition did not, since
 release 1.0's partition split no leaf. The rip-up moved to
