@@ -886,6 +886,13 @@ The partition grid has M1 and M2 rails, vertical M5 straps over the whole core
 and over the banks, where they meet the banks' M4 supply pins, and horizontal
 M6 straps that are the partition's supply pins. M2 and M6 run the same way, so
 the M5 straps are what joins the rails to the pins. The top adds M7, M8 and M9.
+The M5 straps stand every 5.4 um, and one more pair stands just inside each
+end of the collars' channel between the two columns of banks, whose rows
+end 2 um from the banks: without them the channel's row ends ran 3.3 and
+5.1 um past the last strap, fed from one side only, and the first release
+1.1 build drew the partition's worst drop (0.59% on VDD, over its 0.5%
+share) from three clock leaf buffers at the east end. The same placement
+with the two pairs added read 0.43% (runs/020).
 
 Clock plan
 ----------

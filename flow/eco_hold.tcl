@@ -6,7 +6,7 @@
 # the fast corner and moves one cell of its worst path a flavour slower
 # (SLVT to LVT, LVT to RVT): the data path cell whose output has the most
 # setup slack at the slow corner, the launching register included. A swap
-# that takes the worst setup slack below the setup ECO's 5 ps (or below what
+# that takes the worst setup slack below the level's floor (below) (or below what
 # it was, if that was less), or adds a slew violation, is undone and the
 # cell is not tried again. The swaps are added to
 # build/LEVEL/5_eco_swaps.txt, and flow/eco_apply.tcl makes them all on the
@@ -18,8 +18,18 @@ load_stage 5_eco
 set_propagated_clock [all_clocks]
 read_spef build/$level/5_eco.spef
 
-set hold_margin 4.0
-set setup_margin 5.0
+# The partition keeps release 1.0's sign-off margins (hold +9.5 ps at FF,
+# setup +6.1 ps at SS): its first release 1.1 build read hold +7.0 ps here
+# and +8.7 ps at sign-off, so it swaps every path under 10 ps and keeps
+# setup at 8 ps or more. The top keeps the aims that gave release 1.0's
+# +5.4 and +16.3 ps.
+if {$level eq "rop_part"} {
+  set hold_margin 10.0
+  set setup_margin 8.0
+} else {
+  set hold_margin 4.0
+  set setup_margin 5.0
+}
 set slower {SL L L R}
 set setup_floor [expr {min($setup_margin, [sta::time_sta_ui [sta::worst_slack_cmd max]])}]
 set slew_violations [sta::max_slew_violation_count]

@@ -132,6 +132,18 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# The rows of the collars' channel end 2 um from the banks on both sides, 3.3
+# and 5.1 um past the last regular M5 strap, so those row ends were fed from
+# one side only, and the channel's clock buffers sit there: the release 1.1
+# build drew its worst drop (0.59% on VDD) from three leaf buffers at the
+# east end, and release 1.0 its worst cell from one at the west end. One
+# more pair of M5 straps stands just inside each end of the channel.
+set channel_west [expr {$inner_x + $bank_width + 2.0 + 0.3}]
+set channel_east [expr {$outer_x - 2.0 - 0.3 - 0.312}]
+foreach x [list $channel_west $channel_east] {
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
+    -offset [format %.3f [expr {$x - $margin}]] -number_of_straps 1
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
