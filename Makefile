@@ -89,14 +89,16 @@ $(PART)/5_route.odb: $(STAMPS)/part_route.sum
 
 # Clock leaves over the slew limit get a second driver and are routed again
 # incrementally; setup misses left after that are mended by flavour swaps,
-# which need no new wiring, and hold paths under 4 ps by swaps toward slower
+# which need no new wiring, clock gates whose branch stands too far from the
+# free registers by swaps of the gate's flavour (flow/gate_trim.tcl, in the
+# partition), and hold paths under the level's margin by swaps toward slower
 # flavours (flow/eco_hold.tcl).
 $(eval $(call stamp,part_clockfix,$(PART)/5_route.odb flow/clock_fix.tcl flow/clock_fix_apply.tcl flow/lib/clock_split.tcl flow/lib/split_reroute.tcl))
 $(PART)/5_2_clock.odb: $(STAMPS)/part_clockfix.sum
 	LEVEL=rop_part $(OPENROAD) flow/clock_fix.tcl 2>&1 | tee $(PART)/logs/5_2_clock.log
 	test -f $@
 
-$(eval $(call stamp,part_eco,$(PART)/5_2_clock.odb flow/eco.tcl flow/eco_apply.tcl flow/eco_hold.tcl))
+$(eval $(call stamp,part_eco,$(PART)/5_2_clock.odb flow/eco.tcl flow/eco_apply.tcl flow/eco_hold.tcl flow/gate_trim.tcl scripts/clock_plan.tcl))
 $(PART)/5_eco.odb: $(STAMPS)/part_eco.sum
 	LEVEL=rop_part $(OPENROAD) flow/eco.tcl 2>&1 | tee $(PART)/logs/5_eco.log
 	LEVEL=rop_part $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(PART)/logs/5_eco_hold.log
