@@ -1,0 +1,168 @@
+Release 1.1 builds: the partition's drop at the channel ends, its gated branches, and the top on the final views
+================================================================================================================
+
+What was run
+------------
+
+- The first release build of the 1.1 flow, started in the previous pass
+  (record 019) from a clean clone of commit e716a59 with an empty build
+  folder under ``/var/cache``, went on in the same folder: ``make -j2
+  signoff SIGNOFF_FLAGS="--release --record"`` on commit 59604b2, then on
+  48be038. It finished the partition and went on to the top, on the
+  partition's final views.
+- Run 62: the partition's release sign-off on that build
+  (``signoff run signoff/rop_part.toml --release -j 6`` into a folder of
+  its own, started as soon as the partition's views were written, beside
+  the build's top stages).
+- Run 63: the sign-off tool's own IR script for run 62, run again by hand
+  twice on run 62's layout with its signal wires taken out and the grid
+  built again by the flow's commands, once as it was and once with the
+  extra straps below.
+- Run 64: the partition's clock stage on the second build's placed
+  database, with each branch's delay buffer count rounded to the nearest
+  (a working state, not committed), and ``scripts/clock_report.tcl`` on it
+  with placement estimates.
+- Run 65: on the first build's partition (clock slew stage database and
+  the ECO stage's extraction), ``flow/gate_trim.tcl`` and then
+  ``flow/eco_hold.tcl`` of commit 1d1e089, and ``make clock-report
+  CLOCK_LEVELS=rop_part CLOCK_STAGE=5_eco`` on the result.
+- A second release build from a clean clone of commit ddf806c with an empty
+  build folder (``make -j2 signoff SIGNOFF_FLAGS="--release --record"``),
+  which took commit 1d1e089 (``git pull``) while its partition was in
+  global routing, so that its ECO stage runs the gate trim. Its stages up
+  to the partition's ECO stage have the same inputs in both commits.
+
+The partition's clock slew stage
+--------------------------------
+
+The first build's clock slew stage found two register clock pins at
+55.3 ps at TT, over its 55 ps aim, on one leaf
+(``clknet_3_7_0_u_in/g_entry[18].entry_clk``), and split it. Its
+incremental reroute stopped on a pin without access point (DRT-1231)
+twice: 70 minutes in with only the touched nets ripped up (record 019), and
+again 25 minutes in, in its third round, on a register's D pin
+(``u_blend/u_held/g_entry[7].entry[11]``) with every net within 3 um of the
+split buffers ripped up as well. Once a split buffer stands, every signal
+wire now goes and the router starts again on the guides, as the top's hold
+stage does after its edits (``flow/lib/split_reroute.tcl``, commit
+48be038). That reroute of 48,037 nets ended with 0 violations after
+1 h 16 min on 8 threads. The partition's ECO found nothing to swap (setup
++13.0 ps at SS, hold +7.0 ps at FF in the flow's timer), its final stage
+counted 1,082 hold buffers of 48,242 standard cells (2.2%: 679 scan hop,
+403 functional, ``scripts/hold_buffers.tcl``), and its slow view put the
+registers' mean latency at 276.2 ps (the early view of record 019:
+299.8 ps).
+
+The partition's release sign-off (run 62)
+-----------------------------------------
+
+``SIGNOFF FAIL rop_part (not signed off): 28 passed; failed: ir``. Every
+other check passed, lock and record among them:
+
+===========================  ==================  ==================
+Figure                       Release 1.0 (50)    Run 62
+===========================  ==================  ==================
+Setup, SS                    +6.1 ps             +13.0 ps
+Hold, FF                     +9.5 ps             +8.7 ps
+Clock latency, SS            324.6 ps            313.8 ps
+Clock skew                   46.1 ps             55.5 ps
+Clock slew, TT               43.1 ps             45.6 ps
+Power                        30.2 mW             30.0 mW
+IR drop, VDD                 0.43%               0.59% (share 0.5%)
+Placed cells                 50,179              48,242
+===========================  ==================  ==================
+
+Hold was 0.8 ps short of release 1.0's margin and the drop over its share.
+
+Drop at the ends of the collars' channel
+----------------------------------------
+
+The worst drop sat at ``clkbuf_leaf_199_clk_regs_bank`` (98.0, 67.2), with
+``clkbuf_leaf_202_clk_regs`` and ``clkload434`` beside it, at the east end
+of the rows in the collars' channel between the two columns of banks. The
+grid's M5 straps stand every 5.4 um; those rows end 2 um from the banks, at
+84.45 and 98.39 um, while the nearest straps inside the channel stand at
+87.72 and 93.12 um, so 3.3 um of rail at the west end and 5.1 um at the
+east end were fed from one side only. Release 1.0's worst cell other than
+the banks was also a clock buffer at the west end (``clkbuf_4_5__f_clk_regs``
+at 85.0 um). The grid now gets one more pair of M5 straps just inside each
+end of the channel (``flow/rop_part/floorplan.tcl``, commit ddf806c; VSS at
+84.69 and 97.82 um, VDD at 84.88 and 98.01 um). Run 63 gives the drop on
+run 62's placement with the same cell powers and sources:
+
+==========================================  ==========
+Grid, rebuilt on run 62's layout            VDD drop
+==========================================  ==========
+As in the flow                              4.15 mV, 0.59%
+With the two pairs at the channel's ends    2.99 mV, 0.43%
+==========================================  ==========
+
+The first row repeats run 62's figure, so rebuilding the grid on a layout
+without its signal wires does not change the measure.
+
+Hold margin
+-----------
+
+The partition's hold ECO swapped only paths under 4 ps. It now swaps every
+path under 10 ps at FF in the flow's timer and keeps setup at 8 ps or more
+(commit ddf806c), to keep release 1.0's sign-off margins of +9.5 and
++6.1 ps; the flow's timer read hold 1.7 ps below the sign-off tool on run
+62. The top keeps its aims.
+
+Gated branches after routing
+----------------------------
+
+``make clock-report`` on the first build's final partition read::
+
+    clk   rop_part     7653 registers  insertion min  225.1  mean  256.9  max  280.9  skew  55.8
+          ungated   1810 registers, mean  250.2, skew  37.4
+          gated     5843 registers behind 121 gates, worst branch +28.3 from ungated
+    FAIL clk rop_part gated branch offset 28.3 ps, plan at most 25.0
+
+With the clock slew stage's extraction of the detailed route (before the
+full reroute) it read +28.5 ps, so the reroute did not cause it; with
+placement estimates on the same tree it had read +23.4 ps. The gated
+branches stood from -6.4 to +28.3 ps from the free registers: the balancing
+lifts every branch towards the latest and rounds each count of 25 ps
+buffers down unless the branch is three quarters of a step short, which
+left the free registers about 20 ps early, and routing added about 5 ps to
+two small branches (8 and 10 registers, ``u_blend/g_output[2]`` and
+``u_blend/g_slice[0].u_slice/g_gate[2]``).
+
+Run 64 rounded to the nearest instead. The latest branch of the clock stage
+rose from 413.0 to 419.8 ps, the clock report's mean from 277.3 to 290.0 ps,
+and the worst branch turned to -24.0 ps with placement estimates, as far
+out on the other side. It is not in the flow.
+
+Every clock gate is an RVT ``ICGx1``, and one of another flavour has the
+same footprint and pins. ``flow/gate_trim.tcl`` (commit 1d1e089) runs in
+the partition's ECO stage before the hold ECO, at SS alone on the ECO's
+extraction, measures the branches as the clock report does, and moves the
+gate of each branch more than 20 ps from the free registers one flavour
+toward them, keeping setup at its floor. Run 65, on the first build's
+partition:
+
+==================================  ==============  ==============
+Figure                              Before          After
+==================================  ==============  ==============
+Gate swaps                                          15 (13, then 2)
+Worst gated branch, SS              +28.3 ps        +19.7 ps
+Setup, SS (flow's timer)            +13.0 ps        +13.0 ps
+Hold, FF (flow's timer)             +7.0 ps         +10.2 ps (8 swaps)
+Clock report, SS and FF             FAIL (1 of 7)   PASS, PASS
+Skew in the clock report, SS        55.8 ps         52.6 ps
+==================================  ==============  ==============
+
+The hold row is the hold ECO's, after the trim, with its new margin.
+
+The top on the first build's partition
+--------------------------------------
+
+To be completed from the first build's top stages.
+
+What was not run
+----------------
+
+The first build's partition does not carry the grid change, the gate trim
+or the new hold margin, so it is not the release partition. The second
+build had not finished its partition when this record was written.
