@@ -1,9 +1,11 @@
 # rop_top: libraries, corners and constraints
 
 set level rop_top
-# The top's detailed routing runs beside the partition's (8 threads) on 15
-# cores, so the top is pinned at 7: results repeat exactly at a fixed count.
-set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 7}]
+# The top is built on the final partition views, so its stages run after
+# the partition's and take 12 of the 15 cores (7 while it ran beside the
+# partition's routing on early views). Results repeat exactly at a fixed
+# count, so the count is pinned.
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 12}]
 
 source flow/lib/platform.tcl
 source flow/lib/stage.tcl
