@@ -76,6 +76,10 @@ Run  Level     Stage         WNS ps  TNS ps  Hold ps  Overflow  DRC     Area um2
 59   rop_top   global route  +14.0   0       -5.3     0         n/a     66,720    21,949  6,354  `019`_
 60   rop_top   global route  +11.6   0       -4.2     0         n/a     66,716    21,908  6,354  `019`_
 61   rop_top   global route  +20.0   0       +1.2     0         n/a     n/r       22,039  6,354  `019`_
+62   rop_part  sign-off      +13.0   0       +8.7     0         0       8,676     48,242  7,653  `020`_
+63   rop_part  IR, grid      n/r     n/r     n/r      n/a       n/a     8,676     48,242  7,653  `020`_
+64   rop_part  clock tree    n/r     n/r     n/r      n/a       n/a     n/r       n/r     7,653  `020`_
+65   rop_part  ECO           +13.0   0       +10.2    0         n/r     8,676     48,242  7,653  `020`_
 ===  ========  ============  ======  ======  =======  ========  ======  ========  ======  =====  ======
 
 Run 3 used partition views written from the placed partition, runs 5, 6
@@ -107,7 +111,13 @@ views, in a separate build folder (runs/017, runs/018). Runs 50 and 51 are
 the release sign-offs of version 1.0, on the release build of commit
 ff286c1 (runs/017). Runs 54 to 61 are trials of the release 1.1 clock plan
 at both levels after global routing, in a build folder of their own, the
-top on each partition's early views (runs/019).
+top on each partition's early views (runs/019). Run 62 is the partition's release
+sign-off on the first release build of the 1.1 flow, run 63 the sign-off
+tool's IR script run again on run 62's layout with the grid rebuilt with
+and without the channel straps, run 64 a clock stage trial with buffer
+counts rounded to the nearest (clock report only), and run 65 the gate trim
+and hold ECO on run 62's partition, with the flow's timer's slack
+(runs/020).
 
 .. _001: 001-rop-part-placement.rst
 .. _002: 002-rop-top-placement.rst
@@ -128,6 +138,7 @@ top on each partition's early views (runs/019).
 .. _017: 017-release-build-hold-causes.rst
 .. _018: 018-top-clock-latency.rst
 .. _019: 019-clock-latency-plan.rst
+.. _020: 020-release-11-builds.rst
 
 ``layout.png`` shows runs 39 and 46. It is drawn by
 ``scripts/layout_picture.py`` at 2 pixels per um from
