@@ -4,22 +4,29 @@ Releases
 Release 1.1
 -----------
 
-Release 1.1 is not signed off yet. It changes the clock plan, the flow and
-the CI script, and leaves the RTL and the testbench as released: the
-partitions' ``clk`` pin alone at the channel end of their edge, a trunk of
-the flow's own at the top, shared balancing delay, hold repair after
-global routing only with the kit's HB delay cells allowed, scan chains
-re-stitched in a loop, the top built on the final partition views, and the
-top's mutants in CI. Record 019 judges these after global routing. Its
-release build (a clean clone, an empty build folder, ``make -j2 signoff
-SIGNOFF_FLAGS=--release``) started from commit
-e716a59 of ``main``. It is moved on to the later commits, which changed
-only the top's trunk, the Makefile's stamp of it and documents, once the
-partition is finished and before the top's floorplan stage, and it had
-taken the partition through detailed routing into its clock slew stage,
-which stopped on DRT-1231 and went on from commit 757b029 with the rip-up
-that the top already had, when this note was written. The note gains its verdicts, figures and commit once that build
-and its sign-offs have ended.
+Release 1.1 is not signed off yet. It changes the clock plan, the flow,
+the partition's power grid and the CI script, and leaves the RTL and the
+testbench as released: the partitions' ``clk`` pin alone at the channel end
+of their edge, a trunk of the flow's own at the top, shared balancing
+delay, hold repair after global routing only with the kit's HB delay cells
+allowed, scan chains re-stitched in a loop, the top built on the final
+partition views, and the top's mutants in CI. Record 019 judges these after
+global routing.
+
+Its first release build (a clean clone of commit e716a59, an empty build
+folder, ``make -j2 signoff SIGNOFF_FLAGS="--release --record"``, taken on
+to commits 59604b2 and 48be038 in the same folder) finished the partition,
+and the partition's release sign-off on it failed on IR drop alone (run 62,
+record 020). That build also showed the partition's hold 0.8 ps under
+release 1.0's margin and one gated clock branch 3.3 ps outside the plan.
+The partition's grid gained a pair of M5 straps at each end of the collars'
+channel, its hold ECO a margin that keeps release 1.0's, and its ECO stage a
+clock gate trim (commits ddf806c and 1d1e089). A second release build
+started from a clean clone of commit ddf806c with an empty build folder,
+and took commit 1d1e089 (the gate trim) while its partition was in global
+routing and commit 1c55ddd (the top's stages on 12 threads) while it was
+in detailed routing, each before the first stage that it changes. The note gains its verdicts, figures and
+commit once that build and its sign-offs have ended.
 
 Release 1.0
 -----------

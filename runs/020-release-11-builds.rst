@@ -29,8 +29,11 @@ What was run
 - A second release build from a clean clone of commit ddf806c with an empty
   build folder (``make -j2 signoff SIGNOFF_FLAGS="--release --record"``),
   which took commit 1d1e089 (``git pull``) while its partition was in
-  global routing, so that its ECO stage runs the gate trim. Its stages up
-  to the partition's ECO stage have the same inputs in both commits.
+  global routing, so that its ECO stage runs the gate trim, and commit
+  1c55ddd (the top's stages pinned at 12 threads, since they no longer run
+  beside the partition's routing) while the partition was in detailed
+  routing. Each stage that ran before a pull has the same inputs in the
+  later commits, since stages are redone by the content of their inputs.
 
 The partition's clock slew stage
 --------------------------------
