@@ -161,7 +161,70 @@ The hold row is the hold ECO's, after the trim, with its new margin.
 The top on the first build's partition
 --------------------------------------
 
-To be completed from the first build's top stages.
+The first build's top was built from its floorplan on that partition's
+final views (run 66), with the flow of commit 48be038. Its tree: the trunk
+from the port's root through two repeaters to the ``BUFx16f`` at the pins'
+middle, the free registers' and the south gates' roots on the second
+repeater, and the north gates' root through one repeater of its own. After
+global routing, ``make clock-report`` (``CLOCK_STAGE=5_1_grt``, placement
+estimates, no driving cell) read::
+
+    clk   rop_top      6219 registers  insertion min  407.4  mean  439.7  max  461.4  skew  54.0
+          ungated    963 registers, mean  438.7, skew  54.0
+          gated     5256 registers behind 56 gates, worst branch -21.6 from ungated
+    block u_part_ne  clk pin  196.6,  243.1 ahead of the top's registers
+    block u_part_nw  clk pin  198.2,  241.4 ahead of the top's registers
+    block u_part_se  clk pin  196.8,  242.9 ahead of the top's registers
+    block u_part_sw  clk pin  198.4,  241.2 ahead of the top's registers
+    FAIL clocks rop_top SS: 4 of 13 checks outside the plan
+
+The top's registers come at 439.7 ps against the budget's 490 ps and the
+pins at 196.6 to 198.4 ps against 210 ps; on the early views (run 60) they
+read 488.7 and 211.5 ps. The final view's latency is 23.6 ps below the
+early view's, and the top is balanced to it. The four failed checks are
+each pin's lead over the top's registers, 241.2 to 243.1 ps against the
+partition's window of 250 to 350 ps: the check asks the lead to fall in
+the window of the partition's insertion, while the partition's own clock
+report puts that insertion at 256.9 ps, so a lead of 242 ps leaves its
+registers about 15 ps after the top's, inside the plan's 25 ps between the
+levels. The check does not fit a partition in the lower part of its window
+and is to be stated against the partition's measured insertion; it stands
+as a failed check until then.
+
+``scripts/hold_buffers.tcl`` counted 718 hold buffers of 21,704 standard
+cells after global routing (3.3%: 395 functional, 323 scan hop), with setup
++13.7 ps at SS and hold +4.9 ps at FF in the flow's timer. Detailed routing
+ended with 0 violations after 1 h 41 min on 7 threads, beside the second
+build's partition. The clock trim stage took 6 delay buffers out of 9
+branches (worst gated branch +22.0 ps before it), and the hold stage's flat
+timing found 140 paths under 6 ps (46 in each mode at FF, 2 at SS) and put
+119 buffers on 112 endpoints.
+
+With the hold buffers taken out of the global route database,
+``scripts/hold_causes.tcl`` (``HOLD_BELOW=15``) gives the delay that
+repair has to add, beside the early-view runs of record 019:
+
+==============================  ==================  ==================
+Class                           Run 58 (early       Run 66 (final
+                                views)              views)
+==============================  ==================  ==================
+``axi_rdata`` to gated          256, -15,134.1 ps   256, -16,216.7 ps
+``frag_data`` to gated          111, -7,465.5 ps    111, -8,914.0 ps
+``kill_mask`` to gated          16, -704.1 ps       16, -1,269.6 ps
+other ports                     28, -630.3 ps       34, -841.9 ps
+gated to gated                  650, -7,058.7 ps    701, -5,619.7 ps
+gated to free, free to gated    82, -1,667.2 ps     113, -1,765.0 ps
+free to free                    47, -180.1 ps       39, -80.8 ps
+to a partition pin              42, -120.0 ps       0
+total                           1,232, -32,960.0    1,270, -34,707.6
+==============================  ==================  ==================
+
+The top's latency fell by about 50 ps, yet the inputs' shortfall rose by
+1.1 ns on ``axi_rdata`` and 1.4 ns on ``frag_data``, about 4 and 13 ps per
+endpoint, while the registers' own classes fell by 1.6 ns. The hold paths'
+clock arrivals were not read, so where the inputs' rise comes from is not
+known yet; the count after global routing fell nonetheless (718 against
+754 in run 58).
 
 What was not run
 ----------------

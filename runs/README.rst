@@ -80,6 +80,7 @@ Run  Level     Stage         WNS ps  TNS ps  Hold ps  Overflow  DRC     Area um2
 63   rop_part  IR, grid      n/r     n/r     n/r      n/a       n/a     8,676     48,242  7,653  `020`_
 64   rop_part  clock tree    n/r     n/r     n/r      n/a       n/a     n/r       n/r     7,653  `020`_
 65   rop_part  ECO           +13.0   0       +10.2    0         n/r     8,676     48,242  7,653  `020`_
+66   rop_top   global route  +13.7   0       +4.9     0         n/a     66,698    21,704  6,354  `020`_
 ===  ========  ============  ======  ======  =======  ========  ======  ========  ======  =====  ======
 
 Run 3 used partition views written from the placed partition, runs 5, 6
@@ -116,7 +117,8 @@ sign-off on the first release build of the 1.1 flow, run 63 the sign-off
 tool's IR script run again on run 62's layout with the grid rebuilt with
 and without the channel straps, run 64 a clock stage trial with buffer
 counts rounded to the nearest (clock report only), and run 65 the gate trim
-and hold ECO on run 62's partition, with the flow's timer's slack
+and hold ECO on run 62's partition, with the flow's timer's slack.
+Run 66 is the first release build's top, on run 62's final views
 (runs/020).
 
 .. _001: 001-rop-part-placement.rst
