@@ -38,11 +38,11 @@ The top's mutants now run in CI at every landing (see Use).
 | IR drop, both levels added | 2% per rail | VDD 1.388%, VSS 1.190% | not built yet | `make check-ir` in the release build |
 | BIST on the assembled netlist, one faulty macro | done within 12,000 cycles, the fault on exactly its macro | 2,645 cycles, `u_part_ne` bank 2 alone | not built yet | `make bist-gate` in the release build |
 | Scan chains, 20, each at most 2,000 flops | shift clean | 36,957 flops through 20 chains | not built yet | `make scan-sim`, `make check-scan-chains` in the release build |
-| Top clock latency at SS, sign-off | at most 550 ps | 774.7 ps | not built yet; top registers at 488.7 ps in the clock report after global routing on early views with the flow's trunk (run 60, 477.7 ps in run 59), against 691.8 ps for release 1.0 measured the same way | sign-off `clock_latency_ns`, `make clock-report` (record 019) |
-| Top clock | skew at most 80 ps, gated branches within 25 ps | skew 43.2 ps, worst gated branch +16.9 ps at SS, +13.5 ps at FF | not built yet | `make clock-report` in the release build (record 017) |
+| Top clock latency at SS, sign-off | at most 550 ps | 774.7 ps | not signed off yet; top registers at 439.7 ps and partition pins at 196.6 to 198.4 ps in the clock report after global routing on the first release build's final views (run 66; 488.7 ps on early views, run 60), against 691.8 ps for release 1.0 measured the same way | sign-off `clock_latency_ns`, `make clock-report` (record 019) |
+| Top clock | skew at most 80 ps, gated branches within 25 ps | skew 43.2 ps, worst gated branch +16.9 ps at SS, +13.5 ps at FF | after global routing on final views (run 66): skew 54.0 ps, worst gated branch -21.6 ps at SS; the routed top not measured yet | `make clock-report` in the release build (record 017) |
 | Flat timing, both levels | no negative slack | passes in func, shift and mbist at SS and FF: setup +6.1 ps at SS (inside a partition), hold +5.4 ps at FF | not built yet | `make flat-timing` in the release build (record 017) |
 | Partitions' registers against the top's | within 25 ps | +2.0 to +15.1 ps at SS, +3.1 to +16.6 ps at FF | not built yet | `make clock-report` in the release build (record 017) |
-| Hold buffers | a few percent of cells | after global routing, partition 2,608 (5.2%), top 3,465 (13.9%), and 235 more at the top's hold stage; runs 29 and 31 had 15% and 29% | after global routing, partition 1,082 (2.2%, run 57), top 768 (3.5%, run 60, the flow's trunk; 754 and 863 in runs 58 and 59); the release build is not routed yet | `scripts/hold_buffers.tcl`, records 015 and 016 |
+| Hold buffers | a few percent of cells | after global routing, partition 2,608 (5.2%), top 3,465 (13.9%), and 235 more at the top's hold stage; runs 29 and 31 had 15% and 29% | partition 1,082 (2.2%) after its final stage (run 62, first release build); top 718 (3.3%) after global routing on final views and 119 more at its hold stage (run 66); the top's final stage not reached yet | `scripts/hold_buffers.tcl`, records 015 and 016 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make handoff` built all in the release build; the six SDCs stand alone | not built yet | records 016, 017 |
 
 The release 1.0 figures come from the release build of commit ff286c1 (record 017): the release sign-off runs 50 and 51, and the project checks, netlist simulations, flat timing and clock report that `make signoff` ran in the same build folder. Its stages gave the same databases as the builds of records 015 (partition) and 016 (top). Runs are listed in [runs/](runs/README.rst). The SRAM has a typical timing view only, so every timing figure that involves a bank is an estimate. In the release build, `make scan-sim bist-gate reset-x` passed (20 chains and 36,957 flops shift clean; BIST done 2,645 core cycles after the start write, with the controller's own count, read over APB, at 2,618, and the stuck bit reported on `u_part_ne` bank 2 alone; every control output known after reset), and `make -k checks` passed the floorplan, SLVT share, scan chain, macro slack and IR sum checks.
@@ -59,7 +59,8 @@ Known weaknesses of the release 1.1 flow so far (record 019):
 
 - An input's hold need follows the top's whole latency (reference register early, capturing register late, no reconvergence credit), so the delay that hold repair adds stayed at about 33 ns after global routing, two thirds of it on `axi_rdata`, `frag_data` and `kill_mask`. The count of hold buffers fell mostly because each `HB4xp67` gives about 2.6 times a `BUFx2`'s delay. Capture branches aimed 15 ps early did not help and were taken out.
 - Balancing lets the latency creep up: the latest branch rose 7 to 17 ps over its rounds at the top's clock stage, since a round's buffers load each other's drivers. The step is now taken no lower than 25 ps, which reduced it.
-- The trunk to the partitions' pins read 211.5 ps after global routing on early views (run 60) against its budget of 210 ps, and the top's registers 488.7 ps against 490 ps, so the latency budget closes to the 550 ps target with almost nothing to spare. The budget was derived first with a light pins' stage (170 and 480 ps); the pins' stage drives four pins of 23.6 fF and takes about 60 ps (record 019). `make clock-report` checks both figures.
+- The trunk to the partitions' pins read 211.5 ps after global routing on early views (run 60) against its budget of 210 ps. On the final views (run 66) the partition's insertion is 23.6 ps lower (276.2 against 299.8 ps in the slow view), the top is balanced to it, and the pins read 196.6 to 198.4 ps and the top's registers 439.7 ps; neither is a sign-off figure yet. The budget was derived first with a light pins' stage (170 and 480 ps); the pins' stage drives four pins of 23.6 fF and takes about 60 ps (record 019). `make clock-report` checks both figures.
+- The partition's clock balancing works in whole 25 ps buffers on placement estimates and rounds down, so a gated branch can end more than 25 ps from the free registers after routing (+28.3 ps in run 62). The ECO stage now trims it by the gate's flavour (run 65), which moves the whole branch by about 5 to 11 ps per step.
 - The branches are balanced on global-route parasitics, but the clock report with placement estimates (which matched the final extraction within 1% on release 1.0) puts the partitions' registers 22.6 ps behind the top's in run 60 and 28.5 ps in run 59, against the plan's 25 ps, and the two measures rank runs 59 and 60 the opposite way (record 019). Flat timing after routing is the check for the links.
 - A partition input keeps a minimum delay of 0, so about half the partition's hold cells sit on inputs. The top's fastest flop (an `SDFHx4` in SLVT, 25.4 ps at FF) and the plan's 25 ps between levels leave no room for a larger minimum (design review row C5).
 
@@ -102,7 +103,7 @@ The flow needs OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog, P
 
 ## Open items
 
-- Release 1.1 is not built to sign-off. Its release build (a clean clone of the landed flow with an empty build folder under `/var/cache`) was started in this pass and is to be taken on in the same folder, then `signoff run ... --release` at both levels, the hand-off views and `doc/integration.rst`'s insertion delays, power and IR shares from it.
-- The top's clock latency at SS (target 550 ps at sign-off) is not measured at sign-off yet. After global routing on early views the clock report read 488.7 ps for the top's registers with the flow's trunk (run 60) and 477.7 ps in run 59; release 1.0 measured the same way read 691.8 ps and signed off at 774.7 ps.
-- Hold buffers: after global routing, 1,082 in the partition (2.2%, run 57) and 754 to 863 at the top (3.4% to 3.9%, runs 58 and 59), against at most 5% at the top after its final stage and no more than 5.2% in the partition. The final stages of the top add the hold stage's buffers, which were not run on this flow.
-- The trunk's budget of 210 ps to the partitions' pins is missed by 1.5 ps after global routing on early views (211.5 ps in run 60), with the top's registers at 488.7 ps against 490 ps.
+- Release 1.1 is not signed off. Its first release build's partition failed its release sign-off on IR drop (run 62); the second release build (a clean clone with an empty build folder under `/var/cache`, record 020) carries the fix and is to be taken on in the same folder through the top, `signoff run ... --release` at both levels, the hand-off views and `doc/integration.rst`'s insertion delays, power and IR shares.
+- The top's clock latency at SS (target 550 ps at sign-off) is not measured at sign-off yet. After global routing on the first release build's final partition views the clock report read 439.7 ps for the top's registers and 196.6 to 198.4 ps at the partitions' pins (run 66); release 1.0 measured the same way read 691.8 ps and signed off at 774.7 ps.
+- Hold buffers: 1,082 in the partition after its final stage (2.2%, run 62) and 718 at the top after global routing (3.3%, run 66) with 119 more from the top's hold stage, against at most 5% at the top after its final stage and no more than 5.2% in the partition. The top's delay to add is still about 35 ns after global routing, three quarters of it on inputs, and the inputs' share rose on the final views for reasons not yet read (record 020).
+- The top-level clock report's lead check (each partition pin's lead over the top's registers within the partition's insertion window) fails for a partition in the lower part of its window (241.2 to 243.1 ps against 250 to 350 in run 66, with the partition at 256.9 ps), and is to be stated against the partition's measured insertion.
