@@ -951,6 +951,12 @@ partition ``clk`` pin, SS
 Top registers' mean, SS            at most 490 ps
 =================================  ===============
 
+The top's own report cannot see inside a partition, so it checks each
+partition pin's lead over the top's registers against what the plan
+implies: an insertion anywhere in the window and the partitions' registers
+within 25 ps of the top's, so a lead of 225 to 375 ps. The assembled unit's
+report checks the 25 ps itself.
+
 At the top the tree hangs below a trunk of the flow's own. A root buffer at
 the ``clk`` port drives a spine of repeaters, one every 80 um or less, to one
 ``BUFx16f`` at the middle of the partitions' four pins, which drives nothing

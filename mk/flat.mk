@@ -138,6 +138,10 @@ clock-report-fault:
 	  CLOCK_LEVEL=flat CLOCK_OUTPUT=$(FLAT_FAULTS)/clocks $(FLAT_STA) scripts/clock_report.tcl \
 	  > $(FLAT_FAULTS)/clock_case.log 2>&1 || status=$$?; \
 	test $$status -eq 1 && grep "^FAIL u_part_a registers against the top's" $(FLAT_FAULTS)/clock_case.log
+	@echo "top's partition pins led by a partition insertion plan of 100 +/- 10 ps"
+	status=0; CLOCK_LEVEL=rop_top CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_OUTPUT=$(FLAT_FAULTS)/clocks PART_INSERTION_PS=100 \
+	  INSERTION_TOLERANCE_PS=10 $(FLAT_OPENROAD) scripts/clock_report.tcl > $(FLAT_FAULTS)/clock_lead.log 2>&1 || status=$$?; \
+	test $$status -eq 1 && grep "^FAIL u_part_ne clk pin lead .* plan 65.0 to 135.0" $(FLAT_FAULTS)/clock_lead.log
 	@echo "partition skew plan of 1 ps"
 	status=0; CLOCK_LEVEL=rop_part CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_OUTPUT=$(FLAT_FAULTS)/clocks PART_SKEW_PS=1 \
 	  $(FLAT_OPENROAD) scripts/clock_report.tcl > $(FLAT_FAULTS)/clock_plan.log 2>&1 || status=$$?; \

@@ -187,9 +187,15 @@ partition's window of 250 to 350 ps: the check asks the lead to fall in
 the window of the partition's insertion, while the partition's own clock
 report puts that insertion at 256.9 ps, so a lead of 242 ps leaves its
 registers about 15 ps after the top's, inside the plan's 25 ps between the
-levels. The check does not fit a partition in the lower part of its window
-and is to be stated against the partition's measured insertion; it stands
-as a failed check until then.
+levels. The check asked for more than the plan: the plan allows an
+insertion anywhere in the window and an offset of up to 25 ps either way
+between the levels, so the lead may lie anywhere from 225 to 375 ps, and
+the assembled unit's report checks the offset itself. The check now asks
+for that (``scripts/clock_report.tcl``), and run 66's top passes it (0 of
+13 checks outside the plan on the same database). A new case of ``make
+clock-report-fault``, with a plan of 100 +/- 10 ps for the partition's
+insertion, fails it on the same database (``FAIL u_part_ne clk pin lead
+243.1 ps, plan 65.0 to 135.0``).
 
 ``scripts/hold_buffers.tcl`` counted 718 hold buffers of 21,704 standard
 cells after global routing (3.3%: 395 functional, 323 scan hop), with setup

@@ -314,6 +314,13 @@ foreach sram $srams {
 }
 
 # partition clock pins, against the top's own registers
+# A pin's lead over the top's registers is the partition's insertion less
+# the offset of its registers from the top's. The plan allows an insertion
+# anywhere in its window and an offset of up to FLAT_OFFSET_PS either way,
+# so the lead must lie in the window widened by that offset. Asking for the
+# window alone failed a partition low in its window whose registers stood
+# 15 ps after the top's (runs/020). The assembled unit's report checks the
+# offset itself.
 if {[llength $blocks]} {
   note ""
 }
@@ -324,8 +331,8 @@ foreach block $blocks {
   if {$corner eq "SS"} {
     judge "$name clk pin arrival" $time $plan(TRUNK_PS)
     judge "$name clk pin lead" $lead \
-      [list [expr {$plan(PART_INSERTION_PS) - $plan(INSERTION_TOLERANCE_PS)}] \
-        [expr {$plan(PART_INSERTION_PS) + $plan(INSERTION_TOLERANCE_PS)}]] within
+      [list [expr {$plan(PART_INSERTION_PS) - $plan(INSERTION_TOLERANCE_PS) - $plan(FLAT_OFFSET_PS)}] \
+        [expr {$plan(PART_INSERTION_PS) + $plan(INSERTION_TOLERANCE_PS) + $plan(FLAT_OFFSET_PS)}]] within
   }
 }
 

@@ -106,4 +106,3 @@ The flow needs OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog, P
 - Release 1.1 is not signed off. Its first release build's partition failed its release sign-off on IR drop (run 62); the second release build (a clean clone with an empty build folder under `/var/cache`, record 020) carries the fix and is to be taken on in the same folder through the top, `signoff run ... --release` at both levels, the hand-off views and `doc/integration.rst`'s insertion delays, power and IR shares.
 - The top's clock latency at SS (target 550 ps at sign-off) is not measured at sign-off yet. After global routing on the first release build's final partition views the clock report read 439.7 ps for the top's registers and 196.6 to 198.4 ps at the partitions' pins (run 66); release 1.0 measured the same way read 691.8 ps and signed off at 774.7 ps.
 - Hold buffers: 1,082 in the partition after its final stage (2.2%, run 62) and 718 at the top after global routing (3.3%, run 66) with 119 more from the top's hold stage, against at most 5% at the top after its final stage and no more than 5.2% in the partition. The top's delay to add is still about 35 ns after global routing, three quarters of it on inputs, and the inputs' share rose on the final views for reasons not yet read (record 020).
-- The top-level clock report's lead check (each partition pin's lead over the top's registers within the partition's insertion window) fails for a partition in the lower part of its window (241.2 to 243.1 ps against 250 to 350 in run 66, with the partition at 256.9 ps), and is to be stated against the partition's measured insertion.
