@@ -23,9 +23,11 @@ The partition's grid gained a pair of M5 straps at each end of the collars'
 channel, its hold ECO a margin that keeps release 1.0's, and its ECO stage a
 clock gate trim (commits ddf806c and 1d1e089). A second release build
 started from a clean clone of commit ddf806c with an empty build folder,
-and took commit 1d1e089 (the gate trim) while its partition was in global
-routing and commit 1c55ddd (the top's stages on 12 threads) while it was
-in detailed routing, each before the first stage that it changes. The note gains its verdicts, figures and
+and took the later commits of ``main`` by ``git pull`` while it ran: the
+gate trim (1d1e089) while its partition was in global routing, the top's
+stages on 12 threads (1c55ddd) and the clock report's lead check (ff6cb93)
+while it was in detailed routing, each before the first stage or check
+that it changes. The note gains its verdicts, figures and
 commit once that build and its sign-offs have ended.
 
 Release 1.0

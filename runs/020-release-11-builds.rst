@@ -32,8 +32,9 @@ What was run
   global routing, so that its ECO stage runs the gate trim, and commit
   1c55ddd (the top's stages pinned at 12 threads, since they no longer run
   beside the partition's routing) while the partition was in detailed
-  routing. Each stage that ran before a pull has the same inputs in the
-  later commits, since stages are redone by the content of their inputs.
+  routing, as was commit ff6cb93 (the clock report's lead check). Each
+  stage that ran before a pull has the same inputs in the later commits,
+  since stages are redone by the content of their inputs.
 
 The partition's clock slew stage
 --------------------------------
