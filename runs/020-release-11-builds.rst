@@ -159,6 +159,28 @@ Skew in the clock report, SS        55.8 ps         52.6 ps
 
 The hold row is the hold ECO's, after the trim, with its new margin.
 
+The second build's partition
+----------------------------
+
+The second build (grid with the channel straps, gate trim, hold ECO margin)
+routed its partition with 0 violations after 1 h 38 min on 8 threads
+(beside the first build's top); global routing had read setup +9.6 ps and
+hold +14.9 ps in the flow's timer (48,237 cells, against +10.4 ps and
++14.9 ps in the first build). Its worst register clock slew was 51.9 ps at
+TT, so the clock slew stage split no leaf. The ECO stage swapped nothing
+for setup, the gate trim made 13 gate swaps (worst branch +27.0 ps before,
++19.9 ps after, setup +12.1 ps), and the hold ECO 6 swaps (hold +7.5 ps
+before, +10.7 ps after, in the flow's timer). The final stage counted 1,076
+hold buffers of 48,237 standard cells (2.2%: 672 scan hop, 404
+functional), and the slow view puts the registers' mean latency at
+275.7 ps. ``make clock-report CLOCK_LEVELS=rop_part CLOCK_STAGE=6_final``::
+
+    clk   rop_part     7653 registers  insertion min  225.6  mean  256.5  max  280.5  skew  54.9
+          ungated   1810 registers, mean  250.7, skew  39.6
+          gated     5843 registers behind 121 gates, worst branch +19.9 from ungated
+    PASS clocks rop_part SS: 0 of 7 checks outside the plan
+    PASS clocks rop_part FF: 0 of 6 checks outside the plan
+
 The top on the first build's partition
 --------------------------------------
 
