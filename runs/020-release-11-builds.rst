@@ -255,9 +255,49 @@ clock arrivals were not read, so where the inputs' rise comes from is not
 known yet; the count after global routing fell nonetheless (718 against
 754 in run 58).
 
+After the hold stage, ``scripts/hold_buffers.tcl`` counts 837 hold buffers
+of 21,817 standard cells on the top's hold stage database (3.8%: 456
+functional, 381 scan hop), under the 5% target; the later stages only swap
+flavours and split clock leaves. The hold stage's flat timing had found
+its worst miss at FF on a scan input of the kill FIFO
+(``u_kill_in.u_fifo/entries[156]/SI``, -18.7 ps) before its buffers. The
+clock report on that database, with its extraction (``CLOCK_STAGE=5_hold``,
+the lead check of commit ff6cb93)::
+
+    clk   rop_top      6219 registers  insertion min  407.3  mean  438.4  max  466.1  skew  58.7
+          ungated    963 registers, mean  440.7, skew  53.9
+          gated     5256 registers behind 56 gates, worst branch -32.6 from ungated
+    block u_part_ne  clk pin  199.5,  238.9 ahead of the top's registers
+    block u_part_nw  clk pin  208.0,  230.4 ahead of the top's registers
+    block u_part_se  clk pin  201.1,  237.3 ahead of the top's registers
+    block u_part_sw  clk pin  207.8,  230.6 ahead of the top's registers
+    FAIL clk rop_top gated branch offset 32.6 ps, plan at most 25.0
+    FAIL clocks rop_top SS: 1 of 13 checks outside the plan
+    PASS clocks rop_top FF: 0 of 4 checks outside the plan
+
+The top's registers stay at 438.4 ps and the pins within 210 ps, but two
+things stand out, and both will meet the second build's top too:
+
+- The kill FIFO's entry branch (``u_kill_in.u_fifo/g_entry[4]``) stood
+  +15.2 ps after the free registers on the routed top's extraction, and the
+  clock trim stage took one delay buffer (23.5 ps at SS) out of it, which
+  should have left it about 8 ps early; after the hold stage it stands
+  32.6 ps early. The hold stage routes every signal wire again, the clock
+  nets included, on guides that the trim's edits changed, so the branches
+  move after the trim has judged them. Where the other 24 ps come from was
+  not read.
+- The clock slew stage then found the partitions' four ``clk`` pins at
+  74.0 ps at TT (limit 60), all on the trunk's last net
+  (``clk_part_net``, one ``BUFx16f`` for four pins of 23.6 fF), split it,
+  and began routing the whole top again, which could not end in this pass.
+  The trunk's last stage needs two drivers, one for each pair of pins, at
+  its own build, rather than a split and a full reroute at the end.
+
 What was not run
 ----------------
 
 The first build's partition does not carry the grid change, the gate trim
-or the new hold margin, so it is not the release partition. The second
-build had not finished its partition when this record was written.
+or the new hold margin, so it is not the release partition. Its top's clock
+slew stage, ECO and final stages, and its sign-off, did not run in this
+pass. The second build's top had begun detailed routing when this record
+was written.
