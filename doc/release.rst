@@ -27,7 +27,10 @@ and took the later commits of ``main`` by ``git pull`` while it ran: the
 gate trim (1d1e089) while its partition was in global routing, the top's
 stages on 12 threads (1c55ddd) and the clock report's lead check (ff6cb93)
 while it was in detailed routing, each before the first stage or check
-that it changes. The note gains its verdicts, figures and
+that it changes. Its partition passed its release sign-off, run as soon as
+its views were written (run 67, ``SIGNOFF PASS rop_part: 29 passed``);
+the build's own ``make signoff`` runs it again with ``--record`` after
+the top. The note gains its verdicts, figures and
 commit once that build and its sign-offs have ended.
 
 Release 1.0

@@ -181,6 +181,30 @@ functional), and the slow view puts the registers' mean latency at
     PASS clocks rop_part SS: 0 of 7 checks outside the plan
     PASS clocks rop_part FF: 0 of 6 checks outside the plan
 
+Run 67 is that partition's release sign-off, started as soon as its views
+were written (``signoff run signoff/rop_part.toml --release -j 4`` into a
+folder of its own, beside the build's top): ``SIGNOFF PASS rop_part: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults``, lock
+and record among the passed checks (its final GDS begins ``92d222f8`` in
+SHA-256). The build's own ``make signoff`` runs the partition's release
+sign-off again with ``--record`` once its top is done.
+
+===========================  ==================  ==========  ==========
+Figure                       Release 1.0 (50)    Run 62      Run 67
+===========================  ==================  ==========  ==========
+Setup, SS                    +6.1 ps             +13.0 ps    +12.1 ps
+Hold, FF                     +9.5 ps             +8.7 ps     +12.0 ps
+Clock latency, SS            324.6 ps            313.8 ps    314.1 ps
+Clock skew                   46.1 ps             55.5 ps     54.5 ps
+Clock slew, TT               43.1 ps             45.6 ps     51.9 ps
+Power                        30.2 mW             30.0 mW     30.0 mW
+IR drop, VDD / VSS           0.43%               0.59%       0.43% / 0.39%
+Placed cells                 50,179              48,242      48,237
+Mutants, all / control       29/30, 19/20        29/30,      29/30,
+                                                 19/20       19/20
+Verdict                      PASS                FAIL (ir)   PASS
+===========================  ==================  ==========  ==========
+
 The top on the first build's partition
 --------------------------------------
 
@@ -284,8 +308,13 @@ things stand out, and both will meet the second build's top too:
   should have left it about 8 ps early; after the hold stage it stands
   32.6 ps early. The hold stage routes every signal wire again, the clock
   nets included, on guides that the trim's edits changed, so the branches
-  move after the trim has judged them. Where the other 24 ps come from was
-  not read.
+  move after the trim has judged them. Read branch by branch with placement
+  estimates on the routed and trimmed databases and with the extraction
+  after the hold stage (measures that differ, so only a first look), other
+  gated branches moved by -19 to +8 ps between the trim and the hold stage
+  as well (``u_distributor/u_a_gate`` -19.4 ps, ``u_kill_in.u_fifo/g_entry[3]``
+  -17.5 ps). A trim judged after the last reroute, as the partition's gate
+  trim is, would not be undone so.
 - The clock slew stage then found the partitions' four ``clk`` pins at
   74.0 ps at TT (limit 60), all on the trunk's last net
   (``clk_part_net``, one ``BUFx16f`` for four pins of 23.6 fF), split it,
