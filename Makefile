@@ -89,9 +89,9 @@ $(PART)/5_route.odb: $(STAMPS)/part_route.sum
 
 # Clock leaves over the slew limit get a second driver and are routed again
 # incrementally; setup misses left after that are mended by flavour swaps,
-# which need no new wiring, clock gates whose branch stands too far from the
-# free registers by swaps of the gate's flavour (flow/gate_trim.tcl, in the
-# partition), and hold paths under the level's margin by swaps toward slower
+# which need no new wiring, clock branches that stand too far from the free
+# registers by swaps of the gate's flavour or of the buffers below it
+# (flow/gate_trim.tcl), and hold paths under the level's margin by swaps toward slower
 # flavours (flow/eco_hold.tcl).
 $(eval $(call stamp,part_clockfix,$(PART)/5_route.odb flow/clock_fix.tcl flow/clock_fix_apply.tcl flow/lib/clock_split.tcl flow/lib/split_reroute.tcl))
 $(PART)/5_2_clock.odb: $(STAMPS)/part_clockfix.sum
@@ -218,7 +218,7 @@ $(TOP)/5_2_clock.odb: $(STAMPS)/top_clockfix.sum
 	LEVEL=rop_top ROUTED_STAGE=5_hold $(OPENROAD) flow/clock_fix.tcl 2>&1 | tee $(TOP)/logs/5_2_clock.log
 	test -f $@
 
-$(eval $(call stamp,top_eco,$(TOP)/5_2_clock.odb flow/eco.tcl flow/eco_apply.tcl flow/eco_hold.tcl))
+$(eval $(call stamp,top_eco,$(TOP)/5_2_clock.odb flow/eco.tcl flow/eco_apply.tcl flow/eco_hold.tcl flow/gate_trim.tcl scripts/clock_plan.tcl))
 $(TOP)/5_eco.odb: $(STAMPS)/top_eco.sum
 	LEVEL=rop_top $(OPENROAD) flow/eco.tcl 2>&1 | tee $(TOP)/logs/5_eco.log
 	LEVEL=rop_top $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(TOP)/logs/5_eco_hold.log

@@ -922,12 +922,15 @@ The balancing works on placement estimates and in whole buffers, and it
 rounds each count down unless a branch is three quarters of a buffer short,
 so that repeated rounds do not lift the latest branch. After routing a
 gated branch can then stand more than the plan's 25 ps from the free
-registers (+28.3 ps on the first release 1.1 partition, runs/020). Every
-clock gate is an ``ICGx1``, and one of another threshold voltage has the
-same footprint and pins, so the partition's ECO stage moves the gate of each
-branch more than 20 ps from the free registers one flavour toward them
-(RVT, LVT, SLVT faster, the other way slower), measured at SS on the
-extracted routing as the clock report measures it, before its hold ECO.
+registers (+28.3 ps on the first release 1.1 partition, runs/020), and at
+the top the hold stage routes every wire again after the clock trim stage
+has judged the branches (one ended 32.6 ps early there). Every clock gate
+is an ``ICGx1``, and a cell of another threshold voltage has the same
+footprint and pins, so each level's ECO stage moves the gate of each branch
+more than 20 ps from the free registers one flavour toward them (RVT, LVT,
+SLVT faster, the other way slower), or every clock buffer below the gate
+where the gate has no such flavour, measured at SS on the extracted routing
+as the clock report measures it, before its hold ECO.
 
 The figures below are taken from the ``clk`` pin without a driving cell,
 at the slow corner unless noted, and ``make clock-report`` measures them

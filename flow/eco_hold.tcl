@@ -12,12 +12,10 @@
 # build/LEVEL/5_eco_swaps.txt, and flow/eco_apply.tcl makes them all on the
 # routed database and writes 5_eco again.
 
-# The partition's clock gates are trimmed first (flow/gate_trim.tcl, a
-# session of its own at the slow corner), so that this ECO sees and mends
-# what a faster gate takes from the hold of paths out of its branch.
-if {$::env(LEVEL) eq "rop_part"} {
-  exec env LEVEL=rop_part openroad -no_init -exit flow/gate_trim.tcl >@ stdout 2>@ stderr
-}
+# The clock branches are trimmed first (flow/gate_trim.tcl, a session of its
+# own at the slow corner), so that this ECO sees and mends what a moved
+# branch takes from the hold of paths around it.
+exec env LEVEL=$::env(LEVEL) openroad -no_init -exit flow/gate_trim.tcl >@ stdout 2>@ stderr
 
 source flow/$::env(LEVEL)/setup.tcl
 set ::clock_tree_built 1
