@@ -314,7 +314,17 @@ things stand out, and both will meet the second build's top too:
   gated branches moved by -19 to +8 ps between the trim and the hold stage
   as well (``u_distributor/u_a_gate`` -19.4 ps, ``u_kill_in.u_fifo/g_entry[3]``
   -17.5 ps). A trim judged after the last reroute, as the partition's gate
-  trim is, would not be undone so.
+  trim is, would not be undone so. The gate trim now runs in the top's ECO
+  stage too (commit 31a6e98), and moves a branch whose gate has no flavour
+  that way (every top gate is RVT) by the flavour of the clock buffers below
+  the gate. Run 68 ran it on the hold stage's database and extraction, in
+  place of the ECO stage's: one branch beyond 20 ps, 3 buffer swaps, the
+  kill FIFO entry branch from -32.6 to -18.2 ps, setup unchanged (+1.2 ps
+  in its own session without the clock port's driving cell, before and
+  after), and ``scripts/clock_report.tcl`` on the result passes at SS (0 of
+  13 checks outside the plan, worst branch -18.2 ps) and FF. On the second
+  build's partition the new script makes the same 13 gate swaps as the one
+  that build ran.
 - The clock slew stage then found the partitions' four ``clk`` pins at
   74.0 ps at TT (limit 60), all on the trunk's last net
   (``clk_part_net``, one ``BUFx16f`` for four pins of 23.6 fF), split it,
