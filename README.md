@@ -60,7 +60,8 @@ Known weaknesses of the release 1.1 flow so far (record 019):
 - An input's hold need follows the top's whole latency (reference register early, capturing register late, no reconvergence credit), so the delay that hold repair adds stayed at about 33 ns after global routing, two thirds of it on `axi_rdata`, `frag_data` and `kill_mask`. The count of hold buffers fell mostly because each `HB4xp67` gives about 2.6 times a `BUFx2`'s delay. Capture branches aimed 15 ps early did not help and were taken out.
 - Balancing lets the latency creep up: the latest branch rose 7 to 17 ps over its rounds at the top's clock stage, since a round's buffers load each other's drivers. The step is now taken no lower than 25 ps, which reduced it.
 - The trunk to the partitions' pins read 211.5 ps after global routing on early views (run 60) against its budget of 210 ps. On the final views (run 66) the partition's insertion is 23.6 ps lower (276.2 against 299.8 ps in the slow view), the top is balanced to it, and the pins read 196.6 to 198.4 ps and the top's registers 439.7 ps; neither is a sign-off figure yet. The budget was derived first with a light pins' stage (170 and 480 ps); the pins' stage drives four pins of 23.6 fF and takes about 60 ps (record 019). `make clock-report` checks both figures.
-- The partition's clock balancing works in whole 25 ps buffers on placement estimates and rounds down, so a gated branch can end more than 25 ps from the free registers after routing (+28.3 ps in run 62). The ECO stage now trims it by the gate's flavour (run 65), which moves the whole branch by about 5 to 11 ps per step.
+- The clock balancing works in whole 25 ps buffers on placement estimates and rounds down, and the top's hold stage routes every wire again after the clock trim stage has judged the branches, so a gated branch can end more than 25 ps from the free registers (+28.3 ps in the first build's partition, -32.6 ps at its top). Each level's ECO stage now trims such a branch by the flavour of its gate or of the clock buffers below it (runs 65 and 68), which moves a branch by about 5 to 15 ps per step; it has not yet run in a top's ECO stage of a build.
+- The trunk's last stage, one `BUFx16f` for the four partition pins, gives 69 to 73 ps of slew at TT on global-route estimates and 74 ps after routing (limit 60), so the top's clock slew stage splits it and routes the whole top again (record 020). Two drivers, one for each pair of pins, at the trunk's build would avoid that reroute; the trunk is unchanged in release 1.1's build.
 - The branches are balanced on global-route parasitics, but the clock report with placement estimates (which matched the final extraction within 1% on release 1.0) puts the partitions' registers 22.6 ps behind the top's in run 60 and 28.5 ps in run 59, against the plan's 25 ps, and the two measures rank runs 59 and 60 the opposite way (record 019). Flat timing after routing is the check for the links.
 - A partition input keeps a minimum delay of 0, so about half the partition's hold cells sit on inputs. The top's fastest flop (an `SDFHx4` in SLVT, 25.4 ps at FF) and the plan's 25 ps between levels leave no room for a larger minimum (design review row C5).
 
