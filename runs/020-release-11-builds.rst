@@ -332,6 +332,33 @@ things stand out, and both will meet the second build's top too:
   The trunk's last stage needs two drivers, one for each pair of pins, at
   its own build, rather than a split and a full reroute at the end.
 
+Two drivers at the trunk's end (run 69)
+---------------------------------------
+
+Run 69 is a trial of the top's clock stage and global routing on the first
+build's placed top and final views, with the trunk's last stage split into
+two ``BUFx16f``, one at the middle of each pair of pins (west and east),
+both on the last repeater's net (``runs/020-trunk-pairs.patch``, ``git diff``
+against commit 878797a, not in the
+flow). Against run 66, on global-route estimates:
+
+======================================  ===============  ===============
+Figure                                  Run 66           Run 69
+======================================  ===============  ===============
+Partition pins' slew, TT                68.8 to 72.5 ps  26.8 to 28.0 ps
+Partition pins' arrival, SS             196.6 to 198.4   193.3 to 196.0
+Top registers, mean, SS                 439.7 ps         458.1 ps
+Worst gated branch, SS                  -21.6 ps         +27.7 ps
+Balancing passes at the clock stage     1                2
+Hold buffers after global routing       718 (3.3%)       739 (3.4%)
+======================================  ===============  ===============
+
+The pins' slew falls under the limit with room, but the clock stage's first
+pass left a gated branch 26 ps early, a second pass added 22 delay buffers,
+and the top's registers came 18 ps later. The split is not in the flow; the
+balancing's second pass, not the split, is what raised the latency, and
+that wants a look of its own before the trunk is changed.
+
 What was not run
 ----------------
 
