@@ -332,6 +332,24 @@ things stand out, and both will meet the second build's top too:
   The trunk's last stage needs two drivers, one for each pair of pins, at
   its own build, rather than a split and a full reroute at the end.
 
+The first build's clock slew stage then split ``clk_part_net`` (two pins on
+each ``BUFx16f``) and routed the whole top again, and its ECO and final
+stages ran (the flow of commit 48be038, without the top's gate trim). On
+its final database, with its extraction, the clock report passes at SS::
+
+    clk   rop_top      6219 registers  insertion min  413.6  mean  442.4  max  467.2  skew  53.7
+          ungated    963 registers, mean  441.6, skew  53.7
+          gated     5256 registers behind 56 gates, worst branch +17.2 from ungated
+    block u_part_ne  clk pin  202.8,  239.7 ahead of the top's registers
+    PASS clocks rop_top SS: 0 of 13 checks outside the plan
+
+(the other three pins at 202.1 to 202.2 ps). The second full reroute moved
+the gated branches once more: the kill FIFO's worst branch went from
+-32.6 ps to within 17.2 ps. ``scripts/hold_buffers.tcl`` counts 837 hold
+buffers of 21,818 standard cells (3.8%) on the final database, and the
+flow's timer reads setup +6.1 ps at SS and hold +4.0 ps at FF there, with
+2 slew violations in its own check. That top was not signed off.
+
 Two drivers at the trunk's end (run 69)
 ---------------------------------------
 
@@ -363,7 +381,12 @@ What was not run
 ----------------
 
 The first build's partition does not carry the grid change, the gate trim
-or the new hold margin, so it is not the release partition. Its top's clock
-slew stage, ECO and final stages, and its sign-off, did not run in this
-pass. The second build's top had begun detailed routing when this record
-was written.
+or the new hold margin, so it is not the release partition, and its top
+was not signed off. The second build's top finished detailed routing with
+0 violations after 1 h 27 min on 12 threads (beside the first build's
+stages); after global routing the clock report had read its registers at
+442.4 ps and the pins at 191.8 to 193.7 ps, a gated branch at +31.3 ps
+(which the clock trim stage and the gate trim follow), and
+``scripts/hold_buffers.tcl`` 771 hold buffers of 21,998 cells (3.5%). Its
+clock trim, hold, clock slew, ECO and final stages and both sign-offs were
+not run in this pass.
