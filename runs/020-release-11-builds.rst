@@ -348,7 +348,11 @@ the gated branches once more: the kill FIFO's worst branch went from
 -32.6 ps to within 17.2 ps. ``scripts/hold_buffers.tcl`` counts 837 hold
 buffers of 21,818 standard cells (3.8%) on the final database, and the
 flow's timer reads setup +6.1 ps at SS and hold +4.0 ps at FF there, with
-2 slew violations in its own check. That top was not signed off.
+2 slew violations in its own check. That top was not signed off, but run
+70, ``signoff run signoff/rop_top.toml --only clocks`` on it (a partial
+run, so no sign-off), passed its 24 items and gave ``clock_latency_ns``
+0.451 at SS (release 1.0: 0.775; target 0.550), clock skew 53.7 ps, clock
+slew 49.2 ps at TT after the split, and port skew 22.9 ps.
 
 Two drivers at the trunk's end (run 69)
 ---------------------------------------

@@ -84,6 +84,7 @@ Run  Level     Stage         WNS ps  TNS ps  Hold ps  Overflow  DRC     Area um2
 67   rop_part  sign-off      +12.1   0       +12.0    0         0       8,676     48,237  7,653  `020`_
 68   rop_top   ECO trial     +1.2    n/r     n/r      0         n/r     n/r       21,817  6,354  `020`_
 69   rop_top   global route  +15.6   0       +4.2     0         n/a     66,705    21,770  6,354  `020`_
+70   rop_top   clocks only   n/r     n/r     n/r      n/r       n/r     n/r       21,818  6,354  `020`_
 ===  ========  ============  ======  ======  =======  ========  ======  ========  ======  =====  ======
 
 Run 3 used partition views written from the placed partition, runs 5, 6
@@ -124,7 +125,8 @@ and hold ECO on run 62's partition, with the flow's timer's slack.
 Run 66 is the first release build's top, on run 62's final views,
 run 67 the partition's release sign-off on the second release build,
 run 68 the gate trim on run 66's hold stage database, with setup from
-its own session, and run 69 a trial of two drivers at the trunk's end
+its own session, run 69 a trial of two drivers at the trunk's end, and run 70 the
+sign-off tool's clocks check alone on the first build's final top
 (runs/020).
 
 .. _001: 001-rop-part-placement.rst

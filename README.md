@@ -10,7 +10,7 @@ The picture shows release 1.0's signed-off partition (run 39) and top (run 46), 
 
 Release 1.0 is signed off at both levels. It is commit ff286c126aba6b1d1b7d02badff387660cdbcfbf on `main`, and its release note is [doc/release.rst](doc/release.rst). From a clean clone of that commit with an empty build folder, `make signoff` built both levels from the RTL to GDS and ran everything in the table (exit 0), and the release sign-offs then ended `SIGNOFF PASS rop_part: 29 passed` (run 50) and `SIGNOFF PASS rop_top: 31 passed` (run 51), lock and record among them (record 017). At the top, setup is +16.3 ps at SS, hold +5.4 ps at FF, no slew pin is over the limit (worst 319.6 ps against 320 ps) and IR drop is 0.961% on VDD. Its weakest part is the clock: 774.7 ps of latency at SS at the top, and 13.9% of the top's cells were hold buffers after global routing.
 
-Release 1.1 is in progress on `main` and is not signed off. Its flow changes the clock and the partition's power grid, not the function (RTL and testbench as released): the partitions' `clk` pin stands alone at the channel end of their spine-facing edge, so all four meet near the die's centre; the top's tree hangs from a trunk of the flow's own, a repeated spine from the port straight to the partitions' pins with the top's roots fed from the nearest spine stage; balancing delay is shared where branches share a buffer; hold repair runs after global routing only and may use the kit's HB delay cells; the scan chains are re-stitched in a loop so that the last chain ends by its port; and the top is built on the final partition views. Judged after global routing (record 019), the partition's hold buffers fell from 2,608 to 1,082 (2.2%) and the top's from 3,465 to 768 (3.5%, run 60), and the top's registers came at 488.7 ps in the clock report against 691.8 ps for release 1.0 measured the same way. The first release build of this flow (record 020) finished the partition, whose release sign-off failed on IR drop alone (run 62: 0.59% on VDD against its 0.5% share, at clock buffers at the east end of the collars' channel, where the rows ran 5.1 um past the last M5 strap), with hold 0.8 ps under release 1.0's margin (+8.7 ps) and one gated branch 28.3 ps after the free registers against the plan's 25. Three changes followed, each measured on that partition: a pair of M5 straps at each end of the channel (0.43% on the same placement, run 63), a hold ECO that keeps release 1.0's margins, and a clock gate trim by flavour swap in the ECO stage (worst branch +19.7 ps, hold +10.2 ps in the flow's timer, run 65). A second release build from a clean clone with an empty build folder runs them, and its partition passed its release sign-off (`SIGNOFF PASS rop_part: 29 passed`, run 67: setup +12.1 ps, hold +12.0 ps, IR 0.43%, 30.0 mW); its top is described below. The first build's top, on the first partition's views, ended its final stage with 837 hold buffers (3.8%) and its registers at 442.4 ps in the clock report on its extraction (all plan checks passing at SS), but was not signed off (record 020); the second build's top had finished detailed routing when this was written. The top's latency and hold-buffer share after its final stage stand in `signoff/pending` until the second build has signed off. The release 1.1 figures here come from the first release build (commits e716a59 to 48be038) and the second (commits ddf806c to 31a6e98, which it took by `git pull` while running, each before the first stage that the commit changes), as record 020 sets out. The clock plan was reviewed as the plan was (rows C1 to C10 of [doc/design_review.rst](doc/design_review.rst)).
+Release 1.1 is in progress on `main` and is not signed off. Its flow changes the clock and the partition's power grid, not the function (RTL and testbench as released): the partitions' `clk` pin stands alone at the channel end of their spine-facing edge, so all four meet near the die's centre; the top's tree hangs from a trunk of the flow's own, a repeated spine from the port straight to the partitions' pins with the top's roots fed from the nearest spine stage; balancing delay is shared where branches share a buffer; hold repair runs after global routing only and may use the kit's HB delay cells; the scan chains are re-stitched in a loop so that the last chain ends by its port; and the top is built on the final partition views. Judged after global routing (record 019), the partition's hold buffers fell from 2,608 to 1,082 (2.2%) and the top's from 3,465 to 768 (3.5%, run 60), and the top's registers came at 488.7 ps in the clock report against 691.8 ps for release 1.0 measured the same way. The first release build of this flow (record 020) finished the partition, whose release sign-off failed on IR drop alone (run 62: 0.59% on VDD against its 0.5% share, at clock buffers at the east end of the collars' channel, where the rows ran 5.1 um past the last M5 strap), with hold 0.8 ps under release 1.0's margin (+8.7 ps) and one gated branch 28.3 ps after the free registers against the plan's 25. Three changes followed, each measured on that partition: a pair of M5 straps at each end of the channel (0.43% on the same placement, run 63), a hold ECO that keeps release 1.0's margins, and a clock gate trim by flavour swap in the ECO stage (worst branch +19.7 ps, hold +10.2 ps in the flow's timer, run 65). A second release build from a clean clone with an empty build folder runs them, and its partition passed its release sign-off (`SIGNOFF PASS rop_part: 29 passed`, run 67: setup +12.1 ps, hold +12.0 ps, IR 0.43%, 30.0 mW); its top is described below. The first build's top, on the first partition's views, ended its final stage with 837 hold buffers (3.8%) and its registers at 442.4 ps in the clock report on its extraction (all plan checks passing at SS), but was not signed off; the sign-off tool's clocks check alone on it read `clock_latency_ns` 0.451 at SS against the 0.550 target and 0.775 for release 1.0 (run 70, a partial run, record 020); the second build's top had finished detailed routing when this was written. The top's latency and hold-buffer share after its final stage stand in `signoff/pending` until the second build has signed off. The release 1.1 figures here come from the first release build (commits e716a59 to 48be038) and the second (commits ddf806c to 31a6e98, which it took by `git pull` while running, each before the first stage that the commit changes), as record 020 sets out. The clock plan was reviewed as the plan was (rows C1 to C10 of [doc/design_review.rst](doc/design_review.rst)).
 
 The top's mutants now run in CI at every landing (see Use).
 
