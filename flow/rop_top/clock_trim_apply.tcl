@@ -79,8 +79,13 @@ foreach request $requests {
     }
   } else {
     for {set k 0} {$k < -$buffers} {incr k} {
-      delay_pin $root BUFx4_ASAP7_75t_L
-      set buffer [$block findInst ${::balance_prefix}_$::balance_index]
+      # insert_buffer puts the buffer in the load's hierarchy and makes its
+      # name unique, so the buffer is found by the name that it returns
+      set made [delay_pin $root BUFx4_ASAP7_75t_L]
+      set buffer [$block findInst [get_full_name $made]]
+      if {$buffer eq "NULL"} {
+        utl::error FLW 240 "clock trim: the delay buffer at $root was not found after its insertion"
+      }
       lappend movable $buffer
       lappend touched [[[$buffer findITerm A] getNet] getName] [[[$buffer findITerm Y] getNet] getName]
       incr added
