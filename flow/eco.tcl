@@ -19,8 +19,12 @@ read_spef build/$level/5_eco.spef
 # A cell of another flavour has the same footprint and pins, so a swap needs
 # no routing and keeps the parasitics. Each round takes the worst path at the
 # slow corner and moves its slowest logic cell one flavour faster (RVT to
-# LVT, LVT to SLVT) until the path has 5 ps to spare.
-set margin 5.0
+# LVT, LVT to SLVT) until the path has the level's margin to spare: 5 ps in
+# the partition, whose release 1.1 build reads +12.1 ps at sign-off without
+# a swap, and 20 ps at the top, so that the top keeps release 1.0's sign-off
+# margin of +16.3 ps at SS (the first release 1.1 top read +6.1 ps here on
+# one path, the core reset synchronizer to frag_ready).
+set margin [expr {$level eq "rop_part" ? 5.0 : 20.0}]
 set faster {R L L SL}
 set swaps {}
 for {set round 1} {$round <= 40} {incr round} {

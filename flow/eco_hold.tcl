@@ -26,14 +26,16 @@ read_spef build/$level/5_eco.spef
 # The partition keeps release 1.0's sign-off margins (hold +9.5 ps at FF,
 # setup +6.1 ps at SS): its first release 1.1 build read hold +7.0 ps here
 # and +8.7 ps at sign-off, so it swaps every path under 10 ps and keeps
-# setup at 8 ps or more. The top keeps the aims that gave release 1.0's
-# +5.4 and +16.3 ps.
+# setup at 8 ps or more. The top keeps release 1.0's +5.4 ps of hold at FF
+# and +16.3 ps of setup at SS: the first release 1.1 top read hold +4.0 ps
+# after a hold ECO to 4 ps, so it now swaps every path under 7 ps, and keeps
+# setup at 17 ps or more, below the setup ECO's 20 ps.
 if {$level eq "rop_part"} {
   set hold_margin 10.0
   set setup_margin 8.0
 } else {
-  set hold_margin 4.0
-  set setup_margin 5.0
+  set hold_margin 7.0
+  set setup_margin 17.0
 }
 set slower {SL L L R}
 set setup_floor [expr {min($setup_margin, [sta::time_sta_ui [sta::worst_slack_cmd max]])}]

@@ -22,7 +22,7 @@
 # toward them (R, L, SL for a late branch, the other way for an early one),
 # or, where the gate has no such flavour, every clock buffer below the gate,
 # in up to three rounds. A swap that takes the worst setup slack below the
-# level's floor (8 ps in the partition, 5 ps at the top, or what it was if
+# level's floor (8 ps in the partition, 17 ps at the top, or what it was if
 # that was less) is undone. The swaps are added to build/LEVEL/5_eco_swaps.txt,
 # and flow/eco_apply.tcl makes them all on the routed database and writes
 # 5_eco again. The hold ECO runs after this and mends what a moved branch
@@ -38,7 +38,7 @@ set_propagated_clock [all_clocks]
 read_spef build/$level/5_eco.spef
 
 set aim [expr {$plan(GATE_OFFSET_PS) - 5.0}]
-set floor [expr {$level eq "rop_part" ? 8.0 : 5.0}]
+set floor [expr {$level eq "rop_part" ? 8.0 : 17.0}]
 set setup_floor [expr {min($floor, [sta::time_sta_ui [sta::worst_slack_cmd max]])}]
 set faster {R L L SL}
 set slower {SL L L R}
