@@ -28,7 +28,10 @@ set margin [expr {$level eq "rop_part" ? 5.0 : 20.0}]
 set faster {R L L SL}
 set swaps {}
 for {set round 1} {$round <= 40} {incr round} {
-  set path [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1] 0]
+  # one path per group, sorted, so the first is the worst of all groups
+  # (unsorted, the first was the max_delay group's, whose slack is hundreds
+  # of ps, and the loop ended at once)
+  set path [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1 -sort_by_slack] 0]
   set slack [get_property $path slack]
   if {$slack >= $margin} {
     break
