@@ -210,20 +210,35 @@ $(TOP)/5_hold.odb: $(STAMPS)/top_hold.sum
 	LEVEL=rop_top THREADS=10 $(OPENROAD) flow/rop_top/hold_fix.tcl 2>&1 | tee $(TOP)/logs/5_hold.log
 	test -f $@
 
-# Clock leaves over the slew limit get a second driver and are routed again
-# incrementally; setup misses left after that are mended by flavour swaps,
-# which need no new wiring.
-$(eval $(call stamp,top_clockfix,$(TOP)/5_hold.odb $(addprefix $(PART)/,$(PART_VIEWS)) flow/clock_fix.tcl flow/clock_fix_apply.tcl flow/lib/clock_split.tcl flow/lib/split_reroute.tcl))
-$(TOP)/5_2_clock.odb: $(STAMPS)/top_clockfix.sum
-	LEVEL=rop_top ROUTED_STAGE=5_hold $(OPENROAD) flow/clock_fix.tcl 2>&1 | tee $(TOP)/logs/5_2_clock.log
+# Signal drivers that the extraction of the routed top finds over the slew
+# limit and that a flavour swap cannot mend get a larger size or a buffer
+# (flow/slew_fix.tcl), and their nets lose their wires, so that the clock
+# slew stage's reroute routes them.
+$(eval $(call stamp,top_slew,$(TOP)/5_hold.odb $(addprefix $(PART)/,$(PART_VIEWS)) flow/slew_fix.tcl flow/slew_fix_apply.tcl flow/lib/clock_split.tcl))
+$(TOP)/5_slew.odb: $(STAMPS)/top_slew.sum
+	LEVEL=rop_top SLEW_STAGE=5_hold SLEW_OUT=5_slew SLEW_ROUTE=0 $(OPENROAD) flow/slew_fix.tcl 2>&1 | tee $(TOP)/logs/5_slew.log
+	grep -q FLW-0248 $(TOP)/logs/5_slew.log
 	test -f $@
 
-$(eval $(call stamp,top_eco,$(TOP)/5_2_clock.odb flow/eco.tcl flow/eco_apply.tcl flow/eco_hold.tcl flow/gate_trim.tcl scripts/clock_plan.tcl))
+# Clock leaves over the slew limit get a second driver and are routed again
+# (the whole level, once a split buffer stands); nets still without wires
+# then are routed (flow/rop_top/route_open.tcl); setup misses left after
+# that are mended by flavour swaps, which need no new wiring.
+$(eval $(call stamp,top_clockfix,$(TOP)/5_slew.odb $(addprefix $(PART)/,$(PART_VIEWS)) flow/clock_fix.tcl flow/clock_fix_apply.tcl flow/lib/clock_split.tcl flow/lib/split_reroute.tcl flow/rop_top/route_open.tcl))
+$(TOP)/5_2_clock.odb: $(STAMPS)/top_clockfix.sum
+	LEVEL=rop_top ROUTED_STAGE=5_slew $(OPENROAD) flow/clock_fix.tcl 2>&1 | tee $(TOP)/logs/5_2_clock.log
+	LEVEL=rop_top $(OPENROAD) flow/rop_top/route_open.tcl 2>&1 | tee $(TOP)/logs/5_2_clock_open.log
+	grep -q -E "FLW-025[34]" $(TOP)/logs/5_2_clock_open.log
+	test -f $@
+
+$(eval $(call stamp,top_eco,$(TOP)/5_2_clock.odb flow/eco.tcl flow/eco_apply.tcl flow/eco_hold.tcl flow/gate_trim.tcl scripts/clock_plan.tcl flow/slew_fix.tcl flow/slew_fix_apply.tcl flow/lib/clock_split.tcl))
 $(TOP)/5_eco.odb: $(STAMPS)/top_eco.sum
 	LEVEL=rop_top $(OPENROAD) flow/eco.tcl 2>&1 | tee $(TOP)/logs/5_eco.log
 	LEVEL=rop_top $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(TOP)/logs/5_eco_hold.log
 	grep -q FLW-0172 $(TOP)/logs/5_eco_hold.log
 	grep -q FLW-0164 $(TOP)/logs/5_eco_hold.log
+	LEVEL=rop_top $(OPENROAD) flow/slew_fix.tcl 2>&1 | tee $(TOP)/logs/5_eco_slew.log
+	grep -q FLW-0248 $(TOP)/logs/5_eco_slew.log
 	test -f $@
 
 $(eval $(call stamp,top_final,$(TOP)/5_eco.odb flow/final.tcl flow/gds.sh $(PART)/6_final.gds))
