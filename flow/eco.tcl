@@ -59,6 +59,18 @@ for {set round 1} {$round <= 40} {incr round} {
       set best_master ${base}_ASAP7_75t_[dict get $faster $vt]
     }
   }
+  # A path into a clock gate's enable whose logic is all SLVT: the gate
+  # itself moves a flavour faster, which shortens its setup time (ICGx1 at
+  # SS: 63.8 ps RVT, 44.9 LVT, 36.1 SLVT) and moves its branch a little
+  # earlier; the gate trim after this ECO judges the branch again.
+  if {$best eq ""} {
+    set end [get_property $path endpoint]
+    set gate [get_cells -of_objects $end]
+    if {[regexp {^(ICG.*)_ASAP7_75t_(R|L)$} [get_property $gate ref_name] -> base vt]} {
+      set best $gate
+      set best_master ${base}_ASAP7_75t_[dict get $faster $vt]
+    }
+  }
   if {$best eq ""} {
     utl::warn FLW 160 "ECO: nothing left to swap on a path with [format %.1f $slack] ps"
     break
