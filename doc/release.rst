@@ -28,10 +28,15 @@ gate trim (1d1e089) while its partition was in global routing, the top's
 stages on 12 threads (1c55ddd) and the clock report's lead check (ff6cb93)
 while it was in detailed routing, each before the first stage or check
 that it changes. Its partition passed its release sign-off, run as soon as
-its views were written (run 67, ``SIGNOFF PASS rop_part: 29 passed``);
-the build's own ``make signoff`` runs it again with ``--record`` after
-the top. The note gains its verdicts, figures and
-commit once that build and its sign-offs have ended.
+its views were written (run 67, ``SIGNOFF PASS rop_part: 29 passed``).
+The sign-off tool refuses ``--record`` in a ``--release`` run, so the
+build's make was stopped before its sign-off steps, the figures are
+recorded in runs of their own (run 72 for the partition), and the release
+sign-offs are to come from ``make signoff SIGNOFF_FLAGS=--release``. The
+top took four more fixes to the flow on the way (record 021: the clock
+trim's buffer lookup, the setup ECO's path choice and margins, the setup
+ECO at a clock gate, and a signal slew ECO). The note gains its verdicts,
+figures and commit once that build and its sign-offs have ended.
 
 Release 1.0
 -----------

@@ -85,6 +85,8 @@ Run  Level     Stage         WNS ps  TNS ps  Hold ps  Overflow  DRC     Area um2
 68   rop_top   ECO trial     +1.2    n/r     n/r      0         n/r     n/r       21,817  6,354  `020`_
 69   rop_top   global route  +15.6   0       +4.2     0         n/a     66,705    21,770  6,354  `020`_
 70   rop_top   clocks only   n/r     n/r     n/r      n/r       n/r     n/r       21,818  6,354  `020`_
+71   rop_top   ECO trial     +24.3   0       +5.1     n/a       n/r     n/r       n/r     6,354  `021`_
+72   rop_part  record only   +12.1   0       +12.0    n/a       0       8,676     48,237  7,653  `021`_
 ===  ========  ============  ======  ======  =======  ========  ======  ========  ======  =====  ======
 
 Run 3 used partition views written from the placed partition, runs 5, 6
@@ -127,7 +129,12 @@ run 67 the partition's release sign-off on the second release build,
 run 68 the gate trim on run 66's hold stage database, with setup from
 its own session, run 69 a trial of two drivers at the trunk's end, and run 70 the
 sign-off tool's clocks check alone on the first build's final top
-(runs/020).
+(runs/020). Run 71 is the top's ECO stage with the new margins and path choice
+on a copy of the first build's clock slew stage database, with the flow
+timer's slack after its hold ECO, and run 72 the partition's figures
+recorded in a run of their own on the second release build
+(``--record --only``, sign-off slack), which the release run compares
+(runs/021).
 
 .. _001: 001-rop-part-placement.rst
 .. _002: 002-rop-top-placement.rst
@@ -149,6 +156,7 @@ sign-off tool's clocks check alone on the first build's final top
 .. _018: 018-top-clock-latency.rst
 .. _019: 019-clock-latency-plan.rst
 .. _020: 020-release-11-builds.rst
+.. _021: 021-release-11-top.rst
 
 ``layout.png`` shows runs 39 and 46. It is drawn by
 ``scripts/layout_picture.py`` at 2 pixels per um from
