@@ -241,9 +241,11 @@ $(TOP)/5_eco.odb: $(STAMPS)/top_eco.sum
 	grep -q FLW-0248 $(TOP)/logs/5_eco_slew.log
 	test -f $@
 
-$(eval $(call stamp,top_final,$(TOP)/5_eco.odb flow/final.tcl flow/gds.sh $(PART)/6_final.gds))
+$(eval $(call stamp,top_final,$(TOP)/5_eco.odb flow/final.tcl flow/rop_top/final_slew.tcl flow/gds.sh $(PART)/6_final.gds))
 $(TOP)/6_final.gds: $(STAMPS)/top_final.sum
 	LEVEL=rop_top $(OPENROAD) flow/final.tcl 2>&1 | tee $(TOP)/logs/6_final.log
+	LEVEL=rop_top $(OPENROAD) flow/rop_top/final_slew.tcl 2>&1 | tee $(TOP)/logs/6_final_slew.log
+	grep -q FLW-0257 $(TOP)/logs/6_final_slew.log
 	bash flow/gds.sh rop_top 2>&1 | tee $(TOP)/logs/6_gds.log
 	test -f $@
 
