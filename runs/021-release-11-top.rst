@@ -20,16 +20,21 @@ What was run
   (the signal slew ECO), after which the make was stopped, 30 minutes
   into the clock slew stage's reroute, and ``make final-top`` started on
   that commit; and 2c9bbe9 (the setup ECO at a clock gate) and e2dca48
-  (the partition's record) while the clock slew stage ran again. Each
-  stage that ran before a pull has the same inputs in the later commits.
+  (the partition's record) while the clock slew stage ran again; 709c23f
+  (a last slew pass in the top's final stage), after which the top's final
+  stage ran again. Each stage that ran before a pull has the same inputs
+  in the later commits.
 - The sign-off tool refuses ``--record`` in a ``--release`` run
   (``SIGNOFF ERROR: CI and releases compare figures with the record; write
   it in a run of your own``); the first build's make had met that error at
   its sign-off steps (record 020 did not say so), and the second build's
   would have. The figures that the record check compares were recorded
   instead in runs of their own (``--record --only`` the checks that give
-  them, runs 72 and 73), and the release sign-offs are to come from
-  ``make signoff SIGNOFF_FLAGS=--release`` (runs 74 and 75).
+  them, runs 72 and 73), and ``make -j2 signoff SIGNOFF_FLAGS=--release
+  SIGNOFF_JOBS=8`` ran the release sign-offs (runs 74 and 75) with the
+  rest. It started on commit 709c23f after the top's final stage, beside
+  run 73; the top's record (commit 93a6635) was pulled while run 74 ran,
+  before run 75 began, and changes ``runs/signoff.csv``'s top rows alone.
 - Run 71: on a copy of the first build's top at its clock slew stage, the
   ECO stage with the new margins, with and without the corrected path
   choice, and the signal slew ECO's first form; and on a copy of the
@@ -205,9 +210,9 @@ Top, global route           3,465 (13.9%)          771 of 21,998 (3.5%):
 Top, hold stage             3,700                  926 of 22,155 (4.2%):
                                                    528 functional, 398
                                                    scan hop
-Top, final                  3,700 of 25,129        not counted yet
-                            (14.7%): 2,893
-                            functional, 801 scan
+Top, final                  3,700 of 25,129        926 of 22,156 (4.2%):
+                            (14.7%): 2,893         528 functional, 398
+                            functional, 801 scan   scan hop
                             hop, 6 at a partition
                             pin
 ==========================  =====================  =====================
@@ -238,11 +243,71 @@ half and the inputs' by 31%; the inputs now make up 75% of it (68% in
 release 1.0), for the reason below. The count fell further than the
 delay because repair may use the kit's ``HB`` delay cells.
 
+The top after its final stage
+-----------------------------
+
+The final stage's flow report reads setup +17.7 ps at SS and hold +6.8 ps
+at FF on its extraction, with one slew pin over the limit:
+``place4382/Y`` at 320.3 ps, which the second slew ECO's reroute had left
+(it was not over after the ECO stage). The final stage now ends with a last
+slew pass on its own extraction (``flow/rop_top/final_slew.tcl``, commit
+709c23f): one flavour faster for each driver over its limit, undone if it
+costs setup or hold. It moved ``place4382`` from LVT to SLVT, and the
+stage ran again with it (0 slew pins over, setup and hold unchanged).
+
+``scripts/hold_buffers.tcl`` counts 926 hold buffers of 22,156 standard
+cells on the final top (4.2%: 528 functional, 398 scan hop), the same as
+after the hold stage.
+
+The clock report on the final top's extraction (``scripts/clock_report.tcl``,
+``CLOCK_STAGE=6_final``, rop_top at SS)::
+
+    clk   rop_top      6219 registers  insertion min  435.6  mean  461.3  max  509.8  skew  74.2
+          ungated    963 registers, mean  461.6, skew  72.0
+          gated     5256 registers behind 56 gates, worst branch -24.9 from ungated (u_frag_in.u_fifo/u_beat_gate.u_icg), widest branch 13.9
+    block u_part_ne  clk pin  218.7,  242.6 ahead of the top's registers
+    block u_part_nw  clk pin  216.7,  244.6 ahead of the top's registers
+    block u_part_se  clk pin  217.9,  243.4 ahead of the top's registers
+    block u_part_sw  clk pin  217.0,  244.3 ahead of the top's registers
+    FAIL clocks rop_top SS: 4 of 13 checks outside the plan
+
+The top's registers (461.3 ps, budget 490), the skew (74.2 ps, plan 80),
+the gated branches (24.9 ps, plan 25) and the pins' lead (242.6 to 244.6
+ps, window 225 to 375) are within the plan; the four partition pins are
+not within the trunk's budget of 210 ps (216.7 to 218.7 ps). After global
+routing they had read 191.8 to 193.7 ps. Stage by stage on the falling
+edge at SS (flow timer, no driving cell), placement estimates against the
+extraction after the ECO stage: the port's root 26.2 against 24.4 ps, the
+first repeater 42.2 against 42.2, the second 44.0 against 55.0 (its load
+13.9 against 20.5 fF), the balancing ``BUFx4`` that global routing's
+balancing put on the trunk ahead of the pins' driver 48.7 against 79.2 ps
+(2.3 against 9.5 fF: the clock slew stage's split gave it a second
+``BUFx16f`` input, and the routed wire), and the pins' ``BUFx16f`` with its
+wire 53.5 against 45.8 ps after the split. So the trunk's miss comes from
+a weak balancing buffer on the trunk and the second repeater's routed
+load (the first build's pins read about 202 ps after its split, record
+020). Swapping those trunk buffers to SLVT might bring the pins under
+210 ps, but it would move the partitions' registers earlier against the
+top's after the hold stage's flat timing has closed the links between the
+levels, so it was not tried in this build. The budget miss stands in ``signoff/pending`` (``clock_budget_trunk``)
+and makes ``make clock-report``, and so ``make signoff``, end with exit 1.
+
+Sign-off
+--------
+
+Run 73 recorded the top's figures at the sign-off tool's own timing:
+setup +24.4 ps at SS and hold +6.1 ps at FF (release 1.0: +16.3 and
++5.4), the whole unit at 126.65 mW (release 1.0: 129.42 mW; the top's
+own cells 6.72 mW against 8.46), standard cell area 3,952 um2 against
+4,164. Run 74, the partition's release sign-off in ``make signoff
+SIGNOFF_FLAGS=--release``, ended ``SIGNOFF PASS rop_part: 29 passed``
+(setup +12.1 ps, hold +12.0 ps, IR 0.43%, 29.98 mW, clock latency 314.1
+ps, skew 54.5 ps, clock slew 51.9 ps, mutants 29 of 30 and 19 of 20, final
+GDS ``92d222f8``, the same as run 67's).
+
 State when this was written
 ---------------------------
 
-The top's second slew ECO's reroute of the whole level was running; the
-top's final stage, the record of the top's figures (run 73), and ``make
-signoff SIGNOFF_FLAGS=--release`` with both release sign-offs (runs 74
-and 75), hand-off views, flat timing, netlist simulations, checks and clock
-report had not run. Release 1.1 is not signed off.
+The top's release sign-off (run 75) and the rest of ``make signoff`` (the
+hand-off views, project checks, flat timing, netlist simulations and the
+clock report) were running. Release 1.1 is not signed off.
