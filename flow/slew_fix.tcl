@@ -4,18 +4,23 @@
 # The extraction of a routed top finds a few tens of placement buffers over
 # the slew limit that global-route estimates kept under it, and the setup
 # ECO's slew pass (one or two flavours faster) leaves a few of them over.
-# This session reads a routed database (SLEW_STAGE, default 5_eco) with its
-# extraction (build/LEVEL/SLEW_STAGE.spef; a flavour swap keeps every wire)
-# and decides, for each driver of a net with a pin over its limit: a buffer
-# or inverter gets the smallest larger size of its kind, in its flavour,
-# that takes its net off the violation list in this timer, and one size more
-# where there is one, since its wires are routed again; any other driver,
-# or one already at the largest size, gets a BUFx6f of its flavour at the
-# middle between it and its loads. A resize that takes the worst setup
-# slack below the level's floor or the worst hold slack below what it was
-# is undone, and its net gets the buffer instead. The edits go to
-# build/LEVEL/SLEW_OUT_edits.txt, and flow/slew_fix_apply.tcl makes them on
-# the routed database and writes SLEW_OUT (default SLEW_STAGE).
+# This script reads a routed database (SLEW_STAGE, default 5_eco), extracts
+# it, and decides, at each corner in a session of its own (with both
+# corners loaded the fast corner's slews came out wrong: 41 ps against
+# 332 ps in a session of the fast corner alone and in sign-off, at the far
+# scan-enable pins of the frag FIFO in the release 1.1 build), for each
+# driver of a net with a pin over its limit: a buffer or inverter gets the
+# smallest larger size of its kind, in its flavour, that takes its net off
+# the violation list, and one size more where there is one, since its wires
+# are routed again; a buffer that no size mends (a wire whose resistance
+# sets the slew) gets a copy on its input that takes the far half of its
+# loads; any other driver gets a BUFx6f of its flavour midway between it
+# and its loads. A resize that takes the worst setup slack below the
+# level's floor or the worst hold slack below what it was is undone. The
+# corners' edits are merged (a split before a buffer before a resize, and
+# the larger resize) into build/LEVEL/SLEW_OUT_edits.txt, and
+# flow/slew_fix_apply.tcl makes them on the routed database and writes
+# SLEW_OUT (default SLEW_STAGE).
 #
 # The top runs it twice: before its clock slew stage, on the hold stage's
 # database, with SLEW_ROUTE=0, so that the edited nets are routed by that
@@ -23,21 +28,80 @@
 # splits nothing); and after its hold ECO, as a net for what the last
 # reroute and the flavour swaps leave, which routes the edited nets itself.
 
-source flow/$::env(LEVEL)/setup.tcl
+set level $::env(LEVEL)
 set stage [expr {[info exists ::env(SLEW_STAGE)] ? $::env(SLEW_STAGE) : "5_eco"}]
 set out [expr {[info exists ::env(SLEW_OUT)] ? $::env(SLEW_OUT) : $stage}]
-set ::clock_tree_built 1
-load_stage $stage
-set_propagated_clock [all_clocks]
-read_spef build/$level/$stage.spef
-
-set setup_floor [expr {min($level eq "rop_part" ? 8.0 : 17.0, [sta::time_sta_ui [sta::worst_slack_cmd max]])}]
-set hold_floor [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set sizes {
   BUF {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
   INV {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
 }
 
+if {![info exists ::env(SLEW_CORNER)]} {
+  foreach corner {slow fast} {
+    exec env LEVEL=$level SLEW_STAGE=$stage SLEW_OUT=$out SLEW_CORNER=$corner \
+      openroad -no_init -exit flow/slew_fix.tcl >@ stdout 2>@ stderr
+  }
+  # merge: per driver, a split before a buffer before a resize, and the
+  # larger of two resizes
+  set rank {resize 1 insert 2 split 3}
+  set merged [dict create]
+  foreach corner {slow fast} {
+    set file [open build/$level/${out}_edits_$corner.txt]
+    foreach edit [split [string trim [read $file]] "\n"] {
+      if {$edit eq ""} {
+        continue
+      }
+      set name [lindex $edit 1]
+      if {![dict exists $merged $name]} {
+        dict set merged $name $edit
+        continue
+      }
+      set old [dict get $merged $name]
+      set a [dict get $rank [lindex $old 0]]
+      set b [dict get $rank [lindex $edit 0]]
+      if {$b > $a} {
+        dict set merged $name $edit
+      } elseif {$a == 1 && $b == 1} {
+        regexp {^(BUF|INV)} [lindex $edit 2] -> kind
+        set list [dict get $sizes $kind]
+        set old_at [lsearch -exact $list [lindex [split [lindex $old 2] _] 0]]
+        set new_at [lsearch -exact $list [lindex [split [lindex $edit 2] _] 0]]
+        if {$new_at > $old_at} {
+          dict set merged $name $edit
+        }
+      }
+    }
+    close $file
+  }
+  set file [open build/$level/${out}_edits.txt w]
+  dict for {name edit} $merged {
+    puts $file $edit
+  }
+  close $file
+  utl::info FLW 248 "slew fix: [dict size $merged] edits over both corners"
+  if {[dict size $merged] > 0} {
+    exec env LEVEL=$level SLEW_STAGE=$stage SLEW_OUT=$out openroad -no_init -exit flow/slew_fix_apply.tcl >@ stdout 2>@ stderr
+  } elseif {$out ne $stage} {
+    file copy -force build/$level/$stage.odb build/$level/$out.odb
+  }
+  exit
+}
+
+set corner $::env(SLEW_CORNER)
+set ::env(CORNER) $corner
+source flow/$::env(LEVEL)/setup.tcl
+set ::clock_tree_built 1
+load_stage $stage
+set_propagated_clock [all_clocks]
+# Its own extraction: a stage's SPEF can be older than its database (the
+# hold stage writes its own before it inserts the hold buffers).
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef build/$level/${out}_slew_$corner.spef
+read_spef build/$level/${out}_slew_$corner.spef
+
+set setup_floor [expr {min($level eq "rop_part" ? 8.0 : 17.0, [sta::time_sta_ui [sta::worst_slack_cmd max]])}]
+set hold_floor [sta::time_sta_ui [sta::worst_slack_cmd min]]
 # {driver instance name} for every net with a pin over its slew limit
 proc slew_drivers {} {
   sta::redirect_string_begin
@@ -98,6 +162,14 @@ foreach name [slew_drivers] {
       replace_cell $inst [lindex [get_lib_cells */$master] 0]
     }
   }
+  # a buffer that no size mends, with loads to share: a copy takes the far
+  # half of them
+  set loads [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $inst -filter "direction==output"]] -filter "direction==input"]
+  if {!$done && [string match BUF* $master] && [llength $loads] >= 2} {
+    lappend edits [list split $name]
+    utl::info FLW 258 "slew fix: $name ($master) split, [llength $loads] loads"
+    set done 1
+  }
   if {!$done} {
     regexp {_ASAP7_75t_(R|L|SL)$} $master -> vt
     if {![info exists vt]} {
@@ -134,16 +206,11 @@ foreach name [slew_drivers] {
   }
 }
 
-set file [open build/$level/${out}_edits.txt w]
+set file [open build/$level/${out}_edits_$corner.txt w]
 foreach edit $edits {
   puts $file $edit
 }
 close $file
-utl::info FLW 248 [format "slew fix: %d slew violations before, %d edits, %d left in this timer (inserted buffers not counted), setup WNS %.1f ps, hold WNS %.1f ps" \
-  $before [llength $edits] [sta::max_slew_violation_count] \
+utl::info FLW 259 [format "slew fix at the %s corner: %d slew violations before, %d edits, %d left in this timer (splits and inserted buffers not counted), setup WNS %.1f ps, hold WNS %.1f ps" \
+  $corner $before [llength $edits] [sta::max_slew_violation_count] \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-if {[llength $edits] > 0} {
-  exec env LEVEL=$level SLEW_STAGE=$stage SLEW_OUT=$out openroad -no_init -exit flow/slew_fix_apply.tcl >@ stdout 2>@ stderr
-} elseif {$out ne $stage} {
-  file copy -force build/$level/$stage.odb build/$level/$out.odb
-}

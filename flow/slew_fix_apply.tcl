@@ -2,8 +2,10 @@
 #
 # Makes the edits of build/LEVEL/SLEW_OUT_edits.txt (written by
 # flow/slew_fix.tcl) on the routed database SLEW_STAGE, which still holds the
-# router's patches: a resized driver swaps its master, an inserted buffer
-# takes the net's loads at the point given. Only these cells move when the
+# router's patches: a resized driver swaps its master, a split buffer gets a
+# copy on its input that takes the far half of its loads (the clock split of
+# flow/lib/clock_split.tcl), an inserted buffer takes the net's loads at the
+# point given. Only these cells move when the
 # rows are legalized, every net on their pins loses its wires and gets new
 # guides, and, unless SLEW_ROUTE=0, detailed routing runs again (on a level
 # with split clock buffers that routes every signal net again on its guides,
@@ -30,6 +32,7 @@ global_route -start_incremental
 set movable {}
 set resized 0
 set inserted 0
+set split 0
 foreach edit $edits {
   if {$edit eq ""} {
     continue
@@ -55,6 +58,22 @@ foreach edit $edits {
       utl::error FLW 250 "slew fix: the buffer for $name was not found after its insertion"
     }
     lappend movable $inst
+  } elseif {$kind eq "split"} {
+    lassign $edit kind name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 260 "slew fix: no driver $name to split"
+    }
+    set net [[$inst findITerm Y] getNet]
+    set result [clock_split_halve $net slew_split]
+    if {$result eq ""} {
+      utl::error FLW 261 "slew fix: [$net getName] could not be split"
+    }
+    lassign $result buffer copy nets
+    # the clock split marks its new net a clock net; this one is a signal
+    [lindex $nets 1] setSigType [$net getSigType]
+    lappend movable $buffer $copy
+    incr split
   } else {
     utl::error FLW 251 "slew fix: unknown edit $edit"
   }
@@ -80,7 +99,7 @@ foreach net [lsort -unique $touched] {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 252 "slew fix: $resized drivers resized, $inserted buffers inserted, [llength [lsort -unique $touched]] nets routed again"
+utl::info FLW 252 "slew fix: $resized drivers resized, $split nets split, $inserted buffers inserted, [llength [lsort -unique $touched]] nets routed again"
 global_route -end_incremental
 if {$route} {
   detailed_route -output_drc build/$level/reports/${out}_slew_drc.rpt -verbose 1

@@ -11,6 +11,16 @@
 # written again (the database as read, with the router's patches, since
 # this session extracts nothing).
 
+# Each corner in a session of its own, slow first: with both corners
+# loaded the fast corner's slews came out wrong (flow/slew_fix.tcl).
+if {![info exists ::env(SLEW_CORNER)]} {
+  foreach corner {slow fast} {
+    exec env LEVEL=$::env(LEVEL) SLEW_CORNER=$corner openroad -no_init -exit flow/rop_top/final_slew.tcl >@ stdout 2>@ stderr
+  }
+  exit
+}
+set corner $::env(SLEW_CORNER)
+set ::env(CORNER) $corner
 source flow/rop_top/setup.tcl
 set ::clock_tree_built 1
 load_stage 6_final
@@ -62,8 +72,8 @@ for {set round 1} {$round <= 2 && [sta::max_slew_violation_count] > 0} {incr rou
     incr swaps
   }
 }
-utl::info FLW 257 [format "final slew: %d slew violations before, %d swaps, %d left, setup WNS %.1f ps, hold WNS %.1f ps" \
-  $before $swaps [sta::max_slew_violation_count] \
+utl::info FLW 257 [format "final slew at the %s corner: %d slew violations before, %d swaps, %d left, setup WNS %.1f ps, hold WNS %.1f ps" \
+  $corner $before $swaps [sta::max_slew_violation_count] \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 if {$swaps > 0} {
   write_verilog -remove_cells {DECAP* FILLER* TAPCELL*} build/$level/6_final.v
