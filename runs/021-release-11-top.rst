@@ -301,13 +301,51 @@ setup +24.4 ps at SS and hold +6.1 ps at FF (release 1.0: +16.3 and
 own cells 6.72 mW against 8.46), standard cell area 3,952 um2 against
 4,164. Run 74, the partition's release sign-off in ``make signoff
 SIGNOFF_FLAGS=--release``, ended ``SIGNOFF PASS rop_part: 29 passed``
-(setup +12.1 ps, hold +12.0 ps, IR 0.43%, 29.98 mW, clock latency 314.1
-ps, skew 54.5 ps, clock slew 51.9 ps, mutants 29 of 30 and 19 of 20, final
-GDS ``92d222f8``, the same as run 67's).
+(setup +12.1 ps, hold +12.0 ps, IR 0.43% on VDD and 0.39% on VSS, 29.98
+mW, clock latency 314.1 ps, skew 54.5 ps, clock slew 51.9 ps, mutants 29
+of 30 and 19 of 20, final GDS ``92d222f8``, the same as run 67's).
+
+Run 75, the top's release sign-off in the same make, ended
+``SIGNOFF FAIL rop_top (not signed off): 30 passed; failed: electrical;
+not applicable: frozen, antenna, faults``. Its one failed check is electrical: 16 of the frag FIFO's
+scan-enable pins (``u_frag_in.u_fifo/entries[...]/SE``) at 321.2 to 331.6
+ps of slew at FF, against 320 ps, in every mode; they hang on
+``place5050``, the ``BUFx24`` SLVT that the second slew ECO had made of a
+``BUFx10`` for the same pins at SS, and their far-end slew is set by the
+wire (19 ps at the buffer's output). The flow's timer loads both corners in
+one session, and there it found no slew violation at FF; a session of the
+fast corner alone finds the same 16 pins at the same slews as sign-off.
+So neither the ECO's slew pass, the slew ECOs nor the final slew pass saw
+them. The fix is in ``main`` after the candidate (commit 6a6460c): the slew
+ECO and the final slew pass judge each corner in a session of its own,
+extract their own database, and split a buffer's net (a copy on its input
+takes the far half of its loads) when no size mends it. On a copy of the
+candidate's ECO database the new slew ECO found the 16 pins at FF and split
+``place5050`` (46 and 47 loads), and resized ``place4382`` at SS; its reroute
+was not run. Every other check of run 75 passed:
+
+==============================  ==========================================
+Figure                          Run 75 (release 1.0, run 51)
+==============================  ==========================================
+Setup, worst                    +24.4 ps at SS (+16.3)
+Hold, worst                     +6.1 ps at FF, +10.4 ps at SS (+5.4, +14.2)
+Slew at SS and TT               worst 319.8 ps at SS (``place4395/Y``),
+                                313.2 ps at TT; limit 320
+Clock latency at SS             0.470 ns (0.775), target 0.550
+Clock skew, port skew, slew     74.2 ps, 49.4 ps (limit 50), 39.4 ps at TT
+IR drop, top                    VDD 0.952%, VSS 0.793% (0.961%, 0.799%)
+Power, whole unit               126.65 mW (129.42)
+Mutants, all / control          28 of 30, 16 of 20 (the same)
+Coverage, lines / branches      100% / 99.48% (the same)
+DRC, LVS, routing, rtl, equiv   pass
+Placed cells                    22,156 (25,129)
+==============================  ==========================================
 
 State when this was written
 ---------------------------
 
-The top's release sign-off (run 75) and the rest of ``make signoff`` (the
-hand-off views, project checks, flat timing, netlist simulations and the
-clock report) were running. Release 1.1 is not signed off.
+The rest of ``make signoff`` (project checks, flat timing, netlist
+simulations, clock report) was running. Release 1.1 is not signed off:
+the candidate 93a6635 fails the top's release sign-off on electrical
+alone, and a new build of the top from its ECO stage with commit 6a6460c
+has not run.

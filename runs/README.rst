@@ -89,6 +89,7 @@ Run  Level     Stage         WNS ps  TNS ps  Hold ps  Overflow  DRC     Area um2
 72   rop_part  record only   +12.1   0       +12.0    n/a       0       8,676     48,237  7,653  `021`_
 73   rop_top   record only   +24.4   0       +6.1     n/a       0       66,741    22,156  6,354  `021`_
 74   rop_part  sign-off      +12.1   0       +12.0    n/a       0       8,676     48,237  7,653  `021`_
+75   rop_top   sign-off      +24.4   0       +6.1     n/a       0       66,741    22,156  6,354  `021`_
 ===  ========  ============  ======  ======  =======  ========  ======  ========  ======  =====  ======
 
 Run 3 used partition views written from the placed partition, runs 5, 6
@@ -136,8 +137,9 @@ on a copy of the first build's clock slew stage database, with the flow
 timer's slack after its hold ECO, and run 72 the partition's figures
 recorded in a run of their own on the second release build
 (``--record --only``, sign-off slack), which the release run compares;
-run 73 the same for the top, and run 74 the partition's release sign-off
-in that build's ``make signoff SIGNOFF_FLAGS=--release`` (runs/021).
+run 73 the same for the top, and runs 74 and 75 the release sign-offs
+in that build's ``make signoff SIGNOFF_FLAGS=--release`` (run 75 failed on
+slew at FF alone; runs/021).
 
 .. _001: 001-rop-part-placement.rst
 .. _002: 002-rop-top-placement.rst
