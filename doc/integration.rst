@@ -138,24 +138,29 @@ handoff`` writes the top's figures at every corner
    * - ``clk`` of ``rop_top``
      - South edge, (126.40, 0), M5
      - 1.0 GHz
-     - 711.9 ps mean, 663.5 to 736.0 ps over its registers (run 37)
+     - 461.3 ps mean, 435.6 to 509.8 ps over its registers; 348.0 ps at TT,
+       282.3 ps at FF
    * - ``pclk`` of ``rop_top``
      - West edge, (0, 9.52), M4
      - 100 MHz
-     - 88.2 ps mean, 85.9 to 90.7 ps over its registers (run 37)
+     - 90.2 ps mean, 88.5 to 92.0 ps over its registers; 69.3 ps at TT,
+       57.5 ps at FF
    * - ``clk`` of ``rop_part``
      - West edge in R0, (0.048, 2.076), M4, the south end
      - 1.0 GHz
-     - 289.2 ps mean (run 34, with the pin at y = 114)
+     - 275.7 ps mean (its slow view); the partition's own sign-off reads
+       314.1 ps with its late derate
 
-These figures are release 1.0's. Release 1.1 moves the partition's ``clk``
-pin to the south end of its edge, which faces the channel between the
-stacked partitions in every orientation, and feeds the four pins from a
-trunk of its own (doc/spec.rst, clock latency budget). Its insertion delays,
-power and IR shares are not written here until its release build has
-ended; after global routing its partition's early view read 299.8 ps and
-the top's registers 477.7 ps at SS (runs/019). The typical and fast
-figures have not been recorded for any run yet. The
+These figures are release 1.1's, from its release build (commit 93a6635,
+runs/021): the means at each corner are the hand-off's
+``rop_top_CORNER.latency`` and ``rop_part_slow.latency``, and the spread
+over the top's registers is the clock report's on the final top at SS.
+Release 1.0's were 711.9 ps (``clk``) and 88.2 ps (``pclk``) at the top and
+289.2 ps in the partition. Release 1.1 moves the partition's ``clk`` pin to
+the south end of its edge, which faces the channel between the stacked
+partitions in every orientation, and feeds the four pins from a trunk of
+its own (doc/spec.rst, clock latency budget); the pins arrive at 216.7 to
+218.7 ps at SS, 242.6 to 244.6 ps ahead of the top's registers. The
 partitions' ``clk`` pins are inside the block and are balanced by the top's
 tree against the partition's insertion, so that the partitions' registers
 see the same edge as the top's own.
@@ -349,13 +354,15 @@ last write to that line.
 Power, IR drop and bumps
 ------------------------
 
-The figures below come from the partition's sign-off run 34 and the top's
-sign-off trial run 37 (``runs/014-closure-build.rst``). Power is the
-sign-off figure on the bench's sustained workload at 1.0 GHz, with each SRAM
-macro taken at 1.5 mW. The static drop limit of 2% per rail is shared as
-0.5% inside each partition and 1.5% at the top, because the drops of the two
-levels add. The top's ir run draws each partition's own measured power,
-30.29 mW, on its instance.
+The figures below come from release 1.1's candidate build (commit 93a6635,
+``runs/021-release-11-top.rst``): the partition's release sign-off run 74
+and the top's release sign-off run 75, which failed on slew at the fast
+corner alone, so they are not yet signed-off figures. Power is the
+sign-off figure on the bench's sustained workload at 1.0 GHz, with each
+SRAM macro taken at 1.5 mW. The static drop limit of 2% per rail is shared
+as 0.5% inside each partition and 1.5% at the top, because the drops of the
+two levels add. The top's ir run draws each partition's own measured power,
+29.98 mW, on its instance.
 
 .. list-table::
    :header-rows: 1
@@ -368,23 +375,29 @@ levels add. The top's ir run draws each partition's own measured power,
      - Share
      - Run
    * - ``rop_part``, each of 4
-     - 30.3 mW
-     - 0.456%
-     - 0.436%
+     - 29.98 mW
+     - 0.428%
+     - 0.390%
      - 0.5%
-     - 34
+     - 74
    * - ``rop_top``, with the partitions
-     - 129.7 mW
-     - 1.848%
-     - 1.665%
+     - 126.65 mW
+     - 0.952%
+     - 0.793%
      - 1.5%
-     - 37
+     - 75
+   * - Both levels added
+     -
+     - 1.380%
+     - 1.183%
+     - 2%
+     - ``make check-ir``
 
-The top's drop is over its share. The worst point is at the supply pins of
-``u_part_se``, where each partition's current enters the top's grid through
-its M6 straps, which the uniform load of the bump derivation does not
-model. The grid and bumps over the partitions are to be derived again, so
-the bump pattern below is not final.
+The top's own cells draw 6.72 mW of the 126.65 mW. Release 1.0 read
+30.2 mW and 0.43% in the partition, and 129.4 mW, 0.961% and 0.799% at the
+top (runs 50 and 51). The worst points are at the supply pins of
+``u_part_sw`` (VDD) and ``u_part_se`` (VSS), where each partition's current
+enters the top's grid through its M6 straps.
 
 The block is fed on M9 from one bump grid per rail with a pitch of 32.4 um,
 three pitches of the top's M9 straps, so that every bump sits on a strap
@@ -507,6 +520,13 @@ insertion delay of the clock pin.
 Known limitations
 -----------------
 
+- Release 1.1 is not signed off: its candidate (commit 93a6635) passed the
+  partition's release sign-off (run 74) and failed the top's on slew at FF
+  alone (run 75: 16 scan-enable pins of the frag FIFO at up to 331.6 ps
+  against 320 ps). The hand-off views of this note's clock and power
+  figures come from that candidate; with the fix the top is built again
+  from its hold stage's database (the slew ECO before the clock slew
+  stage changes), so the top's figures will move.
 - Both levels are signed off in release 1.0 (commit
   ff286c126aba6b1d1b7d02badff387660cdbcfbf): from a clean checkout of that commit, ``make signoff`` rebuilt
   the final databases of partition run 39 and top run 46, and both release

@@ -4,39 +4,92 @@ Releases
 Release 1.1
 -----------
 
-Release 1.1 is not signed off yet. It changes the clock plan, the flow,
-the partition's power grid and the CI script, and leaves the RTL and the
-testbench as released: the partitions' ``clk`` pin alone at the channel end
-of their edge, a trunk of the flow's own at the top, shared balancing
-delay, hold repair after global routing only with the kit's HB delay cells
-allowed, scan chains re-stitched in a loop, the top built on the final
-partition views, and the top's mutants in CI. Record 019 judges these after
-global routing.
+Release 1.1 is not signed off. Its candidate, commit
+93a66353156ffff3c386ce84511cda8c87d933ef, passed the partition's release
+sign-off and failed the top's on one check, slew at the fast corner. It
+changes the clock plan, the flow, the partition's power grid and the CI
+script, and leaves the RTL and the testbench as released: the partitions'
+``clk`` pin alone at the channel end of their edge, a trunk of the flow's
+own at the top, shared balancing delay, hold repair after global routing
+only with the kit's HB delay cells allowed, scan chains re-stitched in a
+loop, the top built on the final partition views, a pair of M5 straps at
+each end of the partition's collars' channel, a clock gate trim, setup and
+hold ECOs that act and keep release 1.0's margins, a signal slew ECO at the
+top, and the top's mutants in CI. Records 019 to 021 give the figures.
 
-Its first release build (a clean clone of commit e716a59, an empty build
-folder, ``make -j2 signoff SIGNOFF_FLAGS="--release --record"``, taken on
-to commits 59604b2 and 48be038 in the same folder) finished the partition,
-and the partition's release sign-off on it failed on IR drop alone (run 62,
-record 020). That build also showed the partition's hold 0.8 ps under
-release 1.0's margin and one gated clock branch 3.3 ps outside the plan.
-The partition's grid gained a pair of M5 straps at each end of the collars'
-channel, its hold ECO a margin that keeps release 1.0's, and its ECO stage a
-clock gate trim (commits ddf806c and 1d1e089). A second release build
-started from a clean clone of commit ddf806c with an empty build folder,
-and took the later commits of ``main`` by ``git pull`` while it ran: the
-gate trim (1d1e089) while its partition was in global routing, the top's
-stages on 12 threads (1c55ddd) and the clock report's lead check (ff6cb93)
-while it was in detailed routing, each before the first stage or check
-that it changes. Its partition passed its release sign-off, run as soon as
-its views were written (run 67, ``SIGNOFF PASS rop_part: 29 passed``).
-The sign-off tool refuses ``--record`` in a ``--release`` run, so the
-build's make was stopped before its sign-off steps, the figures are
-recorded in runs of their own (run 72 for the partition), and the release
-sign-offs are to come from ``make signoff SIGNOFF_FLAGS=--release``. The
-top took four more fixes to the flow on the way (record 021: the clock
-trim's buffer lookup, the setup ECO's path choice and margins, the setup
-ECO at a clock gate, and a signal slew ECO). The note gains its verdicts,
-figures and commit once that build and its sign-offs have ended.
+How the candidate was built
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clean clone of commit ddf806c with an empty build folder under
+``/var/cache`` began the build with ``make -j2 signoff``, and took the
+later commits of ``main`` by ``git pull`` while it ran, each before the
+first stage that the commit changes, up to 93a6635; a stage is redone when
+the content of its inputs changes, and the two stages that ran again for
+changed scripts gave the same database byte for byte (record 021 lists
+the pulls). The sign-off tool refuses ``--record`` in a ``--release`` run,
+so the figures that the record check compares were recorded in runs of
+their own (runs 72 and 73), and then
+``make -j2 signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8`` ran both
+release sign-offs, the hand-off views, the project checks, flat timing,
+the netlist simulations and the clock report. The sign-off tool is
+``signoff`` 1.6d.
+
+Sign-off verdicts
+~~~~~~~~~~~~~~~~~
+
+======== ===================================================== ====== ============
+Level    Release sign-off                                      Run    Final GDS
+======== ===================================================== ====== ============
+rop_part ``SIGNOFF PASS rop_part: 29 passed``                  74     ``92d222f8``
+rop_top  ``SIGNOFF FAIL rop_top (not signed off): 30 passed;   75     ``b2c06102``
+         failed: electrical``
+======== ===================================================== ====== ============
+
+The top's failed check: 16 scan-enable pins of the frag FIFO at 321.2 to
+331.6 ps of slew at FF against 320 ps, in every mode, on one ``BUFx24``'s
+net whose wire sets the slew. The flow's timer loads both corners in one
+session and found no violation there at FF. The fix (commit 6a6460c, after
+the candidate) judges slew at each corner in a session of its own and
+splits such a net; the top has not been built with it yet.
+
+Main figures of the candidate's release runs, against release 1.0's:
+
+========================== ============================ ============================
+Figure                     rop_part (run 74; 1.0)       rop_top (run 75; 1.0)
+========================== ============================ ============================
+Setup, worst               +12.1 ps at SS (+6.1)        +24.4 ps at SS (+16.3)
+Hold, worst                +12.0 ps at FF (+9.5)        +6.1 ps at FF (+5.4)
+Slew                       no pin over                  16 pins over at FF (none)
+Power                      29.98 mW (30.2)              126.65 mW, the whole unit
+                                                        (129.4)
+IR drop                    0.43% VDD, 0.39% VSS         0.952% VDD, 0.793% VSS
+                           (0.43%)                      (0.961%)
+Clock latency at SS        314.1 ps (324.6)             469.7 ps (774.7)
+Clock skew                 54.5 ps (46.1)               74.2 ps (43.7)
+Placed cells               48,237 (50,179)              22,156 (25,129)
+Hold buffers               1,076, 2.2% (2,608, 5.2%)    926, 4.2% (3,700, 14.7%)
+Mutants, all / control     29 of 30, 19 of 20           28 of 30, 16 of 20
+========================== ============================ ============================
+
+Placed cells count every standard cell of the final layout but fill, decap
+and tap cells; the partitions are macros at the top. The whole unit holds
+4 x 48,237 + 22,156 = 215,104 placed cells (release 1.0: 225,845); the
+synthesized logic cells at all levels are unchanged at 186,572. Hold
+buffers are the cells that repair named ``hold*`` (``scripts/hold_buffers.tcl``).
+
+Beside them, from the same build: flat timing with both levels' netlists
+and extracted parasitics passes in func, shift and mbist at SS and FF
+(setup +12.1 ps at SS, hold +6.1 ps at FF); scan shifts through all 20
+chains (36,957 flops); March C- on all 16 macros ends 2,645 core cycles
+after the start write and reports an injected stuck bit on ``u_part_ne``
+bank 2 alone; every control output is known after reset; the floorplan,
+SLVT share, scan chain, macro slack and IR sum checks pass (1.380% on VDD
+and 1.183% on VSS, both levels added); the hand-off views were built and
+the kill-mask pin order matches. The clock report passes everywhere but at
+the top at SS, where the partitions' pins arrive at 216.7 to 218.7 ps
+against the trunk's budget of 210 ps, so ``make signoff`` ended with exit
+1 (on that and the top's sign-off). Both misses stand in
+``signoff/pending``.
 
 Release 1.0
 -----------

@@ -341,11 +341,33 @@ DRC, LVS, routing, rtl, equiv   pass
 Placed cells                    22,156 (25,129)
 ==============================  ==========================================
 
+The rest of make signoff
+------------------------
+
+In the same ``make signoff``, after the sign-offs: ``make handoff`` built
+every hand-off view (insertion of ``clk`` at the top 461.3 ps at SS,
+348.0 ps at TT, 282.3 ps at FF; ``pclk`` 90.2, 69.3 and 57.5 ps; the
+partition's slow view 275.7 ps), and the kill-mask pin order matched (the
+top's sign-off compares it); ``make -k checks`` passed the floorplan, SLVT
+share (partition 14.2%, top 3.9%), scan chain, macro slack and IR sum
+checks (VDD 0.428% + 0.952% = 1.380%, VSS 0.390% + 0.793% = 1.183%, at
+most 2%); flat timing passed in func, shift and mbist at SS and FF (setup
++12.1 ps at SS, hold +6.1 ps at FF); ``make scan-sim`` shifted 36,957
+flops through 20 chains clean; ``make bist-gate`` passed (BIST done 2,645
+core cycles after the start write, the controller's count 2,618, the stuck
+bit reported on ``u_part_ne`` bank 2 alone); ``make reset-x`` passed. The
+clock report passed at the partition (SS and FF), at the top at FF and in
+the assembled unit at SS and FF (the partitions' registers +14.6 to +17.5
+ps behind the top's at SS, +16.8 to +19.2 ps at FF, plan 25), and failed
+at the top at SS on the four pins' trunk budget (above). ``make signoff``
+therefore ended with exit 1, on the top's sign-off and the clock report.
+
 State when this was written
 ---------------------------
 
-The rest of ``make signoff`` (project checks, flat timing, netlist
-simulations, clock report) was running. Release 1.1 is not signed off:
-the candidate 93a6635 fails the top's release sign-off on electrical
-alone, and a new build of the top from its ECO stage with commit 6a6460c
-has not run.
+Release 1.1 is not signed off: the candidate 93a6635 fails the top's
+release sign-off on slew at FF alone, and the top's trunk misses its
+budget by 7 to 9 ps. The fix for the first (commit 6a6460c) was taken into
+the same build folder by ``git pull`` after this build had ended, and
+``make final-top`` started on it, so that the top runs again from its slew
+ECO before the clock slew stage; whether it ended is for the next record.

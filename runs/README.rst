@@ -163,6 +163,7 @@ slew at FF alone; runs/021).
 .. _020: 020-release-11-builds.rst
 .. _021: 021-release-11-top.rst
 
-``layout.png`` shows runs 39 and 46. It is drawn by
+``layout.png`` shows runs 74 and 75 (release 1.1's candidate build; release 1.0's
+runs 39 and 46 are in the file's history). It is drawn by
 ``scripts/layout_picture.py`` at 2 pixels per um from
 ``build/rop_part/6_final.odb`` and ``build/rop_top/6_final.odb``.

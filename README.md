@@ -4,7 +4,7 @@ Khunjerab-ROP is the blend unit of one GPU render backend. It takes a 128-bit st
 
 ![Final partition (left) and final top level (right)](runs/layout.png)
 
-The picture shows release 1.0's signed-off partition (run 39) and top (run 46), which the release build of record 017 reproduced, cells colored by unit (blend datapath orange, input queue blue, tag store green, tracker magenta, collars purple, fill and evict yellow; at the top, fragment FIFO blue, kill FIFO cyan, distributor green, AXI arbiter yellow, APB magenta, BIST orange). Partitions are dark gray and the banks are outlined. It is drawn by `scripts/layout_picture.py` at 2 pixels per um from the two final databases.
+The picture shows release 1.1's candidate (commit 93a6635, record 021): the partition of its release sign-off run 74 and the top of run 75, whose release sign-off failed on slew at FF alone; cells colored by unit (blend datapath orange, input queue blue, tag store green, tracker magenta, collars purple, fill and evict yellow; at the top, fragment FIFO blue, kill FIFO cyan, distributor green, AXI arbiter yellow, APB magenta, BIST orange). Partitions are dark gray and the banks are outlined. It is drawn by `scripts/layout_picture.py` at 2 pixels per um from the two final databases.
 
 ## Status
 
@@ -22,29 +22,29 @@ The top's mutants now run in CI at every landing (see Use).
 | Hit latency, north port to bank | at most 24 cycles | 11 | unchanged RTL | `tests/directed` latency |
 | Read-to-write latency L | at most 32 cycles | 25 | unchanged RTL | `tests/directed` tracker |
 | BIST, March C- on 16 macros, RTL | within 12,000 cycles | 3,893 (bench), 4,710 (all lines dirty) | unchanged RTL | bench run `bist`, `tests/top` |
-| Coverage, lines and branches | at least 90% | partition 100% / 99.38%, top 100% / 99.48% | partition 100% / 99.38% (runs 62, 67); the top not yet run on 1.1 (CI runs it) | runs 50, 51 (= 39, 46) |
-| Mutants | 85% of 30, 70% of 20 control | partition 29 of 30 and 19 of 20, top 28 of 30 and 16 of 20 | same as 1.0 in the CI run of `.ci/run` (top 28 of 30, 16 of 20; partition 29 of 30, 19 of 20) | runs 50, 51 (= 39, 46) |
-| Partition setup and hold, sign-off | no negative slack | +6.1 ps at SS, +9.5 ps at FF | +12.1 ps at SS, +12.0 ps at FF (run 67, second release build; the first build's run 62 had +13.0 and +8.7 ps) | run 50 (= 39) |
-| Partition clock slew at TT, skew, latency | at most 60 ps | 43.1 ps, 46.1 ps, 324.6 ps at SS, no clock slew ECO | 51.9 ps, 54.5 ps, 314.1 ps at SS, no clock slew ECO (run 67; run 62: 45.6 ps, 55.5 ps, 313.8 ps, one leaf split) | run 50 (= 39) |
-| Partition power, IR drop | share 0.5% | 30.2 mW, 0.43% | 30.0 mW, VDD 0.43%, VSS 0.39% (run 67, with the channel straps; run 62 without them: 0.59%, over the share) | run 50 (= 39) |
-| Partition routing, DRC, LVS | clean | clean | clean (runs 62, 67) | run 50 (= 39) |
+| Coverage, lines and branches | at least 90% | partition 100% / 99.38%, top 100% / 99.48% | partition 100% / 99.38% (run 74); top 100% / 99.48% (run 75) | runs 50, 51 (= 39, 46) |
+| Mutants | 85% of 30, 70% of 20 control | partition 29 of 30 and 19 of 20, top 28 of 30 and 16 of 20 | partition 29 of 30 and 19 of 20 (run 74), top 28 of 30 and 16 of 20 (run 75), and the same in CI | runs 50, 51 (= 39, 46) |
+| Partition setup and hold, sign-off | no negative slack | +6.1 ps at SS, +9.5 ps at FF | +12.1 ps at SS, +12.0 ps at FF (runs 67 and 74) | run 50 (= 39) |
+| Partition clock slew at TT, skew, latency | at most 60 ps | 43.1 ps, 46.1 ps, 324.6 ps at SS, no clock slew ECO | 51.9 ps, 54.5 ps, 314.1 ps at SS, no clock slew ECO (runs 67 and 74) | run 50 (= 39) |
+| Partition power, IR drop | share 0.5% | 30.2 mW, 0.43% | 30.0 mW, VDD 0.43%, VSS 0.39% (runs 67 and 74, with the channel straps) | run 50 (= 39) |
+| Partition routing, DRC, LVS | clean | clean | clean (runs 67 and 74) | run 50 (= 39) |
 | Partition outline | die at most 15,700 um2 | 109.944 x 142.56 um, 15,674 um2 | unchanged | run 50 (= 39) |
-| Top outline | bounding box at most 80,600 um2 | 252.072 x 319.68 um, 80,582 um2 | not built yet | run 51 (= 46) |
-| Top setup, sign-off | no negative slack | +16.3 ps at SS | not built yet | run 51 (= 46) |
-| Top hold, sign-off | no negative slack | +5.4 ps at FF, +14.2 ps at SS, every mode | not built yet | run 51 (= 46) |
-| Top slew | at most 320 ps | worst 319.6 ps (`place4467/Y`), no pin over | not built yet | run 51 (= 46) |
-| Top crossings, rtl comparison | bounded, equal | pass | not built yet | run 51 (= 46) |
-| Top IR drop with the partitions' power | share 1.5% | VDD 0.961%, VSS 0.799% | not built yet | run 51 (= 46) |
-| Whole unit power |  | 129.4 mW | not built yet | run 51 (= 46) |
-| IR drop, both levels added | 2% per rail | VDD 1.388%, VSS 1.190% | not built yet | `make check-ir` in the release build |
-| BIST on the assembled netlist, one faulty macro | done within 12,000 cycles, the fault on exactly its macro | 2,645 cycles, `u_part_ne` bank 2 alone | not built yet | `make bist-gate` in the release build |
-| Scan chains, 20, each at most 2,000 flops | shift clean | 36,957 flops through 20 chains | not built yet | `make scan-sim`, `make check-scan-chains` in the release build |
-| Top clock latency at SS, sign-off | at most 550 ps | 774.7 ps | not signed off yet; top registers at 439.7 ps and partition pins at 196.6 to 198.4 ps in the clock report after global routing on the first release build's final views (run 66; 488.7 ps on early views, run 60), against 691.8 ps for release 1.0 measured the same way | sign-off `clock_latency_ns`, `make clock-report` (record 019) |
-| Top clock | skew at most 80 ps, gated branches within 25 ps | skew 43.2 ps, worst gated branch +16.9 ps at SS, +13.5 ps at FF | after global routing on final views (run 66): skew 54.0 ps, worst gated branch -21.6 ps at SS; the routed top not measured yet | `make clock-report` in the release build (record 017) |
-| Flat timing, both levels | no negative slack | passes in func, shift and mbist at SS and FF: setup +6.1 ps at SS (inside a partition), hold +5.4 ps at FF | not built yet | `make flat-timing` in the release build (record 017) |
-| Partitions' registers against the top's | within 25 ps | +2.0 to +15.1 ps at SS, +3.1 to +16.6 ps at FF | not built yet | `make clock-report` in the release build (record 017) |
-| Hold buffers | a few percent of cells | after global routing, partition 2,608 (5.2%), top 3,465 (13.9%), and 235 more at the top's hold stage; runs 29 and 31 had 15% and 29% | partition 1,082 (2.2%) after its final stage (run 62, first release build); top 718 (3.3%) after global routing on final views and 119 more at its hold stage (run 66); the top's final stage not reached yet | `scripts/hold_buffers.tcl`, records 015 and 016 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make handoff` built all in the release build; the six SDCs stand alone | not built yet | records 016, 017 |
+| Top outline | bounding box at most 80,600 um2 | 252.072 x 319.68 um, 80,582 um2 | unchanged (run 75) | run 51 (= 46) |
+| Top setup, sign-off | no negative slack | +16.3 ps at SS | +24.4 ps at SS (run 75, not a passing sign-off) | run 51 (= 46) |
+| Top hold, sign-off | no negative slack | +5.4 ps at FF, +14.2 ps at SS, every mode | +6.1 ps at FF, +10.4 ps at SS, every mode (run 75) | run 51 (= 46) |
+| Top slew | at most 320 ps | worst 319.6 ps (`place4467/Y`), no pin over | **missed**: 16 scan-enable pins of the frag FIFO at 321.2 to 331.6 ps at FF (run 75, the one failed check); worst 319.8 ps at SS, 313.2 ps at TT | run 51 (= 46) |
+| Top crossings, rtl comparison | bounded, equal | pass | pass (run 75) | run 51 (= 46) |
+| Top IR drop with the partitions' power | share 1.5% | VDD 0.961%, VSS 0.799% | VDD 0.952%, VSS 0.793% (run 75) | run 51 (= 46) |
+| Whole unit power |  | 129.4 mW | 126.65 mW (run 75; the top's own cells 6.72 mW) | run 51 (= 46) |
+| IR drop, both levels added | 2% per rail | VDD 1.388%, VSS 1.190% | VDD 1.380%, VSS 1.183% (`make check-ir` in the release build) | `make check-ir` in the release build |
+| BIST on the assembled netlist, one faulty macro | done within 12,000 cycles, the fault on exactly its macro | 2,645 cycles, `u_part_ne` bank 2 alone | 2,645 cycles, `u_part_ne` bank 2 alone (`make bist-gate`) | `make bist-gate` in the release build |
+| Scan chains, 20, each at most 2,000 flops | shift clean | 36,957 flops through 20 chains | 36,957 flops through 20 chains, shift clean (`make scan-sim`, `make check-scan-chains`) | `make scan-sim`, `make check-scan-chains` in the release build |
+| Top clock latency at SS, sign-off | at most 550 ps | 774.7 ps | 0.470 ns in run 75, whose clocks check passed but which failed on slew; top registers at 461.3 ps in the clock report on the final top | sign-off `clock_latency_ns`, `make clock-report` (record 019) |
+| Top clock | skew at most 80 ps, gated branches within 25 ps | skew 43.2 ps, worst gated branch +16.9 ps at SS, +13.5 ps at FF | skew 74.2 ps, worst gated branch -24.9 ps at SS (clock report on the final top); the partitions' pins at 216.7 to 218.7 ps miss the trunk's 210 ps budget | `make clock-report` in the release build (record 017) |
+| Flat timing, both levels | no negative slack | passes in func, shift and mbist at SS and FF: setup +6.1 ps at SS (inside a partition), hold +5.4 ps at FF | passes in func, shift and mbist at SS and FF: setup +12.1 ps at SS, hold +6.1 ps at FF (`make flat-timing` in the release build) | `make flat-timing` in the release build (record 017) |
+| Partitions' registers against the top's | within 25 ps | +2.0 to +15.1 ps at SS, +3.1 to +16.6 ps at FF | +14.6 to +17.5 ps at SS, +16.8 to +19.2 ps at FF (`make clock-report` in the release build) | `make clock-report` in the release build (record 017) |
+| Hold buffers | a few percent of cells | after global routing, partition 2,608 (5.2%), top 3,465 (13.9%), and 235 more at the top's hold stage; runs 29 and 31 had 15% and 29% | partition 1,076 of 48,237 (2.2%); top 771 (3.5%) after global routing and 926 of 22,156 (4.2%) after its final stage (record 021) | `scripts/hold_buffers.tcl`, records 015 and 016 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make handoff` built all in the release build; the six SDCs stand alone | `make handoff` built all in the release build (from the candidate that failed the top's sign-off) | records 016, 017 |
 
 The release 1.0 figures come from the release build of commit ff286c1 (record 017): the release sign-off runs 50 and 51, and the project checks, netlist simulations, flat timing and clock report that `make signoff` ran in the same build folder. Its stages gave the same databases as the builds of records 015 (partition) and 016 (top). Runs are listed in [runs/](runs/README.rst). The SRAM has a typical timing view only, so every timing figure that involves a bank is an estimate. In the release build, `make scan-sim bist-gate reset-x` passed (20 chains and 36,957 flops shift clean; BIST done 2,645 core cycles after the start write, with the controller's own count, read over APB, at 2,618, and the stuck bit reported on `u_part_ne` bank 2 alone; every control output known after reset), and `make -k checks` passed the floorplan, SLVT share, scan chain, macro slack and IR sum checks.
 
@@ -107,7 +107,7 @@ The sign-off tool refuses `--record` in a `--release` run, since a release compa
 
 ## Open items
 
-- Release 1.1 is not signed off. Its release build (a clean clone with an empty build folder under `/var/cache`, records 020 and 021, candidate commit 93a6635) signed off the partition (run 74), but the top's release sign-off failed on slew at FF at 16 scan-enable pins of the frag FIFO (worst 331.6 ps against 320, run 75). The top is to be built again from its ECO stage in the same folder with commit 6a6460c (slew judged at each corner in a session of its own, net split where no size mends it), and signed off again; that needs about 1 h 15 min of stages (one reroute of the top) and 50 min of sign-off.
+- Release 1.1 is not signed off. Its release build (a clean clone with an empty build folder under `/var/cache`, records 020 and 021, candidate commit 93a6635) signed off the partition (run 74), but the top's release sign-off failed on slew at FF at 16 scan-enable pins of the frag FIFO (worst 331.6 ps against 320, run 75). The top is to be built again in the same folder with commit 6a6460c (slew judged at each corner in a session of its own on the stage's own extraction, a net split where no size mends it); since the slew ECO before the clock slew stage changes, the top runs again from there: about 1 h 30 min of stages with one reroute of the level, then `make signoff SIGNOFF_FLAGS=--release` (about 2 h).
 - The top's clock trunk misses its budget: the partitions' `clk` pins arrive at 216.7 to 218.7 ps at SS on the final top against 210 ps (191.8 to 193.7 ps after global routing), because after routing the balancing `BUFx4` on the trunk ahead of the pins' driver takes 79 ps with the clock slew stage's second `BUFx16f` as load, and the second repeater 55 ps (record 021). The top's registers (461.3 ps, budget 490) and the pins' lead over them are within the plan. `make clock-report` fails on these four checks, so `make signoff` ends with exit 1.
 - The top's clock latency at SS meets its target in run 75 (`clock_latency_ns` 0.470 against 0.550), but run 75 failed on slew, so the figure is not from a passing sign-off yet.
 - The top's signal slew ECO before the clock slew stage reads the hold stage's extraction, which is written before that stage's hold buffers, so it missed one driver (`place5050`, 93 scan-enable pins), which the second slew ECO after the hold ECO then sized up at the cost of another reroute of the whole level (record 021). The stage should extract its own database; the release build's flow does not.
