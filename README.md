@@ -56,8 +56,11 @@ Known weaknesses of release 1.0:
 - The scan re-stitch ended chain 19 at the north end of the spine, and a stage after routing placed its scan-out repeaters by the spine. Release 1.1 re-stitches in a loop of strips instead, which has not been through routing yet.
 - The ir run places a partition's whole current on its M6 straps at the partition's centre line, and the grid was sized against that placement. Neither that nor the partition's own analysis is the real spread. This holds for release 1.1 too.
 
-Known weaknesses of the release 1.1 flow so far (record 019):
+Known weaknesses of the release 1.1 flow so far (records 019 to 021):
 
+- The flow's timer loads the slow and fast corners in one session, and there its fast corner's slews came out wrong: it found no violation at FF where a session of the fast corner alone, like sign-off, finds 16 scan-enable pins of the frag FIFO at up to 331.6 ps (run 75). The slew ECO and the final slew pass now judge each corner in a session of their own (commit 6a6460c, after the candidate); the ECOs' setup and hold decisions still run with both corners loaded; the final stage's flow report (setup +17.7 ps at SS, hold +6.8 ps at FF) differs from sign-off's (+24.4 and +6.1 ps), and whether the two-corner session misleads those decisions too was not read path by path.
+- An input's hold need is 5% of both the reference register's and the capturing register's latency plus the capture branch's lead over that register, since the timer gives no reconvergence credit between an input's launch clock and its capture (record 021). The reference register is the one nearest the mean arrival, so it moves with the tree: in the candidate the frag FIFO's beat gate, made SLVT by the setup ECO, leads the free registers by 24.9 ps, at the plan's edge.
+- The top's trunk misses its budget by 7 to 9 ps after routing (a balancing `BUFx4` on the trunk ahead of the pins' driver, loaded by the clock slew stage's second driver; record 021).
 - An input's hold need follows the top's whole latency (reference register early, capturing register late, no reconvergence credit), so the delay that hold repair adds stayed at about 33 ns after global routing, two thirds of it on `axi_rdata`, `frag_data` and `kill_mask`. The count of hold buffers fell mostly because each `HB4xp67` gives about 2.6 times a `BUFx2`'s delay. Capture branches aimed 15 ps early did not help and were taken out.
 - Balancing lets the latency creep up: the latest branch rose 7 to 17 ps over its rounds at the top's clock stage, since a round's buffers load each other's drivers. The step is now taken no lower than 25 ps, which reduced it.
 - The trunk to the partitions' pins read 211.5 ps after global routing on early views (run 60) against its budget of 210 ps. On the final views (run 66) the partition's insertion is 23.6 ps lower (276.2 against 299.8 ps in the slow view), the top is balanced to it, and the pins read 196.6 to 198.4 ps and the top's registers 439.7 ps; neither is a sign-off figure yet. The budget was derived first with a light pins' stage (170 and 480 ps); the pins' stage drives four pins of 23.6 fF and takes about 60 ps (record 019). `make clock-report` checks both figures.
