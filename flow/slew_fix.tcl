@@ -9,8 +9,9 @@
 # corners loaded the fast corner's slews came out wrong: 41 ps against
 # 332 ps in a session of the fast corner alone and in sign-off, at the far
 # scan-enable pins of the frag FIFO in the release 1.1 build), for each
-# driver of a net with a pin over its limit: a buffer or inverter gets the
-# smallest larger size of its kind, in its flavour, that takes its net off
+# driver of a net with a pin over its limit: a buffer with 16 loads or more
+# gets a copy on its input that takes the far half of them; a buffer or
+# inverter with fewer gets the smallest larger size of its kind, in its flavour, that takes its net off
 # the violation list, and one size more where there is one, since its wires
 # are routed again; a buffer that no size mends (a wire whose resistance
 # sets the slew) gets a copy on its input that takes the far half of its
@@ -134,6 +135,17 @@ foreach name [slew_drivers] {
   set master [get_property $inst ref_name]
   set done 0
   unset -nocomplain vt dx dy
+  # A buffer with many loads is split rather than sized up: the far half of
+  # its loads on a copy shortens the wire at both corners, while a larger
+  # driver mended the frag FIFO's scan-enable net at SS and left it over at
+  # FF (BUFx10 to BUFx24 in the release 1.1 candidate; each corner is judged
+  # on the database before the edit).
+  set fanout [llength [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $inst -filter "direction==output"]] -filter "direction==input"]]
+  if {[string match BUF* $master] && $fanout >= 16} {
+    lappend edits [list split $name]
+    utl::info FLW 258 "slew fix: $name ($master) split, $fanout loads"
+    continue
+  }
   if {[regexp {^(BUF|INV)(x[0-9]+f?)_ASAP7_75t_(R|L|SL)$} $master -> kind size vt]} {
     set list [dict get $sizes $kind]
     set at [lsearch -exact $list $kind$size]
