@@ -48,7 +48,7 @@ rop_top  ``SIGNOFF FAIL rop_top (not signed off): 30 passed;   75     ``b2c06102
 The top's failed check: 16 scan-enable pins of the frag FIFO at 321.2 to
 331.6 ps of slew at FF against 320 ps, in every mode, on one ``BUFx24``'s
 net whose wire sets the slew. The flow's timer loads both corners in one
-session and found no violation there at FF. The fix (commit 6a6460c, after
+session and found no violation there at FF. The fix (commits 6a6460c and 881caf7, after
 the candidate) judges slew at each corner in a session of its own and
 splits such a net; the top has not been built with it yet.
 

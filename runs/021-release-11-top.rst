@@ -316,7 +316,7 @@ wire (19 ps at the buffer's output). The flow's timer loads both corners in
 one session, and there it found no slew violation at FF; a session of the
 fast corner alone finds the same 16 pins at the same slews as sign-off.
 So neither the ECO's slew pass, the slew ECOs nor the final slew pass saw
-them. The fix is in ``main`` after the candidate (commit 6a6460c): the slew
+them. The fix is in ``main`` after the candidate (commits 6a6460c and 881caf7): the slew
 ECO and the final slew pass judge each corner in a session of its own,
 extract their own database, and split a buffer's net (a copy on its input
 takes the far half of its loads) when no size mends it. On a copy of the
@@ -367,7 +367,15 @@ State when this was written
 
 Release 1.1 is not signed off: the candidate 93a6635 fails the top's
 release sign-off on slew at FF alone, and the top's trunk misses its
-budget by 7 to 9 ps. The fix for the first (commit 6a6460c) was taken into
-the same build folder by ``git pull`` after this build had ended, and
-``make final-top`` started on it, so that the top runs again from its slew
-ECO before the clock slew stage; whether it ended is for the next record.
+budget by 7 to 9 ps. After this build had ended, the same folder took
+commit 6a6460c by ``git pull`` and ``make final-top`` started on it: the
+slew ECO before the clock slew stage, on its own extraction of the hold
+stage's database, found 28 drivers over the limit at SS (the 26 of before
+and two more) and none at FF, and resized all 28, and the clock slew
+stage's reroute of the whole level began. Commit 881caf7 (a buffer with 16
+loads or more is split rather than sized up, since at the candidate a
+larger driver mended the scan-enable net at SS and left it over at FF)
+was pulled while that reroute ran, before the ECO stage that reads it;
+the slew ECO before the clock slew stage will run again for it in the next
+make, which should give the same edits, as none of the 28 has more than 4
+loads. Whether the rebuild ended is for the next record.
