@@ -10,7 +10,7 @@ The picture shows release 1.1's candidate (commit 93a6635, record 021): the part
 
 Release 1.0 is signed off at both levels. It is commit ff286c126aba6b1d1b7d02badff387660cdbcfbf on `main`, and its release note is [doc/release.rst](doc/release.rst). From a clean clone of that commit with an empty build folder, `make signoff` built both levels from the RTL to GDS and ran everything in the table (exit 0), and the release sign-offs then ended `SIGNOFF PASS rop_part: 29 passed` (run 50) and `SIGNOFF PASS rop_top: 31 passed` (run 51), lock and record among them (record 017). At the top, setup is +16.3 ps at SS, hold +5.4 ps at FF, no slew pin is over the limit (worst 319.6 ps against 320 ps) and IR drop is 0.961% on VDD. Its weakest part is the clock: 774.7 ps of latency at SS at the top, and 13.9% of the top's cells were hold buffers after global routing.
 
-Release 1.1 is in progress on `main` and is not signed off. Its flow changes the clock and the partition's power grid, not the function (RTL and testbench as released): the partitions' `clk` pin stands alone at the channel end of their spine-facing edge, so all four meet near the die's centre; the top's tree hangs from a trunk of the flow's own, a repeated spine from the port straight to the partitions' pins with the top's roots fed from the nearest spine stage; balancing delay is shared where branches share a buffer; hold repair runs after global routing only and may use the kit's HB delay cells; the scan chains are re-stitched in a loop so that the last chain ends by its port; and the top is built on the final partition views. Judged after global routing (record 019), the partition's hold buffers fell from 2,608 to 1,082 (2.2%) and the top's from 3,465 to 768 (3.5%, run 60), and the top's registers came at 488.7 ps in the clock report against 691.8 ps for release 1.0 measured the same way. The first release build of this flow (record 020) finished the partition, whose release sign-off failed on IR drop alone (run 62: 0.59% on VDD against its 0.5% share, at clock buffers at the east end of the collars' channel, where the rows ran 5.1 um past the last M5 strap), with hold 0.8 ps under release 1.0's margin (+8.7 ps) and one gated branch 28.3 ps after the free registers against the plan's 25. Three changes followed, each measured on that partition: a pair of M5 straps at each end of the channel (0.43% on the same placement, run 63), a hold ECO that keeps release 1.0's margins, and a clock gate trim by flavour swap in the ECO stage (worst branch +19.7 ps, hold +10.2 ps in the flow's timer, run 65). A second release build from a clean clone with an empty build folder runs them, and its partition passed its release sign-off (`SIGNOFF PASS rop_part: 29 passed`, run 67: setup +12.1 ps, hold +12.0 ps, IR 0.43%, 30.0 mW). Its top (record 021) showed four faults of the flow, each mended by a commit that the build took before the stage that it changes: the clock trim stage stopped on the lookup of a buffer that it adds; the setup ECO had never acted, since it read the first path group's worst path (the `max_delay` group's, hundreds of ps) instead of the worst of all, which had left the first build's top at +6.1 ps where release 1.0 had +16.3 ps, and the top's ECO margins are now 20 ps of setup and 7 ps of hold; a path into a clock gate's enable that is SLVT throughout now moves the gate a flavour faster (`frag_valid` to the frag FIFO's beat gate, -7.8 to +20.9 ps); and the routed top's extraction finds 26 to 34 placement buffers over the 320 ps slew limit that global-route estimates kept under it, which a signal slew ECO now sizes up before the clock slew stage's reroute. Its final top has 926 hold buffers of 22,156 standard cells (4.2%, against 3,700 of 25,129, 14.7%, in release 1.0), and the figures recorded at the sign-off tool's timing (run 73) are setup +24.4 ps at SS and hold +6.1 ps at FF (release 1.0: +16.3 and +5.4) and 126.65 mW for the whole unit (129.42). The clock report on the final top puts its registers at 461.3 ps at SS (budget 490) and passes every check of the plan but the trunk's budget: the partitions' pins arrive at 216.7 to 218.7 ps against 210 (record 021), so `make clock-report` and `make signoff` end with exit 1. In that build's `make signoff SIGNOFF_FLAGS=--release` the partition's release sign-off passed (`SIGNOFF PASS rop_part: 29 passed`, run 74) and the top's failed on one check (`SIGNOFF FAIL rop_top (not signed off): 30 passed; failed: electrical`, run 75): 16 scan-enable pins of the frag FIFO at 321.2 to 331.6 ps of slew at FF against 320, on one buffer's net whose wire sets the slew, which the flow's timer did not see because it loads both corners in one session. Every other check of run 75 passed, with `clock_latency_ns` 0.470 at SS (target 0.550, release 1.0 0.775), IR 0.952% on VDD and mutants 28 of 30 and 16 of 20. So release 1.1 is not signed off; its candidate is commit 93a66353156ffff3c386ce84511cda8c87d933ef, and the fix (each corner judged in a session of its own, and a net split where no size mends it) is on `main` after it (commits 6a6460c and 881caf7), not yet built. The release 1.1 figures here come from the first release build (commits e716a59 to 48be038) and the second (commits ddf806c to 93a6635, which it took by `git pull` while running, each before the first stage that the commit changes), as records 020 and 021 set out. The sign-off tool refuses `--record` in a `--release` run, so the figures that the record check compares are recorded in a run of their own (runs 72 and 73). Record 021 also reads why the inputs' hold need did not fall with the latency: an input's launch clock is the reference register's, with no reconvergence credit against the capture, so each input path pays 5% of both latencies plus the capture branch's lead over that register.
+Release 1.1 is in progress on `main` and is not signed off. Its flow changes the clock and the partition's power grid, not the function (RTL and testbench as released): the partitions' `clk` pin stands alone at the channel end of their spine-facing edge, so all four meet near the die's centre; the top's tree hangs from a trunk of the flow's own, a repeated spine from the port straight to the partitions' pins with the top's roots fed from the nearest spine stage; balancing delay is shared where branches share a buffer; hold repair runs after global routing only and may use the kit's HB delay cells; the scan chains are re-stitched in a loop so that the last chain ends by its port; and the top is built on the final partition views. Judged after global routing (record 019), the partition's hold buffers fell from 2,608 to 1,082 (2.2%) and the top's from 3,465 to 768 (3.5%, run 60), and the top's registers came at 488.7 ps in the clock report against 691.8 ps for release 1.0 measured the same way. The first release build of this flow (record 020) finished the partition, whose release sign-off failed on IR drop alone (run 62: 0.59% on VDD against its 0.5% share, at clock buffers at the east end of the collars' channel, where the rows ran 5.1 um past the last M5 strap), with hold 0.8 ps under release 1.0's margin (+8.7 ps) and one gated branch 28.3 ps after the free registers against the plan's 25. Three changes followed, each measured on that partition: a pair of M5 straps at each end of the channel (0.43% on the same placement, run 63), a hold ECO that keeps release 1.0's margins, and a clock gate trim by flavour swap in the ECO stage (worst branch +19.7 ps, hold +10.2 ps in the flow's timer, run 65). A second release build from a clean clone with an empty build folder runs them, and its partition passed its release sign-off (`SIGNOFF PASS rop_part: 29 passed`, run 67: setup +12.1 ps, hold +12.0 ps, IR 0.43%, 30.0 mW). Its top (record 021) showed four faults of the flow, each mended by a commit that the build took before the stage that it changes: the clock trim stage stopped on the lookup of a buffer that it adds; the setup ECO had never acted, since it read the first path group's worst path (the `max_delay` group's, hundreds of ps) instead of the worst of all, which had left the first build's top at +6.1 ps where release 1.0 had +16.3 ps, and the top's ECO margins are now 20 ps of setup and 7 ps of hold; a path into a clock gate's enable that is SLVT throughout now moves the gate a flavour faster (`frag_valid` to the frag FIFO's beat gate, -7.8 to +20.9 ps); and the routed top's extraction finds 26 to 34 placement buffers over the 320 ps slew limit that global-route estimates kept under it, which a signal slew ECO now sizes up before the clock slew stage's reroute. Its final top has 926 hold buffers of 22,156 standard cells (4.2%, against 3,700 of 25,129, 14.7%, in release 1.0), and the figures recorded at the sign-off tool's timing (run 73) are setup +24.4 ps at SS and hold +6.1 ps at FF (release 1.0: +16.3 and +5.4) and 126.65 mW for the whole unit (129.42). The clock report on the final top puts its registers at 461.3 ps at SS (budget 490) and passes every check of the plan but the trunk's budget: the partitions' pins arrive at 216.7 to 218.7 ps against 210 (record 021), so `make clock-report` and `make signoff` end with exit 1. In that build's `make signoff SIGNOFF_FLAGS=--release` the partition's release sign-off passed (`SIGNOFF PASS rop_part: 29 passed`, run 74) and the top's failed on one check (`SIGNOFF FAIL rop_top (not signed off): 30 passed; failed: electrical`, run 75): 16 scan-enable pins of the frag FIFO at 321.2 to 331.6 ps of slew at FF against 320, on one buffer's net whose wire sets the slew, which the flow's timer did not see because it loads both corners in one session. Every other check of run 75 passed, with `clock_latency_ns` 0.470 at SS (target 0.550, release 1.0 0.775), IR 0.952% on VDD and mutants 28 of 30 and 16 of 20. So release 1.1 is not signed off; its candidate is commit 93a66353156ffff3c386ce84511cda8c87d933ef, and the fix (each corner judged in a session of its own, and a net split where no size mends it) is on `main` after it (commits 6a6460c and 881caf7); a rebuild of the top with it had begun in the same build folder when this was written. The release 1.1 figures here come from the first release build (commits e716a59 to 48be038) and the second (commits ddf806c to 93a6635, which it took by `git pull` while running, each before the first stage that the commit changes), as records 020 and 021 set out. The sign-off tool refuses `--record` in a `--release` run, so the figures that the record check compares are recorded in a run of their own (runs 72 and 73). Record 021 also reads why the inputs' hold need did not fall with the latency: an input's launch clock is the reference register's, with no reconvergence credit against the capture, so each input path pays 5% of both latencies plus the capture branch's lead over that register.
 The clock plan was reviewed as the plan was (rows C1 to C10 of [doc/design_review.rst](doc/design_review.rst)).
 
 The top's mutants now run in CI at every landing (see Use).
