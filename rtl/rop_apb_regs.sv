@@ -56,6 +56,7 @@ module rop_apb_regs
   logic core_in_reset;
   logic command_done;
   logic error_event;
+  logic bist_load;
 
   logic bist_done;
   logic bist_fail;
@@ -95,12 +96,15 @@ module rop_apb_regs
     end
   end
 
-  assign busy = cmd_toggle != ack_level;
+  assign busy = cmd_toggle != ack_previous || bist_load;
   // The core side leaves reset well before this side sees rst_n rise, and a
   // toggle sent while it is still held is taken when it comes out.
   assign core_in_reset = !core_rst_n;
-  assign command_done = ack_level != ack_previous;
-  assign error_event = err_level != err_echo;
+  // rst_n falls at any phase of pclk and reaches each flop of a pair through
+  // its own synchronous reset, so a pair can split and show an edge that the
+  // core never made. Edges are ignored while the handshake reset is low.
+  assign command_done = handshake_rst_n && ack_level != ack_previous;
+  assign error_event = handshake_rst_n && err_level != err_echo;
 
   // APB phases
   // A transfer whose setup phase fell inside our reset is answered from its
@@ -211,8 +215,17 @@ module rop_apb_regs
     end
   end
 
-  // Status. BIST results are still in the core when its answer arrives, so
-  // they are copied then.
+  // Status. One flop decides whether a finished run is reported, and the
+  // copy follows a cycle later, because a handshake reset that falls as the
+  // answer is taken reaches the status flops at different times. The core
+  // keeps its results until its next run.
+  always_ff @(posedge pclk) begin
+    if (!rst_n)
+      bist_load <= 1'b0;
+    else
+      bist_load <= command_done && cmd_code[3];
+  end
+
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       bist_done <= 1'b0;
@@ -224,7 +237,7 @@ module rop_apb_regs
       if (write && apb_paddr == ADDR_CMD && apb_pwdata[3]) begin
         bist_done <= 1'b0;
         bist_fail <= 1'b0;
-      end else if (command_done && cmd_code[3]) begin
+      end else if (bist_load) begin
         bist_done <= 1'b1;
         bist_fail <= bist_result != '0;
         result_copy <= bist_result;

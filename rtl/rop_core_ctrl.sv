@@ -282,19 +282,21 @@ module rop_core_ctrl
     end
   end
 
-  // BIST length, from the command's arrival to its end
+  // BIST length, from the cycle the core starts the command to its end
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       cycles <= '0;
-      bist_cycles <= '0;
-    end else begin
-      if (state == IDLE)
-        cycles <= 16'd1;
-      else if (cycles != '1)
-        cycles <= cycles + 1'b1;
-      if (state == FINISH && code[3])
-        bist_cycles <= cycles;
-    end
+    else if (state == IDLE)
+      cycles <= 16'd1;
+    else if (cycles != '1)
+      cycles <= cycles + 1'b1;
+  end
+
+  // rst_n leaves the count alone, because the APB side may take it after the
+  // reset has fallen.
+  always_ff @(posedge clk) begin
+    if (state == FINISH && code[3])
+      bist_cycles <= cycles;
   end
 
 endmodule

@@ -182,10 +182,10 @@ module rop_mbist_ctrl
     fail_q <= bist_fail;
   end
 
+  // rst_n leaves the result alone, because the APB side may take it after
+  // the reset has fallen.
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      result <= '0;
-    else if (state == SETTLE && settle_count == '1)
+    if (state == SETTLE && settle_count == '1)
       result <= fail_q;
   end
 

@@ -2,6 +2,7 @@
 
 source constraints/rop_part/func.sdc
 
-# BIST owns the banks for the whole run, so the collars' functional inputs
-# are not timed in this mode.
+# bist_en is held high for the whole run. The partition registers it at the
+# port, so the constant stops at that register and both inputs of the
+# collars' BIST mux stay timed.
 set_case_analysis 1 [get_ports bist_en]

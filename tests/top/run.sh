@@ -19,7 +19,7 @@ tests[tb_mbist]="sequence faults"
 files[tb_top]="$rtl/rop_port_fifo.sv $rtl/rop_frag_in.sv $rtl/rop_kill_in.sv $rtl/rop_distributor.sv
   $rtl/rop_axi_arbiter.sv $rtl/rop_apb_regs.sv $rtl/rop_core_ctrl.sv $rtl/rop_mbist_ctrl.sv $rtl/rop_top.sv
   $root/tests/top/part_stub.sv $root/tests/top/axi_slave.sv"
-tests[tb_top]="apb handshake stream flush bist bist_fault"
+tests[tb_top]="apb handshake stream flush bist bist_fault bist_status bist_reset reset_split"
 
 benches=${BENCHES:-"tb_arbiter tb_distributor tb_mbist tb_top"}
 failed=0

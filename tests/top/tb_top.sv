@@ -10,6 +10,9 @@ module tb_top;
   localparam real PCLK_NS = 10.0;
   localparam real RESET_NS = 80.0;
   localparam int BIST_BUDGET = 12000;
+  // The March's 2,560 operations, its clear cycle and its 32 settle cycles
+  // all fall inside BIST_CYCLES.
+  localparam int RUN_MIN_CYCLES = 2560 + 1 + 32;
 
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CMD = 12'h004;
@@ -36,9 +39,19 @@ module tb_top;
     forever #(CLK_NS / 2) clk = !clk;
   end
 
+  // A test moves pclk against clk by setting pclk_shift_ns, which
+  // lengthens one low phase.
+  real pclk_shift_ns = 0.0;
+
   initial begin
     #3.7;
-    forever #(PCLK_NS / 2) pclk = !pclk;
+    forever begin
+      #(PCLK_NS / 2) pclk = !pclk;
+      if (!pclk && pclk_shift_ns != 0.0) begin
+        #(pclk_shift_ns);
+        pclk_shift_ns = 0.0;
+      end
+    end
   end
 
   logic frag_valid = 1'b0;
@@ -679,6 +692,249 @@ module tb_top;
       fail("traffic did not resume after the BIST");
   endtask
 
+  // stuck bit 5 at 1 in one bank of one partition stand-in, none elsewhere
+  task automatic set_stuck(input int part, input int bank);
+    dut.u_part_nw.stuck_bank = part == 0 ? bank : -1;
+    dut.u_part_ne.stuck_bank = part == 1 ? bank : -1;
+    dut.u_part_sw.stuck_bank = part == 2 ? bank : -1;
+    dut.u_part_se.stuck_bank = part == 3 ? bank : -1;
+    dut.u_part_nw.stuck_bit = 5;
+    dut.u_part_ne.stuck_bit = 5;
+    dut.u_part_sw.stuck_bit = 5;
+    dut.u_part_se.stuck_bit = 5;
+    dut.u_part_nw.stuck_value = 1'b1;
+    dut.u_part_ne.stuck_value = 1'b1;
+    dut.u_part_sw.stuck_value = 1'b1;
+    dut.u_part_se.stuck_value = 1'b1;
+  endtask
+
+  // STATUS read back to back, a transfer every two pclk cycles, until busy
+  // reads 0
+  task automatic poll_until_idle(output logic [31:0] status, output int reads);
+    reads = 0;
+    @(negedge pclk);
+    apb_psel <= 1'b1;
+    apb_pwrite <= 1'b0;
+    apb_paddr <= REG_STATUS;
+    do begin
+      apb_penable <= 1'b0;
+      @(negedge pclk);
+      apb_penable <= 1'b1;
+      #0.1;
+      if (!apb_pready || apb_pslverr)
+        fail("STATUS read not answered in its access phase");
+      status = apb_prdata;
+      reads++;
+      @(negedge pclk);
+    end while (status[0] && reads < 1000);
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+  endtask
+
+  // The end of a BIST run polled back to back from varied phases. The first
+  // read with busy 0 must already show the result.
+  task automatic test_bist_status();
+    logic [31:0] status;
+    logic [4:0] expected;
+    int reads;
+    bit with_fault;
+    test_name = "bist_status";
+    for (int run = 0; run < 16; run++) begin
+      with_fault = (run / 2) % 2 == 1;
+      expected = {1'b0, with_fault, 1'b1, 2'b00};
+      pclk_shift_ns = 0.37;
+      reset_all();
+      set_stuck(1, with_fault ? 1 : -1);
+      write_ok(REG_CMD, CMD_BIST_BIT);
+      repeat (2400 + 7 * run) @(posedge clk);
+      poll_until_idle(status, reads);
+      if (reads < 2)
+        fail($sformatf("run %0d: busy already 0 at the first read", run));
+      if (status[4:0] != expected)
+        fail($sformatf("run %0d: first STATUS read with busy 0 is %h (read %0d), expected %h", run, status, reads,
+                       expected));
+    end
+    $display("bist_status: 16 runs polled to the end");
+  endtask
+
+  realtime ack_changed_at = 0.0;
+
+  always @(posedge dut.ack_toggle or negedge dut.ack_toggle)
+    if (rst_n)
+      ack_changed_at = $realtime;
+
+  // A finished run with two dirty lines and a stuck bit in u_part_sw bank 3,
+  // so that its BIST_RESULT and BIST_CYCLES differ from the run under test.
+  task automatic bist_before(output logic [31:0] result, output logic [31:0] cycles);
+    set_dirty(2);
+    set_stuck(2, 3);
+    command(CMD_BIST_BIT, 4000);
+    read_ok(REG_BIST_RESULT, result);
+    read_ok(REG_BIST_CYCLES, cycles);
+    if (result != 32'h0000_0800)
+      fail($sformatf("earlier run: BIST_RESULT %h, expected 00000800", result));
+  endtask
+
+  task automatic start_bist(output realtime toggled_at);
+    fork
+      write_ok(REG_CMD, CMD_BIST_BIT);
+      begin
+        @(dut.cmd_toggle);
+        toggled_at = $realtime;
+      end
+    join
+  endtask
+
+  // rst_n alone around the end of a BIST run with a stuck bit in u_part_ne
+  // bank 1. Offsets count from the pclk edge after which the APB side holds
+  // the core's answer in both flops of its synchronizer. The run must be
+  // reported with its own results, or not at all.
+  task automatic test_bist_reset();
+    realtime toggled_at;
+    realtime answer_delay;
+    realtime answer_taken;
+    realtime reset_at;
+    real offsets [$];
+    logic [31:0] before_result;
+    logic [31:0] before_cycles;
+    logic [31:0] own_result;
+    logic [31:0] own_cycles;
+    logic [31:0] status;
+    logic [31:0] result;
+    logic [31:0] cycles;
+    string label;
+    int reported;
+    int stopped;
+    real first_reported;
+    real last_stopped;
+    test_name = "bist_reset";
+    reported = 0;
+    stopped = 0;
+    first_reported = 1.0e6;
+    last_stopped = -1.0e6;
+
+    // reference run without a reset
+    bist_before(before_result, before_cycles);
+    set_stuck(1, 1);
+    start_bist(toggled_at);
+    wait_not_busy(4000);
+    answer_delay = ack_changed_at - toggled_at;
+    answer_taken = PCLK_NS * ($floor(answer_delay / PCLK_NS) + 2.0);
+    read_ok(REG_BIST_RESULT, own_result);
+    read_ok(REG_BIST_CYCLES, own_cycles);
+    $display("bist_reset: answer %0.1f ns after the start toggle, BIST_RESULT %h, BIST_CYCLES %0d (earlier run %0d)",
+             answer_delay, own_result, own_cycles, before_cycles);
+    if (own_result != 32'h0000_0020)
+      fail($sformatf("reference run: BIST_RESULT %h, expected 00000020", own_result));
+    if (own_cycles < RUN_MIN_CYCLES || own_cycles > BIST_BUDGET)
+      fail($sformatf("reference run: BIST_CYCLES %0d", own_cycles));
+    if (before_cycles == own_cycles)
+      fail("the earlier run is as long as the run under test");
+
+    for (int k = 0; k <= 66; k++)
+      offsets.push_back(-23.07 + 0.7 * k);
+    offsets.push_back(0.4);
+    offsets.push_back(0.5);
+    offsets.push_back(2.0);
+    offsets.push_back(5.0);
+    offsets.push_back(8.0);
+
+    foreach (offsets[k]) begin
+      label = $sformatf("rst_n at %0.2f ns", offsets[k]);
+      bist_before(before_result, before_cycles);
+      set_stuck(1, 1);
+      start_bist(toggled_at);
+      reset_at = toggled_at + answer_taken + offsets[k];
+      #(reset_at - $realtime);
+      if (ack_changed_at > toggled_at && (ack_changed_at - toggled_at - answer_delay > 0.01
+                                          || answer_delay - (ack_changed_at - toggled_at) > 0.01))
+        fail($sformatf("%s: the run ended %0.1f ns after its start toggle, the reference %0.1f ns", label,
+                       ack_changed_at - toggled_at, answer_delay));
+      rst_n = 1'b0;
+      #(RESET_NS);
+      rst_n = 1'b1;
+      do
+        read_ok(REG_STATUS, status);
+      while (status[1]);
+      read_ok(REG_BIST_RESULT, result);
+      read_ok(REG_BIST_CYCLES, cycles);
+      if (status[2]) begin
+        reported++;
+        if (offsets[k] < first_reported)
+          first_reported = offsets[k];
+        if (status[4:0] != 5'h0C || result != own_result || cycles != own_cycles || cycles < RUN_MIN_CYCLES
+            || tst_bist_done !== 1'b1 || tst_bist_fail !== 1'b1)
+          fail($sformatf("%s: STATUS %h, BIST_RESULT %h, BIST_CYCLES %0d, pins %b%b, expected the run's own %h and %0d",
+                         label, status, result, cycles, tst_bist_done, tst_bist_fail, own_result, own_cycles));
+      end else begin
+        stopped++;
+        if (offsets[k] > last_stopped)
+          last_stopped = offsets[k];
+        if (status[4:0] != 5'h00 || result != before_result || cycles != before_cycles
+            || tst_bist_done !== 1'b0 || tst_bist_fail !== 1'b0)
+          fail($sformatf("%s: STATUS %h, BIST_RESULT %h, BIST_CYCLES %0d, pins %b%b, expected no result (%h and %0d)",
+                         label, status, result, cycles, tst_bist_done, tst_bist_fail, before_result, before_cycles));
+      end
+    end
+    $display("bist_reset: %0d offsets, %0d runs reported (from %0.2f ns), %0d stopped (up to %0.2f ns)",
+             offsets.size(), reported, first_reported, stopped, last_stopped);
+    if (reported == 0 || stopped == 0)
+      fail("the offsets do not reach across the end of the run");
+  endtask
+
+  // A reset that falls close to a pclk edge can reach one flop of a pair at
+  // that edge and the other a cycle later. The bench models this by putting
+  // back the old value of one flop of each pair for a cycle. rst_n alone must
+  // then leave the status as it was.
+  task automatic reset_split(input bit keep_level, input logic [31:0] result, input logic [31:0] cycles);
+    logic [31:0] data;
+    if (dut.u_apb.ack_previous !== 1'b1 || dut.u_apb.err_echo !== 1'b1 || dut.u_apb.ack_level !== 1'b1)
+      fail("both pairs must hold 1 before the reset");
+    rst_n = 1'b0;
+    @(posedge pclk);
+    #0.1;
+    if (keep_level) begin
+      dut.u_apb.u_core_sync.data_out = 2'b11;
+    end else begin
+      dut.u_apb.ack_previous = 1'b1;
+      dut.u_apb.err_echo = 1'b1;
+    end
+    #(RESET_NS);
+    rst_n = 1'b1;
+    do
+      read_ok(REG_STATUS, data);
+    while (data[1]);
+    if (data[4:0] != 5'h0C)
+      fail($sformatf("split %0d: STATUS %h, expected 0C", keep_level, data));
+    expect_read(REG_BIST_RESULT, '1, result, $sformatf("split %0d", keep_level));
+    expect_read(REG_BIST_CYCLES, '1, cycles, $sformatf("split %0d", keep_level));
+    if (tst_bist_done !== 1'b1 || tst_bist_fail !== 1'b1)
+      fail($sformatf("split %0d: BIST pins %b%b", keep_level, tst_bist_done, tst_bist_fail));
+  endtask
+
+  task automatic test_reset_split();
+    logic [31:0] result;
+    logic [31:0] cycles;
+    test_name = "reset_split";
+    for (int round = 0; round < 2; round++) begin
+      // three commands leave both toggles at 1, one write error the error toggle
+      reset_all();
+      command(CMD_INVALIDATE_BIT, 600);
+      set_dirty(1);
+      u_memory.error_next_write = 1'b1;
+      command(CMD_FLUSH_BIT, 3000);
+      expect_read(REG_STATUS, 32'h1F, 32'h10, "write error");
+      write_ok(REG_STATUS, 32'h0000_0010);
+      set_stuck(1, 1);
+      command(CMD_BIST_BIT, 4000);
+      read_ok(REG_BIST_RESULT, result);
+      read_ok(REG_BIST_CYCLES, cycles);
+      if (result != 32'h0000_0020 || cycles < RUN_MIN_CYCLES)
+        fail($sformatf("BIST_RESULT %h, BIST_CYCLES %0d before the reset", result, cycles));
+      reset_split(round == 1, result, cycles);
+    end
+  endtask
+
   initial begin
     string test;
     if (!$value$plusargs("test=%s", test))
@@ -697,6 +953,12 @@ module tb_top;
     end else if (test == "bist_fault") begin
       test_bist(1'b0);
       test_bist(1'b1);
+    end else if (test == "bist_status") begin
+      test_bist_status();
+    end else if (test == "bist_reset") begin
+      test_bist_reset();
+    end else if (test == "reset_split") begin
+      test_reset_split();
     end else begin
       fail($sformatf("unknown test %s", test));
     end
