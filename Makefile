@@ -57,7 +57,11 @@ cts-part: $(PART)/4_cts.odb
 route-part: $(PART)/5_route.odb
 final-part: $(PART)/6_final.gds
 
-$(eval $(call stamp,part_synth,$(STAMPS)/rop_part_sources.txt flow/lib/synth.tcl $(RTL)))
+# The partition's synthesis follows only the files of its own design
+# description, so a change to the top's RTL leaves it as it is.
+PART_RTL := $(shell python3 -c 'import glob, json; d = json.load(open("designs/rop_part.json")); print(" ".join(n for p in d["files"] for n in sorted(glob.glob(p))))')
+
+$(eval $(call stamp,part_synth,$(STAMPS)/rop_part_sources.txt flow/lib/synth.tcl $(PART_RTL)))
 $(PART)/1_synth.v: $(STAMPS)/part_synth.sum
 	mkdir -p $(PART)/logs
 	LEVEL=rop_part $(YOSYS) -q -l $(PART)/logs/1_synth.log -c flow/lib/synth.tcl

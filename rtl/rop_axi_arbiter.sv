@@ -105,6 +105,8 @@ module rop_axi_arbiter
   logic [3:0] evict_move;
   logic [3:0] evict_probe;
   logic [3:0] line_candidates;
+  logic [3:0] next_candidates;
+  logic line_end;
   logic line_active;
   logic [1:0] line_part;
   logic [3:0] line_issued;
@@ -338,8 +340,12 @@ module rop_axi_arbiter
 
   assign evict_ready = evict_credit;
 
-  // line grant
+  // Line grant. The next line is granted in the cycle that the last
+  // transfer of the line in service moves, so its first transfer moves in
+  // the next cycle.
   assign line_candidates = evict_pending & hazard_space & {4{!aw_pending}};
+  assign line_end = move && line_moved == 4'(LINE_TRANSFERS - 1);
+  assign next_candidates = line_candidates & ~(4'd1 << line_part);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -361,8 +367,13 @@ module rop_axi_arbiter
         line_issued <= line_issued + 1'b1;
       if (move)
         line_moved <= line_moved + 1'b1;
-      if (move && line_moved == 4'(LINE_TRANSFERS - 1))
+      if (line_end && next_candidates != '0) begin
+        line_part <= next_in_turn(next_candidates, line_part);
+        line_issued <= 4'd1;
+        line_moved <= '0;
+      end else if (line_end) begin
         line_active <= 1'b0;
+      end
     end
   end
 
@@ -650,9 +661,10 @@ module rop_axi_arbiter
   assign axi_bready = b_ready_q && rst_n;
 
   // Read data. RREADY is up at most every other cycle, because a beat may
-  // still be arriving when the next one is decided.
+  // still be arriving when the next one is decided. A fill credit is used in
+  // the cycle it arrives.
   assign r_holding = r_arrive || r_waiting;
-  assign r_move = r_holding && fill_credit[r_id_q] != 2'd0;
+  assign r_move = r_holding && (fill_credit[r_id_q] != 2'd0 || fill_ready_q[r_id_q]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -1,8 +1,11 @@
 // Line work of the partition: refills on a miss, flush and invalidate, and
 // the partition side of the fill and evict links. Every job first waits until
 // no pixel is pending or in flight, so a victim is only chosen once its last
-// blend has been written back. On the links a ready pulse grants exactly one
-// transfer, which keeps them correct with registers at both ends.
+// blend has been written back. The fill request of a miss goes out as soon as
+// the miss is seen, so the L2's read runs beside the drain and the evict, and
+// fill beats are granted only once the victim has been read out. On the links
+// a ready pulse grants exactly one transfer, which keeps them correct with
+// registers at both ends.
 
 module rop_fill_evict
   import rop_pkg::*;
@@ -83,6 +86,9 @@ module rop_fill_evict
   logic evict_clk;
 
   logic request_grant;
+  logic request_due;
+  logic request_send;
+  logic request_sent;
   logic [3:0] evict_grants;
   logic [3:0] evict_issued;
   logic [2:0] evict_sent;
@@ -195,7 +201,7 @@ module rop_fill_evict
           end
         end
         FILL_REQUEST: begin
-          if (request_grant) begin
+          if (request_sent) begin
             state <= FILL;
           end
         end
@@ -227,29 +233,39 @@ module rop_fill_evict
     end
   end
 
-  // fill request
+  // fill request, sent once per miss as soon as the miss is seen
+  assign request_due = (state == IDLE && !command_pending && miss) || state == MISS_DRAIN
+                       || (refill && (state == SELECT || state == EVICT || state == FILL_REQUEST));
+  assign request_send = request_due && request_grant && !request_sent;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_grant <= 1'b0;
+      request_sent <= 1'b0;
       fill_req_valid <= 1'b0;
     end else begin
       if (fill_req_ready_q) begin
         request_grant <= 1'b1;
-      end else if (state == FILL_REQUEST) begin
+      end else if (request_send) begin
         request_grant <= 1'b0;
       end
-      fill_req_valid <= state == FILL_REQUEST && request_grant;
+      if (request_send) begin
+        request_sent <= 1'b1;
+      end else if (fill_done) begin
+        request_sent <= 1'b0;
+      end
+      fill_req_valid <= request_send;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (state == MISS_DRAIN) begin
+    if (state == IDLE && !command_pending && miss) begin
       fill_req_tile <= miss_tile;
     end
   end
 
-  // evict reads, one per grant
-  assign evict_issue = state == EVICT && !evict_issued[3] && evict_grants != '0;
+  // evict reads, one per grant, a grant taken in the cycle it arrives
+  assign evict_issue = state == EVICT && !evict_issued[3] && (evict_grants != '0 || evict_ready_q);
   assign evict_done = line_rdata_valid && evict_sent == 3'd7;
 
   always_ff @(posedge clk) begin
@@ -309,9 +325,10 @@ module rop_fill_evict
     evict_data <= line_rdata;
   end
 
-  // Fill beats: one grant at a time, so a beat is written as two words into
-  // every bank before the next one can reach the port register.
-  assign fill_grant = state == FILL && !fill_outstanding && fill_granted != 3'd4;
+  // Fill beats: one grant at a time, the next one given as a beat arrives, so
+  // a beat is written as two words into every bank before the next one can
+  // reach the port register.
+  assign fill_grant = state == FILL && (!fill_outstanding || fill_valid_q) && fill_granted != 3'd4;
   assign fill_first = state == FILL && fill_outstanding && fill_valid_q;
   assign fill_done = fill_second && fill_row == 2'd3;
 

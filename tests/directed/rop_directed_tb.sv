@@ -7,6 +7,7 @@ module rop_directed_tb;
   import rop_tb_pkg::*;
 
   localparam int LATENCY_LIMIT = 24;
+  localparam int BIST_BUDGET = 12_000;
 
   logic clk = 1'b0;
   logic pclk = 1'b0;
@@ -453,6 +454,76 @@ module rop_directed_tb;
       fail($sformatf("STATUS 0x%02h after a clean run, expected bist_done alone", data[4:0]));
   endtask
 
+
+  // Worst case of the BIST run: all 128 lines dirty, then as many beats as
+  // the unit takes, each to a new tile of partition 0 over a dirty victim,
+  // with the L2 answering reads after +bist_read_latency cycles (default
+  // 140) and writes +bist_write_latency cycles after the last W beat
+  // (default 10).
+  task automatic test_bist_time();
+    surface_t surface;
+    logic [31:0] data;
+    logic error;
+    int read_latency;
+    int write_latency;
+    int offered;
+    int quiet;
+    longint accepted_before;
+    if (!$value$plusargs("bist_read_latency=%d", read_latency))
+      read_latency = 140;
+    if (!$value$plusargs("bist_write_latency=%d", write_latency))
+      write_latency = 10;
+    surface = make_surface();
+    surface.pitch = 64;
+    reference.surface = surface;
+    reference.add_region(surface, 64, 8);
+    transfer(1'b1, REG_SURF_PITCH, 32'd64, data, error);
+    command(CMD_SURFACE);
+
+    // every line of the cache dirty
+    for (int ty = 0; ty < 8; ty++)
+      for (int tx = 0; tx < 16; tx++)
+        generator.send_full(tx * 8, ty * 4);
+    wait_quiet();
+    quiet = 0;
+    while (quiet < 100) begin
+      @(posedge clk);
+      quiet = (dut.ctl_idle == 4'hf && dut.distributor_idle) ? quiet + 1 : 0;
+    end
+
+    // misses onto dirty victims until the unit stops taking beats
+    u_memory.fixed_read_latency = read_latency;
+    u_memory.fixed_write_latency = write_latency;
+    accepted_before = fragments_accepted;
+    offered = 0;
+    for (int ty = 0; ty < 8 && offered < 48; ty++)
+      for (int tx = 16; tx < 64 && offered < 48; tx++)
+        if (partition_of(surface, tx, ty) == 0) begin
+          generator.send_full(tx * 8, ty * 4);
+          offered++;
+        end
+    quiet = 0;
+    while (quiet < 60) begin
+      @(posedge clk);
+      quiet = frag_ready ? 0 : quiet + 1;
+    end
+    $display("beats taken before the BIST start: %0d of %0d", fragments_accepted - accepted_before, offered);
+    if (fragments_accepted - accepted_before < 40)
+      fail($sformatf("only %0d beats waiting, the case needs at least 40", fragments_accepted - accepted_before));
+
+    command(CMD_BIST);
+    transfer(1'b0, REG_BIST_CYCLES, '0, data, error);
+    $display("FIGURE bist_cycles_worst %0d (L2 read latency %0d, write latency %0d)", data[15:0], read_latency,
+             write_latency);
+    if (data[15:0] >= BIST_BUDGET)
+      fail($sformatf("BIST_CYCLES %0d at a read latency of %0d, budget %0d", data[15:0], read_latency, BIST_BUDGET));
+    transfer(1'b0, REG_STATUS, '0, data, error);
+    if (data[4:0] != 5'b00100)
+      fail($sformatf("STATUS 0x%02h, expected bist_done alone", data[4:0]));
+    u_memory.fixed_read_latency = -1;
+    u_memory.fixed_write_latency = -1;
+  endtask
+
   initial begin
     string test_name;
     logic [31:0] data;
@@ -485,6 +556,7 @@ module rop_directed_tb;
       "latency": test_latency();
       "tracker": test_tracker();
       "bist_fault": test_bist_fault();
+      "bist_time": test_bist_time();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Directed tests inside rop_top: hit latency, the tracker stall and a BIST fault.
+# Directed tests inside rop_top: hit latency, the tracker stall, a BIST fault and the BIST run's worst case.
 # Exits non-zero when a test fails.
 
 set -u
@@ -28,7 +28,7 @@ if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -
 fi
 
 failed=0
-for test in latency tracker bist_fault; do
+for test in ${TESTS:-latency tracker bist_fault bist_time}; do
   if "$build/obj/Vrop_directed_tb" +test=$test > "$build/$test.log" 2>&1; then
     echo "$test: pass"
   else
