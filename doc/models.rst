@@ -24,9 +24,10 @@ sequence, a second fill request from one partition).
 ======================  =====================================================
 Part                    Contents
 ======================  =====================================================
-Partition               Blends into its resident line, misses, flushes,
-                        sends an evict as a first and a last transfer, then
-                        the fill request, and takes the fill
+Partition               Blends into its resident line, misses and sends
+                        the fill request with the miss, sends the victim's
+                        evict as a first and a last transfer, flushes, and
+                        takes the fill once the evict is sent
 Links                   Evict link of one transfer, fill request link and
                         fill link per partition
 Arbiter                 Hazard table of 2 entries, W burst lock, one fill
@@ -179,8 +180,9 @@ under ``tests/cases/models``.
        while the fill request of the next line is served, and a refill of X
        overtakes its own evict (25 steps)
      - Fewer transfers than one evict may wait outside the hazard table.
-       The arbiter gives a partition out of service one credit, and the
-       fill request follows the eighth transfer
+       The arbiter gives a partition out of service one credit, and a
+       partition's next miss, which may refill X, follows the eighth
+       transfer
      - ``evict_waits_at_arbiter_port.txt``
    * - With an L2 that completes writes of one ID out of order, the B of
        the second evict retires the first, and the refill of the first line
@@ -236,16 +238,17 @@ target runs in CI.
 Run figures
 -----------
 
-These are from ``make model`` and ``make model-faults`` with 2 threads. The
-times include the liveness proof, which takes more than half of each run.
-Without it the message model needs 55 s and the pipeline model 3 s.
+These are from one run of ``make model`` and ``make model-faults`` with 2
+threads, beside other jobs on the machine. The times include the liveness
+proof, which takes more than half of each run. The message model's run is
+close to the 300 s limit.
 
 ========================  ==========  ============  ================  ========
-Model                     States      Rules fired   Time (two runs)   Memory
+Model                     States      Rules fired   Time              Memory
 ========================  ==========  ============  ================  ========
-rop_messages              5,485,393   23,080,884    125 s, 134 s      371 MB
-rop_pipeline              125,364     372,534       10 s, 11 s        10 MB
-rop_pipeline_two_slots    164,968     485,094       19 s, 20 s        12 MB
+rop_messages              11,639,377  50,412,660    274 s             758 MB
+rop_pipeline              125,364     372,534       7 s               10 MB
+rop_pipeline_two_slots    164,968     485,094       14 s              12 MB
 ========================  ==========  ============  ================  ========
 
 Every fault copy reports its violation within one second, after between a

@@ -14,6 +14,10 @@ const
 
   HOLD_FILL_ON_HAZARD: true;
 
+  -- The fill request of a miss leaves as soon as the miss is seen, ahead of
+  -- the evict of its victim, and the fill is taken once the evict is sent.
+  REQUEST_AT_MISS: true;
+
 type
   part_t: 0..PARTS-1;
   line_t: 0..LINES-1;
@@ -32,6 +36,7 @@ type
     victim: line_t;
     victim_data: bit_t;
     target: line_t;
+    requested: boolean;
   end;
 
   evict_transfer_t: record
@@ -179,6 +184,7 @@ begin
     part[p].phase := RUN;
     part[p].valid := false;
     part[p].flushing := false;
+    part[p].requested := false;
     evict_link[p].count := 0;
     request_link[p].valid := false;
     fill_link[p].valid := false;
@@ -219,6 +225,12 @@ ruleset p: part_t; k: 0..LINES_PER_PART-1 do
       part[p].victim := part[p].line;
       part[p].victim_data := part[p].data;
       part[p].phase := EVICT_FIRST;
+      if REQUEST_AT_MISS then
+        assert !request_link[p].valid "fill request link busy at a miss";
+        request_link[p].valid := true;
+        request_link[p].line := p + PARTS * k;
+        part[p].requested := true;
+      endif;
     else
       part[p].phase := REQUEST;
     endif;
@@ -253,6 +265,8 @@ ruleset p: part_t do
     push_evict(p, part[p].victim, true, part[p].victim_data);
     if part[p].flushing then
       part[p].phase := RUN;
+    elsif part[p].requested then
+      part[p].phase := WAIT;
     else
       part[p].phase := REQUEST;
     endif;
@@ -266,11 +280,12 @@ ruleset p: part_t do
   ==>
     request_link[p].valid := true;
     request_link[p].line := part[p].target;
+    part[p].requested := true;
     part[p].phase := WAIT;
   end;
 
   rule "partition takes fill"
-    fill_link[p].valid
+    fill_link[p].valid & !(part[p].requested & part[p].phase != WAIT)
   ==>
     if part[p].phase != WAIT then
       error "fill data while no fill is outstanding";
@@ -281,6 +296,7 @@ ruleset p: part_t do
     part[p].line := part[p].target;
     part[p].dirty := false;
     part[p].data := fill_link[p].data;
+    part[p].requested := false;
     part[p].phase := RUN;
     undefine part[p].target;
     fill_link[p].valid := false;
