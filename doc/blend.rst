@@ -280,10 +280,12 @@ Special cases
 -------------
 
 A transparent source (all four channels 0) leaves the destination unchanged
-in every mode, and a transparent destination returns the coverage-scaled
-source. An input whose color exceeds its alpha is accepted and follows the
-same rules. Its unpremultiplied color saturates at 1023, and the result is
-clamped to ``ao`` as above. A count above 8 is taken as 8. A count of 0
+in every mode, except that a destination color above its alpha is clamped to
+the alpha. A transparent destination returns the coverage-scaled source,
+with the same clamp of a source color above its alpha. An
+input whose color exceeds its alpha is accepted and follows the same rules.
+Its unpremultiplied color saturates at 1023, and the result is clamped to
+``ao`` as above. A count above 8 is taken as 8. A count of 0
 scales the source to zero and returns the destination, although the
 partition never presents one.
 

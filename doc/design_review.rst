@@ -105,10 +105,11 @@ says so.
        write-back.
      - BIST start closes the ports, drains, flushes, runs, invalidates and
        reopens.
-     - ``+test=bist`` (3,866 cycles), ``tests/top`` tb_top bist (4,710
-       cycles with every line dirty) and bist_fault, ``tests/top`` tb_mbist
+     - ``+test=bist``, ``tests/top`` tb_top bist (every line dirty),
+       bist_fault, bist_status and bist_reset, ``tests/top`` tb_mbist
        sequence and faults, ``tests/part`` bist, ``tests/directed``
-       bist_fault
+       bist_fault and bist_time (cycle counts in the specification, Memory
+       BIST)
    * - R11
      - Medium
      - The partition's scan enable, registered like its other ports, becomes a

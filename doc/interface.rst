@@ -152,11 +152,11 @@ source may wait for the other's handshake.
 
 Reserved fragment bits are ignored. A pixel whose coverage is cleared by the
 kill beat, or was empty, causes no memory access. The results of every blend
-reach memory only by eviction, flush or surface command. After a flush the
-surface in memory holds, for each pixel, the result of applying every
-fragment accepted since the last invalidate or core reset to it, in the order
-of acceptance, starting from the value read from memory when the line was
-filled.
+reach memory only by eviction, flush, surface command or BIST start. After a
+flush the surface in memory holds, for each pixel, the result of applying
+every fragment accepted since the last invalidate or core reset to it, in the
+order of acceptance, starting from the value read from memory when the line
+was filled.
 
 AXI master
 ----------
@@ -209,7 +209,8 @@ The slave decodes each transfer in its setup phase and answers without wait
 states. PREADY is high for one cycle, the first cycle of the access phase,
 with PRDATA and PSLVERR, except for a transfer whose setup phase fell inside
 the APB reset (see Ports in and after reset). A write takes effect at the edge
-that ends its access phase. PRDATA reads 0 on writes. Unused bits read 0 and
+that ends its access phase. PRDATA holds the register's value at the edge
+that ends the setup phase, and reads 0 on writes. Unused bits read 0 and
 ignore writes, and a write answered with PSLVERR changes nothing.
 
 .. list-table::
@@ -271,8 +272,9 @@ ignore writes, and a write answered with PSLVERR changes nothing.
      - BIST_CYCLES
      - RO
      - 0
-     - ``[15:0]`` core cycles of the last BIST run, from the command's arrival
-       in the core to its end, saturating at 0xFFFF
+     - ``[15:0]`` core cycles of the last BIST run, from the cycle the core
+       starts it, after any command still running from before ``presetn``,
+       to its end, saturating at 0xFFFF
 
 A transfer gets PSLVERR in these cases:
 
@@ -290,17 +292,22 @@ A write to CMD with bits ``[3:0]`` all 0 does nothing and gets no PSLVERR,
 even while busy or in reset. Bits ``[31:4]`` of a CMD write are ignored.
 
 STATUS.busy is set by an accepted command and cleared when the core reports
-it done. STATUS bit 1 is ``rst_n`` synchronized into ``pclk`` by two flops:
+it done, for a BIST command at the edge that loads BIST_RESULT and
+BIST_CYCLES and sets bist_done. STATUS bit 1 is ``rst_n`` synchronized into ``pclk`` by two flops:
 it is 1 while ``rst_n`` is low and until its release has passed the
 synchronizer, 2 ``pclk`` edges after ``rst_n`` rises (in test mode it follows
 ``rst_n`` directly). STATUS.axi_error is set by an error response on B or R
 and by RLAST arriving on any beat but the fourth of a burst (or missing from
-the fourth). When an error arrives in the same cycle as a write of 1 to bit 4,
-the bit stays set. An accepted BIST start clears bist_done and
-bist_fail. When the BIST command completes, BIST_RESULT and BIST_CYCLES are
-loaded, bist_done is set and bist_fail becomes the OR of BIST_RESULT. The
-working values of the surface and the tile map change only at the end of a
-surface command.
+the fourth). An error response, or a misplaced RLAST, sets STATUS.axi_error within 8
+``pclk`` cycles. When
+an error arrives in the same cycle as a write of 1 to bit 4, the bit stays
+set. One in the 8 ``pclk`` cycles before ``rst_n`` falls may be lost, and one
+in the 8 ``pclk`` cycles before a write of 1 to bit 4 may leave the bit set.
+An accepted BIST start clears bist_done and bist_fail. When the BIST command
+completes, BIST_RESULT and BIST_CYCLES are loaded, bist_done is set and
+bist_fail becomes the OR of BIST_RESULT. A BIST command that ``rst_n``
+stops loads nothing. The working values of the surface
+and the tile map change only at the end of a surface command.
 
 Commands
 --------
@@ -322,11 +329,13 @@ Commands
        discarded, including those of fragments accepted before the command.
        Nothing is written
    * - Surface
-     - Same drain, flush, invalidate, then SURF_BASE, SURF_PITCH and TILE_MAP
-       become the working values. Done when they have
+     - Same drain, flush through its last B response, invalidate, then
+       SURF_BASE, SURF_PITCH and TILE_MAP become the working values. Done
+       when they have
    * - BIST start
-     - Same drain, then ``kill_ready`` falls too, flush, March C- on all 16
-       banks, invalidate, and both ports reopen. Done at the end
+     - Same drain, then ``kill_ready`` falls too, flush through its last B
+       response, March C- on all 16 banks, invalidate, and both ports reopen.
+       Done at the end
 
 Where requests meet
 -------------------
@@ -408,16 +417,18 @@ Resets). The ports behave as follows.
        ``axi_bready``
      - Low from the moment ``rst_n`` falls. Transactions that were outstanding
        are forgotten, and the L2 port forgets them too because it shares
-       ``rst_n``
+       ``rst_n``. ``axi_bready`` is high again by the fifth rising ``clk``
+       edge after ``rst_n`` rises
    * - APB
      - The APB side is in reset while ``presetn`` is low and until its
        release has passed a two-flop synchronizer, 2 ``pclk`` edges after
-       ``presetn`` rises. PREADY stays low and no transfer completes in that
-       time. A transfer whose setup phase fell inside it is answered from its
-       access phase instead: PREADY rises in the cycle after the first edge
-       out of reset, which is one wait state when only the setup phase was in
-       reset. While only ``rst_n`` is in reset, reads and register writes are
-       served and commands get PSLVERR
+       ``presetn`` rises. PREADY is low from the first ``pclk`` edge after
+       ``presetn`` falls, and no transfer completes in that time. A transfer
+       whose setup phase fell inside it is answered from its access phase
+       instead. PREADY is high from the third ``pclk`` edge after ``presetn``
+       rises, so the transfer ends at the fourth, which is one wait state
+       when only the setup phase was in reset. While only ``rst_n`` is in
+       reset, reads and register writes are served and commands get PSLVERR
    * - ``tst_bist_done``, ``tst_bist_fail``
      - Low after ``presetn``, unchanged by ``rst_n`` alone
 

@@ -92,6 +92,10 @@ with the pitch counted in tiles, and pixel ``(x, y)`` sits at byte offset
 one tile row, beat ``k`` holding the row with ``y & 3 = k`` and pixel ``x & 7``
 in bits ``[32 * (x & 7) + 31 : 32 * (x & 7)]``.
 
+The address wraps at 2\ :sup:`40`. Every tile drawn must have ``tx`` below
+SURF_PITCH, or ``ty`` of 0 when SURF_PITCH is 0. Tiles that share a line
+leave its contents undefined.
+
 Bank mapping
 ~~~~~~~~~~~~
 
@@ -346,23 +350,29 @@ Clocks
 a toggle of its own. Each toggle passes a two-flop ``rop_sync``. The code, the
 surface values and the BIST results are held still while they are read across,
 because configuration writes get PSLVERR while a command is busy and the
-results only change during a BIST run. Every path between the clocks, and from
-the two reset pins, is bounded to 1 ns.
+results only change during a BIST run (``rst_n`` does not clear them in the
+core). The APB side copies the results one ``pclk`` cycle after the
+acknowledge shows, and only if it showed while both resets were high. Every
+path between the clocks, and from the two reset pins, is bounded to 1 ns.
 
 Resets
 ~~~~~~
 
 ``rst_n`` resets the core and ``presetn`` the APB side. Each is asserted
 asynchronously and released through its own ``rop_reset_sync`` in each clock
-domain, four synchronizers in all. Every flop in the core uses a synchronous
-reset, because the ASAP7 scan flop has no asynchronous one. The partitions get
+domain, four synchronizers in all. Every flop in the core that has a reset
+uses a synchronous one, because the ASAP7 scan flop has no asynchronous one.
+The BIST result and length registers have none, so that ``rst_n`` cannot
+change them while the APB side copies them. The partitions get
 a registered copy of the synchronized core reset (``ctl_rst_n``), which they
 register again at their port, so they leave reset 2 cycles after the top.
 
 The toggle handshake is reset-safe because either reset, synchronized into each
 domain, clears the toggles, their copies and the synchronizers on both sides.
-Neither side can then see an edge that the other did not make, and a command
-write is refused with PSLVERR until both sides are out of reset.
+A reset that falls close to a clock edge can reach the two flops of a pair at
+different edges and make a false edge, so each side ignores the other's edges
+while either reset is asserted. A command write is refused with PSLVERR until
+both sides are out of reset.
 
 =================  ============================================================
 Reset              Effect
@@ -375,16 +385,21 @@ Reset              Effect
                    core's working base, pitch and tile map return to 0 and
                    stay there until the next surface command. The APB
                    registers keep their values, reads keep working, and
-                   STATUS shows the core in reset.
+                   STATUS shows the core in reset. A BIST run that the reset
+                   stops is not reported: bist_done stays 0 and BIST_RESULT
+                   and BIST_CYCLES keep their values. A run whose
+                   acknowledge reached the APB side before the reset is
+                   reported with its own results.
 ``presetn`` alone  The APB registers return to their reset values, including
                    STATUS, BIST_RESULT and BIST_CYCLES. The core keeps running
                    with its working copies. A command that was running in the
-                   core finishes but is not reported, and a new command waits
-                   in the core until it has finished. A surface command
-                   interrupted this way loads nothing. The working base,
-                   pitch and tile map keep the values of the last surface
-                   command that completed (0 if none has since ``rst_n``),
-                   and the APB reset values are never taken.
+                   core finishes but is not reported, and a command still
+                   waiting in the core behind it is dropped. A new command
+                   waits in the core until the running one has finished. A
+                   surface command interrupted this way loads nothing. The
+                   working base, pitch and tile map keep the values of the
+                   last surface command that completed (0 if none has since
+                   ``rst_n``), and the APB reset values are never taken.
 Both               Everything returns to its reset state.
 =================  ============================================================
 
@@ -468,8 +483,22 @@ compare the read data and keep a sticky fail flag per bank. The six elements
 are up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0, which is 10
 operations per address, so one pass over 256 words takes 2,560 cycles.
 
-BIST_CYCLES counts from the moment the command reaches the core to its end,
-and must stay under 12,000.
+BIST_CYCLES counts from the cycle the core starts the command to its end,
+and must stay under 12,000. The run first drains the beats that the unit has
+accepted, then flushes every dirty line, runs the March and invalidates.
+
+The worst case is a cache whose 128 lines are all dirty and 42 waiting beats
+(the most that the fragment FIFO, the distributor and one partition's queue
+take) that all go to one partition, each to a new tile, so that each misses
+onto a dirty victim and the misses follow one another. A miss sends its fill
+request as soon as it is seen, so the L2's read runs beside the drain and the
+evict of the victim, and it costs the read latency ``L`` plus about 32
+cycles: four R beats over 13 to 18 cycles, the refill, and the next beat's
+lookup and fill request. The flush then writes a line every 14 cycles, eight
+transfers plus the credit round trip at each change of line. The table gives
+the figures measured in ``tests/directed`` test bist_time with the L2
+answering each read after ``L`` = 140 cycles and each write 10 cycles after
+its last W beat.
 
 .. list-table::
    :header-rows: 1
@@ -478,33 +507,27 @@ and must stay under 12,000.
    * - Step
      - Cycles
      - Basis
-   * - Drain of accepted fragments, all hits
-     - 200
-     - 40 beats in one partition at 4 cycles each
-   * - Flush of up to 128 dirty lines
-     - 1,400
-     - 8 transfers a line at one a cycle, line changes, the last B
+   * - Drain, 42 misses onto dirty victims
+     - 7,224
+     - 42 x (L + 32)
+   * - Flush of 128 dirty lines
+     - 1,792
+     - 128 x 14
    * - March C-
      - 2,560
      - 10 operations x 256 words
-   * - Clear, broadcast pipeline, compare and settle
-     - 35
-     - Controller
-   * - Invalidate, command handshake and status
-     - 20
-     - Control
-   * - Total on hits
-     - about 4,200
-     - 
+   * - Total measured
+     - 11,568
+     - Sum of the steps 11,576, which overlap by a few cycles
 
-That leaves about 7,800 cycles for misses during the drain. Each of the 40
-beats can miss at most once, at a cost of about 60 cycles plus the memory's
-read latency, so the budget holds while the L2 answers a read within about
-140 cycles. All figures in the table are planned.
+Each cycle of read latency adds 42 cycles. The run measured 9,888 cycles at
+``L`` = 100, 11,988 at 150 and 12,072 at 151, and 11,763 at 140 with writes
+answered after 100 cycles, so the budget holds while the L2 gives the first
+R beat within 140 cycles of AR and B within 100 cycles of the last W beat.
 
-Measured BIST_CYCLES were 3,866 in the bench's BIST run (``+test=bist``) and
-4,710 in ``tests/top`` test bist, where every partition model holds all 32
-lines dirty and fragments keep arriving. Both are well inside 12,000.
+Measured BIST_CYCLES were 3,924 in the bench's BIST run (``+test=bist``) and
+4,583 in ``tests/top`` test bist, where every partition model holds all 32
+lines dirty and fragments keep arriving.
 
 Floorplan
 ---------
