@@ -78,11 +78,12 @@ proc build_trunk {clock buffer_cell} {
     }
   }
   # The spine, repeated every trunk_spacing um or less, runs from the port
-  # to one BUFx16f at the middle of the partitions' four pins, which meet at
-  # the channel end of the spine. The partitions' registers are the latest
-  # branch, so nothing else hangs on that last buffer. The tree builder gets
-  # none of the pins, since it moves a net's driver beside the root buffer it
-  # makes (run 52 lost its partitions' root 120 um north so).
+  # to the middle of the partitions' four pins, which meet at the channel
+  # end of the spine, and ends in a BUFx16f for each pair of pins. The
+  # partitions' registers are the latest branch, so nothing else hangs on
+  # those last buffers. The tree builder gets none of the pins, since it
+  # moves a net's driver beside the root buffer it makes (run 52 lost its
+  # partitions' root 120 um north so).
   lassign [trunk_location $parts] parts_x parts_y
   set spread 0.0
   foreach iterm $parts {
@@ -96,7 +97,36 @@ proc build_trunk {clock buffer_cell} {
   set port_x [ord::dbu_to_microns [$box xMin]]
   set port_y [ord::dbu_to_microns [expr {[$box yMin] + 2000}]]
   set spine [trunk_chain $buffer_cell $parts [list $parts_x $parts_y] [list $port_x $port_y] ${clock}_part]
-  [lindex $spine end] swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+  set last [lindex $spine end]
+  $last swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+
+  # The last stage drives the pins in two pairs, west and east, each from a
+  # BUFx16f at its pair's middle on the same spine net. One BUFx16f for all
+  # four pins gave them 74 ps of slew at TT after routing, over the 60 ps
+  # limit, and its split at the clock slew stage cost a reroute of the
+  # whole level and slowed the balancing buffer ahead of it.
+  set west {}
+  set east {}
+  foreach iterm $parts {
+    lassign [trunk_location [list $iterm]] x y
+    if {$x < $parts_x} {
+      lappend west $iterm
+    } else {
+      lappend east $iterm
+    }
+  }
+  set pair_drivers {}
+  if {[llength $west] > 0 && [llength $east] > 0} {
+    set feed [[$last findITerm A] getNet]
+    lassign [trunk_location $east] east_x east_y
+    set east_driver [trunk_buffer BUFx16f_ASAP7_75t_L $east [list $east_x $east_y] ${clock}_part_east ${clock}_part_east_net]
+    set input [$east_driver findITerm A]
+    $input disconnect
+    $input connect $feed
+    lassign [trunk_location $west] west_x west_y
+    $last setLocation [ord::microns_to_dbu $west_x] [ord::microns_to_dbu $west_y]
+    lappend pair_drivers $east_driver
+  }
 
   # Roots for the tree builder, each at the middle of its sinks: the free
   # registers (clk_regs), and the clock gates in two groups, south and north
@@ -169,7 +199,7 @@ proc build_trunk {clock buffer_cell} {
   }
   utl::info FLW 232 [format "clock trunk: partition pins within %.1f um of (%.1f, %.1f), %d spine stages" \
     $spread $parts_x $parts_y [llength $spine]]
-  set movable [concat [list $root] $spine $roots]
+  set movable [concat [list $root] $spine $pair_drivers $roots]
   clock_split_legalize $movable
   foreach inst $movable {
     set sinks [llength [clock_split_sinks [[$inst findITerm Y] getNet]]]
