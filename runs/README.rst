@@ -90,6 +90,8 @@ Run  Level     Stage         WNS ps  TNS ps  Hold ps  Overflow  DRC     Area um2
 73   rop_top   record only   +24.4   0       +6.1     n/a       0       66,741    22,156  6,354  `021`_
 74   rop_part  sign-off      +12.1   0       +12.0    n/a       0       8,676     48,237  7,653  `021`_
 75   rop_top   sign-off      +24.4   0       +6.1     n/a       0       66,741    22,156  6,354  `021`_
+76   rop_top   global route  +12.8   0       +3.9     n/r       n/a     n/r       n/r     n/r    `022`_
+77   rop_part  sign-off      +14.2   0       +10.5    n/a       0       8,572     48,028  7,654  `022`_
 ===  ========  ============  ======  ======  =======  ========  ======  ========  ======  =====  ======
 
 Run 3 used partition views written from the placed partition, runs 5, 6
@@ -139,7 +141,10 @@ recorded in a run of their own on the second release build
 (``--record --only``, sign-off slack), which the release run compares;
 run 73 the same for the top, and runs 74 and 75 the release sign-offs
 in that build's ``make signoff SIGNOFF_FLAGS=--release`` (run 75 failed on
-slew at FF alone; runs/021).
+slew at FF alone; runs/021). Run 76 is a trial of the top's stages to
+global routing on the repaired RTL with the partition's early views (flow
+timer), and run 77 the release sign-off of the repaired RTL's partition
+(runs/022; area is cells and macros).
 
 .. _001: 001-rop-part-placement.rst
 .. _002: 002-rop-top-placement.rst
@@ -162,6 +167,7 @@ slew at FF alone; runs/021).
 .. _019: 019-clock-latency-plan.rst
 .. _020: 020-release-11-builds.rst
 .. _021: 021-release-11-top.rst
+.. _022: 022-bist-repair-build.rst
 
 ``layout.png`` shows runs 74 and 75 (release 1.1's candidate build; release 1.0's
 runs 39 and 46 are in the file's history). It is drawn by
