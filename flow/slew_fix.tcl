@@ -190,7 +190,12 @@ foreach name [slew_drivers] {
     set driver [get_pins -of_objects $inst -filter "direction==output"]
     set net [get_nets -of_objects $driver]
     set loads [get_pins -of_objects $net -filter "direction==input"]
-    set dbnet [[ord::get_db_block] findNet [get_full_name $net]]
+    # the database's own net: a hierarchical name that the timer gives can
+    # be another alias of it
+    set dbnet [sta::sta_to_db_net $net]
+    if {$dbnet eq "NULL"} {
+      utl::error FLW 262 "slew fix: no database net for [get_full_name $net]"
+    }
     set xs {}
     set ys {}
     foreach iterm [$dbnet getITerms] {
