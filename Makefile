@@ -14,6 +14,10 @@ FLOW_LIB := flow/lib/platform.tcl flow/lib/stage.tcl
 
 all: final-top
 
+# A recipe that fails after its stage wrote the database must not leave it
+# looking finished.
+.DELETE_ON_ERROR:
+
 synth: synth-part synth-top
 floorplan: floorplan-part floorplan-top
 place: place-part place-top
@@ -231,7 +235,8 @@ $(TOP)/5_slew.odb: $(STAMPS)/top_slew.sum
 $(eval $(call stamp,top_clockfix,$(TOP)/5_slew.odb $(addprefix $(PART)/,$(PART_VIEWS)) flow/clock_fix.tcl flow/clock_fix_apply.tcl flow/lib/clock_split.tcl flow/lib/split_reroute.tcl flow/rop_top/route_open.tcl))
 $(TOP)/5_2_clock.odb: $(STAMPS)/top_clockfix.sum
 	LEVEL=rop_top ROUTED_STAGE=5_slew $(OPENROAD) flow/clock_fix.tcl 2>&1 | tee $(TOP)/logs/5_2_clock.log
-	LEVEL=rop_top $(OPENROAD) flow/rop_top/route_open.tcl 2>&1 | tee $(TOP)/logs/5_2_clock_open.log
+	LEVEL=rop_top $(OPENROAD) flow/rop_top/route_open.tcl 2>&1 | tee $(TOP)/logs/5_2_clock_open.log || \
+	  LEVEL=rop_top ROUTE_OPEN_ALL=1 $(OPENROAD) flow/rop_top/route_open.tcl 2>&1 | tee $(TOP)/logs/5_2_clock_open_all.log
 	grep -q -E "FLW-025[34]" $(TOP)/logs/5_2_clock_open.log
 	test -f $@
 

@@ -25,6 +25,26 @@ if {[llength $open] == 0} {
   exit
 }
 utl::info FLW 254 "route open: [llength $open] signal nets without wires ([lrange $open 0 9]), routed"
+
+# A driver that the slew ECO sized up can take the access point of a pin
+# beside it, and the incremental router then stops on a pin without access
+# point (DRT-1231) on a net that it did not touch. The make then runs this
+# again with ROUTE_OPEN_ALL=1, and every signal wire goes and the level is
+# routed again on its guides, as the hold stage does after its edits.
+if {[info exists ::env(ROUTE_OPEN_ALL)] && $::env(ROUTE_OPEN_ALL)} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  utl::info FLW 263 "route open: all $count signal nets are routed again on their guides"
+}
 set_routing_layers -signal M2-$route_top -clock M4-$route_top
 detailed_route -output_drc build/$level/reports/5_2_clock_open_drc.rpt -verbose 1
 write_db build/$level/5_2_clock.odb
