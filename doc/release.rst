@@ -1,6 +1,25 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is in progress and is not signed off. It repairs the
+completion and the length of the BIST command in the RTL: STATUS.busy
+clears at the edge that loads the results, ``rst_n`` near the end of a run
+leaves the run's own results or none, and a miss sends its fill request at
+once, so the worst case of the specification takes 11,568 cycles with the
+L2 answering reads after 140 cycles (13,983 in release 1.0's RTL). It also
+builds the top's trunk with a driver for each pair of partition pins, and
+takes release 1.1's flow with the slew fixes that followed its candidate.
+Record 022 gives the figures.
+
+Its build began from an empty build folder under ``/var/cache`` on the
+repaired RTL. The partition's release sign-off passed, ``SIGNOFF PASS
+rop_part: 29 passed`` (run 77, GDS ``77b6f04d``), with setup +14.2 ps at
+SS, hold +10.5 ps at FF, IR drop 0.427% and 30.28 mW. The top is being
+laid out.
+
 Release 1.1
 -----------
 
