@@ -81,7 +81,15 @@ if {![info exists ::env(SLEW_CORNER)]} {
   close $file
   utl::info FLW 248 "slew fix: [dict size $merged] edits over both corners"
   if {[dict size $merged] > 0} {
-    exec env LEVEL=$level SLEW_STAGE=$stage SLEW_OUT=$out openroad -no_init -exit flow/slew_fix_apply.tcl >@ stdout 2>@ stderr
+    # An incremental route after the edits can stop on a pin without access
+    # point (DRT-1231) beside an edited cell; the edits are then made again
+    # and every signal wire is routed again on its guides.
+    if {[catch {exec env LEVEL=$level SLEW_STAGE=$stage SLEW_OUT=$out openroad -no_init -exit \
+                  flow/slew_fix_apply.tcl >@ stdout 2>@ stderr}]} {
+      utl::warn FLW 264 "slew fix: the incremental route stopped, so the whole level is routed again"
+      exec env LEVEL=$level SLEW_STAGE=$stage SLEW_OUT=$out SLEW_ROUTE_ALL=1 openroad -no_init -exit \
+        flow/slew_fix_apply.tcl >@ stdout 2>@ stderr
+    }
   } elseif {$out ne $stage} {
     file copy -force build/$level/$stage.odb build/$level/$out.odb
   }

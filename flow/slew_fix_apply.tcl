@@ -101,6 +101,20 @@ foreach net [lsort -unique $touched] {
 }
 utl::info FLW 252 "slew fix: $resized drivers resized, $split nets split, $inserted buffers inserted, [llength [lsort -unique $touched]] nets routed again"
 global_route -end_incremental
+if {$route && [info exists ::env(SLEW_ROUTE_ALL)] && $::env(SLEW_ROUTE_ALL)} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  utl::info FLW 265 "slew fix: all $count signal nets are routed again on their guides"
+}
 if {$route} {
   detailed_route -output_drc build/$level/reports/${out}_slew_drc.rpt -verbose 1
 }
