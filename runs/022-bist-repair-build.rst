@@ -133,3 +133,37 @@ The pins' arrival (192.6 to 195.0 ps) is within the trunk's budget of
 of the top put the arbiter's worst endpoints at about 80 ps of setup
 slack at SS with ideal clocks, so the new arbiter logic is not on the
 critical paths.
+
+After routing, the top's clock trim stage took 4 delay buffers out and
+put 3 in on 7 branches (free registers at 503.9 ps at SS on the routed
+top's extraction), and the hold stage put 125 buffers at 122 pins from
+256 flat paths under 6 ps and routed the level again. Three faults of the
+flow then stopped the build, each mended before the stage ran again:
+
+- The signal slew ECO stopped with ``invalid command name "NULL"``: it
+  looked up a driver's net by the name that the timer gives, which for a
+  hierarchical net can be another alias (commit dd4c20a takes the
+  database net from the timer's object). It then resized 40 drivers and
+  inserted 2 buffers.
+- The clock slew stage found no clock pin over its aim (worst 52.1 ps at
+  TT) and split nothing, the first top build of this flow to need no
+  reroute there, since the trunk's pins now have a driver for each pair.
+  The incremental route of the 84 nets that the slew ECO had left without
+  wires stopped after 20 minutes with DRT-1231 on two scan-enable pins of
+  the arbiter's FIFO, beside buffers that the ECO had sized up. The stage
+  now routes every signal wire again on its guides when that happens, and
+  ``make`` deletes a target whose recipe failed, since this one had left
+  its database from the first command (commit 3a8e558). That reroute of
+  22,765 nets ended with 0 violations.
+- The ECO stage (setup +23.3 ps at SS, hold +7.0 ps at FF in the flow's
+  timer, 17 setup and 60 hold flavour swaps) ended in a slew pass that
+  inserted 2 buffers on ``wire5451`` and ``wire5461``, whose incremental
+  route of 4 nets stopped with DRT-1231 on two pins of the distributor
+  and the arbiter. The pass now makes its edits again and routes the
+  whole level on its guides in that case (commit 20ea29f).
+
+In this build the two reroutes after DRT-1231 were started by hand with
+the same commands that the mended recipes run on the fallback
+(``ROUTE_OPEN_ALL=1`` and ``SLEW_ROUTE_ALL=1``), to save the 20 and 10
+minutes of the incremental attempts, which stop at the same pins on the
+same databases.
