@@ -12,12 +12,12 @@ Release 1.0 is signed off at both levels. It is commit ff286c126aba6b1d1b7d02bad
 
 Release 1.1 changed the clock and the partition's power grid, not the function: a trunk of the flow's own from the clock port to the partitions' `clk` pins, which meet near the die's centre, balancing that shares delay where branches share a buffer, hold repair after global routing with the kit's HB delay cells, scan chains re-stitched in a loop, and the top built on the final partition views (records 019 to 021). Its candidate, commit 93a66353156ffff3c386ce84511cda8c87d933ef, passed the partition's release sign-off (run 74) and failed the top's on one check, 16 scan-enable pins of the frag FIFO at up to 331.6 ps of slew at FF against 320 (run 75). It was never signed off, and [doc/release.rst](doc/release.rst) keeps its figures.
 
-The RTL has since been repaired in the completion and the length of the BIST command (record 022): STATUS.busy now clears at the edge that loads the results, `rst_n` near the end of a run gives the run's own results or none (it could report a failing run as passing, with zeros), and the run's worst case, 128 dirty lines and 42 waiting beats that each miss onto a dirty victim in one partition, takes 11,568 cycles with the L2 answering reads after 140 cycles, against 13,983 before (a miss now sends its fill request at once, so the L2's read runs beside the drain and the evict). New tests show each fault on the earlier RTL (`tests/top` bist_status, bist_reset and reset_split, `tests/directed` bist_time). The same build also takes the top's slew fixes that followed the candidate (commits 6a6460c and 881caf7) and builds the trunk's last stage as one `BUFx16f` for each pair of partition pins (commit e81eebc), so that the clock slew stage no longer splits it and routes the whole top again. Both levels are being laid out again from this RTL in a new, empty build folder. Its partition passed its release sign-off, `SIGNOFF PASS rop_part: 29 passed` (run 77, commit fc0f5af): setup +14.2 ps at SS, hold +10.5 ps at FF, clock latency 321.3 ps, IR drop 0.427%, 30.28 mW, mutants 29 of 30 and 19 of 20. The top is still being built, so the unit as a whole is not signed off on the repaired RTL.
+Release 1.2, in progress on `main` and not signed off, repairs the completion and the length of the BIST command in the RTL (record 022): STATUS.busy now clears at the edge that loads the results, `rst_n` near the end of a run gives the run's own results or none (it could report a failing run as passing, with zeros), and the run's worst case, 128 dirty lines and 42 waiting beats that each miss onto a dirty victim in one partition, takes 11,568 cycles with the L2 answering reads after 140 cycles, against 13,983 before (a miss now sends its fill request at once, so the L2's read runs beside the drain and the evict). New tests show each fault on the earlier RTL (`tests/top` bist_status, bist_reset and reset_split, `tests/directed` bist_time). The same build also takes the top's slew fixes that followed the candidate (commits 6a6460c and 881caf7) and builds the trunk's last stage as one `BUFx16f` for each pair of partition pins (commit e81eebc), so that the clock slew stage no longer splits it and routes the whole top again. Both levels are being laid out again from this RTL in a new, empty build folder, whose partition passed its release sign-off, `SIGNOFF PASS rop_part: 29 passed` (run 77, commit fc0f5af): setup +14.2 ps at SS, hold +10.5 ps at FF, clock latency 321.3 ps, IR drop 0.427%, 30.28 mW, mutants 29 of 30 and 19 of 20. The top is still being built, so release 1.2 is not signed off.
 The clock plan was reviewed as the plan was (rows C1 to C10 of [doc/design_review.rst](doc/design_review.rst)).
 
 The top's mutants now run in CI at every landing (see Use).
 
-| Target | Specification | Release 1.0 | Repaired RTL (record 022) | Where (release 1.0) |
+| Target | Specification | Release 1.0 | Release 1.2, in progress (record 022) | Where (release 1.0) |
 |---|---|---|---|---|
 | Hit throughput, tile order | at least 2,000 pixels per 1,000 cycles | 2,000 | 2,000 (bench run `workload`, run 77) | bench run `workload` (RTL) |
 | Hit throughput, scanline order and 24-way share | 2,000 | 2,000 and 2,000 | 2,000 and 2,000 (run 77) | bench runs `scanline`, `share` |
@@ -113,7 +113,7 @@ The sign-off tool refuses `--record` in a `--release` run, since a release compa
 
 ## Open items
 
-- The repaired RTL is not signed off at the top. Its build (record 022, a new, empty build folder under `/var/cache`) signed off the partition (run 77) and was laying out the top when this was written; the top's release sign-off, `make signoff SIGNOFF_FLAGS=--release` with its flat timing, clock report, netlist simulations and hand-off, follows on the final top.
+- Release 1.2 is not signed off at the top. Its build (record 022, a new, empty build folder under `/var/cache`) signed off the partition (run 77) and was laying out the top when this was written; the top's release sign-off, `make signoff SIGNOFF_FLAGS=--release` with its flat timing, clock report, netlist simulations and hand-off, follows on the final top.
 - The top's mutants have not run on the repaired RTL: two attempts beside the build were stopped, since with the router's 17 GB they would have run the machine out of memory. CI runs them at every landing, and the top's release sign-off runs them too.
 - The BIST budget holds with 432 cycles to spare at an L2 read latency of 140 cycles and writes answered within 100 (specification, Memory BIST). Each further cycle of read latency costs 42 cycles, so the run exceeds 12,000 cycles above 150. A faster fill (two fill grants in flight) would take the R beats faster, but the released testbench's L2 model fails an arbiter that takes a beat of an ID within 4 edges of two quick ones, so that was not done.
 - Release 1.0's RTL, and so release 1.0 and release 1.1's candidate, carry the three BIST faults that record 022 repairs.
