@@ -166,4 +166,9 @@ In this build the two reroutes after DRT-1231 were started by hand with
 the same commands that the mended recipes run on the fallback
 (``ROUTE_OPEN_ALL=1`` and ``SLEW_ROUTE_ALL=1``), to save the 20 and 10
 minutes of the incremental attempts, which stop at the same pins on the
-same databases.
+same databases. The change to the slew ECO's scripts (commit 20ea29f, a
+path taken only when a route stops) also changed the stamp of the top's
+first slew stage, whose database had been made without routing; a make
+began to run that stage again and was stopped, the stamps were brought up
+to date with ``make -o`` and that database's date set after its stamp, so
+that the build went on from the ECO stage.
