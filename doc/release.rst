@@ -4,21 +4,46 @@ Releases
 Release 1.2
 -----------
 
-Release 1.2 is in progress and is not signed off. It repairs the
-completion and the length of the BIST command in the RTL: STATUS.busy
-clears at the edge that loads the results, ``rst_n`` near the end of a run
-leaves the run's own results or none, and a miss sends its fill request at
-once, so the worst case of the specification takes 11,568 cycles with the
-L2 answering reads after 140 cycles (13,983 in release 1.0's RTL). It also
-builds the top's trunk with a driver for each pair of partition pins, and
-takes release 1.1's flow with the slew fixes that followed its candidate.
-Record 022 gives the figures.
+Release 1.2 repairs the completion and the length of the BIST command in
+the RTL: STATUS.busy clears at the edge that loads the results, ``rst_n``
+near the end of a run leaves the run's own results or none, and a miss
+sends its fill request at once, so the worst case of the specification
+takes 11,568 cycles with the L2 answering reads after 140 cycles (13,983
+in release 1.0's RTL). It also builds the top's trunk with a driver for
+each pair of partition pins, and takes release 1.1's flow with the slew
+fixes that followed its candidate and three more flow fixes met in its
+build. Record 022 gives the figures.
 
-Its build began from an empty build folder under ``/var/cache`` on the
-repaired RTL. The partition's release sign-off passed, ``SIGNOFF PASS
-rop_part: 29 passed`` (run 77, GDS ``77b6f04d``), with setup +14.2 ps at
-SS, hold +10.5 ps at FF, IR drop 0.427% and 30.28 mW. The top is being
-laid out.
+Both release sign-offs passed on one build from an empty build folder.
+The build ran stage by stage with hand steps (record 022), not as one
+``make signoff`` run, and the clock report fails the trunk's plan budget,
+so ``make signoff`` would end with exit 1. The sign-off tool is
+``signoff`` 1.6d.
+
+======== ===================================================== ====== ============
+Level    Release sign-off                                      Run    Final GDS
+======== ===================================================== ====== ============
+rop_part ``SIGNOFF PASS rop_part: 29 passed`` (commit fc0f5af) 77     ``77b6f04d``
+rop_top  ``SIGNOFF PASS rop_top: 31 passed`` (commit 4d11541)  78     ``8eb22e4b``
+======== ===================================================== ====== ============
+
+========================== ============================ ============================
+Figure                     rop_part (run 77)            rop_top (run 78)
+========================== ============================ ============================
+Setup, SS                  +14.2 ps                     +35.7 ps
+Hold, FF                   +10.5 ps                     +5.5 ps
+Clock latency, SS          321.3 ps                     473.4 ps
+IR drop, VDD               0.427%                       0.962% (sum 1.389%)
+Power                      30.28 mW                     128.03 mW, whole unit
+Mutants, all / control     29 of 30, 19 of 20           28 of 30, 14 of 20
+========================== ============================ ============================
+
+Flat timing (setup +14.2 ps at SS, hold +5.5 ps at FF), scan shift (20
+chains, 36,962 flops), the BIST netlist simulation (2,618 cycles, the
+fault on exactly its macro), the reset simulation, the hand-off views and
+the floorplan, Vt, scan chain, macro slack and IR sum checks pass. The
+clock report fails four checks: the partitions' ``clk`` pins at 211.9 to
+215.1 ps at SS against the trunk's budget of 210 ps.
 
 Release 1.1
 -----------

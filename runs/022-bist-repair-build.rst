@@ -172,3 +172,84 @@ first slew stage, whose database had been made without routing; a make
 began to run that stage again and was stopped, the stamps were brought up
 to date with ``make -o`` and that database's date set after its stamp, so
 that the build went on from the ECO stage.
+
+The top's final stage and sign-off
+----------------------------------
+
+The ECO stage's slew pass routed the whole level again on its guides with
+0 violations, and the final stage swapped one buffer's flavour for slew
+(``place4510``, at SS). The flow's timer then read setup +30.6 ps at SS
+and hold +5.5 ps at FF, each corner in a session of its own.
+``signoff run signoff/rop_top.toml --record --only
+placement,routing,power,slack,exceptions,constrained,size,sdc`` wrote the
+top's figures (commit 4d11541), ``make handoff`` built the views, and
+run 78 is the top's release sign-off (``signoff run signoff/rop_top.toml
+--release -j 12``, on the partition's run 77 copied to
+``build/signoff/rop_part``, where the levels check reads it)::
+
+    SIGNOFF PASS rop_top: 31 passed; not applicable: frozen, antenna, faults
+
+================================  ==============  ==============
+Figure                            Run 75          Run 78
+================================  ==============  ==============
+Verdict                           FAIL (slew)     PASS
+Setup, SS                         +24.4 ps        +35.7 ps
+Hold, FF                          +6.1 ps         +5.5 ps
+Worst slew                        331.6 ps (FF)   318.3 ps (SS)
+Clock latency, SS                 0.470 ns        0.473 ns
+Clock skew                        n/r             46.5 ps
+Clock slew, TT                    39.4 ps         52.5 ps
+Port skew                         49.4 ps         26.2 ps
+IR drop, VDD / VSS                0.952 / 0.793%  0.962 / 0.801%
+Power, whole unit                 126.65 mW       128.03 mW
+Mutants, all / control            28/30, 16/20    28/30, 14/20
+Coverage, lines / branches        100 / 99.48%    100 / 99.48%
+Placed cells                      22,156          22,029
+GDS (sha256, first 8)             b2c06102        8eb22e4b
+================================  ==============  ==============
+
+The two new control survivors are in ``request_due`` of ``rop_fill_evict``
+(``state == SELECT`` stuck at 0, ``state == IDLE`` stuck at 1). Reading
+the design: the request credit returns when the previous read's AR is
+admitted, long before the next miss, so the request always leaves in
+``IDLE`` or ``MISS_DRAIN`` and the later states' terms never act; and a
+beat only misses while no command runs, since every command drains the
+partitions first. No test can tell these mutants apart, but the tool did
+not prove it (the design is too large for its equivalence search), so they
+stay survivors. The control bar (14 of 20) is met exactly.
+
+The rest of ``make signoff``'s steps, run one by one on the same
+databases:
+
+- ``make -k checks``: floorplan, Vt, scan chain and macro slack checks of
+  both levels pass; ``make check-ir``: VDD 0.427% + 0.962% = 1.389%,
+  VSS 0.390% + 0.801% = 1.191% (at most 2%), pass.
+- ``make flat-timing``: passes in func, shift and mbist at SS and FF,
+  setup +14.2 ps at SS (inside a partition), hold +5.5 ps at FF.
+- ``make scan-sim``: 20 chains, 36,962 flops, shift clean;
+  ``make bist-gate``: BIST_CYCLES 2,618, done 2,655 cycles after the start
+  write, the stuck bit on ``u_part_ne`` bank 2 alone; ``make reset-x``:
+  20 outputs known after reset.
+- ``make clock-report CLOCK_STAGE=6_final``: the partition and the flat
+  tree pass every check (the partitions' registers +14.3 to +18.0 ps after
+  the top's at SS, +18.1 to +21.4 ps at FF, plan 25), and the top fails
+  four, the pins' arrival against the trunk's budget::
+
+      block u_part_ne  clk pin  214.8,  250.0 ahead of the top's registers
+      FAIL u_part_ne clk pin arrival 214.8 ps, plan at most 210.0
+      FAIL clocks rop_top SS: 4 of 13 checks outside the plan
+
+  The pair drivers took 2 to 7 ps off the candidate's miss (216.7 to
+  218.7 ps) but not all of it. After global routing the pins read 192.6
+  to 195.0 ps; routing adds about 20 ps on the trunk.
+
+Hold buffers on the final databases (``scripts/hold_buffers.tcl``): the
+partition 1,104 of 48,028 standard cells (2.3%), the top 942 of 22,029
+(4.3%: 396 scan hop, 546 functional).
+
+What was not run
+----------------
+
+One ``make signoff`` run from a clean clone of the final commit: this
+build's stages ran as described above, in one build folder, with the hand
+steps listed. The top's mutants ran only inside run 78.

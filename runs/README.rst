@@ -92,6 +92,7 @@ Run  Level     Stage         WNS ps  TNS ps  Hold ps  Overflow  DRC     Area um2
 75   rop_top   sign-off      +24.4   0       +6.1     n/a       0       66,741    22,156  6,354  `021`_
 76   rop_top   global route  +12.8   0       +3.9     n/r       n/a     n/r       n/r     n/r    `022`_
 77   rop_part  sign-off      +14.2   0       +10.5    n/a       0       8,572     48,028  7,654  `022`_
+78   rop_top   sign-off      +35.7   0       +5.5     n/a       0       66,638    22,029  6,354  `022`_
 ===  ========  ============  ======  ======  =======  ========  ======  ========  ======  =====  ======
 
 Run 3 used partition views written from the placed partition, runs 5, 6
@@ -143,8 +144,8 @@ run 73 the same for the top, and runs 74 and 75 the release sign-offs
 in that build's ``make signoff SIGNOFF_FLAGS=--release`` (run 75 failed on
 slew at FF alone; runs/021). Run 76 is a trial of the top's stages to
 global routing on the repaired RTL with the partition's early views (flow
-timer), and run 77 the release sign-off of the repaired RTL's partition
-(runs/022; area is cells and macros).
+timer), and runs 77 and 78 the release sign-offs of release 1.2's partition and
+top (runs/022; area is cells and macros).
 
 .. _001: 001-rop-part-placement.rst
 .. _002: 002-rop-top-placement.rst
@@ -169,7 +170,7 @@ timer), and run 77 the release sign-off of the repaired RTL's partition
 .. _021: 021-release-11-top.rst
 .. _022: 022-bist-repair-build.rst
 
-``layout.png`` shows runs 74 and 75 (release 1.1's candidate build; release 1.0's
-runs 39 and 46 are in the file's history). It is drawn by
+``layout.png`` shows runs 77 and 78 (release 1.2; earlier releases' pictures
+are in the file's history). It is drawn by
 ``scripts/layout_picture.py`` at 2 pixels per um from
 ``build/rop_part/6_final.odb`` and ``build/rop_top/6_final.odb``.

@@ -4,7 +4,7 @@ Khunjerab-ROP is the blend unit of one GPU render backend. It takes a 128-bit st
 
 ![Final partition (left) and final top level (right)](runs/layout.png)
 
-The picture shows release 1.1's candidate (commit 93a6635, record 021): the partition of its release sign-off run 74 and the top of run 75, whose release sign-off failed on slew at FF alone; cells colored by unit (blend datapath orange, input queue blue, tag store green, tracker magenta, collars purple, fill and evict yellow; at the top, fragment FIFO blue, kill FIFO cyan, distributor green, AXI arbiter yellow, APB magenta, BIST orange). Partitions are dark gray and the banks are outlined. It is drawn by `scripts/layout_picture.py` at 2 pixels per um from the two final databases.
+The picture shows release 1.2 (record 022): the partition of its release sign-off run 77 and the top of run 78; cells colored by unit (blend datapath orange, input queue blue, tag store green, tracker magenta, collars purple, fill and evict yellow; at the top, fragment FIFO blue, kill FIFO cyan, distributor green, AXI arbiter yellow, APB magenta, BIST orange). Partitions are dark gray and the banks are outlined. It is drawn by `scripts/layout_picture.py` at 2 pixels per um from the two final databases.
 
 ## Status
 
@@ -12,41 +12,41 @@ Release 1.0 is signed off at both levels. It is commit ff286c126aba6b1d1b7d02bad
 
 Release 1.1 changed the clock and the partition's power grid, not the function: a trunk of the flow's own from the clock port to the partitions' `clk` pins, which meet near the die's centre, balancing that shares delay where branches share a buffer, hold repair after global routing with the kit's HB delay cells, scan chains re-stitched in a loop, and the top built on the final partition views (records 019 to 021). Its candidate, commit 93a66353156ffff3c386ce84511cda8c87d933ef, passed the partition's release sign-off (run 74) and failed the top's on one check, 16 scan-enable pins of the frag FIFO at up to 331.6 ps of slew at FF against 320 (run 75). It was never signed off, and [doc/release.rst](doc/release.rst) keeps its figures.
 
-Release 1.2, in progress on `main` and not signed off, repairs the completion and the length of the BIST command in the RTL (record 022): STATUS.busy now clears at the edge that loads the results, `rst_n` near the end of a run gives the run's own results or none (it could report a failing run as passing, with zeros), and the run's worst case, 128 dirty lines and 42 waiting beats that each miss onto a dirty victim in one partition, takes 11,568 cycles with the L2 answering reads after 140 cycles, against 13,983 before (a miss now sends its fill request at once, so the L2's read runs beside the drain and the evict). New tests show each fault on the earlier RTL (`tests/top` bist_status, bist_reset and reset_split, `tests/directed` bist_time). The same build also takes the top's slew fixes that followed the candidate (commits 6a6460c and 881caf7) and builds the trunk's last stage as one `BUFx16f` for each pair of partition pins (commit e81eebc), so that the clock slew stage no longer splits it and routes the whole top again. Both levels are being laid out again from this RTL in a new, empty build folder, whose partition passed its release sign-off, `SIGNOFF PASS rop_part: 29 passed` (run 77, commit fc0f5af): setup +14.2 ps at SS, hold +10.5 ps at FF, clock latency 321.3 ps, IR drop 0.427%, 30.28 mW, mutants 29 of 30 and 19 of 20. The top is still being built, so release 1.2 is not signed off.
+Release 1.2 repairs the completion and the length of the BIST command in the RTL (record 022): STATUS.busy now clears at the edge that loads the results, `rst_n` near the end of a run gives the run's own results or none (it could report a failing run as passing, with zeros), and the run's worst case, 128 dirty lines and 42 waiting beats that each miss onto a dirty victim in one partition, takes 11,568 cycles with the L2 answering reads after 140 cycles, against 13,983 before (a miss now sends its fill request at once, so the L2's read runs beside the drain and the evict). New tests show each fault on the earlier RTL (`tests/top` bist_status, bist_reset and reset_split, `tests/directed` bist_time). Its build also takes the top's slew fixes that followed release 1.1's candidate and builds the trunk's last stage as one `BUFx16f` for each pair of partition pins (commit e81eebc), so that the clock slew stage split nothing and the top was routed once less. Both levels were built from this RTL in a new, empty build folder, and both release sign-offs passed: `SIGNOFF PASS rop_part: 29 passed` (run 77, commit fc0f5af) and `SIGNOFF PASS rop_top: 31 passed` (run 78, commit 4d11541), lock and record among them. At the top, setup is +35.7 ps at SS, hold +5.5 ps at FF, the worst slew 318.3 ps against 320, IR drop 0.962% on VDD, clock latency 0.473 ns at SS (target 0.550) and the unit takes 128.03 mW. Flat timing, scan shift, the BIST and reset netlist simulations, the hand-off views and the project checks pass on the same databases. One project check fails: the clock report puts the partitions' `clk` pins at 211.9 to 215.1 ps at SS against the trunk's budget of 210 ps (216.7 to 218.7 in release 1.1's candidate), so `make signoff` would end with exit 1 and release 1.2 is not signed off in the project's full sense. The build was not one `make signoff` run: its stages ran by `make final-part final-top`, three faults of the flow were mended between stages, two reroutes were started by hand with the mended recipes' fallback commands, and the sign-offs, checks and simulations ran one by one (record 022).
 The clock plan was reviewed as the plan was (rows C1 to C10 of [doc/design_review.rst](doc/design_review.rst)).
 
-The top's mutants now run in CI at every landing (see Use).
+The top's mutants run in CI at every landing (see Use).
 
-| Target | Specification | Release 1.0 | Release 1.2, in progress (record 022) | Where (release 1.0) |
+| Target | Specification | Release 1.0 | Release 1.2 (record 022) | Where (release 1.0) |
 |---|---|---|---|---|
-| Hit throughput, tile order | at least 2,000 pixels per 1,000 cycles | 2,000 | 2,000 (bench run `workload`, run 77) | bench run `workload` (RTL) |
-| Hit throughput, scanline order and 24-way share | 2,000 | 2,000 and 2,000 | 2,000 and 2,000 (run 77) | bench runs `scanline`, `share` |
+| Hit throughput, tile order | at least 2,000 pixels per 1,000 cycles | 2,000 | 2,000 (bench run `workload`, runs 77, 78) | bench run `workload` (RTL) |
+| Hit throughput, scanline order and 24-way share | 2,000 | 2,000 and 2,000 | 2,000 and 2,000 (runs 77, 78) | bench runs `scanline`, `share` |
 | Hit latency, north port to bank | at most 24 cycles | 11 | 11 (`tests/directed` latency) | `tests/directed` latency |
 | Read-to-write latency L | at most 32 cycles | 25 | 25 (`tests/directed` tracker) | `tests/directed` tracker |
-| BIST, March C- on 16 macros, RTL | within 12,000 cycles | 3,893 (bench), 4,710 (all lines dirty) | 3,924 (bench), 4,583 (all lines dirty); worst case of the specification 11,568 at an L2 read latency of 140 (`tests/directed` bist_time; 13,983 before the repair) | bench run `bist`, `tests/top` |
-| Coverage, lines and branches | at least 90% | partition 100% / 99.38%, top 100% / 99.48% | partition 100% / 99.38% (run 77); top 100% / 99.48% (function run beside the build) | runs 50, 51 (= 39, 46) |
-| Mutants | 85% of 30, 70% of 20 control | partition 29 of 30 and 19 of 20, top 28 of 30 and 16 of 20 | partition 29 of 30 and 19 of 20 (run 77); top: not yet run on the repaired RTL (stopped twice for memory beside the build) | runs 50, 51 (= 39, 46) |
+| BIST, March C- on 16 macros, RTL | within 12,000 cycles | 3,893 (bench), 4,710 (all lines dirty) | 3,924 (bench), 4,583 (all lines dirty); the specification's worst case 11,568 at an L2 read latency of 140 (`tests/directed` bist_time; 13,983 on release 1.0's RTL) | bench run `bist`, `tests/top` |
+| Coverage, lines and branches | at least 90% | partition 100% / 99.38%, top 100% / 99.48% | partition 100% / 99.38% (run 77); top 100% / 99.48% (run 78) | runs 50, 51 (= 39, 46) |
+| Mutants | 85% of 30, 70% of 20 control | partition 29 of 30 and 19 of 20, top 28 of 30 and 16 of 20 | partition 29 of 30 and 19 of 20 (run 77); top 28 of 30 and 14 of 20 (run 78), at the control bar | runs 50, 51 (= 39, 46) |
 | Partition setup and hold, sign-off | no negative slack | +6.1 ps at SS, +9.5 ps at FF | +14.2 ps at SS, +10.5 ps at FF (run 77) | run 50 (= 39) |
 | Partition clock slew at TT, skew, latency | at most 60 ps | 43.1 ps, 46.1 ps, 324.6 ps at SS, no clock slew ECO | 37.4 ps, 39.7 ps, 321.3 ps at SS, no clock slew ECO (run 77) | run 50 (= 39) |
-| Partition power, IR drop | share 0.5% | 30.2 mW, 0.43% | 30.28 mW, VDD 0.427% (run 77) | run 50 (= 39) |
+| Partition power, IR drop | share 0.5% | 30.2 mW, 0.43% | 30.28 mW, VDD 0.427%, VSS 0.390% (run 77) | run 50 (= 39) |
 | Partition routing, DRC, LVS | clean | clean | clean (run 77) | run 50 (= 39) |
 | Partition outline | die at most 15,700 um2 | 109.944 x 142.56 um, 15,674 um2 | unchanged (run 77) | run 50 (= 39) |
-| Top outline | bounding box at most 80,600 um2 | 252.072 x 319.68 um, 80,582 um2 | top being built | run 51 (= 46) |
-| Top setup, sign-off | no negative slack | +16.3 ps at SS | top being built | run 51 (= 46) |
-| Top hold, sign-off | no negative slack | +5.4 ps at FF, +14.2 ps at SS, every mode | top being built | run 51 (= 46) |
-| Top slew | at most 320 ps | worst 319.6 ps (`place4467/Y`), no pin over | top being built | run 51 (= 46) |
-| Top crossings, rtl comparison | bounded, equal | pass | top being built | run 51 (= 46) |
-| Top IR drop with the partitions' power | share 1.5% | VDD 0.961%, VSS 0.799% | top being built | run 51 (= 46) |
-| Whole unit power |  | 129.4 mW | top being built | run 51 (= 46) |
-| IR drop, both levels added | 2% per rail | VDD 1.388%, VSS 1.190% | top being built | `make check-ir` in the release build |
-| BIST on the assembled netlist, one faulty macro | done within 12,000 cycles, the fault on exactly its macro | 2,645 cycles, `u_part_ne` bank 2 alone | top being built | `make bist-gate` in the release build |
-| Scan chains, 20, each at most 2,000 flops | shift clean | 36,957 flops through 20 chains | top being built | `make scan-sim`, `make check-scan-chains` in the release build |
-| Top clock latency at SS, sign-off | at most 550 ps | 774.7 ps | top being built; top registers at 452.8 ps in the clock report after global routing (placement estimates) | sign-off `clock_latency_ns`, `make clock-report` (record 019) |
-| Top clock | skew at most 80 ps, gated branches within 25 ps | skew 43.2 ps, worst gated branch +16.9 ps at SS, +13.5 ps at FF | after global routing: skew 46.6 ps, worst gated branch +24.5 ps, partitions' pins at 192.6 to 195.0 ps (budget 210), all 13 checks of the plan pass (clock report, placement estimates) | `make clock-report` in the release build (record 017) |
-| Flat timing, both levels | no negative slack | passes in func, shift and mbist at SS and FF: setup +6.1 ps at SS (inside a partition), hold +5.4 ps at FF | top being built | `make flat-timing` in the release build (record 017) |
-| Partitions' registers against the top's | within 25 ps | +2.0 to +15.1 ps at SS, +3.1 to +16.6 ps at FF | top being built | `make clock-report` in the release build (record 017) |
-| Hold buffers | a few percent of cells | after global routing, partition 2,608 (5.2%), top 3,465 (13.9%), and 235 more at the top's hold stage; runs 29 and 31 had 15% and 29% | top being built | `scripts/hold_buffers.tcl`, records 015 and 016 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make handoff` built all in the release build; the six SDCs stand alone | top being built | records 016, 017 |
+| Top outline | bounding box at most 80,600 um2 | 252.072 x 319.68 um, 80,582 um2 | unchanged (run 78) | run 51 (= 46) |
+| Top setup, sign-off | no negative slack | +16.3 ps at SS | +35.7 ps at SS (run 78) | run 51 (= 46) |
+| Top hold, sign-off | no negative slack | +5.4 ps at FF, +14.2 ps at SS, every mode | +5.5 ps at FF, +11.2 ps at SS, every mode (run 78) | run 51 (= 46) |
+| Top slew | at most 320 ps | worst 319.6 ps (`place4467/Y`), no pin over | no pin over; worst 318.3 ps at SS (`place4376/Y`), 295.7 ps at FF (run 78) | run 51 (= 46) |
+| Top crossings, rtl comparison | bounded, equal | pass | pass (run 78) | run 51 (= 46) |
+| Top IR drop with the partitions' power | share 1.5% | VDD 0.961%, VSS 0.799% | VDD 0.962%, VSS 0.801% (run 78) | run 51 (= 46) |
+| Whole unit power |  | 129.4 mW | 128.03 mW (run 78) | run 51 (= 46) |
+| IR drop, both levels added | 2% per rail | VDD 1.388%, VSS 1.190% | VDD 1.389%, VSS 1.191% (`make check-ir`) | `make check-ir` in the release build |
+| BIST on the assembled netlist, one faulty macro | done within 12,000 cycles, the fault on exactly its macro | 2,645 cycles, `u_part_ne` bank 2 alone | BIST_CYCLES 2,618, done 2,655 cycles after the start write, `u_part_ne` bank 2 alone (`make bist-gate`) | `make bist-gate` in the release build |
+| Scan chains, 20, each at most 2,000 flops | shift clean | 36,957 flops through 20 chains | 36,962 flops through 20 chains, shift clean (`make scan-sim`, `make check-scan-chains`) | `make scan-sim`, `make check-scan-chains` in the release build |
+| Top clock latency at SS, sign-off | at most 550 ps | 774.7 ps | 0.473 ns (run 78); top registers at 464.8 ps mean in the clock report on the final top (budget 490) | sign-off `clock_latency_ns`, `make clock-report` (record 019) |
+| Top clock | skew at most 80 ps, gated branches within 25 ps | skew 43.2 ps, worst gated branch +16.9 ps at SS, +13.5 ps at FF | skew 46.5 ps, worst gated branch -20.0 ps at SS; the partitions' pins at 211.9 to 215.1 ps miss the trunk's 210 ps budget (clock report on the final top) | `make clock-report` in the release build (record 017) |
+| Flat timing, both levels | no negative slack | passes in func, shift and mbist at SS and FF: setup +6.1 ps at SS (inside a partition), hold +5.4 ps at FF | passes in func, shift and mbist at SS and FF: setup +14.2 ps at SS, hold +5.5 ps at FF (`make flat-timing`) | `make flat-timing` in the release build (record 017) |
+| Partitions' registers against the top's | within 25 ps | +2.0 to +15.1 ps at SS, +3.1 to +16.6 ps at FF | +14.3 to +18.0 ps at SS, +18.1 to +21.4 ps at FF (`make clock-report`) | `make clock-report` in the release build (record 017) |
+| Hold buffers | a few percent of cells | after global routing, partition 2,608 (5.2%), top 3,465 (13.9%), and 235 more at the top's hold stage; runs 29 and 31 had 15% and 29% | partition 1,104 of 48,028 (2.3%); top 942 of 22,029 (4.3%) on the final databases (`scripts/hold_buffers.tcl`) | `scripts/hold_buffers.tcl`, records 015 and 016 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make handoff` built all in the release build; the six SDCs stand alone | `make handoff` built all, the six SDCs stand alone | records 016, 017 |
 
 The release 1.0 figures come from the release build of commit ff286c1 (record 017): the release sign-off runs 50 and 51, and the project checks, netlist simulations, flat timing and clock report that `make signoff` ran in the same build folder. Its stages gave the same databases as the builds of records 015 (partition) and 016 (top). Runs are listed in [runs/](runs/README.rst). The SRAM has a typical timing view only, so every timing figure that involves a bank is an estimate. In the release build, `make scan-sim bist-gate reset-x` passed (20 chains and 36,957 flops shift clean; BIST done 2,645 core cycles after the start write, with the controller's own count, read over APB, at 2,618, and the stuck bit reported on `u_part_ne` bank 2 alone; every control output known after reset), and `make -k checks` passed the floorplan, SLVT share, scan chain, macro slack and IR sum checks.
 
@@ -113,7 +113,9 @@ The sign-off tool refuses `--record` in a `--release` run, since a release compa
 
 ## Open items
 
-- Release 1.2 is not signed off at the top. Its build (record 022, a new, empty build folder under `/var/cache`) signed off the partition (run 77) and was laying out the top when this was written; the top's release sign-off, `make signoff SIGNOFF_FLAGS=--release` with its flat timing, clock report, netlist simulations and hand-off, follows on the final top.
-- The top's mutants have not run on the repaired RTL: two attempts beside the build were stopped, since with the router's 17 GB they would have run the machine out of memory. CI runs them at every landing, and the top's release sign-off runs them too.
+- The top's clock trunk misses its plan budget: the partitions' `clk` pins arrive at 211.9 to 215.1 ps at SS on release 1.2's final top against 210 ps (release 1.1's candidate: 216.7 to 218.7 ps, with the clock slew stage's split; after global routing 192.6 to 195.0 ps). The top's registers (464.8 ps mean, budget 490), the pins' lead over them and the partitions' registers against the top's (+14.3 to +21.4 ps, plan 25) are within the plan, and the sign-off's `clock_latency_ns` is 0.473 against 0.550. `make clock-report` fails on these four checks, so `make signoff` ends with exit 1. Two remedies were built (the split at the clock slew stage, then a driver for each pair of pins at the trunk's build); what is left is routed delay on the trunk, which the budget, derived before routing, does not allow for.
+- Release 1.2 was not built by one `make signoff` run from a clean clone (record 022 lists the hand steps). Such a run of its final commit has not been made.
+- The top's control mutants pass at the bar, 14 of 20 (release 1.1's candidate: 16). Two of the six survivors are in the new fill request logic of `rop_fill_evict` (`state == SELECT` stuck at 0 and `state == IDLE` stuck at 1 in `request_due`), which no input sequence of the whole unit reaches: the request credit is always back before a miss leaves the drain, and no beat waits at a partition while a command runs. The tool could not prove them equivalent (the design is too large), and no test was added for them.
 - The BIST budget holds with 432 cycles to spare at an L2 read latency of 140 cycles and writes answered within 100 (specification, Memory BIST). Each further cycle of read latency costs 42 cycles, so the run exceeds 12,000 cycles above 150. A faster fill (two fill grants in flight) would take the R beats faster, but the released testbench's L2 model fails an arbiter that takes a beat of an ID within 4 edges of two quick ones, so that was not done.
-- Release 1.0's RTL, and so release 1.0 and release 1.1's candidate, carry the three BIST faults that record 022 repairs.
+- Margins at the top are thin: hold +5.5 ps at FF and the worst slew 318.3 ps against 320 ps.
+- Release 1.0's RTL, and so release 1.0 and release 1.1's candidate, carry the three BIST faults that release 1.2 repairs.
