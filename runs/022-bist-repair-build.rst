@@ -247,6 +247,9 @@ Hold buffers on the final databases (``scripts/hold_buffers.tcl``): the
 partition 1,104 of 48,028 standard cells (2.3%), the top 942 of 22,029
 (4.3%: 396 scan hop, 546 functional).
 
+The verdict lines of runs 77 and 78, flat timing and the clock report are
+in ``runs/022-signoff-excerpt.txt``.
+
 What was not run
 ----------------
 
