@@ -138,21 +138,21 @@ handoff`` writes the top's figures at every corner
    * - ``clk`` of ``rop_top``
      - South edge, (126.40, 0), M5
      - 1.0 GHz
-     - 461.3 ps mean, 435.6 to 509.8 ps over its registers; 348.0 ps at TT,
-       282.3 ps at FF
+     - 464.8 ps mean, 443.6 to 490.2 ps over its registers; 351.3 ps at TT,
+       285.6 ps at FF
    * - ``pclk`` of ``rop_top``
      - West edge, (0, 9.52), M4
      - 100 MHz
-     - 90.2 ps mean, 88.5 to 92.0 ps over its registers; 69.3 ps at TT,
-       57.5 ps at FF
+     - 90.0 ps mean, 86.4 to 93.9 ps over its registers; 69.1 ps at TT,
+       57.2 ps at FF
    * - ``clk`` of ``rop_part``
      - West edge in R0, (0.048, 2.076), M4, the south end
      - 1.0 GHz
-     - 275.7 ps mean (its slow view); the partition's own sign-off reads
-       314.1 ps with its late derate
+     - 283.7 ps mean (its slow view); the partition's own sign-off reads
+       321.3 ps with its late derate
 
-These figures are release 1.1's, from its release build (commit 93a6635,
-runs/021): the means at each corner are the hand-off's
+These figures are release 1.2's, from its build (runs 77 and 78,
+runs/022): the means at each corner are the hand-off's
 ``rop_top_CORNER.latency`` and ``rop_part_slow.latency``, and the spread
 over the top's registers is the clock report's on the final top at SS.
 Release 1.0's were 711.9 ps (``clk``) and 88.2 ps (``pclk``) at the top and
@@ -354,15 +354,14 @@ last write to that line.
 Power, IR drop and bumps
 ------------------------
 
-The figures below come from release 1.1's candidate build (commit 93a6635,
-``runs/021-release-11-top.rst``): the partition's release sign-off run 74
-and the top's release sign-off run 75, which failed on slew at the fast
-corner alone, so they are not yet signed-off figures. Power is the
+The figures below come from release 1.2's build
+(``runs/022-bist-repair-build.rst``): the partition's release sign-off run
+77 and the top's run 78, both passed. Power is the
 sign-off figure on the bench's sustained workload at 1.0 GHz, with each
 SRAM macro taken at 1.5 mW. The static drop limit of 2% per rail is shared
 as 0.5% inside each partition and 1.5% at the top, because the drops of the
 two levels add. The top's ir run draws each partition's own measured power,
-29.98 mW, on its instance.
+30.28 mW, on its instance.
 
 .. list-table::
    :header-rows: 1
@@ -375,25 +374,25 @@ two levels add. The top's ir run draws each partition's own measured power,
      - Share
      - Run
    * - ``rop_part``, each of 4
-     - 29.98 mW
-     - 0.428%
+     - 30.28 mW
+     - 0.427%
      - 0.390%
      - 0.5%
-     - 74
+     - 77
    * - ``rop_top``, with the partitions
-     - 126.65 mW
-     - 0.952%
-     - 0.793%
+     - 128.03 mW
+     - 0.962%
+     - 0.801%
      - 1.5%
-     - 75
+     - 78
    * - Both levels added
      -
-     - 1.380%
-     - 1.183%
+     - 1.389%
+     - 1.191%
      - 2%
      - ``make check-ir``
 
-The top's own cells draw 6.72 mW of the 126.65 mW. Release 1.0 read
+The top's own cells draw 6.92 mW of the 128.03 mW. Release 1.0 read
 30.2 mW and 0.43% in the partition, and 129.4 mW, 0.961% and 0.799% at the
 top (runs 50 and 51). The worst points are at the supply pins of
 ``u_part_sw`` (VDD) and ``u_part_se`` (VSS), where each partition's current
@@ -523,13 +522,11 @@ insertion delay of the clock pin.
 Known limitations
 -----------------
 
-- Release 1.1 is not signed off: its candidate (commit 93a6635) passed the
-  partition's release sign-off (run 74) and failed the top's on slew at FF
-  alone (run 75: 16 scan-enable pins of the frag FIFO at up to 331.6 ps
-  against 320 ps). The hand-off views of this note's clock and power
-  figures come from that candidate; with the fix the top is built again
-  from its hold stage's database (the slew ECO before the clock slew
-  stage changes), so the top's figures will move.
+- Release 1.2's release sign-offs pass at both levels (runs 77 and 78),
+  but its clock report misses the trunk's plan budget (the partitions'
+  ``clk`` pins at 211.9 to 215.1 ps at SS against 210 ps), and its build
+  was not one ``make signoff`` run (runs/022). This note's clock and power
+  figures come from that build.
 - Both levels are signed off in release 1.0 (commit
   ff286c126aba6b1d1b7d02badff387660cdbcfbf): from a clean checkout of that commit, ``make signoff`` rebuilt
   the final databases of partition run 39 and top run 46, and both release
