@@ -4,7 +4,9 @@
 // other's signal in the same cycle. An evict line enters the hazard table with
 // its first transfer and leaves at its B response, and no read address goes
 // out for a tile in the table. Read data reaches the partitions on the shared
-// fill bus, one beat per fill credit.
+// fill bus, one beat per fill credit. A read goes out only if its partition
+// already holds a fill credit or the one-line hold buffer is free for it, so
+// every read's beats are taken whatever the write channels do.
 module rop_axi_arbiter
   import rop_pkg::*;
 (
@@ -201,7 +203,25 @@ module rop_axi_arbiter
   logic [3:0][1:0] r_beat;
   logic [3:0] fill_ready_q;
   logic [3:0][1:0] fill_credit;
+  logic [3:0] fill_granted;
   logic fill_clk;
+
+  // read hold buffer
+  logic [3:0] read_allowed;
+  logic hold_active;
+  logic [1:0] hold_id;
+  logic hold_reserve;
+  logic hold_match;
+  logic hold_push;
+  logic hold_pop;
+  logic hold_leave;
+  logic [1:0] hold_write;
+  logic [1:0] hold_read;
+  logic [2:0] hold_count;
+  logic [1:0] hold_sent;
+  logic [AXI_DATA_W-1:0] hold_entries [4];
+  logic [AXI_DATA_W-1:0] hold_head;
+  logic r_direct;
 
   // constant burst shape
   assign axi_awlen = 8'd3;
@@ -496,8 +516,12 @@ module rop_axi_arbiter
   end
 
   // One read and one write can be in the address pipeline or waiting at
-  // the port, and the two take turns when both have one ready.
-  assign read_candidates = request_pending & request_clear;
+  // the port, and the two take turns when both have one ready. A partition
+  // that already holds a fill credit has read out its victim and takes its
+  // beats at once. Any other read must reserve the hold buffer, because its
+  // partition takes beats only once the victim's W beats have moved.
+  assign read_allowed = fill_granted | {4{!hold_active}};
+  assign read_candidates = request_pending & request_clear & read_allowed;
   assign read_pick = next_in_turn(read_candidates, read_last);
   assign read_admit = read_candidates != '0 && !read_busy && (prefer_read || !aw_pending || write_busy);
   assign write_admit = aw_pending && !write_busy && !read_admit;
@@ -662,9 +686,20 @@ module rop_axi_arbiter
 
   // Read data. RREADY is up at most every other cycle, because a beat may
   // still be arriving when the next one is decided. A fill credit is used in
-  // the cycle it arrives.
+  // the cycle it arrives. A beat of the reserved read goes straight on only
+  // while the hold buffer is empty, so its beats stay in order, and the
+  // buffer's head goes to the fill bus ahead of the R register.
+  for (genvar p = 0; p < 4; p++) begin : g_fill_granted
+    assign fill_granted[p] = fill_credit[p] != 2'd0 || fill_ready_q[p];
+  end
+
   assign r_holding = r_arrive || r_waiting;
-  assign r_move = r_holding && (fill_credit[r_id_q] != 2'd0 || fill_ready_q[r_id_q]);
+  assign hold_match = r_holding && hold_active && r_id_q == hold_id;
+  assign hold_pop = hold_count != 3'd0 && fill_granted[hold_id];
+  assign r_direct = r_holding && !hold_pop && fill_granted[r_id_q] && !(hold_match && hold_count != 3'd0);
+  assign hold_push = hold_match && !r_direct;
+  assign hold_leave = hold_pop || (hold_match && r_direct);
+  assign r_move = hold_push || r_direct;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -708,6 +743,56 @@ module rop_axi_arbiter
     assign r_beat[p] = beat;
   end
 
+  // hold buffer reservation, one read at a time
+  assign hold_reserve = read_admit && !fill_granted[read_pick];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_active <= 1'b0;
+      hold_write <= '0;
+      hold_read <= '0;
+      hold_count <= '0;
+      hold_sent <= '0;
+    end else begin
+      if (hold_reserve)
+        hold_active <= 1'b1;
+      else if (hold_leave && hold_sent == 2'd3)
+        hold_active <= 1'b0;
+      if (hold_push)
+        hold_write <= hold_write + 1'b1;
+      if (hold_pop)
+        hold_read <= hold_read + 1'b1;
+      if (hold_leave)
+        hold_sent <= hold_sent + 1'b1;
+      hold_count <= hold_count + 3'(hold_push) - 3'(hold_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hold_reserve)
+      hold_id <= read_pick;
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_hold
+    logic entry_clk;
+    logic [AXI_DATA_W-1:0] entry;
+
+    rop_clock_gate u_entry_gate (
+      .clk        (clk),
+      .enable     (hold_push && hold_write == 2'(i)),
+      .test_enable(scan_enable),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= r_data_q;
+    end
+
+    assign hold_entries[i] = entry;
+  end
+
+  assign hold_head = hold_entries[hold_read];
+
   // fill bus, one beat per credit
   for (genvar p = 0; p < 4; p++) begin : g_fill_credit
     logic [1:0] count;
@@ -716,7 +801,8 @@ module rop_axi_arbiter
       if (!rst_n)
         count <= '0;
       else
-        count <= count + 2'(fill_ready_q[p]) - 2'(r_move && r_id_q == 2'(p));
+        count <= count + 2'(fill_ready_q[p]) - 2'(hold_pop && hold_id == 2'(p))
+                 - 2'(r_direct && r_id_q == 2'(p));
     end
 
     assign fill_credit[p] = count;
@@ -728,19 +814,19 @@ module rop_axi_arbiter
       fill_valid <= '0;
     end else begin
       fill_ready_q <= fill_ready;
-      fill_valid <= {4{r_move}} & (4'd1 << r_id_q);
+      fill_valid <= ({4{hold_pop}} & (4'd1 << hold_id)) | ({4{r_direct}} & (4'd1 << r_id_q));
     end
   end
 
   rop_clock_gate u_fill_gate (
     .clk        (clk),
-    .enable     (r_move),
+    .enable     (hold_pop || r_direct),
     .test_enable(scan_enable),
     .gated_clk  (fill_clk)
   );
 
   always_ff @(posedge fill_clk) begin
-    fill_data <= r_data_q;
+    fill_data <= hold_pop ? hold_head : r_data_q;
   end
 
   // error responses and a misplaced RLAST
