@@ -1,4 +1,4 @@
-// Directed tests that look inside rop_top: hit latency and the tracker stall
+// Directed tests that look inside rop_top
 
 `timescale 1ns / 1ps
 
@@ -278,6 +278,101 @@ module rop_directed_tb;
     $display("FAIL %s", message);
   endfunction
 
+  string test_name = "latency";
+
+  // L2 write channels held while a read is open
+  localparam int R_TIMEOUT = 2_000;
+
+  bit write_hold = 1'b0;
+  int reads_open = 0;
+  int read_beats [4] = '{0, 0, 0, 0};
+  int r_quiet = 0;
+  longint rready_edge = 0;
+  int held_cycles = 0;
+  int victims_written [4] = '{0, 0, 0, 0};
+  logic writes_held;
+
+  // A read is open from ARVALID until its fourth R beat is taken. The hold
+  // is forced onto the memory's own ready flops, so the memory and the unit
+  // see the same handshakes. Once released, each flop keeps 0 until the
+  // memory's next edge.
+  assign writes_held = write_hold && (axi_arvalid || reads_open != 0);
+
+  always @(writes_held) begin
+    if (writes_held) begin
+      force u_memory.awready = 1'b0;
+      force u_memory.wready = 1'b0;
+    end else begin
+      release u_memory.awready;
+      release u_memory.wready;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (writes_held && (axi_awvalid && axi_awready || axi_wvalid && axi_wready))
+        fail($sformatf("write handshake at edge %0d with a read open", cycle));
+      if (axi_rready)
+        rready_edge = cycle;
+      if (axi_arvalid && axi_arready)
+        reads_open++;
+      if (axi_rvalid && axi_rready) begin
+        read_beats[axi_rid]++;
+        if (read_beats[axi_rid] == 4) begin
+          read_beats[axi_rid] = 0;
+          reads_open--;
+        end
+      end
+      if (writes_held && (axi_awvalid || axi_wvalid))
+        held_cycles++;
+      if (axi_awvalid && axi_awready)
+        victims_written[axi_awid]++;
+
+      // every open read must keep taking R beats
+      if (write_hold && reads_open != 0 && !(axi_rvalid && axi_rready))
+        r_quiet++;
+      else
+        r_quiet = 0;
+      if (r_quiet == R_TIMEOUT) begin
+        fail($sformatf("no R beat taken for %0d cycles with %0d reads open, RREADY last high at edge %0d, now %0d",
+                       R_TIMEOUT, reads_open, rready_edge, cycle));
+        $display("RVALID %b RID %0d AWVALID %b WVALID %b", axi_rvalid, axi_rid, axi_awvalid, axi_wvalid);
+        $fatal(1, "%s: %0d failures", test_name, failures);
+      end
+    end
+  end
+
+  // The L2 answers reads after 2 cycles and writes 1 cycle after the last W
+  // beat, and holds AWREADY and WREADY low while a read is open.
+  task automatic start_write_hold();
+    u_memory.fixed_read_latency = 2;
+    u_memory.fixed_write_latency = 1;
+    held_cycles = 0;
+    foreach (victims_written[p])
+      victims_written[p] = 0;
+    write_hold = 1'b1;
+  endtask
+
+  function automatic bit unit_idle();
+    return u_fragments.backlog() == 0 && u_kills.backlog() == 0 && dut.distributor_idle
+           && dut.ctl_idle == 4'hf && dut.hazard_empty && u_memory.idle();
+  endfunction
+
+  task automatic wait_idle(input string label, input int limit);
+    longint start;
+    int quiet;
+    start = cycle;
+    quiet = 0;
+    while (quiet < 100) begin
+      @(posedge clk);
+      quiet = unit_idle() ? quiet + 1 : 0;
+      if (cycle - start > longint'(limit)) begin
+        fail($sformatf("%s: not idle after %0d cycles", label, limit));
+        $fatal(1, "%s: %0d failures", test_name, failures);
+      end
+    end
+  endtask
+
   task automatic transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
                           output logic [31:0] read_data, output logic error);
     int ticket;
@@ -524,12 +619,119 @@ module rop_directed_tb;
     u_memory.fixed_write_latency = -1;
   endtask
 
-  initial begin
-    string test_name;
+  // A surface of 64-tile rows at its own base, through a surface command
+  task automatic new_surface(input int rows);
+    surface_t surface;
     logic [31:0] data;
     logic error;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "latency";
+    surface = make_surface();
+    surface.base = 40'h00_7000_0000;
+    surface.pitch = 64;
+    reference.surface = surface;
+    reference.add_region(surface, 64, rows);
+    transfer(1'b1, REG_SURF_BASE_LO, {surface.base[31:7], 7'd0}, data, error);
+    transfer(1'b1, REG_SURF_BASE_HI, {24'd0, surface.base[39:32]}, data, error);
+    transfer(1'b1, REG_SURF_PITCH, 32'd64, data, error);
+    transfer(1'b1, REG_TILE_MAP, 32'd0, data, error);
+    command(CMD_SURFACE);
+  endtask
+
+  // Both partitions 0 and 1 full of dirty lines, then a miss in each, a
+  // cycle apart, while the L2 holds its write channels during reads. Each
+  // miss evicts a dirty victim, and both fills must complete before the
+  // victims can be written.
+  task automatic test_write_hold();
+    int reads_before;
+    int writes_before;
+    longint accepted_before;
+    longint accepted_edge [2];
+    new_surface(3);
+
+    reads_before = u_memory.reads;
+    writes_before = u_memory.writes;
+    for (int ty = 0; ty < 2; ty++)
+      for (int tx = 0; tx < 64; tx++)
+        if (partition_of(reference.surface, tx, ty) < 2)
+          generator.send(tx * 8, ty * 4, 4'(generator.below(16)), 8'hFF, 8'hFF, 16'h0000);
+    wait_idle("64 lines of partitions 0 and 1", 20_000);
+    if (u_memory.reads - reads_before != 64 || u_memory.writes - writes_before != 0)
+      fail($sformatf("%0d reads and %0d writes for 64 new lines, expected 64 and 0", u_memory.reads - reads_before,
+                     u_memory.writes - writes_before));
+
+    start_write_hold();
+    reads_before = u_memory.reads;
+    writes_before = u_memory.writes;
+    u_fragments.paused = 1'b1;
+    generator.send(0, 8, 4'(generator.below(16)), 8'hFF, 8'hFF, 16'h0000);
+    generator.send(8, 8, 4'(generator.below(16)), 8'hFF, 8'hFF, 16'h0000);
+    repeat (4)
+      @(posedge clk);
+    accepted_before = fragments_accepted;
+    u_fragments.paused = 1'b0;
+    for (int k = 0; k < 2; k++) begin
+      while (fragments_accepted == accepted_before + k)
+        @(posedge clk);
+      accepted_edge[k] = cycle - 1;
+    end
+    if (accepted_edge[1] != accepted_edge[0] + 1)
+      fail($sformatf("beats taken at edges %0d and %0d, not in consecutive cycles", accepted_edge[0],
+                     accepted_edge[1]));
+
+    wait_idle("misses under the write hold", 5_000);
+    $display("reads %0d, writes %0d, write handshakes held back for %0d cycles", u_memory.reads - reads_before,
+             u_memory.writes - writes_before, held_cycles);
+    if (u_memory.reads - reads_before != 2 || u_memory.writes - writes_before != 2)
+      fail($sformatf("%0d reads and %0d writes for two misses onto dirty victims, expected 2 and 2",
+                     u_memory.reads - reads_before, u_memory.writes - writes_before));
+  endtask
+
+  // Runs of random beats over 64 x 16 tiles, fully or partly covered, under
+  // the same write hold. With 256 tiles per partition against 32 lines, most
+  // runs miss onto a dirty victim in every partition.
+  task automatic test_write_hold_random();
+    localparam int RUNS = 600;
+    int beats;
+    int reads_before;
+    new_surface(16);
+    start_write_hold();
+    reads_before = u_memory.reads;
+    beats = 0;
+    for (int run = 0; run < RUNS; run++) begin
+      int tx;
+      int ty;
+      int length;
+      int start;
+      tx = generator.below(64);
+      ty = generator.below(16);
+      length = 1 + generator.below(8);
+      start = generator.below(16);
+      for (int k = 0; k < length; k++) begin
+        int position;
+        logic [7:0] coverage [2];
+        position = (start + k) % 16;
+        foreach (coverage[i])
+          coverage[i] = generator.below(2) == 0 ? 8'hFF : 8'(generator.below(255) + 1);
+        generator.send(tx * 8 + 2 * (position % 4), ty * 4 + position / 4, 4'(generator.below(16)), coverage[0],
+                       coverage[1], 16'h0000);
+      end
+      beats += length;
+    end
+    wait_idle("random beats under the write hold", 100_000);
+    $display("%0d beats, %0d reads, victims written by partition %0d %0d %0d %0d", beats,
+             u_memory.reads - reads_before, victims_written[0], victims_written[1], victims_written[2],
+             victims_written[3]);
+    $display("write handshakes held back for %0d cycles", held_cycles);
+    foreach (victims_written[p])
+      if (victims_written[p] < 20)
+        fail($sformatf("partition %0d wrote %0d victims, the case needs at least 20", p, victims_written[p]));
+    if (held_cycles == 0)
+      fail("the L2 never held a write back");
+  endtask
+
+  initial begin
+    logic [31:0] data;
+    logic error;
+    void'($value$plusargs("test=%s", test_name));
     reference = new(u_memory.store);
     generator = new(64'd99, u_fragments.queue, u_kills.queue);
 
@@ -557,6 +759,8 @@ module rop_directed_tb;
       "tracker": test_tracker();
       "bist_fault": test_bist_fault();
       "bist_time": test_bist_time();
+      "write_hold": test_write_hold();
+      "write_hold_random": test_write_hold_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
