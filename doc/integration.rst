@@ -348,8 +348,10 @@ AXI port
 The port carries only the AXI4 signals the block uses. Lock, cache, protection
 and QoS are tied on the L2 side. The L2 must complete writes with one ID in
 order, accept W beats before their AW, and tolerate RREADY high at most every
-other cycle. The block itself never reads a line before the B response of its
-last write to that line.
+other cycle. It may hold AWREADY and WREADY low while a read is open, since
+the block takes every read's data without waiting on its writes. The block
+itself never reads a line before the B response of its last write to that
+line.
 
 Power, IR drop and bumps
 ------------------------

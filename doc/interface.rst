@@ -191,6 +191,9 @@ AXI master
    * - Read interleaving
      - R beats of different IDs may interleave. Beats of one ID must come in
        order
+   * - Reads against writes
+     - Every read's R beats are taken whatever the write channels do, so the
+       L2 may hold AWREADY and WREADY low while a read is open
    * - Errors
      - BRESP or RRESP other than OKAY, and RLAST on the wrong beat (on any
        beat but the fourth of an ID's burst, or missing from the fourth), set
@@ -377,9 +380,10 @@ Where requests meet
        first transfer is waiting. The 8 transfers of a line are never mixed
        with another line's
    * - Fill requests from several partitions at once
-     - Read addresses go out in round-robin order, taking turns with write
-       addresses when both are ready. A request for a line in the hazard
-       table waits for its B response
+     - Read addresses go out in round-robin order among the requests that
+       may go (the partition holds a fill grant, or the hold buffer is free),
+       taking turns with write addresses when both are ready. A request for
+       a line in the hazard table waits for its B response
    * - Flush, invalidate or surface under traffic
      - As in the command table. Fragments offered after ``frag_ready`` falls
        wait. Kill beats are still taken, so accepted fragments get theirs
@@ -635,8 +639,8 @@ would be lost in the partition's reset.
        request has been taken for a read address. The partition keeps at
        most one grant
      - One ``fill_req_valid`` cycle per miss, with the tile, sent only with a
-       grant held and at least one cycle after the last evict transfer of
-       the victim. Each request is one line of 4 fill beats
+       grant held, as soon as the miss is seen and before the victim's evict
+       transfers. Each request is one line of 4 fill beats
    * - Fill beats
      - The partition asks for beats one at a time. It pulses ``fill_ready``
        once and pulses it again only after that beat's ``fill_valid`` has
@@ -655,8 +659,17 @@ would be lost in the partition's reset.
 
 Each fill beat writes two words into every bank, so the partition takes at
 most one beat every 2 cycles, and the grant round trip makes the real rate
-lower. The arbiter paces ``axi_rready`` to match. It is high at most every
-other cycle and stays low while an R beat waits for a fill grant of its ID.
+lower. The partition grants fill beats only once its victim has been read
+out, and that waits on room in the evict FIFO, so on the L2 taking W beats.
+An L2 may hold its write channels while one of its reads is open (AMBA AXI
+protocol specification, Relationships between the channels), so the arbiter
+takes every read's data without waiting on a write. A read address goes out
+only for a partition that already holds a fill grant, or while the
+arbiter's hold buffer of one line is free, which that read then reserves.
+Beats of the reserved read wait in the buffer until their partition grants
+them. ``axi_rready`` is high at most every other cycle, and it stays low only
+while a beat of a partition that is already taking fill beats waits for that
+partition's next grant.
 
 Evict transfer ``k`` holds tile row ``k / 2``, pixels ``4 (k mod 2)`` to
 ``4 (k mod 2) + 3``, pixel ``i`` of the four in bits ``[32i + 31 : 32i]``

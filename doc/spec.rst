@@ -195,11 +195,15 @@ Evict
   response, and no read address is issued for a line in the table.
 
 Fill
-  The partition then requests the new line. The arbiter reads it as one INCR
-  burst of 4 beats and hands the beats over one per partition grant, and each
-  beat is written as two words into every bank. After the fourth beat the tag
-  is installed, the dirty mask cleared and the pipeline resumes with the beat
-  that missed.
+  The partition requests the new line as soon as the miss is seen, so the
+  L2's read runs beside the drain and the evict. The arbiter reads it as one
+  INCR burst of 4 beats and hands the beats over one per partition grant.
+  The partition grants beats once the victim has been read out, and each
+  beat is written as two words into every bank. Beats that arrive before
+  that wait in the arbiter's hold buffer of one line, which the read
+  reserved when its address went out, so the R channel never waits on a
+  write. After the fourth beat the tag is installed, the dirty mask cleared
+  and the pipeline resumes with the beat that missed.
 
 Flush
   The APB command closes the fragment port (``frag_ready`` low) and keeps the
@@ -492,9 +496,12 @@ The worst case is a cache whose 128 lines are all dirty and 42 waiting beats
 take) that all go to one partition, each to a new tile, so that each misses
 onto a dirty victim and the misses follow one another. A miss sends its fill
 request as soon as it is seen, so the L2's read runs beside the drain and the
-evict of the victim, and it costs the read latency ``L`` plus about 32
+evict of the victim, and it costs the read latency ``L`` plus about 34
 cycles: four R beats over 13 to 18 cycles, the refill, and the next beat's
-lookup and fill request. The flush then writes a line every 14 cycles, eight
+lookup and fill request. Against an R channel that waited for each fill
+grant, the first beat is taken one cycle later after its read address,
+because ``axi_rready`` now runs every other cycle without a pause, and the
+next request leaves one cycle later after the last beat, 2 cycles a miss. The flush then writes a line every 14 cycles, eight
 transfers plus the credit round trip at each change of line. The table gives
 the figures measured in ``tests/directed`` test bist_time with the L2
 answering each read after ``L`` = 140 cycles and each write 10 cycles after
@@ -508,8 +515,8 @@ its last W beat.
      - Cycles
      - Basis
    * - Drain, 42 misses onto dirty victims
-     - 7,224
-     - 42 x (L + 32)
+     - 7,308
+     - 42 x (L + 34)
    * - Flush of 128 dirty lines
      - 1,792
      - 128 x 14
@@ -517,15 +524,15 @@ its last W beat.
      - 2,560
      - 10 operations x 256 words
    * - Total measured
-     - 11,568
-     - Sum of the steps 11,576, which overlap by a few cycles
+     - 11,648
+     - Sum of the steps 11,660, which overlap by a few cycles
 
-Each cycle of read latency adds 42 cycles. The run measured 9,888 cycles at
-``L`` = 100, 11,988 at 150 and 12,072 at 151, and 11,763 at 140 with writes
+Each cycle of read latency adds about 42 cycles. The run measured 9,968
+cycles at ``L`` = 100 and 12,068 at 150, and 11,843 at 140 with writes
 answered after 100 cycles, so the budget holds while the L2 gives the first
 R beat within 140 cycles of AR and B within 100 cycles of the last W beat.
 
-Measured BIST_CYCLES were 3,924 in the bench's BIST run (``+test=bist``) and
+Measured BIST_CYCLES were 3,896 in the bench's BIST run (``+test=bist``) and
 4,583 in ``tests/top`` test bist, where every partition model holds all 32
 lines dirty and fragments keep arriving.
 
@@ -569,11 +576,12 @@ the RTL's registers and are the plan until synthesis.
 
 The blend therefore has about 2,100 flops to keep 7,600, and at most 2,500
 before the hard limit. Synthesis gave 7,653 scan flops for the partition and
-6,299 for the top's own logic (measured, partition and top placement runs).
-The partition is 53 flops over the plan and 347 under the hard limit. The top's own registers come to about 6,350 ``clk`` and ``pclk``
-flops in the plan, the largest being the fragment FIFO (16 x 111), the arbiter's evict
-FIFO (8 x 133), its four evict port registers (4 x 156) and the two 256-bit
-data registers, so its chains hold about 1,590 each.
+7,382 for the top's own logic (measured, partition and top floorplan runs).
+The partition is 53 flops over the plan and 347 under the hard limit. The
+top's own registers are ``clk`` and ``pclk`` flops, the largest groups being
+the arbiter's read hold buffer (4 x 256), the fragment FIFO (16 x 111), the
+arbiter's evict FIFO (8 x 133), its four evict port registers (4 x 156) and
+its two 256-bit data registers, so its chains hold about 1,850 each.
 
 Outline. The partition is about 27,000 cells. Its 7,600 scan flops at
 0.36 um2 make 2,770 um2 and the other 19,400 cells about 1,530 um2, about
