@@ -9,7 +9,7 @@ MODEL_CC ?= cc
 MODEL_CFLAGS := -std=c11 -O2 -mcx16
 
 MODELS := rop_messages rop_pipeline rop_pipeline_two_slots
-MODEL_FAULTS := rop_messages_no_hazard rop_messages_long_link rop_pipeline_no_drain rop_pipeline_even_latency
+MODEL_FAULTS := rop_messages_no_hazard rop_messages_long_link rop_messages_no_hold_buffer rop_pipeline_no_drain rop_pipeline_even_latency
 
 .PHONY: model model-faults
 .PRECIOUS: $(MODEL_BUILD)/%.m $(MODEL_BUILD)/%.c
@@ -37,6 +37,7 @@ model-faults: $(addprefix $(MODEL_BUILD)/,$(MODEL_FAULTS))
 	@cd $(MODEL_BUILD) && for case in \
 	    "rop_messages_no_hazard:fill returns stale data" \
 	    "rop_messages_long_link:fill returns stale data" \
+	    "rop_messages_no_hold_buffer:deadlock" \
 	    "rop_pipeline_no_drain:victim has a blend in flight" \
 	    "rop_pipeline_even_latency:bank conflict"; do \
 	  name=$${case%%:*}; \
@@ -66,6 +67,9 @@ $(MODEL_BUILD)/rop_messages_no_hazard.m: $(MODEL_SOURCE)/rop_messages.m | $(MODE
 
 $(MODEL_BUILD)/rop_messages_long_link.m: $(MODEL_SOURCE)/rop_messages.m | $(MODEL_BUILD)
 	sed -e 's/^  LINK_DEPTH: .*;/  LINK_DEPTH: 2;/' $< > $@
+
+$(MODEL_BUILD)/rop_messages_no_hold_buffer.m: $(MODEL_SOURCE)/rop_messages.m | $(MODEL_BUILD)
+	sed -e 's/^  HOLD_BUFFER: .*;/  HOLD_BUFFER: false;/' $< > $@
 
 $(MODEL_BUILD)/rop_pipeline_no_drain.m: $(MODEL_SOURCE)/rop_pipeline.m | $(MODEL_BUILD)
 	sed -e 's/^  DRAIN_ON_MISS: .*;/  DRAIN_ON_MISS: false;/' $< > $@

@@ -7,6 +7,9 @@ const
   HAZARDS: 2;
   AXI_DEPTH: 2;
 
+  -- The evict FIFO holds eight transfers in the design, which is one line.
+  FIFO_LINES: 1;
+
   -- An evict is two transfers here and eight in the design. Fewer transfers
   -- than one evict may wait in the link, or a fill request sent after the
   -- evict can reach the arbiter before the evict's first transfer does.
@@ -17,6 +20,11 @@ const
   -- The fill request of a miss leaves as soon as the miss is seen, ahead of
   -- the evict of its victim, and the fill is taken once the evict is sent.
   REQUEST_AT_MISS: true;
+
+  -- A read is admitted for a partition in FILL, or else into the free hold
+  -- buffer, so that no R beat waits on a write. Without it a beat waits in
+  -- the R register for a partition whose evict waits on W.
+  HOLD_BUFFER: true;
 
 type
   part_t: 0..PARTS-1;
@@ -62,6 +70,21 @@ type
     line: line_t;
   end;
 
+  -- The beat in the R register stands for the first beat of its line, and
+  -- the rest of the line waits at the L2 behind it.
+  read_beat_t: record
+    valid: boolean;
+    id: part_t;
+    data: bit_t;
+    line: line_t;
+  end;
+
+  hold_buffer_t: record
+    reserved: boolean;
+    id: part_t;
+    beat: fill_beat_t;
+  end;
+
   hazard_t: record
     id: part_t;
     line: line_t;
@@ -91,9 +114,9 @@ type
     entry: array [0..AXI_DEPTH-1] of address_t;
   end;
 
-  w_queue_t: record
-    count: 0..AXI_DEPTH;
-    entry: array [0..AXI_DEPTH-1] of bit_t;
+  fifo_t: record
+    count: 0..FIFO_LINES;
+    entry: array [0..FIFO_LINES-1] of bit_t;
   end;
 
   write_queue_t: record
@@ -105,14 +128,15 @@ var
   part: array [part_t] of part_state_t;
   evict_link: array [part_t] of evict_link_t;
   request_link: array [part_t] of fill_request_t;
-  fill_link: array [part_t] of fill_beat_t;
   arbiter: arbiter_t;
+  r_register: read_beat_t;
+  hold: hold_buffer_t;
   ar: array [part_t] of fill_request_t;
   r: array [part_t] of fill_beat_t;
   aw: aw_queue_t;
-  w: w_queue_t;
+  fifo: fifo_t;
   l2_writes: write_queue_t;
-  b: array [part_t] of 0..HAZARDS;
+  l2_holds_writes: boolean;
   memory: array [line_t] of bit_t;
   latest: array [line_t] of bit_t;
 
@@ -131,20 +155,43 @@ begin
   return false;
 end;
 
+-- A partition in FILL grants its fill beats and takes them after local
+-- delays only, so the grant is seen and the beat taken at once.
+function granted(p: part_t): boolean;
+begin
+  return part[p].phase = WAIT;
+end;
+
+function read_open(): boolean;
+begin
+  if r_register.valid then
+    return true;
+  endif;
+  for p: part_t do
+    if r[p].valid then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
 function quiet(): boolean;
 begin
   for p: part_t do
     if part[p].phase != RUN | (part[p].valid & part[p].dirty) then
       return false;
     endif;
-    if evict_link[p].count > 0 | request_link[p].valid | fill_link[p].valid then
+    if evict_link[p].count > 0 | request_link[p].valid then
       return false;
     endif;
-    if ar[p].valid | r[p].valid | b[p] > 0 | arbiter.filling[p] then
+    if ar[p].valid | r[p].valid | arbiter.filling[p] then
       return false;
     endif;
   endfor;
-  return !arbiter.open & arbiter.hazard_count = 0 & aw.count = 0 & w.count = 0 & l2_writes.count = 0;
+  if r_register.valid | hold.reserved then
+    return false;
+  endif;
+  return !arbiter.open & arbiter.hazard_count = 0 & aw.count = 0 & fifo.count = 0 & l2_writes.count = 0;
 end;
 
 procedure push_evict(p: part_t; line: line_t; last: boolean; data: bit_t);
@@ -168,17 +215,44 @@ begin
   undefine evict_link[p].entry[evict_link[p].count];
 end;
 
+-- The arbiter keeps BREADY high, so B is taken in the step that sends it.
+-- B carries only the ID, so it retires the oldest evict of that ID.
+procedure retire_evict(p: part_t);
+begin
+  for i: 0..HAZARDS-1 do
+    if i < arbiter.hazard_count & arbiter.hazard[i].id = p then
+      for j: 0..HAZARDS-1 do
+        if j >= i & j + 1 < arbiter.hazard_count then
+          arbiter.hazard[j] := arbiter.hazard[j+1];
+        endif;
+      endfor;
+      arbiter.hazard_count := arbiter.hazard_count - 1;
+      undefine arbiter.hazard[arbiter.hazard_count];
+      return;
+    endif;
+  endfor;
+  error "B for an ID without an evict";
+end;
+
+procedure end_write_hold();
+begin
+  if !read_open() then
+    l2_holds_writes := false;
+  endif;
+end;
+
 startstate
 begin
   undefine part;
   undefine evict_link;
   undefine request_link;
-  undefine fill_link;
   undefine arbiter;
   undefine ar;
   undefine r;
+  undefine r_register;
+  undefine hold;
   undefine aw;
-  undefine w;
+  undefine fifo;
   undefine l2_writes;
   for p: part_t do
     part[p].phase := RUN;
@@ -187,17 +261,19 @@ begin
     part[p].requested := false;
     evict_link[p].count := 0;
     request_link[p].valid := false;
-    fill_link[p].valid := false;
     arbiter.filling[p] := false;
     ar[p].valid := false;
     r[p].valid := false;
-    b[p] := 0;
   endfor;
   arbiter.open := false;
   arbiter.hazard_count := 0;
+  r_register.valid := false;
+  hold.reserved := false;
+  hold.beat.valid := false;
   aw.count := 0;
-  w.count := 0;
+  fifo.count := 0;
   l2_writes.count := 0;
+  l2_holds_writes := false;
   for l: line_t do
     memory[l] := 0;
     latest[l] := 0;
@@ -205,6 +281,22 @@ begin
 end;
 
 -- Partition
+
+procedure take_fill(p: part_t; data: bit_t; line: line_t);
+begin
+  if !(part[p].requested & part[p].phase = WAIT) then
+    error "fill data while no fill is outstanding";
+  endif;
+  assert line = part[p].target "fill carries another line";
+  assert data = latest[part[p].target] "fill returns stale data";
+  part[p].valid := true;
+  part[p].line := part[p].target;
+  part[p].dirty := false;
+  part[p].data := data;
+  part[p].requested := false;
+  part[p].phase := RUN;
+  undefine part[p].target;
+end;
 
 ruleset p: part_t; value: bit_t do
   rule "blend into resident line"
@@ -221,16 +313,18 @@ ruleset p: part_t; k: 0..LINES_PER_PART-1 do
     part[p].phase = RUN & !(part[p].valid & part[p].line = p + PARTS * k)
   ==>
     part[p].target := p + PARTS * k;
+    if REQUEST_AT_MISS then
+      assert !request_link[p].valid "fill request link busy at a miss";
+      request_link[p].valid := true;
+      request_link[p].line := p + PARTS * k;
+      part[p].requested := true;
+    endif;
     if part[p].valid & part[p].dirty then
       part[p].victim := part[p].line;
       part[p].victim_data := part[p].data;
       part[p].phase := EVICT_FIRST;
-      if REQUEST_AT_MISS then
-        assert !request_link[p].valid "fill request link busy at a miss";
-        request_link[p].valid := true;
-        request_link[p].line := p + PARTS * k;
-        part[p].requested := true;
-      endif;
+    elsif REQUEST_AT_MISS then
+      part[p].phase := WAIT;
     else
       part[p].phase := REQUEST;
     endif;
@@ -283,26 +377,6 @@ ruleset p: part_t do
     part[p].requested := true;
     part[p].phase := WAIT;
   end;
-
-  rule "partition takes fill"
-    fill_link[p].valid & !(part[p].requested & part[p].phase != WAIT)
-  ==>
-    if part[p].phase != WAIT then
-      error "fill data while no fill is outstanding";
-    endif;
-    assert fill_link[p].line = part[p].target "fill carries another line";
-    assert fill_link[p].data = latest[part[p].target] "fill returns stale data";
-    part[p].valid := true;
-    part[p].line := part[p].target;
-    part[p].dirty := false;
-    part[p].data := fill_link[p].data;
-    part[p].requested := false;
-    part[p].phase := RUN;
-    undefine part[p].target;
-    fill_link[p].valid := false;
-    undefine fill_link[p].data;
-    undefine fill_link[p].line;
-  end;
 end;
 
 -- Arbiter
@@ -310,7 +384,7 @@ end;
 ruleset p: part_t do
   rule "arbiter takes first evict transfer"
     evict_link[p].count > 0 & !evict_link[p].entry[0].last & !arbiter.open
-    & arbiter.hazard_count < HAZARDS & aw.count < AXI_DEPTH
+    & arbiter.hazard_count < HAZARDS & aw.count < AXI_DEPTH & fifo.count < FIFO_LINES
   ==>
     arbiter.hazard[arbiter.hazard_count].id := p;
     arbiter.hazard[arbiter.hazard_count].line := evict_link[p].entry[0].line;
@@ -325,11 +399,11 @@ ruleset p: part_t do
 
   rule "arbiter takes last evict transfer"
     evict_link[p].count > 0 & evict_link[p].entry[0].last
-    & arbiter.open & arbiter.owner = p & w.count < AXI_DEPTH
+    & arbiter.open & arbiter.owner = p & fifo.count < FIFO_LINES
   ==>
-    assert aw.count > w.count "W beat without its address";
-    w.entry[w.count] := evict_link[p].entry[0].data;
-    w.count := w.count + 1;
+    assert aw.count > fifo.count "W beat without its address";
+    fifo.entry[fifo.count] := evict_link[p].entry[0].data;
+    fifo.count := fifo.count + 1;
     arbiter.open := false;
     undefine arbiter.owner;
     pop_evict(p);
@@ -346,7 +420,12 @@ ruleset p: part_t do
   rule "arbiter takes fill request"
     request_link[p].valid & !arbiter.filling[p] & !ar[p].valid
     & !(HOLD_FILL_ON_HAZARD & hazard(request_link[p].line))
+    & (!HOLD_BUFFER | granted(p) | !hold.reserved)
   ==>
+    if HOLD_BUFFER & !granted(p) then
+      hold.reserved := true;
+      hold.id := p;
+    endif;
     ar[p].valid := true;
     ar[p].line := request_link[p].line;
     arbiter.filling[p] := true;
@@ -360,38 +439,59 @@ ruleset p: part_t do
     error "second fill request from one partition";
   end;
 
+  -- RREADY is low for every ID while the R register holds a beat.
   rule "arbiter takes R"
-    r[p].valid & !fill_link[p].valid
+    r[p].valid & !r_register.valid
   ==>
     if !arbiter.filling[p] then
       error "R beat for an ID without a fill";
     endif;
-    fill_link[p] := r[p];
-    arbiter.filling[p] := false;
+    if granted(p) then
+      arbiter.filling[p] := false;
+      take_fill(p, r[p].data, r[p].line);
+      if HOLD_BUFFER & hold.reserved & hold.id = p then
+        undefine hold;
+        hold.reserved := false;
+        hold.beat.valid := false;
+      endif;
+    elsif HOLD_BUFFER & hold.reserved & hold.id = p then
+      if hold.beat.valid then
+        error "R beat for a full hold buffer";
+      endif;
+      hold.beat := r[p];
+    else
+      r_register.valid := true;
+      r_register.id := p;
+      r_register.data := r[p].data;
+      r_register.line := r[p].line;
+    endif;
     r[p].valid := false;
     undefine r[p].data;
     undefine r[p].line;
+    end_write_hold();
   end;
+end;
 
-  -- B carries only the ID, so it retires the oldest evict of that ID.
-  rule "arbiter takes B"
-    b[p] > 0
-  ==>
-    b[p] := b[p] - 1;
-    for i: 0..HAZARDS-1 do
-      if i < arbiter.hazard_count & arbiter.hazard[i].id = p then
-        for j: 0..HAZARDS-1 do
-          if j >= i & j + 1 < arbiter.hazard_count then
-            arbiter.hazard[j] := arbiter.hazard[j+1];
-          endif;
-        endfor;
-        arbiter.hazard_count := arbiter.hazard_count - 1;
-        undefine arbiter.hazard[arbiter.hazard_count];
-        return;
-      endif;
-    endfor;
-    error "B for an ID without an evict";
-  end;
+-- fill bus
+rule "arbiter sends R register beat"
+  r_register.valid & granted(r_register.id)
+==>
+  arbiter.filling[r_register.id] := false;
+  take_fill(r_register.id, r_register.data, r_register.line);
+  undefine r_register;
+  r_register.valid := false;
+  end_write_hold();
+end;
+
+-- The line's last beat leaves the buffer here, so the reservation ends.
+rule "arbiter sends held beat"
+  hold.beat.valid & granted(hold.id)
+==>
+  arbiter.filling[hold.id] := false;
+  take_fill(hold.id, hold.beat.data, hold.beat.line);
+  undefine hold;
+  hold.reserved := false;
+  hold.beat.valid := false;
 end;
 
 -- L2
@@ -408,25 +508,35 @@ ruleset p: part_t do
   end;
 end;
 
+-- AXI lets the L2 hold AW and W while one of its reads is open. Once it
+-- does, it takes no write until every read has closed.
+rule "L2 holds writes"
+  read_open() & fifo.count > 0 & !l2_holds_writes
+==>
+  l2_holds_writes := true;
+end;
+
 rule "L2 takes AW and W"
-  aw.count > 0 & w.count > 0 & l2_writes.count < AXI_DEPTH
+  aw.count > 0 & fifo.count > 0 & l2_writes.count < AXI_DEPTH & !l2_holds_writes
 ==>
   l2_writes.entry[l2_writes.count].id := aw.entry[0].id;
   l2_writes.entry[l2_writes.count].line := aw.entry[0].line;
-  l2_writes.entry[l2_writes.count].data := w.entry[0];
+  l2_writes.entry[l2_writes.count].data := fifo.entry[0];
   l2_writes.count := l2_writes.count + 1;
   for i: 0..AXI_DEPTH-1 do
     if i + 1 < aw.count then
       aw.entry[i] := aw.entry[i+1];
     endif;
-    if i + 1 < w.count then
-      w.entry[i] := w.entry[i+1];
+  endfor;
+  for i: 0..FIFO_LINES-1 do
+    if i + 1 < fifo.count then
+      fifo.entry[i] := fifo.entry[i+1];
     endif;
   endfor;
   aw.count := aw.count - 1;
-  w.count := w.count - 1;
+  fifo.count := fifo.count - 1;
   undefine aw.entry[aw.count];
-  undefine w.entry[w.count];
+  undefine fifo.entry[fifo.count];
 end;
 
 -- Writes of one ID complete in order, writes of different IDs in any order.
@@ -438,7 +548,7 @@ ruleset k: 0..AXI_DEPTH-1 do
       end
   ==>
     memory[l2_writes.entry[k].line] := l2_writes.entry[k].data;
-    b[l2_writes.entry[k].id] := b[l2_writes.entry[k].id] + 1;
+    retire_evict(l2_writes.entry[k].id);
     for j: 0..AXI_DEPTH-1 do
       if j >= k & j + 1 < l2_writes.count then
         l2_writes.entry[j] := l2_writes.entry[j+1];
@@ -455,10 +565,21 @@ invariant "line held by its own partition"
   forall p: part_t do
     (part[p].valid -> owner(part[p].line) = p)
     & (part[p].phase = REQUEST | part[p].phase = WAIT -> owner(part[p].target) = p)
-    & (fill_link[p].valid -> owner(fill_link[p].line) = p)
     & (r[p].valid -> owner(r[p].line) = p)
     & (ar[p].valid -> owner(ar[p].line) = p)
-  end;
+  end
+  & (r_register.valid -> owner(r_register.line) = r_register.id)
+  & (hold.beat.valid -> owner(hold.beat.line) = hold.id);
+
+-- Every open read is backed by a partition in FILL or by the hold buffer.
+-- Without the buffer this fails at once, so it is left out there and the
+-- checker has to reach the hang itself.
+invariant "no read waits on a write"
+  HOLD_BUFFER ->
+    (r_register.valid -> part[r_register.id].phase = WAIT)
+    & forall p: part_t do
+        ar[p].valid | r[p].valid -> part[p].phase = WAIT | hold.reserved & hold.id = p
+      end;
 
 invariant "evict tagged with its own partition"
   forall i: 0..HAZARDS-1 do
