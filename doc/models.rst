@@ -18,8 +18,9 @@ lines of memory per partition, so each partition misses, evicts and refills
 and both compete at the arbiter. A line holds one data bit. Every step is
 one message sent or taken, and a message that arrives in a state which does
 not expect it is an error (a fill beat with no fill outstanding, an R beat or
-B response for an ID with nothing outstanding, an evict transfer out of
-sequence, a second fill request from one partition).
+B response for an ID with nothing outstanding, an R beat for a full hold
+buffer, an evict transfer out of sequence, a second fill request from one
+partition).
 
 ======================  =====================================================
 Part                    Contents
@@ -27,20 +28,43 @@ Part                    Contents
 Partition               Blends into its resident line, misses and sends
                         the fill request with the miss, sends the victim's
                         evict as a first and a last transfer, flushes, and
-                        takes the fill once the evict is sent
-Links                   Evict link of one transfer, fill request link and
-                        fill link per partition
-Arbiter                 Hazard table of 2 entries, W burst lock, one fill
-                        per ID, R routed by ID, B retiring the oldest evict
-                        of its ID
-AXI and L2              AR and R per ID, AW and W queues of 2, an L2 write
+                        enters FILL and grants the fill once the evict is
+                        sent
+Links                   Evict link of one transfer and fill request link
+                        per partition
+Arbiter                 Hazard table of 2 entries, W burst lock, evict FIFO
+                        of one line, one fill per ID, one R register for
+                        all IDs, read hold buffer of one line, B retiring
+                        the oldest evict of its ID
+AXI and L2              AR and R per ID, an AW queue of 2, an L2 write
                         buffer of 2 that completes writes of one ID in order
-                        and of different IDs in any order
+                        and of different IDs in any order, and an L2 that
+                        may hold AW and W while a read is open
 ======================  =====================================================
 
-Every queue and channel may hold its message for any number of steps. A
-read is served from memory as it stands when the L2 takes the AR, and a
+Every queue and channel may hold its message for any number of steps,
+except two that never wait on anything. A partition grants fill beats only
+in FILL, so it takes a beat in the step that the arbiter sends it. The
+arbiter keeps BREADY high, so it takes B in the step that the L2 sends it.
+A read is served from memory as it stands when the L2 takes the AR, and a
 write reaches memory only when the L2 completes it and sends B.
+
+AXI lets the L2 hold its write channels while one of its reads is open,
+and expects the manager to take all read data without waiting on its
+other transactions (AMBA AXI protocol specification, "Relationships
+between the channels"). The model's L2 may therefore stop taking AW and W
+while a read is open and a write is waiting, and it then takes no write
+until every read has closed. A read is open from the AR handshake until
+its beat has left the R register. The beat in the R register stands for
+the first beat of its line, with the rest of the line still at the L2.
+
+The arbiter admits a read for a partition in FILL, or else only if the
+hold buffer is free, and the read then reserves the buffer. Beats of the
+reserved ID go into the buffer, and any other beat goes to its partition,
+which is in FILL. The reservation ends when the beat leaves the buffer for
+its partition. With ``HOLD_BUFFER`` set to false the arbiter has the old
+rules, where any beat waits in the R register for its partition's grant
+with RREADY low for every ID.
 
 Pipeline model
 --------------
@@ -103,7 +127,12 @@ Property                                Model               Checked as
 A line read from L2 is the latest       messages            Fill data equals the ghost value
                                                             when the partition takes it
 Each line held by its own partition     messages            Invariant on slots, requests,
-                                                            R beats and hazard entries
+                                                            R beats, the R register, the
+                                                            hold buffer and hazard entries
+No read waits on a write                messages            Invariant with the hold buffer on:
+                                                            every open read belongs to a
+                                                            partition in FILL or to the
+                                                            buffer's reservation
 Every write reaches memory              messages            Invariant: with all traffic gone,
                                                             memory equals the ghost values
 API order per pixel                     pipeline            Read data equals the value left by
@@ -116,16 +145,24 @@ One access per bank and cycle           pipeline            Assertion when a ban
 No deadlock                             both                Liveness: from every state the
                                                             traffic can drain (messages) and
                                                             the partition can go idle
-                                                            (pipeline)
+                                                            (pipeline). The checker also stops
+                                                            on a state with no rule enabled
 ======================================  ==================  ==================================
 
 What the models leave out
 -------------------------
 
-The models are cut to the smallest size at which requests collide. An
-early message model with links of two transfers and AXI queues of two
-needed 50.6 million states and 27 minutes, so the evict link was cut to one
-transfer. An early pipeline model with three lines, two slots and two banks
+The models are cut to the smallest size at which requests collide. An early
+message model with links of two transfers and AXI queues of two needed 50.6
+million states and 27 minutes, so the evict link was cut to one transfer.
+With the L2 that may hold writes, the message model first needed 11.9
+million states and 300 s. We then merged the fill beat and B into the steps
+that send them, as described above, and sent the fill request of a clean
+miss in the step of the miss. None of these steps can be refused. We also
+let the L2 start holding writes only when a write is waiting, because a hold
+has no effect before a write arrives. The merges drop only orderings of
+steps and no behaviour of the design, and the model now needs 5.1 million
+states. An early pipeline model with three lines, two slots and two banks
 was stopped after 15 minutes and 21.8 million states, so it runs in the two
 sizes above. The models leave out the following.
 
@@ -141,7 +178,14 @@ sizes above. The models leave out the following.
   bit, so WSTRB is not modelled.
 * Evicts of eight transfers and fills of four beats, with their pacing. The
   message model sends an evict as two transfers and a fill as one beat, and
-  the pipeline model moves a line in one cycle.
+  the pipeline model moves a line in one cycle. The hold buffer therefore
+  holds one beat, and the order of the buffer and the R register on the
+  fill bus, RREADY in every other cycle and the one grant at a time per
+  partition are not modelled.
+* W beats of part of a line. The evict FIFO holds one whole line, and the
+  L2 takes a line's AW and W in one step.
+* The delay of a fill grant. The arbiter sees a partition's grant as soon as
+  the partition is in FILL.
 * Invalidate, BIST and the surface command. Invalidate drops dirty data by
   definition, and the others are built from the same drain and flush.
 * Reset, AXI error responses and the APB side.
@@ -207,6 +251,17 @@ under ``tests/cases/models``.
      - Reads only in even cycles and L odd, with one register added after
        the bank mux when ``3 + BLEND_LATENCY`` is even
      - ``even_latency_bank_conflict.txt``
+   * - With an L2 that holds AW and W while a read is open, the beat of a
+       partition's fill waits in the R register for a grant. The partition
+       cannot enter FILL, because its evict waits for room in the evict
+       FIFO, which holds the W of an earlier evict or flush. The beat also
+       keeps RREADY low for the other partition's fill, which is granted,
+       and no rule is enabled (20 to 23 steps)
+     - A read hold buffer of one line. A read is admitted only for a
+       partition in FILL, or into the free buffer, which it reserves until
+       its last beat leaves the buffer. Beats of the reserved ID always go
+       into the buffer
+     - ``fill_behind_held_write.txt``
    * - The first full run of the pipeline model stopped on its own
        invariant. A flush clears the dirty mask when it reads a line, so the
        line is clean while its data is only in the evict buffer
@@ -215,14 +270,22 @@ under ``tests/cases/models``.
        line. The invariant allows for the evict buffer
      - ``flush_with_evict_held.txt``
 
-The no-hazard, long-link, no-drain and even-latency cases are the targets
-of ``make model-faults``. The last-transfer entry, the out-of-order L2 and
-the missing tracker match were edits of a scratch copy. The message model
-first carried a second guard that held a fill request while its line waited
-in the partition's own evict link. The checker found no case that needs it
-with a link shorter than one evict, so it was dropped. Two other stops were
-faults of the model itself (a read of an undefined queue slot and a B
-counter range too small for two evicts) and changed nothing in the design.
+The no-hazard, long-link, no-hold-buffer, no-drain and even-latency cases
+are the targets of ``make model-faults``. The last-transfer entry, the
+out-of-order L2 and the missing tracker match were edits of a scratch copy.
+Two more scratch edits showed that the buffer needs both of its other rules.
+Without the admission rule, a second read takes over the reservation and
+leaves the first one waiting on a write, which fails "no read waits on a
+write" (14 steps). With the reservation ended when the beat enters the
+buffer, a second partition reserves the buffer while the first line is still
+in it (16 steps). The step counts in the table are those of the runs that
+found each case, and they change with the order in which the two threads
+meet the error. The message model first carried a second guard that held a
+fill request while its line waited in the partition's own evict link. The
+checker found no case that needs it with a link shorter than one evict, so
+it was dropped. Two other stops were faults of the model itself (a read of
+an undefined queue slot and a B counter range too small for two evicts) and
+changed nothing in the design.
 
 Running the models
 ------------------
@@ -239,27 +302,27 @@ Run figures
 -----------
 
 These are from one run of ``make model`` and ``make model-faults`` with 2
-threads, beside other jobs on the machine. The times include the liveness
-proof, which takes more than half of each run. The message model's run is
-close to the 300 s limit.
+threads. The times include the liveness proof, which takes more than half
+of each run.
 
 ========================  ==========  ============  ================  ========
 Model                     States      Rules fired   Time              Memory
 ========================  ==========  ============  ================  ========
-rop_messages              11,639,377  50,412,660    274 s             758 MB
-rop_pipeline              125,364     372,534       7 s               10 MB
-rop_pipeline_two_slots    164,968     485,094       14 s              12 MB
+rop_messages              5,089,361   22,020,564    105 s             341 MB
+rop_pipeline              125,364     372,534       9 s               10 MB
+rop_pipeline_two_slots    164,968     485,094       15 s              12 MB
 ========================  ==========  ============  ================  ========
 
-Every fault copy reports its violation within one second, after between a
-hundred and a few tens of thousands of states. The count changes from run to
-run with the order in which the two threads meet the error.
+Every fault copy reports its violation within one second. Steps are the
+rules fired in the trace. The counts change from run to run with the order
+in which the two threads meet the error.
 
-===============================  ======================================
-Fault copy                       First violation
-===============================  ======================================
-rop_messages_no_hazard           fill returns stale data
-rop_messages_long_link           fill returns stale data
-rop_pipeline_no_drain            victim has a blend in flight
-rop_pipeline_even_latency        bank conflict
-===============================  ======================================
+===============================  ==============================  ======  ===========  =====
+Fault copy                       First violation                 States  Rules fired  Steps
+===============================  ==============================  ======  ===========  =====
+rop_messages_no_hazard           fill returns stale data         13,189  38,412       24
+rop_messages_long_link           fill returns stale data         2,444   5,677        17
+rop_messages_no_hold_buffer      deadlock                        8,505   23,615       20
+rop_pipeline_no_drain            victim has a blend in flight    225     368          10
+rop_pipeline_even_latency        bank conflict                   1,471   2,786        19
+===============================  ==============================  ======  ===========  =====
