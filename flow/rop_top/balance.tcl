@@ -12,13 +12,34 @@ source flow/lib/balance.tcl
 # about 120 ps ahead of the top's at SS. A partition's pin is a branch of
 # its own wherever it hangs, and its delay buffers stand at the pin rather
 # than at the partition's corner.
+# The foot's free registers hang from a root of their own (clk_regs_foot),
+# which is a branch like clk_regs.
 rename branch_root branch_root_registers
 proc branch_root {iterm clock} {
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock]} {
     return [$inst getName]/[[$iterm getMTerm] getName]
   }
-  return [branch_root_registers $iterm $clock]
+  set root [branch_root_registers $iterm $clock]
+  if {$root ne ""} {
+    return $root
+  }
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    if {[$net getName] eq "${clock}_regs_foot"} {
+      return [[[$net getFirstOutput] getInst] getName]/A
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
 }
 
 rename delay_pin delay_pin_registers

@@ -17,6 +17,19 @@ source flow/rop_top/trunk.tcl
 set ::trunk_other_clocks {pclk}
 set ::trunk_spacing 80.0
 set trunk_nets [build_trunk clk BUFx10_ASAP7_75t_L]
+
+# The spine's nets run at double width and spacing. At minimum width the
+# router took their vertical runs on M3 (36 ohm/um, against the 19 of M5
+# that the clock estimate assumes) beside signal wires, and the routed
+# trunk reached the partitions' pins about 20 ps later than after global
+# routing (record 022).
+create_ndr -name clk_trunk -width *2 -spacing *2
+foreach net [[ord::get_db_block] getNets] {
+  if {[regexp {^clk_(root_net|part_net|part_east_net|part_rep_net_[0-9]+)$} [$net getName]]} {
+    assign_ndr -ndr clk_trunk -net [$net getName]
+    utl::info FLW 266 "clock trunk: [$net getName] on rule clk_trunk"
+  }
+}
 clock_tree_synthesis -clk_nets [join $trunk_nets " "] -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -balance_levels

@@ -129,13 +129,31 @@ proc build_trunk {clock buffer_cell} {
   }
 
   # Roots for the tree builder, each at the middle of its sinks: the free
-  # registers (clk_regs), and the clock gates in two groups, south and north
-  # of the partitions' pins (clk_core_south, clk_core_north). The gates lie
+  # registers in the spine (clk_regs) and in the foot below the partitions
+  # (clk_regs_foot), and the clock gates in two groups, south and north of
+  # the partitions' pins (clk_core_south, clk_core_north). The gates lie
   # all along the spine, from the arbiter in the foot to the fragment FIFO
   # at the north port, and one root at their middle took the arbiter's
-  # clock up the spine and 150 um back down (run 58, runs/019). Each root
-  # hangs from the spine stage nearest to it (the port's root or a
-  # repeater), through repeaters of its own where that is far.
+  # clock up the spine and 150 um back down (run 58, runs/019). With one
+  # root for the free registers of both arms of the L, the tree builder
+  # put four buffers of the foot's leaves 120 to 150 um up the spine, 150
+  # ps of wire at FF (record 023). Each root hangs from the spine stage
+  # nearest to it (the port's root or a repeater), through repeaters of
+  # its own where that is far.
+  set foot_top 1e9
+  foreach iterm $parts {
+    set foot_top [expr {min($foot_top, [ord::dbu_to_microns [[[$iterm getInst] getBBox] yMin]])}]
+  }
+  set spine_free {}
+  set foot_free {}
+  foreach iterm $free {
+    lassign [trunk_location [list $iterm]] x y
+    if {$y < $foot_top} {
+      lappend foot_free $iterm
+    } else {
+      lappend spine_free $iterm
+    }
+  }
   set south {}
   set north {}
   foreach iterm $gates {
@@ -152,7 +170,10 @@ proc build_trunk {clock buffer_cell} {
     set f [expr {double($k) / ($count + 1)}]
     lappend feeds [list [expr {$port_x + ($parts_x - $port_x) * $f}] [expr {$port_y + ($parts_y - $port_y) * $f}]]
   }
-  set groups [list regs $free]
+  set groups [list regs $spine_free]
+  if {[llength $foot_free] > 0} {
+    lappend groups regs_foot $foot_free
+  }
   if {[llength $south] > 0} {
     lappend groups core_south $south
   }
