@@ -743,7 +743,10 @@ module rop_axi_arbiter
     assign r_beat[p] = beat;
   end
 
-  // hold buffer reservation, one read at a time
+  // Hold buffer reservation, one read at a time. It ends once the buffer is
+  // empty and the reserved partition holds a fill grant, since that
+  // partition then takes the rest of its beats without waiting on W, so the
+  // next partition's read can go out during this one's latency.
   assign hold_reserve = read_admit && !fill_granted[read_pick];
 
   always_ff @(posedge clk) begin
@@ -756,13 +759,15 @@ module rop_axi_arbiter
     end else begin
       if (hold_reserve)
         hold_active <= 1'b1;
-      else if (hold_leave && hold_sent == 2'd3)
+      else if ((hold_leave && hold_sent == 2'd3) || (hold_count == 3'd0 && fill_granted[hold_id]))
         hold_active <= 1'b0;
       if (hold_push)
         hold_write <= hold_write + 1'b1;
       if (hold_pop)
         hold_read <= hold_read + 1'b1;
-      if (hold_leave)
+      if (hold_reserve)
+        hold_sent <= '0;
+      else if (hold_leave)
         hold_sent <= hold_sent + 1'b1;
       hold_count <= hold_count + 3'(hold_push) - 3'(hold_pop);
     end

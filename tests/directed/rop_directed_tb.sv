@@ -342,6 +342,28 @@ module rop_directed_tb;
     end
   end
 
+  // An R beat may wait in the arbiter's R register only for a partition
+  // that is taking fill beats (FILL, state code 7), since any other
+  // partition's grant can depend on W beats.
+  localparam logic [2:0] FILL_STATE = 3'd7;
+  logic [3:0] part_filling;
+
+  assign part_filling = {dut.u_part_se.u_line.state == FILL_STATE, dut.u_part_sw.u_line.state == FILL_STATE,
+                         dut.u_part_ne.u_line.state == FILL_STATE, dut.u_part_nw.u_line.state == FILL_STATE};
+
+  always @(posedge clk) begin
+    if (rst_n && dut.u_arbiter.rst_n) begin
+      if (dut.u_arbiter.r_holding && !dut.u_arbiter.r_move && !part_filling[dut.u_arbiter.r_id_q])
+        fail($sformatf("R beat of partition %0d waits at edge %0d while that partition is not filling",
+                       dut.u_arbiter.r_id_q, cycle));
+      if (dut.u_arbiter.hold_push && dut.u_arbiter.hold_count == 3'd4 && !dut.u_arbiter.hold_pop)
+        fail($sformatf("hold buffer written while full at edge %0d", cycle));
+      for (int p = 0; p < 4; p++)
+        if (dut.u_arbiter.fill_credit[p] > 2'd1)
+          fail($sformatf("partition %0d holds %0d fill credits at edge %0d", p, dut.u_arbiter.fill_credit[p], cycle));
+    end
+  end
+
   // The L2 answers reads after 2 cycles and writes 1 cycle after the last W
   // beat, and holds AWREADY and WREADY low while a read is open.
   task automatic start_write_hold();
@@ -640,6 +662,78 @@ module rop_directed_tb;
   // cycle apart, while the L2 holds its write channels during reads. Each
   // miss evicts a dirty victim, and both fills must complete before the
   // victims can be written.
+  // BIST worst case with beats waiting in every partition: all 128 lines
+  // dirty, then new tiles in turn to partitions 1 to 3 and the rest to
+  // partition 0, until the unit stops taking beats (24 for each of 1 to 3,
+  // 42 for partition 0). Each miss finds a dirty victim.
+  task automatic test_bist_spread();
+    surface_t surface;
+    logic [31:0] data;
+    logic error;
+    int read_latency;
+    int write_latency;
+    int offered;
+    int quiet;
+    int next_tile [4];
+    longint accepted_before;
+    if (!$value$plusargs("bist_read_latency=%d", read_latency))
+      read_latency = 140;
+    if (!$value$plusargs("bist_write_latency=%d", write_latency))
+      write_latency = 10;
+    foreach (next_tile[p])
+      next_tile[p] = 0;
+    surface = make_surface();
+    surface.pitch = 64;
+    reference.surface = surface;
+    reference.add_region(surface, 64, 16);
+    transfer(1'b1, REG_SURF_PITCH, 32'd64, data, error);
+    command(CMD_SURFACE);
+
+    for (int ty = 0; ty < 8; ty++)
+      for (int tx = 0; tx < 16; tx++)
+        generator.send_full(tx * 8, ty * 4);
+    wait_quiet();
+    quiet = 0;
+    while (quiet < 100) begin
+      @(posedge clk);
+      quiet = (dut.ctl_idle == 4'hf && dut.distributor_idle) ? quiet + 1 : 0;
+    end
+
+    // rows 8 to 15 hold no line yet
+    u_memory.fixed_read_latency = read_latency;
+    u_memory.fixed_write_latency = write_latency;
+    accepted_before = fragments_accepted;
+    offered = 0;
+    for (int k = 0; k < 160; k++) begin
+      int p;
+      int tx;
+      int ty;
+      p = k < 96 ? k % 4 : 0;
+      do begin
+        ty = 8 + next_tile[p] / 64;
+        tx = next_tile[p] % 64;
+        next_tile[p]++;
+      end while (partition_of(surface, tx, ty) != p);
+      generator.send_full(tx * 8, ty * 4);
+      offered++;
+    end
+    quiet = 0;
+    while (quiet < 60) begin
+      @(posedge clk);
+      quiet = frag_ready ? 0 : quiet + 1;
+    end
+    $display("beats taken before the BIST start: %0d of %0d", fragments_accepted - accepted_before, offered);
+
+    command(CMD_BIST);
+    transfer(1'b0, REG_BIST_CYCLES, '0, data, error);
+    $display("FIGURE bist_cycles_spread %0d (L2 read latency %0d, write latency %0d)", data[15:0], read_latency,
+             write_latency);
+    if (data[15:0] >= BIST_BUDGET)
+      fail($sformatf("BIST_CYCLES %0d at a read latency of %0d, budget %0d", data[15:0], read_latency, BIST_BUDGET));
+    u_memory.fixed_read_latency = -1;
+    u_memory.fixed_write_latency = -1;
+  endtask
+
   task automatic test_write_hold();
     int reads_before;
     int writes_before;
@@ -759,6 +853,7 @@ module rop_directed_tb;
       "tracker": test_tracker();
       "bist_fault": test_bist_fault();
       "bist_time": test_bist_time();
+      "bist_spread": test_bist_spread();
       "write_hold": test_write_hold();
       "write_hold_random": test_write_hold_random();
       default: fail($sformatf("unknown test %s", test_name));

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Directed tests inside rop_top: hit latency, the tracker stall, a BIST fault, the BIST run's worst case,
+# Directed tests inside rop_top: hit latency, the tracker stall, a BIST fault, the BIST run's worst cases,
 # and fills while the L2 holds its write channels.
 # Exits non-zero when a test fails.
 
@@ -29,7 +29,7 @@ if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -
 fi
 
 failed=0
-for test in ${TESTS:-latency tracker bist_fault bist_time write_hold write_hold_random}; do
+for test in ${TESTS:-latency tracker bist_fault bist_time bist_spread write_hold write_hold_random}; do
   if "$build/obj/Vrop_directed_tb" +test=$test > "$build/$test.log" 2>&1; then
     echo "$test: pass"
   else
