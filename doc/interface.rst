@@ -667,9 +667,12 @@ takes every read's data without waiting on a write. A read address goes out
 only for a partition that already holds a fill grant, or while the
 arbiter's hold buffer of one line is free, which that read then reserves.
 Beats of the reserved read wait in the buffer until their partition grants
-them. ``axi_rready`` is high at most every other cycle, and it stays low only
-while a beat of a partition that is already taking fill beats waits for that
-partition's next grant.
+them. The reservation ends once the buffer is empty and the reserved
+partition holds a fill grant, or when the read's fourth beat leaves the
+buffer. ``axi_rready`` is high at most every other cycle. It stays low while
+a beat of a partition that is already taking fill beats waits for that
+partition's next grant, or for the fill bus, which the buffer's head takes
+first.
 
 Evict transfer ``k`` holds tile row ``k / 2``, pixels ``4 (k mod 2)`` to
 ``4 (k mod 2) + 3``, pixel ``i`` of the four in bits ``[32i + 31 : 32i]``

@@ -496,12 +496,9 @@ The worst case is a cache whose 128 lines are all dirty and 42 waiting beats
 take) that all go to one partition, each to a new tile, so that each misses
 onto a dirty victim and the misses follow one another. A miss sends its fill
 request as soon as it is seen, so the L2's read runs beside the drain and the
-evict of the victim, and it costs the read latency ``L`` plus about 34
+evict of the victim, and it costs the read latency ``L`` plus about 32
 cycles: four R beats over 13 to 18 cycles, the refill, and the next beat's
-lookup and fill request. Against an R channel that waited for each fill
-grant, the first beat is taken one cycle later after its read address,
-because ``axi_rready`` now runs every other cycle without a pause, and the
-next request leaves one cycle later after the last beat, 2 cycles a miss. The flush then writes a line every 14 cycles, eight
+lookup and fill request. The flush then writes a line every 14 cycles, eight
 transfers plus the credit round trip at each change of line. The table gives
 the figures measured in ``tests/directed`` test bist_time with the L2
 answering each read after ``L`` = 140 cycles and each write 10 cycles after
@@ -515,8 +512,8 @@ its last W beat.
      - Cycles
      - Basis
    * - Drain, 42 misses onto dirty victims
-     - 7,308
-     - 42 x (L + 34)
+     - 7,224
+     - 42 x (L + 32)
    * - Flush of 128 dirty lines
      - 1,792
      - 128 x 14
@@ -524,15 +521,29 @@ its last W beat.
      - 2,560
      - 10 operations x 256 words
    * - Total measured
-     - 11,648
-     - Sum of the steps 11,660, which overlap by a few cycles
+     - 11,568
+     - Sum of the steps 11,576, which overlap by a few cycles
 
-Each cycle of read latency adds about 42 cycles. The run measured 9,968
-cycles at ``L`` = 100 and 12,068 at 150, and 11,843 at 140 with writes
-answered after 100 cycles, so the budget holds while the L2 gives the first
-R beat within 140 cycles of AR and B within 100 cycles of the last W beat.
+Each cycle of read latency adds 42 cycles. The run measured 9,888 cycles at
+``L`` = 100, 11,988 at 150 and 12,072 at 151, and 11,763 at 140 with writes
+answered after 100 cycles.
 
-Measured BIST_CYCLES were 3,896 in the bench's BIST run (``+test=bist``) and
+Beats waiting in the other partitions as well add their misses to the L2's
+traffic but not to the longest chain. With 24 beats in each of partitions 1
+to 3 and 42 in partition 0, every one onto a dirty victim (test
+bist_spread), the run takes 11,718 cycles at ``L`` = 140, 11,913 with writes
+answered after 100 cycles, and 11,926 at ``L`` = 150. This relies on the hold
+buffer's reservation ending once its partition takes fill beats, so that
+another partition's read can go out during the first one's latency.
+
+The budget therefore holds while the L2 gives the first R beat within 140
+cycles of AR, B within 100 cycles of the last W beat, and takes W beats
+without waiting for its reads to finish. An L2 that holds its write
+channels while any read is open is served correctly but slowly, since each
+partition's victim then waits for the reads in flight: with beats waiting
+in all four partitions such an L2 gave 12,629 to 14,465 cycles.
+
+Measured BIST_CYCLES were 3,904 in the bench's BIST run (``+test=bist``) and
 4,583 in ``tests/top`` test bist, where every partition model holds all 32
 lines dirty and fragments keep arriving.
 

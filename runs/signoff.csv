@@ -1,11 +1,11 @@
 name,figure,value
-rop_part,bench_bist_cycles,3862
-rop_part,bench_cycles,16647
+rop_part,bench_bist_cycles,3904
+rop_part,bench_cycles,16617
 rop_part,bench_hit_pixels_per_kcycle,2000
 rop_part,bench_scanline_pixels_per_kcycle,2000
 rop_part,bench_share_pixels_per_kcycle,2000
-rop_part,bench_window_end_ns,12441
-rop_part,bench_window_start_ns,8346
+rop_part,bench_window_end_ns,12355
+rop_part,bench_window_start_ns,8260
 rop_part,cell_area_um2,7167.66
 rop_part,core_area_um2,15132.9
 rop_part,die_area_um2,15673.6
@@ -18,13 +18,13 @@ rop_part,setup_slack_ns,0.014212
 rop_part,synth_cells,45812
 rop_part,timed_endpoints,47370
 rop_part,wire_length_um,277461
-rop_top,bench_bist_cycles,3862
-rop_top,bench_cycles,16647
+rop_top,bench_bist_cycles,3904
+rop_top,bench_cycles,16617
 rop_top,bench_hit_pixels_per_kcycle,2000
 rop_top,bench_scanline_pixels_per_kcycle,2000
 rop_top,bench_share_pixels_per_kcycle,2000
-rop_top,bench_window_end_ns,12441
-rop_top,bench_window_start_ns,8346
+rop_top,bench_window_end_ns,12355
+rop_top,bench_window_start_ns,8260
 rop_top,cell_area_um2,3943.66
 rop_top,core_area_um2,79352.1
 rop_top,die_area_um2,80582.4
