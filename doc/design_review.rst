@@ -306,6 +306,57 @@ are the reviewer's, worked from the kit's libraries.
      - ``FLW-0232`` in the top's clock stage
        log, ``make check-floorplan-top``
 
+Read hold buffer review
+-----------------------
+
+The arbiter's read hold buffer, which lets the unit take every read's data
+while the L2 holds its write channels, was reviewed the same way by a
+reviewer who had no part in it and saw the requirements and the
+specification, then the RTL. Rows H1 to H3 are that review. Figures are
+from the reviewer's simulations of the whole unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - H1
+     - High
+     - All 128 lines dirty, then 24 waiting beats in each of partitions 1 to
+       3 and 42 in partition 0, each onto a dirty victim, with an L2 that
+       answers reads after 140 cycles and writes after 10 and never holds a
+       channel. One reservation lasted from its read address to its fourth
+       beat, and the other partitions' reads waited until their own victims
+       were out. BIST took 12,504 cycles (11,670 before the hold buffer).
+     - The reservation also ends once the buffer is empty and the reserved
+       partition holds a fill grant (commit 5389097). The case now takes
+       11,718 cycles.
+     - ``tests/directed`` bist_spread
+   * - H2
+     - Medium
+     - The same case with an L2 that holds AWREADY and WREADY while any read
+       is open took 17,627 to 18,707 cycles. The specification's budget
+       condition did not bound when W beats are taken, and the integration
+       notes allowed such an L2 while promising the budget.
+     - With the early end of the reservation the case takes 12,629 to
+       14,465 cycles. The budget's L2 condition now also says that the L2
+       takes W beats without waiting for its reads. Such an L2 is served
+       correctly, but the budget does not hold for it.
+     - Specification, Memory BIST; the figures are from the reviewer's
+       variant of bist_spread, which is not in the repository
+   * - H3
+     - Low
+     - The interface said RREADY stays low only while a beat waits for its
+       partition's next grant. It also stays low for one cycle when the
+       beat's partition holds a grant but the buffer's head takes the fill
+       bus.
+     - The interface now says so.
+     - Interface, Partition links
+
 A few checks of the architecture have no row of their own. The 24-cycle hit
 latency is measured by ``tests/directed`` latency (11 cycles). The arbiter's
 turn order and its error reporting are covered by ``tests/top`` tb_arbiter
