@@ -62,9 +62,13 @@ The arbiter admits a read for a partition in FILL, or else only if the
 hold buffer is free, and the read then reserves the buffer. Beats of the
 reserved ID go into the buffer, and any other beat goes to its partition,
 which is in FILL. The reservation ends when the beat leaves the buffer for
-its partition. With ``HOLD_BUFFER`` set to false the arbiter has the old
-rules, where any beat waits in the R register for its partition's grant
-with RREADY low for every ID.
+its partition. It also ends as soon as the buffer is empty and the reserved
+partition is in FILL, because that partition then takes the rest of its
+line without waiting on W, and the next partition's read can go out during
+this one's latency. The RTL clears the reservation a cycle after the grant,
+so the model ends it in a step of its own. With ``HOLD_BUFFER`` set to false
+the arbiter has the old rules, where any beat waits in the R register for
+its partition's grant with RREADY low for every ID.
 
 Pipeline model
 --------------
@@ -181,7 +185,9 @@ sizes above. The models leave out the following.
   the pipeline model moves a line in one cycle. The hold buffer therefore
   holds one beat, and the order of the buffer and the R register on the
   fill bus, RREADY in every other cycle and the one grant at a time per
-  partition are not modelled.
+  partition are not modelled. A reservation that ends at the fill grant
+  always ends before its beat arrives, so the model does not check the
+  order of a line's later beats against beats still in the buffer.
 * W beats of part of a line. The evict FIFO holds one whole line, and the
   L2 takes a line's AW and W in one step.
 * The delay of a fill grant. The arbiter sees a partition's grant as soon as
@@ -259,8 +265,9 @@ under ``tests/cases/models``.
        and no rule is enabled (20 to 23 steps)
      - A read hold buffer of one line. A read is admitted only for a
        partition in FILL, or into the free buffer, which it reserves until
-       its last beat leaves the buffer. Beats of the reserved ID always go
-       into the buffer
+       its last beat leaves the buffer, or until the buffer is empty and
+       its partition is in FILL. Beats of the reserved ID go into the
+       buffer unless it is empty and their partition is in FILL
      - ``fill_behind_held_write.txt``
    * - The first full run of the pipeline model stopped on its own
        invariant. A flush clears the dirty mask when it reads a line, so the
@@ -278,12 +285,16 @@ Without the admission rule, a second read takes over the reservation and
 leaves the first one waiting on a write, which fails "no read waits on a
 write" (14 steps). With the reservation ended when the beat enters the
 buffer, a second partition reserves the buffer while the first line is still
-in it (16 steps). The step counts in the table are those of the runs that
-found each case, and they change with the order in which the two threads
-meet the error. The message model first carried a second guard that held a
-fill request while its line waited in the partition's own evict link. The
-checker found no case that needs it with a link shorter than one evict, so
-it was dropped. Two other stops were faults of the model itself (a read of
+in it (16 steps). A third edit ended the reservation in FILL with the beat
+still in the buffer. The other partition then reserves the buffer, and the
+buffer's ID changes while the first line's beat is still inside, which
+fails "line held by its own partition" (20 steps). With that check taken
+out, the other partition's beat arrives at the full buffer (22 steps). The
+step counts in the table are those of the runs that found each case, and
+they change with the order in which the two threads meet the error. The
+message model first carried a second guard that held a fill request while
+its line waited in the partition's own evict link. The checker found no
+case that needs it with a link shorter than one evict, so it was dropped. Two other stops were faults of the model itself (a read of
 an undefined queue slot and a B counter range too small for two evicts) and
 changed nothing in the design.
 
@@ -303,12 +314,14 @@ Run figures
 
 These are from one run of ``make model`` and ``make model-faults`` with 2
 threads. The times include the liveness proof, which takes more than half
-of each run.
+of each run. Ending the reservation at the fill grant added rules fired but
+no state to the message model, because the state it leaves is the one of a
+read admitted after its partition entered FILL.
 
 ========================  ==========  ============  ================  ========
 Model                     States      Rules fired   Time              Memory
 ========================  ==========  ============  ================  ========
-rop_messages              5,089,361   22,020,564    105 s             341 MB
+rop_messages              5,089,361   22,454,420    112 s             341 MB
 rop_pipeline              125,364     372,534       9 s               10 MB
 rop_pipeline_two_slots    164,968     485,094       15 s              12 MB
 ========================  ==========  ============  ================  ========
@@ -320,9 +333,9 @@ in which the two threads meet the error.
 ===============================  ==============================  ======  ===========  =====
 Fault copy                       First violation                 States  Rules fired  Steps
 ===============================  ==============================  ======  ===========  =====
-rop_messages_no_hazard           fill returns stale data         13,189  38,412       24
-rop_messages_long_link           fill returns stale data         2,444   5,677        17
-rop_messages_no_hold_buffer      deadlock                        8,505   23,615       20
-rop_pipeline_no_drain            victim has a blend in flight    225     368          10
-rop_pipeline_even_latency        bank conflict                   1,471   2,786        19
+rop_messages_no_hazard           fill returns stale data         4,938   12,794       17
+rop_messages_long_link           fill returns stale data         4,574   11,741       16
+rop_messages_no_hold_buffer      deadlock                        6,796   19,159       23
+rop_pipeline_no_drain            victim has a blend in flight    168     310          10
+rop_pipeline_even_latency        bank conflict                   2,336   4,333        19
 ===============================  ==============================  ======  ===========  =====

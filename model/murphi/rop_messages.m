@@ -494,6 +494,17 @@ rule "arbiter sends held beat"
   hold.beat.valid := false;
 end;
 
+-- A reserved partition in FILL takes the rest of its line without waiting
+-- on W, so the reservation ends once the buffer is empty. It is a step of
+-- its own because the RTL clears it a cycle after the grant.
+rule "reservation ends with a fill grant"
+  hold.reserved & !hold.beat.valid & granted(hold.id)
+==>
+  undefine hold;
+  hold.reserved := false;
+  hold.beat.valid := false;
+end;
+
 -- L2
 
 ruleset p: part_t do
