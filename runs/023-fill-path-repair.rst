@@ -49,29 +49,50 @@ fill beats. The message model got an L2 that holds writes while a read is
 open and the hold buffer, and without the buffer it reports a deadlock
 (``make model-faults``, case ``rop_messages_no_hold_buffer``).
 
-========================================  ==========  ==========
-Figure                                    Before      After
-========================================  ==========  ==========
-write_hold, write_hold_random             hang        pass
-BIST_CYCLES, L = 140, B after 10          11,568      11,648
-BIST_CYCLES, L = 140, B after 100         11,763      11,843
-BIST_CYCLES, L = 150                      11,988      12,068
-BIST_CYCLES, L = 100                      9,888       9,968
-BIST_CYCLES, L = 140, ``BLEND_SLICES`` 1  11,656      11,655
-Cycles a miss, L = 140                    172         174
-Bench run bist                            3,924       3,896
-Top scan flops                            6,346       7,382
-========================================  ==========  ==========
+The first version kept a reservation from its read address until its
+fourth beat left the buffer. A review of the change (rows H1 to H3 of the
+design review) found that with beats waiting in every partition the BIST
+run then took 12,504 cycles against an L2 that never holds a channel
+(11,670 before the hold buffer), because every other partition's read
+waited about 150 cycles for the buffer::
 
-A miss takes 2 cycles more than before. Traces of the arbiter in bist_time
-show the first R beat taken one cycle later after the read address, since
-RREADY now runs every other cycle without a pause, and the next fill
-request one cycle later after the last beat. The ``BLEND_SLICES`` = 1
-figure comes from a copy of the RTL with the package parameter changed,
-outside the repository. In the cold start of bist_time, where all four
-partitions miss at once, read addresses now go out 20 cycles apart instead
-of 14, because only one read at a time can hold the buffer and the others
-wait until their partition grants.
+    FIGURE bist_cycles_spread 12504 (L2 read latency 140, write latency 10)
+    FAIL BIST_CYCLES 12504 at a read latency of 140, budget 12000
+
+Commit 5389097 also ends the reservation once the buffer is empty and the
+reserved partition holds a fill grant, since that partition has read out
+its victim and takes the rest of its beats without waiting on W. The
+directed bench now checks in every test that an R beat waits in the
+arbiter only for a partition in FILL; on release 1.2's arbiter that check
+fires at once (``FAIL R beat of partition 0 waits at edge 844 while that
+partition is not filling``).
+
+=============================================  ==========  ==========  ==========
+Figure                                         Release     7a38281     5389097
+                                               1.2 RTL
+=============================================  ==========  ==========  ==========
+write_hold, write_hold_random                  hang        pass        pass
+bist_time, L = 140, B after 10                 11,568      11,648      11,568
+bist_time, L = 140, B after 100                11,763      11,843      11,763
+bist_time, L = 150                             11,988      12,068      11,988
+bist_time, L = 100                             9,888       9,968       9,888
+bist_spread, L = 140, B after 10               11,670      12,504      11,718
+bist_spread, L = 140, B after 100              11,865      12,699      11,913
+bist_spread, L = 150                           n/r         n/r         11,926
+Bench run bist (sign-off's bench)              3,924       3,862       3,904
+Top scan flops                                 6,346       7,382       7,382
+=============================================  ==========  ==========  ==========
+
+The release 1.2 and 7a38281 figures of bist_spread are the review's, from
+its copy of the test; the others were run here. With the early end, bist_time
+is cycle for cycle what it was before the hold buffer. With
+``BLEND_SLICES`` = 1 (a copy of the RTL with the package parameter
+changed, outside the repository) 7a38281 gave 11,655 cycles in bist_time;
+5389097 was not run at one slice. An L2 that holds its write channels while
+any read is open is served correctly but slowly: with beats in all four
+partitions the run took 12,629 to 14,465 cycles on 5389097 (the review's
+variant of bist_spread), so the budget's L2 condition now says that the L2
+takes W beats without waiting for its reads.
 
 Top mutants (run 82, ``--only mutants``)::
 

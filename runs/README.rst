@@ -93,6 +93,13 @@ Run  Level     Stage         WNS ps  TNS ps  Hold ps  Overflow  DRC     Area um2
 76   rop_top   global route  +12.8   0       +3.9     n/r       n/a     n/r       n/r     n/r    `022`_
 77   rop_part  sign-off      +14.2   0       +10.5    n/a       0       8,572     48,028  7,654  `022`_
 78   rop_top   sign-off      +35.7   0       +5.5     n/a       0       66,638    22,029  6,354  `022`_
+79   rop_top   global route  +3.5    0       +4.3     0         n/a     67,355    25,286  7,391  `023`_
+80   rop_top   global route  +16.2   0       +4.8     0         n/a     67,332    25,066  7,391  `023`_
+81   rop_top   global route  -4.9    -4.9    +5.0     0         n/a     67,323    24,988  7,391  `023`_
+82   rop_top   mutants only  n/a     n/a     n/a      n/a       n/a     n/a       n/a     n/a    `023`_
+83   rop_part  sign-off      +14.2   0       +10.5    n/a       0       8,572     48,028  7,654  `023`_
+84   rop_top   global route  +15.7   0       +4.7     0         n/a     67,312    24,975  7,391  `023`_
+85   rop_part  sign-off      +14.2   0       +10.5    n/a       0       8,572     48,028  7,654  `023`_
 ===  ========  ============  ======  ======  =======  ========  ======  ========  ======  =====  ======
 
 Run 3 used partition views written from the placed partition, runs 5, 6
@@ -169,6 +176,7 @@ top (runs/022; area is cells and macros).
 .. _020: 020-release-11-builds.rst
 .. _021: 021-release-11-top.rst
 .. _022: 022-bist-repair-build.rst
+.. _023: 023-fill-path-repair.rst
 
 ``layout.png`` shows runs 77 and 78 (release 1.2; earlier releases' pictures
 are in the file's history). It is drawn by
