@@ -18,12 +18,12 @@ set ::trunk_other_clocks {pclk}
 set ::trunk_spacing 80.0
 set trunk_nets [build_trunk clk BUFx10_ASAP7_75t_L]
 
-# The spine's nets run at double width and spacing. At minimum width the
-# router took their vertical runs on M3 (36 ohm/um, against the 19 of M5
-# that the clock estimate assumes) beside signal wires, and the routed
-# trunk reached the partitions' pins about 20 ps later than after global
-# routing (record 022).
-create_ndr -name clk_trunk -width *2 -spacing *2
+# The spine's nets run at double spacing. Beside signal wires at minimum
+# spacing the routed trunk reached the partitions' pins about 20 ps later
+# than after global routing (record 022). Double width as well left 27
+# Rect Only violations on M4 and M5 that the router did not clear
+# (record 023).
+create_ndr -name clk_trunk -spacing *2
 foreach net [[ord::get_db_block] getNets] {
   if {[regexp {^clk_(root_net|part_net|part_east_net|part_rep_net_[0-9]+)$} [$net getName]]} {
     assign_ndr -ndr clk_trunk -net [$net getName]
