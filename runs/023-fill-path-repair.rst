@@ -103,3 +103,38 @@ clock of hold buffer entry 2 inverted at its clock gate: the entry then
 loads at the falling edge, in the middle of a cycle in which
 ``r_data_q`` does not change, so no simulation at the RTL can tell it
 apart.
+
+The top's clock tree
+--------------------
+
+The first top build with the hold buffer (run 79) came out of the clock
+stage with hold at -141.5 ps at FF. The tree builder had built one H-tree
+for the free registers of both arms of the L, and four of its level-4
+buffers stood 120 to 150 um up the spine from their leaves in the foot::
+
+    clkbuf_4_1_0_clk_regs  at (111.0, 160.1), leaves at x 42 to 47, y 5 to 12
+    clkbuf_leaf_113_clk_regs/Y   149.9 ps at FF, fanout 9
+
+Moving every tree buffer to the middle of its loads after the tree was
+built (run 80) left 153.5 ps of skew among the free registers after global
+routing, so that was taken out again. Commit 19ae4a7 gives the free
+registers below the partitions a root of their own (``clk_regs_foot``),
+which the top's balancing treats as a branch like ``clk_regs``. After
+global routing the clock report then passed all 13 checks of the plan
+(run 81: clk skew 45.2 ps, free registers 36.3 ps, the partitions' pins at
+179.7 to 180.1 ps).
+
+The same commit put the trunk's nets (port root to the pair drivers) on a
+rule of double width and spacing, the third attempt at the trunk's budget
+of 210 ps, which release 1.2 missed by up to 5 ps after routing. In the
+build of commit 5389097's RTL (run 84) detailed routing then stalled on
+Rect Only violations of the wide wires on M4 and M5::
+
+    violation type: Rect Only  srcs: net:clk_part_rep_net_2  bbox = (115.5840, 170.1010) - (115.6080, 170.1280) on Layer M5
+    [INFO DRT-0199]   Number of violations = 27.
+
+27 were left after 11 iterations, all on the trunk's nets and the
+balancing buffers' nets that took the rule from them. The route was
+stopped, and commit 77de300 keeps double spacing only, as the tree
+builder's own root rule has, and the build began again from the clock
+stage.
