@@ -4,15 +4,21 @@ Fill path repair: reads taken whatever the writes do, and the top built again
 What was run
 ------------
 
-- On the RTL of commit 19fc390 (release 1.2's RTL) and on the repaired
-  RTL: ``tests/directed`` write_hold and write_hold_random (new), with the
-  released testbench's L2 model holding AWREADY and WREADY low while any
-  read is open, and bist_time at several L2 latencies.
+- On the RTL of commit 19fc390 (release 1.2's RTL), of commit 7a38281 (the
+  first version of the repair) and of commit 5389097: ``tests/directed``
+  write_hold, write_hold_random and bist_spread (new), with the released
+  testbench's L2 model holding AWREADY and WREADY low while any read is
+  open in the first two, and bist_time at several L2 latencies.
 - ``make test``, the 12 runs of the released testbench
-  (``tests/bench/run.sh``), ``make model`` and ``make model-faults`` on the
-  repaired RTL.
-- ``signoff run --only mutants`` on the top (run 82), and the top built
-  again from synthesis to GDS on the unchanged partition.
+  (``tests/bench/run.sh``, on 7a38281), ``make model`` and
+  ``make model-faults`` on the repaired RTL.
+- A review of the hold buffer by a reviewer with no part in it (rows H1 to
+  H3 of the design review), whose first finding led to commit 5389097.
+- ``signoff run --only mutants`` on the top (run 82 on 7a38281, run 87 on
+  5389097), ``--record --only bench`` on both levels, the partition's
+  release sign-off (run 83 on a8e4481, run 85 on 387a704), and the top
+  built again from synthesis on the unchanged partition (runs 79 to 81, 84
+  and 86).
 
 The hang
 --------
@@ -94,16 +100,6 @@ partitions the run took 12,629 to 14,465 cycles on 5389097 (the review's
 variant of bist_spread), so the budget's L2 condition now says that the L2
 takes W beats without waiting for its reads.
 
-Top mutants (run 82, ``--only mutants``)::
-
-    PASS  mutants      2 of 2 items passed, 920 s
-
-27 of 30 and 14 of 20 control mutants are caught. The new survivor is the
-clock of hold buffer entry 2 inverted at its clock gate: the entry then
-loads at the falling edge, in the middle of a cycle in which
-``r_data_q`` does not change, so no simulation at the RTL can tell it
-apart.
-
 The top's clock tree
 --------------------
 
@@ -138,3 +134,34 @@ balancing buffers' nets that took the rule from them. The route was
 stopped, and commit 77de300 keeps double spacing only, as the tree
 builder's own root rule has, and the build began again from the clock
 stage.
+
+In the build that followed (run 86) the partitions' pins sat at 194.1 to
+194.3 ps after global routing, as in release 1.2, since the estimate no
+longer counts the wider wire. Setup was +10.3 ps at SS and hold +0.9 ps at
+FF after global routing, and the clock report passed all 13 checks on
+placement estimates.
+
+Mutants and the partition's sign-off
+------------------------------------
+
+Both mutant runs of the top passed with the same survivors, 27 of 30 and
+14 of 20 control mutants caught (run 87)::
+
+    PASS  mutants      2 of 2 items passed, 1159 s
+
+The new survivor is the clock of hold buffer entry 2 inverted at its clock
+gate. The entry then loads at the falling edge, in the middle of a cycle in
+which ``r_data_q`` does not change, so no RTL simulation can tell it
+apart. The partition's RTL did not change, and its release sign-off passed
+on the repaired RTL with the bench's new figures (run 85)::
+
+    SIGNOFF PASS rop_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+What was not run
+----------------
+
+The top's build of the repaired RTL had not reached GDS when this record
+was written, so the top's release sign-off, the hand-off views, flat
+timing, the netlist simulations, the project checks and the clock report
+on a routed top were not run for it. ``make signoff`` was not run.
+``BLEND_SLICES`` = 1 was run on 7a38281 only.
