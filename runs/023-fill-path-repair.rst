@@ -93,8 +93,9 @@ The release 1.2 and 7a38281 figures of bist_spread are the review's, from
 its copy of the test; the others were run here. With the early end, bist_time
 is cycle for cycle what it was before the hold buffer. With
 ``BLEND_SLICES`` = 1 (a copy of the RTL with the package parameter
-changed, outside the repository) 7a38281 gave 11,655 cycles in bist_time;
-5389097 was not run at one slice. An L2 that holds its write channels while
+changed, outside the repository) 7a38281 gave 11,655 cycles in bist_time,
+and 5389097 gives 11,657 in bist_time and 11,820 in bist_spread, with
+write_hold and write_hold_random passing. An L2 that holds its write channels while
 any read is open is served correctly but slowly: with beats in all four
 partitions the run took 12,629 to 14,465 cycles on 5389097 (the review's
 variant of bist_spread), so the budget's L2 condition now says that the L2
@@ -164,4 +165,3 @@ The top's build of the repaired RTL had not reached GDS when this record
 was written, so the top's release sign-off, the hand-off views, flat
 timing, the netlist simulations, the project checks and the clock report
 on a routed top were not run for it. ``make signoff`` was not run.
-``BLEND_SLICES`` = 1 was run on 7a38281 only.

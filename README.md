@@ -115,7 +115,7 @@ The sign-off tool refuses `--record` in a `--release` run, since a release compa
 
 ## Open items
 
-- The top is not yet laid out and signed off for the repaired RTL. Its build from commit 77de300's flow passed global routing (run 86: setup +10.3 ps at SS, hold +0.9 ps at FF, no overflow, all 13 checks of the clock plan on placement estimates) and was in STAGE_PLACEHOLDER when this was written. Still to run: the rest of `make final-top`, then the steps of `make signoff` after the partition's (`scripts/signoff_all.sh`: hand-off, the top's record and release sign-off, the project checks, flat timing, the netlist simulations and the clock report). Until then the only top layout signed off is release 1.2's, whose RTL hangs with an L2 that holds its write channels while a read is open.
+- The top is not yet laid out and signed off for the repaired RTL. Its build from commit 77de300's flow passed global routing (run 86: setup +10.3 ps at SS, hold +0.9 ps at FF, no overflow, all 13 checks of the clock plan on placement estimates) and was in detailed routing when this was written. Still to run: the rest of `make final-top`, then the steps of `make signoff` after the partition's (`scripts/signoff_all.sh`: hand-off, the top's record and release sign-off, the project checks, flat timing, the netlist simulations and the clock report). Until then the only top layout signed off is release 1.2's, whose RTL hangs with an L2 that holds its write channels while a read is open.
 - Reads of partitions that miss together now go out one at a time until each partition takes fill beats, since only one read can hold the hold buffer. Hit throughput is unchanged (2,000 pixels per 1,000 cycles), but the bench's workload reaches its measuring window later (8,260 ns against 8,082 ns on release 1.2's RTL), and in the cold start of bist_time read addresses went out 20 cycles apart instead of 14 (measured on commit 7a38281).
 - One new top mutant survives: the clock of hold buffer entry 2 inverted at its clock gate. The entry then loads at the falling edge of a cycle in which its data does not change, which no RTL simulation can tell apart.
 - In a review's scratch build of `tests/directed`, the released testbench's L2 model did not randomize its stall knobs (`+ar_stall=50` never finished the surface command, and `+r_interleave` with `+r_gap=40` stopped sending R beats). The cause was not found, and the model is a locked file.
