@@ -140,7 +140,20 @@ In the build that followed (run 86) the partitions' pins sat at 194.1 to
 194.3 ps after global routing, as in release 1.2, since the estimate no
 longer counts the wider wire. Setup was +10.3 ps at SS and hold +0.9 ps at
 FF after global routing, and the clock report passed all 13 checks on
-placement estimates.
+placement estimates. Detailed routing then ended with 0 violations (run
+88), and the clock report on the routed top with the clock trim stage's
+extraction (``CLOCK_STAGE=5_route CLOCK_SPEF=build/rop_top/5_trim.spef``)
+puts the pins well inside the trunk's budget::
+
+    block u_part_ne  clk pin  183.7,  252.4 ahead of the top's registers
+    PASS u_part_ne clk pin arrival 183.7 ps, plan at most 210.0
+    PASS clocks rop_top SS: 0 of 13 checks outside the plan
+
+The pins arrive at 182.6 to 183.7 ps against 211.9 to 215.1 ps on release
+1.2's final top. The clock skew is 59.8 ps and the worst gated branch 19.1
+ps from the free registers. The later stages (hold, slew, clock slew, ECO)
+had not run on this build when this record was written, so the final
+figure is still to come.
 
 Mutants and the partition's sign-off
 ------------------------------------

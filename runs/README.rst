@@ -102,6 +102,7 @@ Run  Level     Stage         WNS ps  TNS ps  Hold ps  Overflow  DRC     Area um2
 85   rop_part  sign-off      +14.2   0       +10.5    n/a       0       8,572     48,028  7,654  `023`_
 86   rop_top   global route  +10.3   0       +0.9     0         n/a     67,316    25,018  7,391  `023`_
 87   rop_top   mutants only  n/a     n/a     n/a      n/a       n/a     n/a       n/a     n/a    `023`_
+88   rop_top   routed        n/r     n/r     n/r      0         0       67,316    25,018  7,391  `023`_
 ===  ========  ============  ======  ======  =======  ========  ======  ========  ======  =====  ======
 
 Run 3 used partition views written from the placed partition, runs 5, 6

@@ -115,11 +115,11 @@ The sign-off tool refuses `--record` in a `--release` run, since a release compa
 
 ## Open items
 
-- The top is not yet laid out and signed off for the repaired RTL. Its build from commit 77de300's flow passed global routing (run 86: setup +10.3 ps at SS, hold +0.9 ps at FF, no overflow, all 13 checks of the clock plan on placement estimates) and was in detailed routing when this was written. Still to run: the rest of `make final-top`, then the steps of `make signoff` after the partition's (`scripts/signoff_all.sh`: hand-off, the top's record and release sign-off, the project checks, flat timing, the netlist simulations and the clock report). Until then the only top layout signed off is release 1.2's, whose RTL hangs with an L2 that holds its write channels while a read is open.
+- The top is not yet laid out and signed off for the repaired RTL. Its build from commit 77de300's flow passed global routing (run 86: setup +10.3 ps at SS, hold +0.9 ps at FF, no overflow, all 13 checks of the clock plan on placement estimates) and was in its hold stage when this was written, after detailed routing had ended with 0 violations (run 88). On that routed top the clock report passes all 13 checks of the plan, with the partitions' `clk` pins at 182.6 to 183.7 ps against the trunk's budget of 210 ps (record 023). Still to run: the rest of `make final-top`, then the steps of `make signoff` after the partition's (`scripts/signoff_all.sh`: hand-off, the top's record and release sign-off, the project checks, flat timing, the netlist simulations and the clock report). Until then the only top layout signed off is release 1.2's, whose RTL hangs with an L2 that holds its write channels while a read is open.
 - Reads of partitions that miss together now go out one at a time until each partition takes fill beats, since only one read can hold the hold buffer. Hit throughput is unchanged (2,000 pixels per 1,000 cycles), but the bench's workload reaches its measuring window later (8,260 ns against 8,082 ns on release 1.2's RTL), and in the cold start of bist_time read addresses went out 20 cycles apart instead of 14 (measured on commit 7a38281).
 - One new top mutant survives: the clock of hold buffer entry 2 inverted at its clock gate. The entry then loads at the falling edge of a cycle in which its data does not change, which no RTL simulation can tell apart.
 - In a review's scratch build of `tests/directed`, the released testbench's L2 model did not randomize its stall knobs (`+ar_stall=50` never finished the surface command, and `+r_interleave` with `+r_gap=40` stopped sending R beats). The cause was not found, and the model is a locked file.
-- The top's clock trunk misses its plan budget: the partitions' `clk` pins arrive at 211.9 to 215.1 ps at SS on release 1.2's final top against 210 ps (release 1.1's candidate: 216.7 to 218.7 ps, with the clock slew stage's split; after global routing 192.6 to 195.0 ps). The top's registers (464.8 ps mean, budget 490), the pins' lead over them and the partitions' registers against the top's (+14.3 to +21.4 ps, plan 25) are within the plan, and the sign-off's `clock_latency_ns` is 0.473 against 0.550. `make clock-report` fails on these four checks, so `make signoff` ends with exit 1. Two remedies were built (the split at the clock slew stage, then a driver for each pair of pins at the trunk's build); what is left is routed delay on the trunk, which the budget, derived before routing, does not allow for.
+- On release 1.2's final top the clock trunk misses its plan budget: the partitions' `clk` pins arrive at 211.9 to 215.1 ps at SS against 210 ps (release 1.1's candidate: 216.7 to 218.7 ps, with the clock slew stage's split; after global routing 192.6 to 195.0 ps). The top's registers (464.8 ps mean, budget 490), the pins' lead over them and the partitions' registers against the top's (+14.3 to +21.4 ps, plan 25) are within the plan, and the sign-off's `clock_latency_ns` is 0.473 against 0.550. `make clock-report` fails on these four checks, so `make signoff` ends with exit 1. Two remedies were built (the split at the clock slew stage, then a driver for each pair of pins at the trunk's build). The third, in the top's build of the repaired RTL, gives the foot's free registers a clock root of their own and puts the trunk's nets at double spacing. On its routed top, before the hold stage, the pins arrive at 182.6 to 183.7 ps, and its final figure is still to be measured.
 - Release 1.2 was not built by one `make signoff` run from a clean clone (record 022 lists the hand steps). Such a run of its final commit has not been made.
 - The top's control mutants pass at the bar, 14 of 20 (release 1.1's candidate: 16). Two of the six survivors are in the new fill request logic of `rop_fill_evict` (`state == SELECT` stuck at 0 and `state == IDLE` stuck at 1 in `request_due`), which no input sequence of the whole unit reaches: the request credit is always back before a miss leaves the drain, and no beat waits at a partition while a command runs. The tool could not prove them equivalent (the design is too large), and no test was added for them.
 - The BIST budget holds with 237 cycles to spare at an L2 read latency of 140 cycles and writes answered within 100 (specification, Memory BIST; 87 with beats waiting in every partition, test bist_spread). Each further cycle of read latency costs 42 cycles, so the run exceeds 12,000 cycles above 150 (12,072 at 151). The budget also needs an L2 that takes W beats without waiting for its reads: one that holds its write channels while any read is open is served correctly, but the run then took 12,629 to 14,465 cycles with beats waiting in all four partitions. A faster fill (two fill grants in flight) would take the R beats faster. It was taken out in release 1.2 because the released testbench's L2 model then failed an arbiter that took a beat of an ID within 4 edges of two quick ones. The model no longer has that check, and the faster fill has not been tried again.
