@@ -447,10 +447,9 @@ b``. A tester without APB reads ``tst_bist_done`` and ``tst_bist_fail``, the
 copies of those two status bits on ``pclk``. If ``rst_n`` is asserted during
 the run, busy can read 0 with bist_done 0. The run then reported nothing,
 and the tester starts it again once STATUS bit 1 is clear. A run must end
-within 12,000 core cycles, which holds while the L2 gives the first R beat
-within 140 cycles of AR and B within 100 cycles of the last W beat
-(specification, section Memory BIST). Straight after ``rst_n`` no line is valid, so such a run needs no AXI
-transfer.
+within 12,000 core cycles, which holds under the L2 conditions of the
+specification, section Memory BIST. Straight after ``rst_n`` no line is
+valid, so such a run needs no AXI transfer.
 
 Estimates on the typical-only SRAM view
 ---------------------------------------

@@ -491,18 +491,21 @@ BIST_CYCLES counts from the cycle the core starts the command to its end,
 and must stay under 12,000. The run first drains the beats that the unit has
 accepted, then flushes every dirty line, runs the March and invalidates.
 
-The worst case is a cache whose 128 lines are all dirty and 42 waiting beats
-(the most that the fragment FIFO, the distributor and one partition's queue
-take) that all go to one partition, each to a new tile, so that each misses
-onto a dirty victim and the misses follow one another. A miss sends its fill
-request as soon as it is seen, so the L2's read runs beside the drain and the
-evict of the victim, and it costs the read latency ``L`` plus about 32
-cycles: four R beats over 13 to 18 cycles, the refill, and the next beat's
-lookup and fill request. The flush then writes a line every 14 cycles, eight
-transfers plus the credit round trip at each change of line. The table gives
-the figures measured in ``tests/directed`` test bist_time with the L2
-answering each read after ``L`` = 140 cycles and each write 10 cycles after
-its last W beat.
+The worst case is a cache whose 128 lines are all dirty, with 42 waiting
+beats in one partition (the most that the fragment FIFO, the distributor
+and one partition's queue take) and 24 in each of the others, every one to
+a new tile, so that each misses onto a dirty victim. Its longest chain is
+the 42 misses of the one partition, which follow one another. A miss sends
+its fill request as soon as it is seen, so the L2's read runs beside the
+drain and the evict of the victim, and it costs the read latency ``L`` plus
+about 32 cycles: four R beats over 13 to 18 cycles, the refill, and the
+next beat's lookup and fill request. The flush then writes a line every 14
+cycles, eight transfers plus the credit round trip at each change of line.
+The table derives that chain alone, with the figures measured in
+``tests/directed`` test bist_time (the 42 beats in one partition only) with
+the L2 answering each read after ``L`` = 140 cycles and each write 10 cycles
+after its last W beat. The other partitions' misses add to it, as the
+paragraph after the table gives.
 
 .. list-table::
    :header-rows: 1
@@ -524,24 +527,32 @@ its last W beat.
      - 11,568
      - Sum of the steps 11,576, which overlap by a few cycles
 
-Each cycle of read latency adds 42 cycles. The run measured 9,888 cycles at
-``L`` = 100, 11,988 at 150 and 12,072 at 151, and 11,763 at 140 with writes
-answered after 100 cycles.
+Each cycle of read latency adds 42 cycles to the chain. Alone it measured
+9,888 cycles at ``L`` = 100, 11,988 at 150 and 12,072 at 151, and 11,763
+at 140 with writes answered after 100 cycles.
 
-Beats waiting in the other partitions as well add their misses to the L2's
-traffic but not to the longest chain. With 24 beats in each of partitions 1
-to 3 and 42 in partition 0, every one onto a dirty victim (test
-bist_spread), the run takes 11,718 cycles at ``L`` = 140, 11,913 with writes
-answered after 100 cycles, and 11,926 at ``L`` = 150. This relies on the hold
-buffer's reservation ending once its partition takes fill beats, so that
-another partition's read can go out during the first one's latency.
+The other partitions' misses add to the L2's traffic and to the flush, not
+to the longest chain. The worst case, with 24 beats in each of partitions
+1 to 3 as well as 42 in partition 0 (test bist_spread), takes 11,718 cycles
+at ``L`` = 140, 11,913 with writes answered after 100 cycles, 87 under the
+budget, and 11,926 at ``L`` = 150. This relies on the hold buffer's
+reservation ending once its partition takes fill beats, so that another
+partition's read can go out during the first one's latency.
 
-The budget therefore holds while the L2 gives the first R beat within 140
-cycles of AR, B within 100 cycles of the last W beat, and takes W beats
-without waiting for its reads to finish. An L2 that holds its write
-channels while any read is open is served correctly but slowly, since each
-partition's victim then waits for the reads in flight: with beats waiting
-in all four partitions such an L2 gave 12,629 to 14,465 cycles.
+The budget therefore holds at ``BLEND_SLICES`` = 2 and 3 while the L2 gives the
+first R beat within 140 cycles of AR, B within 100 cycles of the last W
+beat, and takes W beats without waiting for its reads to finish. An L2 that
+holds its write channels while any read is open is served correctly but
+slowly, since each partition's victim then waits for the reads in flight:
+with beats waiting in all four partitions such an L2 gave 12,629 to 14,465
+cycles.
+
+The other sizes were measured on copies of the RTL with the package
+parameter changed. At 3 slices the worst case takes 11,682 cycles (11,877
+with writes answered after 100), and the chain alone 11,564 (11,759). At 1
+slice the chain alone takes 11,657 (11,852), and the worst case 11,820 with
+writes answered after 10 cycles but 12,015 with writes answered after 100,
+so at 1 slice the budget is missed under the L2 conditions above.
 
 Measured BIST_CYCLES were 3,904 in the bench's BIST run (``+test=bist``) and
 4,583 in ``tests/top`` test bist, where every partition model holds all 32

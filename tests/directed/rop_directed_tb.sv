@@ -828,6 +828,11 @@ module rop_directed_tb;
     void'($value$plusargs("test=%s", test_name));
     reference = new(u_memory.store);
     generator = new(64'd99, u_fragments.queue, u_kills.queue);
+    // The L2 model draws its stalls and latencies from random_state through
+    // inout arguments. Without a seed() call Verilator keeps returning the
+    // draw of its initial value, so every stall knob either stalls every
+    // cycle or never.
+    u_memory.seed(64'd7);
 
     #10.002;
     rst_n = 1'b0;

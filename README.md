@@ -13,7 +13,7 @@ Release 1.0 is signed off at both levels. It is commit ff286c126aba6b1d1b7d02bad
 Release 1.1 changed the clock and the partition's power grid, not the function: a trunk of the flow's own from the clock port to the partitions' `clk` pins, which meet near the die's centre, balancing that shares delay where branches share a buffer, hold repair after global routing with the kit's HB delay cells, scan chains re-stitched in a loop, and the top built on the final partition views (records 019 to 021). Its candidate, commit 93a66353156ffff3c386ce84511cda8c87d933ef, passed the partition's release sign-off (run 74) and failed the top's on one check, 16 scan-enable pins of the frag FIFO at up to 331.6 ps of slew at FF against 320 (run 75). It was never signed off, and [doc/release.rst](doc/release.rst) keeps its figures.
 
 Release 1.2 repairs the completion and the length of the BIST command in the RTL (record 022): STATUS.busy now clears at the edge that loads the results, `rst_n` near the end of a run gives the run's own results or none (it could report a failing run as passing, with zeros), and the run's worst case, 128 dirty lines and 42 waiting beats that each miss onto a dirty victim in one partition, takes 11,568 cycles with the L2 answering reads after 140 cycles, against 13,983 before (a miss now sends its fill request at once, so the L2's read runs beside the drain and the evict). New tests show each fault on the earlier RTL (`tests/top` bist_status, bist_reset and reset_split, `tests/directed` bist_time). Its build also takes the top's slew fixes that followed release 1.1's candidate and builds the trunk's last stage as one `BUFx16f` for each pair of partition pins (commit e81eebc), so that the clock slew stage split nothing and the top was routed once less. Both levels were built from this RTL in a new, empty build folder, and both release sign-offs passed: `SIGNOFF PASS rop_part: 29 passed` (run 77, commit fc0f5af) and `SIGNOFF PASS rop_top: 31 passed` (run 78, commit 4d11541), lock and record among them. At the top, setup is +35.7 ps at SS, hold +5.5 ps at FF, the worst slew 318.3 ps against 320, IR drop 0.962% on VDD, clock latency 0.473 ns at SS (target 0.550) and the unit takes 128.03 mW. Flat timing, scan shift, the BIST and reset netlist simulations, the hand-off views and the project checks pass on the same databases. One project check fails: the clock report puts the partitions' `clk` pins at 211.9 to 215.1 ps at SS against the trunk's budget of 210 ps (216.7 to 218.7 in release 1.1's candidate), so `make signoff` would end with exit 1 and release 1.2 is not signed off in the project's full sense. The build was not one `make signoff` run: its stages ran by `make final-part final-top`, three faults of the flow were mended between stages, two reroutes were started by hand with the mended recipes' fallback commands, and the sign-offs, checks and simulations ran one by one (record 022).
-Release 1.2's RTL, like every earlier one, hangs with an L2 that holds AWREADY and WREADY while one of its reads is open, which AXI allows: a partition takes its fill beats only once its dirty victim has left over the evict link, and that waits on W. The RTL on `main` after release 1.2 repairs it in the AXI arbiter (commits 7a38281 and 5389097, record 023): a read goes out only for a partition that already takes fill beats, or with the arbiter's new one-line read hold buffer reserved for it, and the reservation ends as soon as its partition takes fill beats, so every read's data is taken whatever the writes do. `tests/directed` write_hold and write_hold_random fail on release 1.2's RTL (no R beat taken for 2,000 cycles) and pass, and bist_spread (beats waiting in every partition, 11,718 cycles) failed on the first version of the repair (12,504). The message model now has an L2 that holds writes, and it reports the deadlock without the hold buffer. The specification's BIST worst case takes 11,568 cycles at an L2 read latency of 140, as before the repair. The partition's RTL is unchanged, and its release sign-off passed on this RTL (`SIGNOFF PASS rop_part: 29 passed`, run 85). The top is being laid out again for this RTL (see Open items); until its figures replace them, the release 1.2 column of the table and the picture are of release 1.2's RTL and layout.
+Release 1.2's RTL, like every earlier one, hangs with an L2 that holds AWREADY and WREADY while one of its reads is open, which AXI allows: a partition takes its fill beats only once its dirty victim has left over the evict link, and that waits on W. The RTL on `main` after release 1.2 repairs it in the AXI arbiter (commits 7a38281 and 5389097, record 023): a read goes out only for a partition that already takes fill beats, or with the arbiter's new one-line read hold buffer reserved for it, and the reservation ends as soon as its partition takes fill beats, so every read's data is taken whatever the writes do. `tests/directed` write_hold and write_hold_random fail on release 1.2's RTL (no R beat taken for 2,000 cycles) and pass, and bist_spread (beats waiting in every partition, 11,718 cycles) failed on the first version of the repair (12,504). The message model now has an L2 that holds writes, and it reports the deadlock without the hold buffer. With the L2 answering reads after 140 cycles and writes after 10, the BIST run with 42 misses in one partition takes 11,568 cycles, as before the repair, and the specification's worst case, with 24 beats waiting in each other partition as well, 11,718 (11,913 with writes answered after 100). The partition's RTL is unchanged, and its release sign-off passed on this RTL (`SIGNOFF PASS rop_part: 29 passed`, run 85). The top is being laid out again for this RTL (see Open items); until its figures replace them, the release 1.2 column of the table and the picture are of release 1.2's RTL and layout.
 
 The clock plan was reviewed as the plan was (rows C1 to C10 of [doc/design_review.rst](doc/design_review.rst)).
 
@@ -118,10 +118,10 @@ The sign-off tool refuses `--record` in a `--release` run, since a release compa
 - The top is not yet laid out and signed off for the repaired RTL. Its build from commit 77de300's flow passed global routing (run 86: setup +10.3 ps at SS, hold +0.9 ps at FF, no overflow, all 13 checks of the clock plan on placement estimates) and was in its hold stage when this was written, after detailed routing had ended with 0 violations (run 88). On that routed top the clock report passes all 13 checks of the plan, with the partitions' `clk` pins at 182.6 to 183.7 ps against the trunk's budget of 210 ps (record 023). Still to run: the rest of `make final-top`, then the steps of `make signoff` after the partition's (`scripts/signoff_all.sh`: hand-off, the top's record and release sign-off, the project checks, flat timing, the netlist simulations and the clock report). Until then the only top layout signed off is release 1.2's, whose RTL hangs with an L2 that holds its write channels while a read is open.
 - Reads of partitions that miss together now go out one at a time until each partition takes fill beats, since only one read can hold the hold buffer. Hit throughput is unchanged (2,000 pixels per 1,000 cycles), but the bench's workload reaches its measuring window later (8,260 ns against 8,082 ns on release 1.2's RTL), and in the cold start of bist_time read addresses went out 20 cycles apart instead of 14 (measured on commit 7a38281).
 - One new top mutant survives: the clock of hold buffer entry 2 inverted at its clock gate. The entry then loads at the falling edge of a cycle in which its data does not change, which no RTL simulation can tell apart.
-- In a review's scratch build of `tests/directed`, the released testbench's L2 model did not randomize its stall knobs (`+ar_stall=50` never finished the surface command, and `+r_interleave` with `+r_gap=40` stopped sending R beats). The cause was not found, and the model is a locked file.
 - On release 1.2's final top the clock trunk misses its plan budget: the partitions' `clk` pins arrive at 211.9 to 215.1 ps at SS against 210 ps (release 1.1's candidate: 216.7 to 218.7 ps, with the clock slew stage's split; after global routing 192.6 to 195.0 ps). The top's registers (464.8 ps mean, budget 490), the pins' lead over them and the partitions' registers against the top's (+14.3 to +21.4 ps, plan 25) are within the plan, and the sign-off's `clock_latency_ns` is 0.473 against 0.550. `make clock-report` fails on these four checks, so `make signoff` ends with exit 1. Two remedies were built (the split at the clock slew stage, then a driver for each pair of pins at the trunk's build). The third, in the top's build of the repaired RTL, gives the foot's free registers a clock root of their own and puts the trunk's nets at double spacing. On its routed top, before the hold stage, the pins arrive at 182.6 to 183.7 ps, and its final figure is still to be measured.
 - Release 1.2 was not built by one `make signoff` run from a clean clone (record 022 lists the hand steps). Such a run of its final commit has not been made.
 - The top's control mutants pass at the bar, 14 of 20 (release 1.1's candidate: 16). Two of the six survivors are in the new fill request logic of `rop_fill_evict` (`state == SELECT` stuck at 0 and `state == IDLE` stuck at 1 in `request_due`), which no input sequence of the whole unit reaches: the request credit is always back before a miss leaves the drain, and no beat waits at a partition while a command runs. The tool could not prove them equivalent (the design is too large), and no test was added for them.
-- The BIST budget holds with 237 cycles to spare at an L2 read latency of 140 cycles and writes answered within 100 (specification, Memory BIST; 87 with beats waiting in every partition, test bist_spread). Each further cycle of read latency costs 42 cycles, so the run exceeds 12,000 cycles above 150 (12,072 at 151). The budget also needs an L2 that takes W beats without waiting for its reads: one that holds its write channels while any read is open is served correctly, but the run then took 12,629 to 14,465 cycles with beats waiting in all four partitions. A faster fill (two fill grants in flight) would take the R beats faster. It was taken out in release 1.2 because the released testbench's L2 model then failed an arbiter that took a beat of an ID within 4 edges of two quick ones. The model no longer has that check, and the faster fill has not been tried again.
+- The BIST budget's worst case, all 128 lines dirty with 42 beats waiting in one partition and 24 in each of the others (`tests/directed` bist_spread), takes 11,913 cycles at `BLEND_SLICES` = 2 with the L2 giving the first R beat 140 cycles after AR and B 100 cycles after the last W beat, 87 under the budget (specification, Memory BIST). Each further cycle of read latency costs 42 cycles on the longest chain; the chain alone exceeds 12,000 cycles above 150 (12,072 at 151). At `BLEND_SLICES` = 1, a size that the package allows but that was not built, the worst case takes 12,015 cycles under the same L2 conditions, over the budget (11,820 with writes answered after 10 cycles); at 3 slices it takes 11,877. The budget also needs an L2 that takes W beats without waiting for its reads: one that holds its write channels while any read is open is served correctly, but the run then took 12,629 to 14,465 cycles with beats waiting in all four partitions. A faster fill (two fill grants in flight) would take the R beats faster. It was taken out in release 1.2 because the released testbench's L2 model then failed an arbiter that took a beat of an ID within 4 edges of two quick ones. The model no longer has that check, and the faster fill has not been tried again.
+- `tests/directed` tracker checks that the read-to-write latency L is odd, which the specification requires at 2 and 3 slices only. At 1 slice L = 26 is right (slots 3 cycles apart), and the test fails there on a copy of the RTL with the parameter changed.
 - Margins at the top are thin: hold +5.5 ps at FF and the worst slew 318.3 ps against 320 ps.
 - Release 1.0's RTL, and so release 1.0 and release 1.1's candidate, carry the three BIST faults that release 1.2 repairs.
