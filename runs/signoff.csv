@@ -25,16 +25,16 @@ rop_top,bench_scanline_pixels_per_kcycle,2000
 rop_top,bench_share_pixels_per_kcycle,2000
 rop_top,bench_window_end_ns,12355
 rop_top,bench_window_start_ns,8260
-rop_top,cell_area_um2,3943.66
+rop_top,cell_area_um2,4568.35
 rop_top,core_area_um2,79352.1
 rop_top,die_area_um2,80582.4
 rop_top,excepted_endpoints,600
 rop_top,exceptions,15
-rop_top,hold_slack_ns,0.005491
+rop_top,hold_slack_ns,0.006793
 rop_top,max_delays_ns,1
 rop_top,period_ns,1
-rop_top,power_mw,128.034
-rop_top,setup_slack_ns,0.03571
-rop_top,synth_cells,18303
-rop_top,timed_endpoints,44092
-rop_top,wire_length_um,357898
+rop_top,power_mw,127.462
+rop_top,setup_slack_ns,0.038447
+rop_top,synth_cells,21223
+rop_top,timed_endpoints,50320
+rop_top,wire_length_um,372095
