@@ -1,14 +1,62 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 4fd9fa550b4c10b483d4844b95d8ba3c49d6f8f0. It repairs
+a hang in the RTL: every earlier RTL hangs with an L2 that holds AWREADY
+and WREADY while one of its reads is open, since a partition takes its fill
+beats only once its dirty victim has left, and that waits on W. The AXI
+arbiter sends a read only for a partition that already takes fill beats,
+or with its one-line read hold buffer reserved for it, and ends the
+reservation once that partition takes fill beats, so every read's data is
+taken whatever the writes do. The BIST budget's worst case (42 beats
+waiting in one partition and 24 in each of the others) takes 11,913 cycles
+with the L2 giving the first R beat 140 cycles after AR and B 100 cycles
+after the last W beat. The partition's RTL and layout are release 1.2's.
+The top gives the foot's free registers a clock root of their own and puts
+the trunk's nets at double spacing. Record 023 gives the figures.
+
+Both release sign-offs passed, the partition's on release 1.2's partition
+layout, the top's on a new layout. The build ran stage by stage over two
+sessions, not as one ``make signoff`` run (record 023). Every step of
+``make signoff`` passed on these databases, the clock report with the
+trunk's budget included. The sign-off tool is ``signoff`` 1.6d.
+
+======== ===================================================== ====== ============
+Level    Release sign-off                                      Run    Final GDS
+======== ===================================================== ====== ============
+rop_part ``SIGNOFF PASS rop_part: 29 passed`` (commit 387a704) 85     ``77b6f04d``
+rop_top  ``SIGNOFF PASS rop_top: 31 passed`` (commit 4fd9fa5)  90     ``0a768da7``
+======== ===================================================== ====== ============
+
+========================== ============================ ============================
+Figure                     rop_part (run 85)            rop_top (run 90)
+========================== ============================ ============================
+Setup, SS                  +14.2 ps                     +38.4 ps
+Hold, FF                   +10.5 ps                     +6.8 ps
+Clock latency, SS          321.3 ps                     450.5 ps
+IR drop, VDD               0.427%                       0.959% (sum 1.386%)
+Power                      30.17 mW                     127.46 mW, whole unit
+Mutants, all / control     29 of 30, 19 of 20           27 of 30, 14 of 20
+========================== ============================ ============================
+
+Flat timing (setup +14.2 ps at SS, hold +6.8 ps at FF), scan shift (20
+chains, 37,998 flops), the BIST netlist simulation (2,618 cycles, the
+fault on exactly its macro), the reset simulation, the hand-off views and
+the floorplan, Vt, scan chain, macro slack and IR sum checks pass. The
+clock report passes every check of the plan: the partitions' ``clk`` pins
+arrive at 182.3 to 183.4 ps at SS against the trunk's budget of 210 ps.
+
 Release 1.2
 -----------
 
 Release 1.2 repairs the completion and the length of the BIST command in
 the RTL: STATUS.busy clears at the edge that loads the results, ``rst_n``
 near the end of a run leaves the run's own results or none, and a miss
-sends its fill request at once, so the worst case of the specification
-takes 11,568 cycles with the L2 answering reads after 140 cycles (13,983
+sends its fill request at once, so the run with 42 waiting beats in one
+partition takes 11,568 cycles with the L2 answering reads after 140 cycles (13,983
 in release 1.0's RTL). It also builds the top's trunk with a driver for
 each pair of partition pins, and takes release 1.1's flow with the slew
 fixes that followed its candidate and three more flow fixes met in its

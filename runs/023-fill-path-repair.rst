@@ -171,10 +171,79 @@ on the repaired RTL with the bench's new figures (run 85)::
 
     SIGNOFF PASS rop_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+The top's final layout
+----------------------
+
+The build of commit 77de300's flow went on from the hold stage in the next
+session (``make build/rop_top/6_final.gds``; the stages up to the clock
+trim were not rerun, since their stamps matched). The hold stage inserted
+518 buffers at 301 pins, against 704 flat paths under 6 ps, and routed
+again with 0 violations. The slew stage resized 54 drivers (setup +0.4 ps
+at SS in the flow's timer after it). The clock slew stage split one leaf
+buffer with a register pin at 58.5 ps at TT, against 55 ps, and routed
+every signal net again on its guides (0 violations). The ECO stage made
+three rounds of flavour swaps, with the worst setup path at +1.1, +11.1
+and +19.3 ps ahead of each, and six slew swaps; the gate trim found the worst gated branch at +15.2 ps and moved
+nothing, and the hold ECO made 43 swaps. The final report reads setup
++26.1 ps at SS and hold +5.8 ps at FF, no slew or capacitance violation,
+25,549 cells, 7,391 flops and 67,357 um2.
+
+The record run (run 89, ``--record --only
+placement,routing,power,slack,exceptions,constrained,size,sdc``) passed all
+eight checks and wrote the top's figures, which were committed (4fd9fa5)
+ahead of the release sign-off. The release sign-off then passed (run 90)::
+
+    SIGNOFF PASS rop_top: 31 passed; not applicable: frozen, antenna, faults
+
+==========================================  ===============  ===============
+Figure                                      Release 1.2      Run 90
+==========================================  ===============  ===============
+Setup, SS                                   +35.7 ps         +38.4 ps
+Hold, FF / SS                               +5.5 / +11.2 ps  +6.8 / +8.5 ps
+Worst slew, SS                              318.3 ps         319.7 ps
+IR drop VDD / VSS                           0.962 / 0.801%   0.959 / 0.798%
+Whole unit power                            128.03 mW        127.46 mW
+Clock latency, SS (sign-off)                473.4 ps         450.5 ps
+Synthesized cells, top                      18,303           21,223
+Placed cells, top                           22,029           25,549
+Hold buffers, top                           942 (4.3%)       1,331 (5.2%)
+Mutants, all / control                      28 / 14          27 / 14
+Coverage, lines / branches                  100 / 99.48%     100 / 99.50%
+==========================================  ===============  ===============
+
+On the same databases ``make handoff`` built every view, and ``make -k
+checks flat-timing scan-sim bist-gate reset-x`` passed: the floorplan, Vt
+(top SLVT 3.3% of cells), scan chain, macro slack and IR sum checks (VDD
+0.427% + 0.959% = 1.386%), flat timing in func, shift and mbist at SS and
+FF (setup +14.2 ps at SS, inside a partition; hold +6.8 ps at FF), scan
+shift of 37,998 flops through 20 chains, the BIST netlist simulation
+(BIST_CYCLES 2,618, the stuck bit on ``u_part_ne`` bank 2 alone) and the
+reset simulation. The top's chains hold 1,845 to 1,846 flops each (chain
+16: 136 ``pclk`` flops, the lockup latch, then ``clk`` flops).
+
+``make clock-report CLOCK_STAGE=6_final`` passes every check of the plan at
+both levels and flat::
+
+    PASS u_part_ne clk pin arrival 183.4 ps, plan at most 210.0
+    PASS clk rop_top mean latency 441.7 ps, plan at most 490.0
+    PASS clocks rop_top SS: 0 of 13 checks outside the plan
+    PASS clocks flat SS: 0 of 29 checks outside the plan
+    PASS clocks flat FF: 0 of 28 checks outside the plan
+
+The partitions' pins arrive at 182.3 to 183.4 ps at SS, so the third
+attempt meets the trunk's budget after routing and every later stage; the
+top's clock skew is 52.8 ps, and the partitions' registers sit 7.5 to 9.9
+ps behind the top's at SS and 13.5 to 15.6 ps at FF (plan 25). The first
+run of the clock report in this session came before the release sign-off,
+and its flat level read release 1.2's top netlist from the sign-off tool's
+folder (6,219 top registers) without noticing; the figures above are from
+a second run after the release sign-off had written the new netlist.
+
 What was not run
 ----------------
 
-The top's build of the repaired RTL had not reached GDS when this record
-was written, so the top's release sign-off, the hand-off views, flat
-timing, the netlist simulations, the project checks and the clock report
-on a routed top were not run for it. ``make signoff`` was not run.
+``make signoff`` was not run as one command: the partition's stages were
+not rerun (their inputs are release 1.2's), the top's ran over two
+sessions, and the sign-offs, checks and simulations ran one by one. The
+mutants of the release run are its own (27 of 30, 14 of 20, the same
+survivors as run 87).

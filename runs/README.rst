@@ -103,6 +103,8 @@ Run  Level     Stage         WNS ps  TNS ps  Hold ps  Overflow  DRC     Area um2
 86   rop_top   global route  +10.3   0       +0.9     0         n/a     67,316    25,018  7,391  `023`_
 87   rop_top   mutants only  n/a     n/a     n/a      n/a       n/a     n/a       n/a     n/a    `023`_
 88   rop_top   routed        n/r     n/r     n/r      0         0       67,316    25,018  7,391  `023`_
+89   rop_top   record only   +38.4   0       +6.8     n/a       0       67,357    25,549  7,391  `023`_
+90   rop_top   sign-off      +38.4   0       +6.8     n/a       0       67,357    25,549  7,391  `023`_
 ===  ========  ============  ======  ======  =======  ========  ======  ========  ======  =====  ======
 
 Run 3 used partition views written from the placed partition, runs 5, 6
@@ -181,7 +183,8 @@ top (runs/022; area is cells and macros).
 .. _022: 022-bist-repair-build.rst
 .. _023: 023-fill-path-repair.rst
 
-``layout.png`` shows runs 77 and 78 (release 1.2; earlier releases' pictures
-are in the file's history). It is drawn by
+``layout.png`` shows the partition of runs 77 and 85 and the top of runs
+89 and 90 (the layout of the repaired fill path; earlier pictures are in the
+file's history). It is drawn by
 ``scripts/layout_picture.py`` at 2 pixels per um from
 ``build/rop_part/6_final.odb`` and ``build/rop_top/6_final.odb``.

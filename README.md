@@ -4,7 +4,7 @@ Khunjerab-ROP is the blend unit of one GPU render backend. It takes a 128-bit st
 
 ![Final partition (left) and final top level (right)](runs/layout.png)
 
-The picture shows release 1.2 (record 022): the partition of its release sign-off run 77 and the top of run 78; cells colored by unit (blend datapath orange, input queue blue, tag store green, tracker magenta, collars purple, fill and evict yellow; at the top, fragment FIFO blue, kill FIFO cyan, distributor green, AXI arbiter yellow, APB magenta, BIST orange). Partitions are dark gray and the banks are outlined. It is drawn by `scripts/layout_picture.py` at 2 pixels per um from the two final databases.
+The picture shows release 1.3 (record 023): the partition of runs 77 and 85 (unchanged since release 1.2) and the top of runs 89 and 90; cells colored by unit (blend datapath orange, input queue blue, tag store green, tracker magenta, collars purple, fill and evict yellow; at the top, fragment FIFO blue, kill FIFO cyan, distributor green, AXI arbiter yellow, APB magenta, BIST orange). Partitions are dark gray and the banks are outlined. It is drawn by `scripts/layout_picture.py` at 2 pixels per um from the two final databases.
 
 ## Status
 
@@ -12,42 +12,43 @@ Release 1.0 is signed off at both levels. It is commit ff286c126aba6b1d1b7d02bad
 
 Release 1.1 changed the clock and the partition's power grid, not the function: a trunk of the flow's own from the clock port to the partitions' `clk` pins, which meet near the die's centre, balancing that shares delay where branches share a buffer, hold repair after global routing with the kit's HB delay cells, scan chains re-stitched in a loop, and the top built on the final partition views (records 019 to 021). Its candidate, commit 93a66353156ffff3c386ce84511cda8c87d933ef, passed the partition's release sign-off (run 74) and failed the top's on one check, 16 scan-enable pins of the frag FIFO at up to 331.6 ps of slew at FF against 320 (run 75). It was never signed off, and [doc/release.rst](doc/release.rst) keeps its figures.
 
-Release 1.2 repairs the completion and the length of the BIST command in the RTL (record 022): STATUS.busy now clears at the edge that loads the results, `rst_n` near the end of a run gives the run's own results or none (it could report a failing run as passing, with zeros), and the run's worst case, 128 dirty lines and 42 waiting beats that each miss onto a dirty victim in one partition, takes 11,568 cycles with the L2 answering reads after 140 cycles, against 13,983 before (a miss now sends its fill request at once, so the L2's read runs beside the drain and the evict). New tests show each fault on the earlier RTL (`tests/top` bist_status, bist_reset and reset_split, `tests/directed` bist_time). Its build also takes the top's slew fixes that followed release 1.1's candidate and builds the trunk's last stage as one `BUFx16f` for each pair of partition pins (commit e81eebc), so that the clock slew stage split nothing and the top was routed once less. Both levels were built from this RTL in a new, empty build folder, and both release sign-offs passed: `SIGNOFF PASS rop_part: 29 passed` (run 77, commit fc0f5af) and `SIGNOFF PASS rop_top: 31 passed` (run 78, commit 4d11541), lock and record among them. At the top, setup is +35.7 ps at SS, hold +5.5 ps at FF, the worst slew 318.3 ps against 320, IR drop 0.962% on VDD, clock latency 0.473 ns at SS (target 0.550) and the unit takes 128.03 mW. Flat timing, scan shift, the BIST and reset netlist simulations, the hand-off views and the project checks pass on the same databases. One project check fails: the clock report puts the partitions' `clk` pins at 211.9 to 215.1 ps at SS against the trunk's budget of 210 ps (216.7 to 218.7 in release 1.1's candidate), so `make signoff` would end with exit 1 and release 1.2 is not signed off in the project's full sense. The build was not one `make signoff` run: its stages ran by `make final-part final-top`, three faults of the flow were mended between stages, two reroutes were started by hand with the mended recipes' fallback commands, and the sign-offs, checks and simulations ran one by one (record 022).
-Release 1.2's RTL, like every earlier one, hangs with an L2 that holds AWREADY and WREADY while one of its reads is open, which AXI allows: a partition takes its fill beats only once its dirty victim has left over the evict link, and that waits on W. The RTL on `main` after release 1.2 repairs it in the AXI arbiter (commits 7a38281 and 5389097, record 023): a read goes out only for a partition that already takes fill beats, or with the arbiter's new one-line read hold buffer reserved for it, and the reservation ends as soon as its partition takes fill beats, so every read's data is taken whatever the writes do. `tests/directed` write_hold and write_hold_random fail on release 1.2's RTL (no R beat taken for 2,000 cycles) and pass, and bist_spread (beats waiting in every partition, 11,718 cycles) failed on the first version of the repair (12,504). The message model now has an L2 that holds writes, and it reports the deadlock without the hold buffer. With the L2 answering reads after 140 cycles and writes after 10, the BIST run with 42 misses in one partition takes 11,568 cycles, as before the repair, and the specification's worst case, with 24 beats waiting in each other partition as well, 11,718 (11,913 with writes answered after 100). The partition's RTL is unchanged, and its release sign-off passed on this RTL (`SIGNOFF PASS rop_part: 29 passed`, run 85). The top is being laid out again for this RTL (see Open items); until its figures replace them, the release 1.2 column of the table and the picture are of release 1.2's RTL and layout.
+Release 1.2 repairs the completion and the length of the BIST command in the RTL (record 022): STATUS.busy now clears at the edge that loads the results, `rst_n` near the end of a run gives the run's own results or none (it could report a failing run as passing, with zeros), and the run with 128 dirty lines and 42 waiting beats that each miss onto a dirty victim in one partition takes 11,568 cycles with the L2 answering reads after 140 cycles, against 13,983 before (a miss now sends its fill request at once, so the L2's read runs beside the drain and the evict). New tests show each fault on the earlier RTL (`tests/top` bist_status, bist_reset and reset_split, `tests/directed` bist_time). Its build also takes the top's slew fixes that followed release 1.1's candidate and builds the trunk's last stage as one `BUFx16f` for each pair of partition pins (commit e81eebc), so that the clock slew stage split nothing and the top was routed once less. Both levels were built from this RTL in a new, empty build folder, and both release sign-offs passed: `SIGNOFF PASS rop_part: 29 passed` (run 77, commit fc0f5af) and `SIGNOFF PASS rop_top: 31 passed` (run 78, commit 4d11541), lock and record among them. At the top, setup is +35.7 ps at SS, hold +5.5 ps at FF, the worst slew 318.3 ps against 320, IR drop 0.962% on VDD, clock latency 0.473 ns at SS (target 0.550) and the unit takes 128.03 mW. Flat timing, scan shift, the BIST and reset netlist simulations, the hand-off views and the project checks pass on the same databases. One project check fails: the clock report puts the partitions' `clk` pins at 211.9 to 215.1 ps at SS against the trunk's budget of 210 ps (216.7 to 218.7 in release 1.1's candidate), so `make signoff` would end with exit 1 and release 1.2 is not signed off in the project's full sense. The build was not one `make signoff` run: its stages ran by `make final-part final-top`, three faults of the flow were mended between stages, two reroutes were started by hand with the mended recipes' fallback commands, and the sign-offs, checks and simulations ran one by one (record 022).
+
+Release 1.3 repairs a hang in the RTL (record 023). Every earlier RTL hangs with an L2 that holds AWREADY and WREADY while one of its reads is open, which AXI allows: a partition takes its fill beats only once its dirty victim has left over the evict link, and that waits on W. The AXI arbiter now sends a read only for a partition that already takes fill beats, or with its new one-line read hold buffer (4 x 256 flops) reserved for it, and the reservation ends as soon as that partition takes fill beats, so every read's data is taken whatever the writes do (commits 7a38281 and 5389097). `tests/directed` write_hold and write_hold_random fail on release 1.2's RTL (no R beat taken for 2,000 cycles) and pass, and bist_spread (beats waiting in every partition) failed on the first version of the repair (12,504 cycles). The message model has an L2 that holds writes, and it reports the deadlock without the hold buffer. The BIST budget's worst case, 42 beats waiting in one partition and 24 in each of the others, takes 11,913 cycles with the L2 giving the first R beat 140 cycles after AR and B 100 cycles after the last W beat (11,718 with B after 10). The partition's RTL and layout are release 1.2's, and its release sign-off passed again on this RTL: `SIGNOFF PASS rop_part: 29 passed` (run 85, commit 387a704). The top was laid out again, with a clock root of its own for the foot's free registers and the trunk's nets at double spacing (commits 19ae4a7 and 77de300), and its release sign-off passed: `SIGNOFF PASS rop_top: 31 passed` (run 90, commit 4fd9fa550b4c10b483d4844b95d8ba3c49d6f8f0), lock and record among them. At the top, setup is +38.4 ps at SS, hold +6.8 ps at FF, the worst slew 319.7 ps against 320, IR drop 0.959% on VDD, clock latency 0.450 ns at SS (target 0.550), and the unit takes 127.46 mW. On the same databases the hand-off views, the project checks, flat timing, scan shift and the BIST and reset netlist simulations pass, and the clock report passes every check of the plan, the trunk's budget included: the partitions' `clk` pins arrive at 182.3 to 183.4 ps at SS against 210 ps, which releases 1.1 and 1.2 missed. Release 1.3 is commit 4fd9fa550b4c10b483d4844b95d8ba3c49d6f8f0 on `main`; the commits after it change documents and the pending list only, and the table's release 1.3 column comes from it. Every step of `make signoff` has passed on its databases, but not as one run: the partition's stages were not rerun (their inputs are unchanged since release 1.2's build), the top's stages ran by `make` over two sessions (synthesis to the clock trim, then the hold stage to GDS, resumed on matching stage stamps), and the sign-offs, checks and simulations ran one by one (record 023). A `make signoff` run from a clean clone of it has not been made.
 
 The clock plan was reviewed as the plan was (rows C1 to C10 of [doc/design_review.rst](doc/design_review.rst)).
 
 The top's mutants run in CI at every landing (see Use).
 
-| Target | Specification | Release 1.0 | Release 1.2 (record 022) | Where (release 1.0) |
+| Target | Specification | Release 1.0 | Release 1.3 (record 023) | Where (release 1.0) |
 |---|---|---|---|---|
-| Hit throughput, tile order | at least 2,000 pixels per 1,000 cycles | 2,000 | 2,000 (bench run `workload`, runs 77, 78) | bench run `workload` (RTL) |
-| Hit throughput, scanline order and 24-way share | 2,000 | 2,000 and 2,000 | 2,000 and 2,000 (runs 77, 78) | bench runs `scanline`, `share` |
+| Hit throughput, tile order | at least 2,000 pixels per 1,000 cycles | 2,000 | 2,000 (bench run `workload`, runs 85, 90) | bench run `workload` (RTL) |
+| Hit throughput, scanline order and 24-way share | 2,000 | 2,000 and 2,000 | 2,000 and 2,000 (runs 85, 90) | bench runs `scanline`, `share` |
 | Hit latency, north port to bank | at most 24 cycles | 11 | 11 (`tests/directed` latency) | `tests/directed` latency |
 | Read-to-write latency L | at most 32 cycles | 25 | 25 (`tests/directed` tracker) | `tests/directed` tracker |
-| BIST, March C- on 16 macros, RTL | within 12,000 cycles | 3,893 (bench), 4,710 (all lines dirty) | 3,924 (bench), 4,583 (all lines dirty); the specification's worst case 11,568 at an L2 read latency of 140 (`tests/directed` bist_time; 13,983 on release 1.0's RTL) | bench run `bist`, `tests/top` |
-| Coverage, lines and branches | at least 90% | partition 100% / 99.38%, top 100% / 99.48% | partition 100% / 99.38% (run 77); top 100% / 99.48% (run 78) | runs 50, 51 (= 39, 46) |
-| Mutants | 85% of 30, 70% of 20 control | partition 29 of 30 and 19 of 20, top 28 of 30 and 16 of 20 | partition 29 of 30 and 19 of 20 (run 77); top 28 of 30 and 14 of 20 (run 78), at the control bar | runs 50, 51 (= 39, 46) |
-| Partition setup and hold, sign-off | no negative slack | +6.1 ps at SS, +9.5 ps at FF | +14.2 ps at SS, +10.5 ps at FF (run 77) | run 50 (= 39) |
-| Partition clock slew at TT, skew, latency | at most 60 ps | 43.1 ps, 46.1 ps, 324.6 ps at SS, no clock slew ECO | 37.4 ps, 39.7 ps, 321.3 ps at SS, no clock slew ECO (run 77) | run 50 (= 39) |
-| Partition power, IR drop | share 0.5% | 30.2 mW, 0.43% | 30.28 mW, VDD 0.427%, VSS 0.390% (run 77) | run 50 (= 39) |
-| Partition routing, DRC, LVS | clean | clean | clean (run 77) | run 50 (= 39) |
-| Partition outline | die at most 15,700 um2 | 109.944 x 142.56 um, 15,674 um2 | unchanged (run 77) | run 50 (= 39) |
-| Top outline | bounding box at most 80,600 um2 | 252.072 x 319.68 um, 80,582 um2 | unchanged (run 78) | run 51 (= 46) |
-| Top setup, sign-off | no negative slack | +16.3 ps at SS | +35.7 ps at SS (run 78) | run 51 (= 46) |
-| Top hold, sign-off | no negative slack | +5.4 ps at FF, +14.2 ps at SS, every mode | +5.5 ps at FF, +11.2 ps at SS, every mode (run 78) | run 51 (= 46) |
-| Top slew | at most 320 ps | worst 319.6 ps (`place4467/Y`), no pin over | no pin over; worst 318.3 ps at SS (`place4376/Y`), 295.7 ps at FF (run 78) | run 51 (= 46) |
-| Top crossings, rtl comparison | bounded, equal | pass | pass (run 78) | run 51 (= 46) |
-| Top IR drop with the partitions' power | share 1.5% | VDD 0.961%, VSS 0.799% | VDD 0.962%, VSS 0.801% (run 78) | run 51 (= 46) |
-| Whole unit power |  | 129.4 mW | 128.03 mW (run 78) | run 51 (= 46) |
-| IR drop, both levels added | 2% per rail | VDD 1.388%, VSS 1.190% | VDD 1.389%, VSS 1.191% (`make check-ir`) | `make check-ir` in the release build |
+| BIST, March C- on 16 macros, RTL | within 12,000 cycles | 3,893 (bench), 4,710 (all lines dirty) | 3,904 (bench), 4,583 (all lines dirty); the specification's worst case 11,913 with the L2 giving the first R beat 140 cycles after AR and B 100 cycles after the last W beat (`tests/directed` bist_spread; 12,015 at `BLEND_SLICES` = 1, see Open items) | bench run `bist`, `tests/top` |
+| Coverage, lines and branches | at least 90% | partition 100% / 99.38%, top 100% / 99.48% | partition 100% / 99.38% (run 85); top 100% / 99.50% (run 90) | runs 50, 51 (= 39, 46) |
+| Mutants | 85% of 30, 70% of 20 control | partition 29 of 30 and 19 of 20, top 28 of 30 and 16 of 20 | partition 29 of 30 and 19 of 20 (run 85); top 27 of 30 and 14 of 20 (run 90), at the control bar | runs 50, 51 (= 39, 46) |
+| Partition setup and hold, sign-off | no negative slack | +6.1 ps at SS, +9.5 ps at FF | +14.2 ps at SS, +10.5 ps at FF (run 85) | run 50 (= 39) |
+| Partition clock slew at TT, skew, latency | at most 60 ps | 43.1 ps, 46.1 ps, 324.6 ps at SS, no clock slew ECO | 37.4 ps, 39.7 ps, 321.3 ps at SS, no clock slew ECO (run 85) | run 50 (= 39) |
+| Partition power, IR drop | share 0.5% | 30.2 mW, 0.43% | 30.17 mW, VDD 0.427%, VSS 0.390% (run 85) | run 50 (= 39) |
+| Partition routing, DRC, LVS | clean | clean | clean (run 85) | run 50 (= 39) |
+| Partition outline | die at most 15,700 um2 | 109.944 x 142.56 um, 15,674 um2 | unchanged (run 85) | run 50 (= 39) |
+| Top outline | bounding box at most 80,600 um2 | 252.072 x 319.68 um, 80,582 um2 | unchanged (run 90) | run 51 (= 46) |
+| Top setup, sign-off | no negative slack | +16.3 ps at SS | +38.4 ps at SS (run 90) | run 51 (= 46) |
+| Top hold, sign-off | no negative slack | +5.4 ps at FF, +14.2 ps at SS, every mode | +6.8 ps at FF, +8.5 ps at SS, every mode (run 90) | run 51 (= 46) |
+| Top slew | at most 320 ps | worst 319.6 ps (`place4467/Y`), no pin over | no pin over; worst 319.7 ps at SS (`place4385/Y`), 256.6 ps at FF (run 90) | run 51 (= 46) |
+| Top crossings, rtl comparison | bounded, equal | pass | pass (run 90) | run 51 (= 46) |
+| Top IR drop with the partitions' power | share 1.5% | VDD 0.961%, VSS 0.799% | VDD 0.959%, VSS 0.798% (run 90) | run 51 (= 46) |
+| Whole unit power |  | 129.4 mW | 127.46 mW (run 90) | run 51 (= 46) |
+| IR drop, both levels added | 2% per rail | VDD 1.388%, VSS 1.190% | VDD 1.386%, VSS 1.188% (`make check-ir`) | `make check-ir` in the release build |
 | BIST on the assembled netlist, one faulty macro | done within 12,000 cycles, the fault on exactly its macro | 2,645 cycles, `u_part_ne` bank 2 alone | BIST_CYCLES 2,618, done 2,655 cycles after the start write, `u_part_ne` bank 2 alone (`make bist-gate`) | `make bist-gate` in the release build |
-| Scan chains, 20, each at most 2,000 flops | shift clean | 36,957 flops through 20 chains | 36,962 flops through 20 chains, shift clean (`make scan-sim`, `make check-scan-chains`) | `make scan-sim`, `make check-scan-chains` in the release build |
-| Top clock latency at SS, sign-off | at most 550 ps | 774.7 ps | 0.473 ns (run 78); top registers at 464.8 ps mean in the clock report on the final top (budget 490) | sign-off `clock_latency_ns`, `make clock-report` (record 019) |
-| Top clock | skew at most 80 ps, gated branches within 25 ps | skew 43.2 ps, worst gated branch +16.9 ps at SS, +13.5 ps at FF | skew 46.5 ps, worst gated branch -20.0 ps at SS; the partitions' pins at 211.9 to 215.1 ps miss the trunk's 210 ps budget (clock report on the final top) | `make clock-report` in the release build (record 017) |
-| Flat timing, both levels | no negative slack | passes in func, shift and mbist at SS and FF: setup +6.1 ps at SS (inside a partition), hold +5.4 ps at FF | passes in func, shift and mbist at SS and FF: setup +14.2 ps at SS, hold +5.5 ps at FF (`make flat-timing`) | `make flat-timing` in the release build (record 017) |
-| Partitions' registers against the top's | within 25 ps | +2.0 to +15.1 ps at SS, +3.1 to +16.6 ps at FF | +14.3 to +18.0 ps at SS, +18.1 to +21.4 ps at FF (`make clock-report`) | `make clock-report` in the release build (record 017) |
-| Hold buffers | a few percent of cells | after global routing, partition 2,608 (5.2%), top 3,465 (13.9%), and 235 more at the top's hold stage; runs 29 and 31 had 15% and 29% | partition 1,104 of 48,028 (2.3%); top 942 of 22,029 (4.3%) on the final databases (`scripts/hold_buffers.tcl`) | `scripts/hold_buffers.tcl`, records 015 and 016 |
+| Scan chains, 20, each at most 2,000 flops | shift clean | 36,957 flops through 20 chains | 37,998 flops through 20 chains, shift clean (`make scan-sim`, `make check-scan-chains`) | `make scan-sim`, `make check-scan-chains` in the release build |
+| Top clock latency at SS, sign-off | at most 550 ps | 774.7 ps | 0.450 ns (run 90); top registers at 441.7 ps mean in the clock report on the final top (budget 490) | sign-off `clock_latency_ns`, `make clock-report` (record 019) |
+| Top clock | skew at most 80 ps, gated branches within 25 ps | skew 43.2 ps, worst gated branch +16.9 ps at SS, +13.5 ps at FF | skew 52.8 ps, worst gated branch +15.2 ps at SS; the partitions' pins at 182.3 to 183.4 ps, within the trunk's 210 ps budget (clock report on the final top) | `make clock-report` in the release build (record 017) |
+| Flat timing, both levels | no negative slack | passes in func, shift and mbist at SS and FF: setup +6.1 ps at SS (inside a partition), hold +5.4 ps at FF | passes in func, shift and mbist at SS and FF: setup +14.2 ps at SS, hold +6.8 ps at FF (`make flat-timing`) | `make flat-timing` in the release build (record 017) |
+| Partitions' registers against the top's | within 25 ps | +2.0 to +15.1 ps at SS, +3.1 to +16.6 ps at FF | +7.5 to +9.9 ps at SS, +13.5 to +15.6 ps at FF (`make clock-report`) | `make clock-report` in the release build (record 017) |
+| Hold buffers | a few percent of cells | after global routing, partition 2,608 (5.2%), top 3,465 (13.9%), and 235 more at the top's hold stage; runs 29 and 31 had 15% and 29% | partition 1,104 of 48,028 (2.3%); top 1,331 of 25,549 (5.2%) on the final databases (`scripts/hold_buffers.tcl`) | `scripts/hold_buffers.tcl`, records 015 and 016 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make handoff` built all in the release build; the six SDCs stand alone | `make handoff` built all, the six SDCs stand alone | records 016, 017 |
 
 The release 1.0 figures come from the release build of commit ff286c1 (record 017): the release sign-off runs 50 and 51, and the project checks, netlist simulations, flat timing and clock report that `make signoff` ran in the same build folder. Its stages gave the same databases as the builds of records 015 (partition) and 016 (top). Runs are listed in [runs/](runs/README.rst). The SRAM has a typical timing view only, so every timing figure that involves a bank is an estimate. In the release build, `make scan-sim bist-gate reset-x` passed (20 chains and 36,957 flops shift clean; BIST done 2,645 core cycles after the start write, with the controller's own count, read over APB, at 2,618, and the stuck bit reported on `u_part_ne` bank 2 alone; every control output known after reset), and `make -k checks` passed the floorplan, SLVT share, scan chain, macro slack and IR sum checks.
@@ -115,13 +116,13 @@ The sign-off tool refuses `--record` in a `--release` run, since a release compa
 
 ## Open items
 
-- The top is not yet laid out and signed off for the repaired RTL. Its build from commit 77de300's flow passed global routing (run 86: setup +10.3 ps at SS, hold +0.9 ps at FF, no overflow, all 13 checks of the clock plan on placement estimates) and was in its hold stage when this was written, after detailed routing had ended with 0 violations (run 88). On that routed top the clock report passes all 13 checks of the plan, with the partitions' `clk` pins at 182.6 to 183.7 ps against the trunk's budget of 210 ps (record 023). Still to run: the rest of `make final-top`, then the steps of `make signoff` after the partition's (`scripts/signoff_all.sh`: hand-off, the top's record and release sign-off, the project checks, flat timing, the netlist simulations and the clock report). Until then the only top layout signed off is release 1.2's, whose RTL hangs with an L2 that holds its write channels while a read is open.
 - Reads of partitions that miss together now go out one at a time until each partition takes fill beats, since only one read can hold the hold buffer. Hit throughput is unchanged (2,000 pixels per 1,000 cycles), but the bench's workload reaches its measuring window later (8,260 ns against 8,082 ns on release 1.2's RTL), and in the cold start of bist_time read addresses went out 20 cycles apart instead of 14 (measured on commit 7a38281).
 - One new top mutant survives: the clock of hold buffer entry 2 inverted at its clock gate. The entry then loads at the falling edge of a cycle in which its data does not change, which no RTL simulation can tell apart.
-- On release 1.2's final top the clock trunk misses its plan budget: the partitions' `clk` pins arrive at 211.9 to 215.1 ps at SS against 210 ps (release 1.1's candidate: 216.7 to 218.7 ps, with the clock slew stage's split; after global routing 192.6 to 195.0 ps). The top's registers (464.8 ps mean, budget 490), the pins' lead over them and the partitions' registers against the top's (+14.3 to +21.4 ps, plan 25) are within the plan, and the sign-off's `clock_latency_ns` is 0.473 against 0.550. `make clock-report` fails on these four checks, so `make signoff` ends with exit 1. Two remedies were built (the split at the clock slew stage, then a driver for each pair of pins at the trunk's build). The third, in the top's build of the repaired RTL, gives the foot's free registers a clock root of their own and puts the trunk's nets at double spacing. On its routed top, before the hold stage, the pins arrive at 182.6 to 183.7 ps, and its final figure is still to be measured.
-- Release 1.2 was not built by one `make signoff` run from a clean clone (record 022 lists the hand steps). Such a run of its final commit has not been made.
+- `make clock-report` reads the flat netlists and parasitics from the sign-off tool's folders (`build/signoff/LEVEL/`) and does not check that they come from the current final databases. Run before the top's release sign-off in record 023, its flat level read release 1.2's top netlist and passed on it; the figures in the table are from a run after the sign-off.
+- Neither release 1.2 nor release 1.3 was built by one `make signoff` run from a clean clone (records 022 and 023 list the steps). Such a run of release 1.3's commit has not been made.
 - The top's control mutants pass at the bar, 14 of 20 (release 1.1's candidate: 16). Two of the six survivors are in the new fill request logic of `rop_fill_evict` (`state == SELECT` stuck at 0 and `state == IDLE` stuck at 1 in `request_due`), which no input sequence of the whole unit reaches: the request credit is always back before a miss leaves the drain, and no beat waits at a partition while a command runs. The tool could not prove them equivalent (the design is too large), and no test was added for them.
 - The BIST budget's worst case, all 128 lines dirty with 42 beats waiting in one partition and 24 in each of the others (`tests/directed` bist_spread), takes 11,913 cycles at `BLEND_SLICES` = 2 with the L2 giving the first R beat 140 cycles after AR and B 100 cycles after the last W beat, 87 under the budget (specification, Memory BIST). Each further cycle of read latency costs 42 cycles on the longest chain; the chain alone exceeds 12,000 cycles above 150 (12,072 at 151). At `BLEND_SLICES` = 1, a size that the package allows but that was not built, the worst case takes 12,015 cycles under the same L2 conditions, over the budget (11,820 with writes answered after 10 cycles); at 3 slices it takes 11,877. The budget also needs an L2 that takes W beats without waiting for its reads: one that holds its write channels while any read is open is served correctly, but the run then took 12,629 to 14,465 cycles with beats waiting in all four partitions. A faster fill (two fill grants in flight) would take the R beats faster. It was taken out in release 1.2 because the released testbench's L2 model then failed an arbiter that took a beat of an ID within 4 edges of two quick ones. The model no longer has that check, and the faster fill has not been tried again.
 - `tests/directed` tracker checks that the read-to-write latency L is odd, which the specification requires at 2 and 3 slices only. At 1 slice L = 26 is right (slots 3 cycles apart), and the test fails there on a copy of the RTL with the parameter changed.
-- Margins at the top are thin: hold +5.5 ps at FF and the worst slew 318.3 ps against 320 ps.
+- Margins at the top are thin: hold +6.8 ps at FF and the worst slew 319.7 ps against 320 ps (`place4385/Y` at SS, run 90).
 - Release 1.0's RTL, and so release 1.0 and release 1.1's candidate, carry the three BIST faults that release 1.2 repairs.
+- Releases 1.0 to 1.2 hang with an L2 that holds AWREADY and WREADY while one of its reads is open; release 1.3 repairs it.
