@@ -112,7 +112,7 @@ The flow needs OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog, P
 
 The sign-off tool refuses `--record` in a `--release` run, since a release compares its figures with the record. After a change that moves the figures, record them first in a run of their own, `signoff run signoff/LEVEL.toml --record --only placement,routing,power,slack,exceptions,constrained,size,sdc` (the bench's figures follow the RTL alone), and commit `runs/signoff.csv`; then `make signoff SIGNOFF_FLAGS=--release`.
 
-`make test` prints one line per suite and closes with `N passed, N failed`. Each stage writes a database and a report to `build/LEVEL/` and is redone only when the content of its inputs changes. The continuous integration script `.ci/run` runs the tests, the function checks and coverage of both levels with mutants at both levels, the partition through placement with its floorplan check and the check's fault case, and `signoff run --early` on both levels. The top's mutant check starts first and the rest runs beside it. It sets CI's time, about 25 minutes, above the aim of 20, because the sign-off tool prepares the proof of equivalent mutants in two single-core Yosys steps of about 21 minutes and 15 GB each. The other jobs are sized to fit beside them on 15 cores and 48 GB: a whole CI run from a fresh clone with an empty HOME and build folder, of commit f72bb68 with this `.ci/run` and nothing else changed, passed in 25 min 1 s, beside other runs on the machine, with a peak of about 32.5 GB in its own processes (35.4 GB on the machine).
+`make test` prints one line per suite and closes with `N passed, N failed`. Each stage writes a database and a report to `build/LEVEL/` and is redone only when the content of its inputs changes. The continuous integration script `.ci/run` runs the tests, the function checks and coverage of both levels with mutants at both levels, the partition through placement with its floorplan check and the check's fault case, and `signoff run --early` on both levels. The top's mutant check starts first and the rest runs beside it, and it sets CI's time. A whole CI run from a fresh clone with an empty HOME and build folder, of commit 39bc77a with this `.ci/run`, passed in 10 min 56 s on an otherwise idle machine (15 cores, 48 GB), the top's mutant check taking 653 s of it; earlier runs beside other work on the machine took up to 25 minutes, above the aim of 20. The other jobs are sized to fit beside the top's mutant check, whose proof preparation was seen to hold about 30 GB in earlier runs.
 
 ## Open items
 
